@@ -1,0 +1,39 @@
+package spm_pkg;
+
+  localparam int ROWS = 256;
+  localparam int ROW_W = 8;
+  localparam int WORD_W = 64;
+  localparam int STRB_W = 8;
+  localparam int TOKEN_W = 12;
+  localparam int TAG_W = 4;
+  localparam int CORES = 4;
+  localparam int PARTS = 4;
+
+  localparam int PENDING_DEPTH = 16;
+  localparam int UPLINK_DEPTH = 8;
+  localparam int FWD_DEPTH = 4;
+  localparam int DEST_DEPTH = 8;
+  localparam int UP_CREDITS = 6;
+  localparam int DN_CREDITS = 6;
+  localparam int WINDOW_MAX = 64;
+  localparam int HOLD_OFF_CYCLES = 16;
+
+  localparam int RING_W = 48;
+  localparam int SUB_W = 32;
+  localparam int STATUS_W = 32;
+
+  localparam int FILL_DATA_W = 512;
+  localparam int FILL_SIDE_W = 64;
+  localparam int FILL_CREDIT_W = 16;
+
+  localparam int PART_CHAINS = 2;
+  localparam int TOP_CHAINS = 3;
+
+  // a older than b by serial-number arithmetic
+  function automatic logic token_older(input logic [TOKEN_W-1:0] a, input logic [TOKEN_W-1:0] b);
+    logic [TOKEN_W-1:0] distance;
+    distance = b - a;
+    return (distance != '0) && !distance[TOKEN_W-1];
+  endfunction
+
+endpackage

@@ -1,0 +1,25 @@
+# spm_partition: one of the four hardened partitions of Khulna-SPM
+kind = "block"
+kit = "asap7"
+cells = 136000                     # twice the estimate of 68,000 cells as placed
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of the 3% static drop per rail
+
+[routing]
+top_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x64 = 3.0 }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8138                 # 1228.8 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
