@@ -1,5 +1,8 @@
 package spm_pkg;
 
+  // sizing parameter of the partition, set from the first synthesis
+  localparam int BANKS_DEFAULT = 16;
+
   localparam int ROWS = 256;
   localparam int ROW_W = 8;
   localparam int WORD_W = 64;

@@ -1,0 +1,185 @@
+module spm_pending
+  import spm_pkg::*;
+#(
+  parameter int NUM_BANKS = BANKS_DEFAULT,
+  parameter int BANK_W = $clog2(NUM_BANKS)
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic                               push_valid,
+  input  logic [BANK_W-1:0]                  push_bank,
+  input  logic [ROW_W-1:0]                   push_row,
+  input  logic [STRB_W-1:0]                  push_strb,
+  output logic [TAG_W-1:0]                   push_tag,
+  output logic                               full,
+
+  input  logic                               ret_valid,
+  input  logic [TOKEN_W-1:0]                 ret_token,
+  input  logic [TAG_W-1:0]                   ret_tag,
+
+  input  logic [TOKEN_W-1:0]                 wmark,
+  input  logic                               path_valid,
+  input  logic [TOKEN_W-1:0]                 path_token,
+  input  logic [NUM_BANKS-1:0]               queue_valid,
+  input  logic [NUM_BANKS-1:0][TOKEN_W-1:0]  queue_token,
+
+  input  logic [NUM_BANKS-1:0][ROW_W-1:0]    merge_row,
+  output logic [NUM_BANKS-1:0][STRB_W-1:0]   merge_strb,
+  output logic                               head_known,
+  output logic [TOKEN_W-1:0]                 head_token
+);
+
+  logic [PENDING_DEPTH-1:0]              valid_q;
+  logic [PENDING_DEPTH-1:0]              known_q;
+  logic [PENDING_DEPTH-1:0][BANK_W-1:0]  bank_q;
+  logic [PENDING_DEPTH-1:0][ROW_W-1:0]   row_q;
+  logic [PENDING_DEPTH-1:0][STRB_W-1:0]  strb_q;
+  logic [PENDING_DEPTH-1:0][TOKEN_W-1:0] token_q;
+  logic [TAG_W-1:0]                      head_q;
+  logic [TAG_W-1:0]                      tail_q;
+  logic                                  ret_valid_q;
+  logic [TOKEN_W-1:0]                    ret_token_q;
+  logic [TAG_W-1:0]                      ret_tag_q;
+
+  logic [PENDING_DEPTH-1:0]              ready_q;
+  logic [PENDING_DEPTH-1:0]              passed;
+  logic [PENDING_DEPTH-1:0]              tail_select;
+  logic [PENDING_DEPTH-1:0]              returned;
+  logic [PENDING_DEPTH-1:0]              retiring;
+  logic [PENDING_DEPTH-1:0]              known_next;
+  logic [TAG_W-1:0]                      third;
+  logic [2:0]                            candidate_known;
+  logic [2:0][TOKEN_W-1:0]               candidate_token;
+  logic                                  head_known_q;
+  logic [TOKEN_W-1:0]                    head_token_q;
+  logic [TAG_W-1:0] second;
+  logic             retire_one;
+  logic             retire_two;
+  logic [1:0]       retire_count;
+
+  // token return input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid_q <= 1'b0;
+    end else begin
+      ret_valid_q <= ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ret_token_q <= ret_token;
+    ret_tag_q <= ret_tag;
+  end
+
+  // retire rule, kept per entry
+  // once true the condition stays true, because every forwarded write that arrives
+  // later is newer than the watermark, so it is registered and the head retires a cycle later
+  always_comb begin
+    logic [TOKEN_W-1:0] token;
+    logic               path_older;
+    logic               queue_older;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      token = token_q[e];
+      path_older = path_valid & token_older(path_token, token);
+      queue_older = queue_valid[bank_q[e]] & token_older(queue_token[bank_q[e]], token);
+      passed[e] = valid_q[e] & known_q[e] & token_older(token, wmark) & !path_older & !queue_older;
+    end
+  end
+
+  assign second = head_q + 1'b1;
+  assign retire_one = ready_q[head_q];
+  assign retire_two = ready_q[head_q] & ready_q[second];
+  assign retire_count = {retire_two, retire_one & !retire_two};
+
+  // table pointers and flags
+  // known and ready clear at retirement, so a push sets only the valid bit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      valid_q <= '0;
+      known_q <= '0;
+      ready_q <= '0;
+    end else begin
+      head_q <= head_q + TAG_W'(retire_count);
+      if (push_valid) begin
+        tail_q <= tail_q + 1'b1;
+      end
+      valid_q <= (valid_q & ~retiring) | (push_valid ? tail_select : '0);
+      known_q <= known_next;
+      ready_q <= (ready_q | passed) & ~retiring;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      tail_select[e] = tail_q == TAG_W'(e);
+      returned[e] = ret_valid_q & (ret_tag_q == TAG_W'(e));
+      retiring[e] = (retire_one & (head_q == TAG_W'(e))) | (retire_two & (second == TAG_W'(e)));
+    end
+  end
+
+  assign known_next = (known_q | returned) & ~retiring;
+
+  // entry fields at the tail are written whenever the table has room
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      if (!full && tail_select[e]) begin
+        bank_q[e] <= push_bank;
+        row_q[e] <= push_row;
+        strb_q[e] <= push_strb;
+      end
+      if (returned[e]) begin
+        token_q[e] <= ret_token_q;
+      end
+    end
+  end
+
+  // head entry registered for the merge
+  // the three possible next heads are read in parallel and the retire decision selects one
+  assign third = head_q + TAG_W'(2);
+
+  always_comb begin
+    logic [TAG_W-1:0] index [3];
+    index[0] = head_q;
+    index[1] = second;
+    index[2] = third;
+    for (int k = 0; k < 3; k++) begin
+      candidate_known[k] = known_q[index[k]] | returned[index[k]];
+      candidate_token[k] = returned[index[k]] ? ret_token_q : token_q[index[k]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_known_q <= 1'b0;
+    end else begin
+      head_known_q <= retire_two ? candidate_known[2] : (retire_one ? candidate_known[1] : candidate_known[0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_token_q <= retire_two ? candidate_token[2] : (retire_one ? candidate_token[1] : candidate_token[0]);
+  end
+
+  assign push_tag = tail_q;
+  // the tail entry is still live only when every entry is
+  assign full = valid_q[tail_q];
+
+  // byte strobes of pending stores per bank and row
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      merge_strb[b] = '0;
+      for (int e = 0; e < PENDING_DEPTH; e++) begin
+        if (valid_q[e] && bank_q[e] == BANK_W'(b) && row_q[e] == merge_row[b]) begin
+          merge_strb[b] = merge_strb[b] | strb_q[e];
+        end
+      end
+    end
+  end
+
+  assign head_known = head_known_q;
+  assign head_token = head_token_q;
+
+endmodule
