@@ -1,0 +1,69 @@
+BUILD ?= ../build/model
+THREADS ?= 4
+LIMIT ?= 300
+CC ?= cc
+CFLAGS := -O2 -mcx16
+
+passing := messages merge merge_down_extra
+failing := messages_no_drain messages_old_retire messages_late_return \
+           merge_old_retire merge_queue_retire merge_late_return merge_early_wmark
+
+all: $(passing:%=$(BUILD)/%.pass) $(failing:%=$(BUILD)/%.fail)
+	@grep -H "states," $(BUILD)/*.log | sed 's|^$(BUILD)/||'
+
+# variants of the two models
+messages_no_drain := -e 's/^  DRAIN_RULE: true;/  DRAIN_RULE: false;/' -e 's/^  RING_FIRST: 0;/  RING_FIRST: 2;/'
+messages_old_retire := -e 's/^  NEW_RETIRE: true;/  NEW_RETIRE: false;/'
+messages_late_return := -e 's/^  RETURN_AHEAD: true;/  RETURN_AHEAD: false;/'
+merge_down_extra := -e 's/^  DOWN_EXTRA: false;/  DOWN_EXTRA: true;/'
+merge_old_retire := -e 's/^  RETIRE_RULE: 2;/  RETIRE_RULE: 0;/'
+merge_queue_retire := -e 's/^  RETIRE_RULE: 2;/  RETIRE_RULE: 1;/'
+merge_late_return := -e 's/^  RETURN_EXTRA: false;/  RETURN_EXTRA: true;/'
+merge_early_wmark := -e 's/^  WMARK_EARLY: false;/  WMARK_EARLY: true;/'
+
+# error each variant must report
+messages_no_drain_error := invariant "each copy holds the latest write addressed to it" failed
+messages_old_retire_error := older write overwrites a newer one
+messages_late_return_error := invariant "each copy holds the latest write addressed to it" failed
+merge_old_retire_error := older write overwrites a newer one
+merge_queue_retire_error := older write overwrites a newer one
+merge_late_return_error := invariant "copy holds the latest token per byte when idle" failed
+merge_early_wmark_error := older write overwrites a newer one
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/messages.m $(BUILD)/merge.m: $(BUILD)/%.m: %.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/messages_%.m: messages.m | $(BUILD)
+	sed $(messages_$*) $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/merge_%.m: merge.m | $(BUILD)
+	sed $(merge_$*) $< > $@
+	! cmp -s $< $@
+
+# counterexample runs use one thread so that the trace is a shortest one
+$(BUILD)/%.c: $(BUILD)/%.m
+	rumur --quiet --threads $(if $(filter $*,$(failing)),1,$(THREADS)) --deadlock-detection stuck --output $@ $<
+
+$(BUILD)/%.bin: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+$(BUILD)/%.pass: $(BUILD)/%.bin
+	/usr/bin/time -f "%e s elapsed, %M KB" timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1
+	grep -q "No error found" $(BUILD)/$*.log
+	touch $@
+
+$(BUILD)/%.fail: $(BUILD)/%.bin
+	! /usr/bin/time -f "%e s elapsed, %M KB" timeout $(LIMIT) $< > $(BUILD)/$*.log 2>&1
+	grep -q '$($*_error)' $(BUILD)/$*.log
+	touch $@
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: all clean
+.SECONDARY:
+.DELETE_ON_ERROR:
