@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed by reading, against the requirements, before any design
+work. The reviewers worked concrete cases through it and recomputed its
+budgets. A second review of the revised plan found four more cases. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it, and its result so far. Bench runs are named as in
+the testbench and were run on the RTL in Verilator with seed 1, and model runs
+are those of ``make model``. Flow runs are named by their stage. The partition
+has been placed, the top not yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1
+     - A store to bank 0 is followed by loads to bank 0 in every cycle. The
+       pending entry retired only when the merge owned the bank, so it never
+       retired. Its token aged past 2047 and a later forwarded write to the
+       same word compared as older and was dropped, and a fifth store to the
+       bank hung.
+     - fatal
+     - The pending head retires without a bank access once its token is known
+       and the watermark has passed it (rule 1 as later corrected).
+     - bench run long_stream (a remote store to the word after more than
+       4,096 tokens), ``make model`` merge
+     - long_stream passes, merge model fails without the rule and passes with
+       it
+   * - 2
+     - Stride-8 stores put every store in one bank. Four pending entries per
+       bank, each living about 9 cycles, admitted 0.44 stores a cycle against
+       a target of one.
+     - serious
+     - One pending table of 16 entries per partition without data, an
+       up-link queue of 8 entries with the data, one store granted per cycle.
+     - bench run workload, with all stores of a partition in one bank
+     - workload passes
+   * - 3
+     - Partitions 0 and 1 write disjoint halves of one word. A pending entry
+       masked the whole older forwarded write, so partition 1 lost partition
+       0's bytes.
+     - serious
+     - Masking is per byte, only where a matching pending entry has that
+       byte's strobe set.
+     - bench run races (disjoint partial stores from two partitions to one
+       word), ``make model`` messages
+     - races passes, messages model finds no error
+   * - 4
+     - A bank queue fills under a stream of stores from another partition. A
+       ready registered on both sides of the link stopped the top two or three
+       cycles late and the input register overwrote writes in flight.
+     - fatal
+     - Both links run on credits, and each receiver's input buffer covers the
+       credit round trip.
+     - bench run backpressure, with the scoreboard checking every write
+     - backpressure passes
+   * - 5
+     - A one-byte store entered the pending queue in its write cycle, so every
+       later stage moved by one and the remote write ended in cycle 12.
+     - fatal
+     - Every store enters the pending table and the up-link queue in its grant
+       cycle, an empty forwarded queue is bypassed, and the token return runs
+       one cycle ahead of the down-link.
+     - bench run latency, which reports ``forward_latency_cycles`` for full and
+       partial stores
+     - latency passes, 10 cycles full and 11 partial
+   * - 6
+     - Core 0 on the west edge requests bank 7 at the east end of the south
+       row. Port register, round robin, bank accept and grant back came to
+       about 930 ps at LVT against 813.8 ps.
+     - serious
+     - Core port registers and port crossbar at the partition's centre, and a
+       bank accept registered one cycle ahead.
+     - placed timing of the partition at the slow corner, with the worst grant
+       path in its run record
+     - placed before repair, ideal clock: the grant loop is not among the
+       failing paths, the worst (-77.1 ps) being write data to far banks
+   * - 7
+     - M6 runs east to west, so about 1,170 nets just north of the centre need
+       north-south tracks against 1,312 M7 tracks in the spine, less power.
+     - serious
+     - North-south bundles use M7 across the spine and over the partitions'
+       inner strips, and M5 inside the spine.
+     - the top's global route, with its congestion map committed
+     - not run yet
+   * - 8
+     - A fabric reset while the DMA streams fill beats reset the through-bus
+       stages, losing up to three beats and three credit returns, so the bus
+       owner leaked credits until it stopped.
+     - serious
+     - The through-bus is reset only by its owner's ``fill_rst_n``.
+     - bench runs reset_fabric and reset_fill, which check every fill beat and
+       credit
+     - both pass
+   * - 9
+     - A spare status bit reads 0 in A0, so synthesis leaves no capture bit.
+       Change b with one spare flip-flop set a flag that the ring still read as
+       0.
+     - serious
+     - Change b uses two spare flip-flops on the status register's clock leaf
+       (flag and capture bit), the existing strobes, and spare gates at the
+       ring station, with spare groups placed at both.
+     - bench run ring on the B0 RTL, reading the flag after a window stall,
+       and the equivalence proof of the B0 layout
+     - not built yet
+   * - 10
+     - A response register on partition 0's west edge is clocked about 395 ps
+       after the clock port, which leaves too little of the 325 ps output
+       budget.
+     - not a fault
+     - No change. Port budgets count from the mean clock arrival at the port
+       registers, which must lie within 40.7 ps of that mean.
+     - sign-off clock check at both levels
+     - not run yet
+
+Two budgets close with little margin and stay as risks for the designers: the
+bank merge and token stamping after the subscriber read. Both are checked in
+placed timing.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 11
+     - A forwarded write F to word W is held in partition 0's bank queue by
+       core accesses. A local store S to W is stamped after F and retires once
+       the watermark passes it, although F is still queued. F then overwrites S
+       in partition 0 only, and the copies differ for good.
+     - fatal
+     - A pending entry retires only when, in addition, no older forwarded write
+       is held in the down-link path or its bank's queue. Rule 2 no longer
+       claims that the entry retires at once.
+     - bench run races (this sequence as a directed test), ``make model``
+       merge
+     - races passes, both models fail without the rule (the merge model also
+       when only the bank queue is checked) and pass with it
+   * - 12
+     - The ring had no backpressure. Two subscriber writes sent in successive
+       ring cycles reached a station that was still in its handshake, and the
+       second was lost or changed the held data. A read reply could also meet a
+       following frame at the ring output.
+     - serious
+     - A busy station passes a command on with the refused bit, and the master
+       sends it again. A reply waits in its station for an empty slot.
+     - bench run ring (back-to-back frames to one station, replies against
+       following frames)
+     - ring passes, 28 refusals in its back-to-back burst
+   * - 13
+     - Store A is looked up with the old subscriber list and waits at the
+       sequencer. A ring write adds a partition, and store B to the same word
+       is looked up with the new list and stamped first. The added partition
+       keeps B while the others end with the newer A.
+     - fatal
+     - A subscriber write stops new lookups, waits until every store already
+       looked up has been stamped, writes all four replicas in one cycle and
+       lets lookups resume.
+     - bench run ring (a subscriber write while stores to the page are in
+       flight), ``make model`` messages
+     - ring passes, messages model fails without the drain and passes with it
+   * - 14
+     - Clearing the B0 flag needs the written bit held stable on ``ring_clk``
+       while the request crosses. If no spare flip-flop sits on the status
+       station's ``ring_clk`` leaf, change b cannot be made without changing
+       the clock tree.
+     - serious
+     - At least one spare scan flip-flop sits on the status station's
+       ``ring_clk`` leaf in A0, counted in change b's budget. Not built yet.
+     - planned: the spare-cell listing of each level after placement, checked
+       before A0 is frozen, then the B0 ring run and equivalence proof
+     - not built yet
+
+In case 14 A0's status station already keeps all 32 written bits, because a
+write reply returns them. The spare flip-flop is kept so that change b does not
+depend on that.

@@ -1,0 +1,176 @@
+Khulna-SPM integration
+======================
+
+The chip carries four instances of ``khulna_spm``, one per cluster of 16 DSP
+cores. Each is delivered as a hard block with its four ``spm_partition``
+instances inside. The block is a rectangle, 1.1 tall to 1 wide, with the core
+ports on its west and east edges, the fill bus entering at the north edge and
+leaving at the south edge through the central spine, and the ring, clocks,
+resets and scan ports on the south edge at the spine. The specification gives
+its function, sizes and timing, and the interface specification its ports and
+registers.
+
+Clocks
+------
+
+The chip provides ``clk`` and ``ring_clk`` at the frequencies of the clock
+table in the specification (Clocks, resets and modes), in both ``func`` and
+``shift``. ``ring_clk`` has no phase relation to ``clk``, and the block makes
+no assumption about one. ``clk`` must keep running while ``ring_rst_n`` is
+asserted.
+
+The block's port budgets count from the mean arrival of ``clk`` at its port
+registers, not from its clock pin. The chip's clock tree must therefore balance
+the block's ``clk`` pin with the block's own insertion delay, which its timing
+model carries, so that the chip's registers facing the core and fill ports see
+the same mean arrival.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - reset
+     - source
+     - requirement
+   * - ``rst_n``
+     - chip reset of the fabric
+     - asserted asynchronously, released in any cycle, low for at least 4
+       ``clk`` cycles
+   * - ``ring_rst_n``
+     - chip reset of the ring master's domain
+     - asserted asynchronously, released in any cycle, low for at least 4
+       ``ring_clk`` cycles
+   * - ``fill_rst_n``
+     - the owner of the fill bus
+     - synchronous to ``clk``, the same reset as the owner's own end of the
+       bus
+
+All three are held inactive in ``shift``. Each may be asserted alone. What each
+does, and its latency, is given under Reset of one domain alone in the
+specification. Software must write all 256 subscriber entries after power-up and
+before the first store to the window. The SRAMs keep their contents through
+every reset.
+
+Port budgets
+------------
+
+The chip may use the following share of the cycle outside the block, counted
+from the mean clock arrival at the block's port registers. Budgets assume a
+driver equal to ``BUFx2_ASAP7_75t_R`` at every input and 10 fF on every
+output. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``core_*``
+     - ``clk``
+     - 325 ps
+     - 325 ps
+   * - ``fill_*``, including ``fill_rst_n``
+     - ``clk``
+     - 365 ps
+     - 365 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 8 ns
+     - 8 ns
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the chain's clock (``ring_clk`` for chain 10, else ``clk``)
+     - 40% of the period
+     - 40% of the period
+   * - ``rst_n``, ``ring_rst_n``
+     - none
+     - reach the synchronizers within one ``clk`` period
+     -
+
+Through-bus
+-----------
+
+The DMA-to-L2 fill bus and its credit return belong to the fill bus's owner,
+not to the block. The block only carries them across the spine in three
+register stages each way, whose count the owner fixed. The bus has no ready,
+so the owner's credits are its only flow control. The block neither changes
+nor drops a beat or a credit, and a fabric reset does not touch the bus. The
+owner resets the stages with ``fill_rst_n`` and must present no beat or credit
+while it is low or in the cycle after it rises. The data stages are clock-gated
+by valid, so data is meaningful only where its valid is 1.
+
+Ring master
+-----------
+
+The ring master sits outside the block on ``ring_clk``. Its duties are these:
+
+* Send commands with reply, refused and reserved bits 0, at most one frame a
+  cycle.
+* Send every command that comes back with reply 1 and refused 1 again. It was
+  not carried out.
+* Leave ``ring_in`` empty in at least one cycle of every two while a reply is
+  outstanding, because a station sends its reply only into an empty slot. A
+  master that sends in every cycle can hold replies off indefinitely.
+* Treat a command that comes back with reply 0 as addressed to a station that
+  does not exist.
+* Allow longer than the idle-fabric reply time of the interface specification
+  while the fabric carries traffic or is in reset, because a subscriber write
+  waits for the lookups to drain and every command waits out a fabric reset.
+* After a ring reset, send again every command whose reply has not arrived.
+  Commands are idempotent, so this is always safe.
+* After adding a partition to a page's subscriber list, fill that partition's
+  copy of the page once the reply has arrived. The write does not copy data.
+
+Scan
+----
+
+The block has 11 scan chains, partition ``p`` on chains ``2p`` and ``2p+1``, the
+top's ``clk`` chains on 8 and 9, and its ``ring_clk`` chain on 10. Chains 0 to
+9 shift on ``clk`` and chain 10 on ``ring_clk``, both at 100 MHz with
+``scan_en`` at 1. The flip-flops of the two reset synchronizers are not on a
+chain. Capture runs at the shift frequency, and the block offers no at-speed
+test. The chain lengths are estimates in the specification (Test) until the
+first stitched netlist.
+
+Power
+-----
+
+The block takes VDD and VSS on its M8 and M9 mesh, with M9 as its top supply
+layer. Its static IR drop limit of 3% of the supply is used inside the block,
+from those pins down, so the chip grid's own drop is outside it.
+
+Views
+-----
+
+Both revisions, A0 and B0, are handed over, each at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - content
+   * - GDS
+     - the layout of each level, and the merged block
+   * - LEF
+     - abstract of each level, pins and obstructions
+   * - Liberty
+     - timing model of each level at the slow and fast corners in ``func``
+   * - netlist
+     - routed Verilog netlist of each level, with the scan chains stitched
+   * - SPEF
+     - parasitics of each level at each corner
+   * - SDC
+     - constraints of each level for ``func`` and ``shift``
+   * - ECO scripts
+     - the two B0 changes, as scripts on A0's routed database
+   * - spare cells
+     - the spare cells of each level, and those used by B0
+
+The SRAM models have a typical timing view only, so every timing figure that
+rests on them, including the Liberty arcs through the bank and subscriber
+SRAMs, is an estimate.

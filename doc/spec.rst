@@ -1,0 +1,1404 @@
+Khulna-SPM specification
+========================
+
+Khulna-SPM keeps four copies of a shared memory window consistent by write
+update. It serves 16 DSP cores. Each of the four partitions serves four cores and
+holds its own copy of the window in single-port SRAM banks. A store from a core
+updates its partition's copy at once. The top then reads the subscriber list of
+the store's page, stamps the store with an ordering token and multicasts it to
+the other subscribing partitions. Every bank applies local and forwarded writes
+so that each byte of every copy ends with the value of the write that holds the
+latest token.
+
+The block is built in two levels. ``spm_partition`` is hardened once and placed
+four times (``u_part0`` to ``u_part3``). ``khulna_spm`` is the top. It holds the
+partitions, the subscriber lists, the token sequencer, the crossbar, the
+register ring, the status register and the through-bus pipeline of the DMA
+fill bus. Both levels are closed on ASAP7 at the slow corner (SS, 0.63 V,
+100 C), with hold also checked at the fast corner (FF). The ports, link
+formats and registers are given in the interface specification.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - name
+     - value
+     - meaning
+   * - ``NUM_BANKS``
+     - 16 (a power of two, 4 to 16)
+     - banks per partition, a parameter of both levels, set by its default
+       so that the top instantiates the partition without an override
+   * - ``BANK_W``
+     - log2(``NUM_BANKS``) = 4
+     - bank select bits
+   * - ``AW``
+     - ``BANK_W`` + 8 = 12
+     - word address bits
+   * - rows per bank
+     - 256
+     - one SRAM of 256 words of 64 bits (2 KiB)
+   * - word
+     - 64 bits, 8 byte strobes
+     -
+   * - token
+     - 12 bits
+     - serial-number compare, see Ordering
+
+Bank ``b`` holds the words whose address modulo ``NUM_BANKS`` is ``b``. The
+bank is ``addr[BANK_W-1:0]`` and the row is ``addr[AW-1:BANK_W]``. A page is one
+row across all banks, so the 256 rows are the 256 pages of the subscriber
+lists. At 16 banks a copy of the window is 32 KiB. The throughput target needs
+at least five banks, because four core accesses and one forwarded write must
+land in distinct banks in the same cycle. The requirements plan 8 banks and
+accept 4 to 16. Trial synthesis showed that 16 banks bring a partition nearest
+to the size that the requirements give for it once placement has added its
+buffers, taps and spare cells.
+
+Memory model
+~~~~~~~~~~~~
+
+Loads always read the local copy. A store is visible to loads of its own
+partition that are granted after it. Every copy of a byte ends with the value
+of the store that carries the latest token among the stores that wrote that
+byte. The fabric orders writes per word only. Two stores of one core to
+different words can be seen by another partition in either order, because the
+banks apply their queues independently. Adding a partition to a page's
+subscriber list does not copy the page to it. Software fills the new copy after
+the reply to the subscriber write.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - mode ``func``
+     - mode ``shift``
+     - relation
+   * - ``clk``
+     - 1228.8 MHz (813.8 ps), ten times the 122.88 Msps sample rate
+     - 100 MHz (10 ns)
+     - reference for every core, link, fill and status path
+   * - ``ring_clk``
+     - 50 MHz (20 ns)
+     - 100 MHz (10 ns)
+     - asynchronous to ``clk`` in both modes
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks in both
+modes. In ``shift``, ``scan_en`` is 1 and ``rst_n``, ``ring_rst_n`` and
+``fill_rst_n`` are held inactive by case analysis. Capture between shifts runs
+at the shift frequency. The partitions see only ``clk``.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Each domain has its own active-low reset. ``rst_n`` (the fabric) and
+``ring_rst_n`` (the ring) are asserted asynchronously at the top port and
+released through ``spm_reset_sync``, two flip-flops with asynchronous reset.
+Each synchronizer drives a pipelined tree of plain registers, and every other
+register has a synchronous reset or none, because the ASAP7 scan flip-flops
+have no asynchronous reset. Each partition receives its ``rst_n`` registered
+from the top's tree and registers it once more. ``fill_rst_n`` belongs to the
+owner of the fill bus, is synchronous to ``clk``, and is registered once inside
+``spm_fill_pipe``. It resets nothing else. The SRAMs keep their contents through
+every reset.
+
+``rst_n`` and ``ring_rst_n`` must be held low for at least 4 cycles of their own
+clock. Because the partitions take the fabric reset one cycle after the top,
+both levels are in reset together for at least three cycles. Nothing is waiting
+to cross a link when the top leaves reset, so the skew of one cycle loses no
+credit.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted from the first edge of the domain's clock at which the
+reset is sampled low (assertion) or high (release).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - reset
+     - acts
+     - ends
+     - effect
+   * - ``rst_n``
+     - Within 6 ``clk`` cycles every ``core_req_ready`` and ``core_rsp_valid``
+       is 0, and both stay 0 while ``rst_n`` is low.
+     - ``core_req_ready`` rises within 16 ``clk`` cycles. A request in the
+       first cycle with ready high is served normally.
+     - Clears the core ports, queues, pending tables, lookup pipelines,
+       destination FIFOs, credits (back to their initial counts), the
+       sequencer (next token 0) and the status register. The ring and the
+       through-bus go on.
+   * - ``ring_rst_n``
+     - Within 4 ``ring_clk`` cycles ``ring_out_valid`` is 0 and frames at
+       ``ring_in`` are dropped, for as long as ``ring_rst_n`` is low.
+     - Frames are handled normally from the 8th ``ring_clk`` edge on. Before
+       that they may be dropped.
+     - Clears the ring stations and the ``ring_clk`` side of their
+       handshakes. The fabric goes on with the subscriber lists as they are.
+   * - ``fill_rst_n``
+     - From the second ``clk`` cycle after it is first low, ``fill_out_valid``
+       and ``fill_credit_out`` are 0 while it stays low.
+     - Beats and credits presented from the second cycle after it rises are
+       delivered.
+     - Clears the valid and credit stages only. The fabric and the ring go on.
+
+A request accepted in the 6 cycles before the fabric reset acts may get no
+response. Words written by stores that had not reached every subscriber when
+the reset acted may differ between the copies, and software must rewrite them.
+Beats and credits presented while ``fill_rst_n`` is low, or in the cycle after
+it rises, may be dropped. The owner of the bus resets its own end with the same
+signal, so it sends none then.
+
+Ring commands across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring command is idempotent. A subscriber write writes the same entry again,
+a clear writes zeros again, and a read has no effect. The handshake of the
+ring stations (see Register ring) is built so that a reset of either side
+leaves each command carried out at most once per handshake and never leaves a
+station and its ``clk`` side out of step.
+
+* Fabric reset alone. The ``clk`` side of each station returns to idle with its
+  acknowledge low. A station that still holds its request sees the command
+  carried out after the fabric reset ends, and then replies as usual. A status
+  read therefore returns the state after the reset. A command carried out just
+  before the reset may be carried out again, with the same result. A station
+  that had already seen the acknowledge completes normally.
+* Ring reset alone. The stations drop their commands and requests and send no
+  reply. A command in flight has been carried out once or not at all. The
+  ``clk`` side abandons a subscriber write that is still waiting for lookups to
+  drain, and lookups resume. After release a station refuses commands until it
+  sees its acknowledge low. The ring master treats every command in flight as
+  lost and sends it again.
+
+This relies on ``clk`` running while ``ring_rst_n`` is low, so that the
+``clk`` side sees the request fall long before the station leaves reset.
+
+Store and load pipeline
+-----------------------
+
+Cycle 0 is the cycle at whose closing edge a core's request handshake
+completes at its port. The table shows a request without contention. Each
+action is captured at the clock edge that ends the cycle listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 18 25 25 25
+
+   * - cycle
+     - place
+     - full store
+     - partial store
+     - load
+   * - 0
+     - source core port
+     - request registered
+     - request registered
+     - request registered
+   * - 1
+     - source bank
+     - grant, SRAM write, pending entry and up-link queue entry pushed
+     - grant, SRAM read, pending entry and up-link queue entry pushed
+     - grant, SRAM read
+   * - 2
+     - source partition
+     - response register, up-link output register
+     - byte merge and SRAM write, response register, up-link output register
+     - response register loaded with the read data
+   * - 3
+     - top
+     - lookup input register, which drives the subscriber SRAM address
+     - as full store
+     - core sees the response
+   * - 4
+     - top
+     - subscriber SRAM read
+     - as full store
+     -
+   * - 5
+     - top
+     - subscriber entry registered
+     - as full store
+     -
+   * - 6
+     - top
+     - token stamped, destination FIFO written, token return registered
+     - as full store
+     -
+   * - 7
+     - top and source partition
+     - destination FIFO popped into the down-link output register, token
+       return input register
+     - as full store
+     -
+   * - 8
+     - destination partition, source partition
+     - down-link input register, pending entry learns its token
+     - as full store
+     -
+   * - 9
+     - destination partition
+     - distribution register, which selects the bank, through the bypass of
+       the empty input buffer
+     - as full store
+     -
+   * - 10
+     - destination bank
+     - merge and SRAM write, through the bypass of the empty queue
+     - merge and SRAM read
+     -
+   * - 11
+     - destination bank
+     -
+     - byte merge and SRAM write
+     -
+
+Every response, to a store or a load, is seen in cycle 3 without contention.
+The distribution register is the one stage that the latency limit leaves room
+for, taken so that the fan-out to 16 banks does not share a cycle with the
+merge. It puts the
+partial store's remote write in cycle 11, at the limit, so the down-link path
+can take no further stage. The token return is recorded in the source's pending
+table two cycles before any write stamped in the same or a later cycle can
+reach a merge. The token return path must stay at least one cycle shorter than
+the down-link path from the sequencer to the merge. A stage may be added to the
+down-link path within the latency limit, but never to the token return, because
+a forwarded write that meets a pending entry still without its token is masked
+by it and dropped, although it may be the newer write.
+
+Forward latency
+~~~~~~~~~~~~~~~
+
+The forward latency of a store is the cycle, counted from its cycle 0, at whose
+closing edge the word is written in a remote bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - store
+     - expected
+     - limit
+     - first returning probe
+     - latency run
+   * - full
+     - 10
+     - 11
+     - 10
+     - 10
+   * - partial
+     - 11
+     - 11
+     - 10
+     - 11
+
+At the ports the figure is found with one probing load per trial, to the same
+word at a remote partition, with no other traffic. The last column is the
+handshake cycle of the first probe that returns the new value. A probe that
+handshakes one cycle earlier wins the bank, because cores have priority, and
+returns the old value. For a partial store the probe in cycle 10 is held off by
+the write cycle of the read-modify-write, so the bank write cycle is the probe
+cycle plus one. A probe in every cycle would starve the forwarded write for up
+to its hold-off time, so the latency run must not use one. The run reports the
+largest bank write cycle over full and partial stores as
+``forward_latency_cycles``.
+
+Throughput
+~~~~~~~~~~
+
+Per partition and cycle the fabric sustains four core accesses to distinct
+banks, one forwarded write out and one forwarded write in. A partition grants
+at most one store per cycle, because the up-link carries one. In the sustained
+workload (three loads and one store per partition and cycle, every store
+forwarded to one other partition) a partition uses five of its banks per
+cycle, or seven when the store and the forwarded write are both partial. The
+rate holds while each page has two subscribers. A store to a page with four
+subscribers takes three destination FIFOs, so such stores are stamped at one a
+cycle for the whole block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - workload run, per partition and cycle
+     - target
+     - RTL
+     - placed netlist
+   * - core accesses
+     - 4
+     - 4.000
+     - not run
+   * - forwarded writes out
+     - 1
+     - 1.000
+     - not run
+   * - forwarded writes in
+     - 1
+     - 1.000
+     - not run
+
+Ordering
+--------
+
+Tokens
+~~~~~~
+
+Token ``a`` is older than token ``b`` when ``(b - a) mod 4096`` lies in 1 to
+2047. The token window is the next token minus the oldest token not yet popped
+into a down-link register, for any destination. The window is full at 64
+tokens.
+
+The sequencer looks at the heads of the four lookup units each cycle, in a
+rotating priority order. It stamps a head when none of the head's destinations
+has been taken by an earlier head in the same cycle, every destination FIFO it
+needs has space at the start of the cycle, and the window is not full. A pop
+in the same cycle does not make room. Stamps in one cycle take
+consecutive tokens in priority order. The destinations are the subscriber mask
+without the source's own bit. A store with no destination still gets a token
+and a token return. Each source is stamped in its own store order. Because each
+destination FIFO takes at most one write a cycle, delivery in token order
+follows from FIFO order.
+
+The watermark sent to partition ``q`` is a token ``W`` such that every write to
+``q`` with a token older than ``W`` has been sent on its down-link in the same
+cycle or earlier. It is the oldest token still in FIFO ``q``, or else the next
+token to be stamped, both taken from registers, so that no path runs from the
+stamping logic into it. It is registered in step with the down-link data, and
+the partition registers it again together with its down-link input register.
+The retire logic uses only that copy in the partition. A watermark used one
+cycle earlier would pass a write that has not yet entered the partition.
+
+Bounds on token age
+~~~~~~~~~~~~~~~~~~~
+
+Serial comparison holds only while every live token is within 2047 of every
+other. The window bounds the tokens held in the top. A write popped into a
+down-link register has at most 12 writes ahead of it in its partition (input
+register, input buffer, distribution register and bank queue). Each of them
+waits at most 17 cycles at the head of its queue and takes at most two bank
+cycles, so the write is applied within about 12 x 19 = 228 cycles. In that
+time the sequencer stamps at most four tokens a cycle, which keeps a live token
+within about 64 + 4 x 228 = 976 of the next token. A pending entry retires
+within a few cycles of the writes older than it, so it adds little to that
+bound. This bound is not model-checked at full size.
+
+Pending table
+~~~~~~~~~~~~~
+
+Each partition keeps one pending table of its own stores, in store order. An
+entry holds the bank, row, byte strobes, token and a token-known bit. It is
+pushed in the store's grant cycle and learns its token from the token return
+through ``ret_tag``. The store's data is held only in the up-link queue until
+the up-link takes it. A pending entry with no token yet counts as newer than
+any forwarded write, because its token will be newer than every token already
+stamped.
+
+Rules
+~~~~~
+
+1. The head of the pending table retires when its token is known, the
+   watermark has passed it, and no forwarded write with an older token is held
+   anywhere in the partition's down-link path. That path runs from the
+   down-link input register through the input buffer and the distribution
+   register to the entry's own bank queue and its bypass, and a write leaves it
+   in the cycle in which it is merged. Because that path is in token order, it is enough to compare with
+   the oldest write of the input register and buffer and with the head of the
+   entry's bank queue. Up to two entries retire a cycle, the second under the
+   same conditions. Retiring needs no bank access.
+2. A forwarded write at the head of its bank queue (or in the bypass) waits
+   while the pending head has a known token older than its own. That entry
+   retires under rule 1 once the watermark has passed it and the older
+   forwarded writes ahead of it have been applied. Those writes are all older
+   than the waiting write, so none of them waits for the entry and the wait
+   ends.
+3. The forwarded write is then applied with each byte strobe cleared where any
+   pending entry of the same bank and row has that byte's strobe set. Every
+   remaining entry is newer or not yet stamped, so no token compare is needed.
+   A write whose strobes are all cleared is dropped without a bank access, a
+   full write is written in one cycle, and a partial write is
+   read-modify-write over two cycles.
+
+The merge, the retirement and the token return all act on the state at the
+start of the cycle, so the merge sees the pending table before that cycle's
+retirement and token write. A forwarded write held by rule 2 goes ahead in the
+cycle after the entry retires.
+
+Rule 1 waits for the down-link path because the watermark passes a token when
+the write is sent, not when it is applied. A write held in its bank queue by
+core accesses is older than a local store stamped after it, and the local entry
+must stay to mask it. Without that wait the forwarded write would later
+overwrite the newer local store in this copy only.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Cores of the partition share a bank by round robin. Cores have priority over
+forwarded writes, except that a bank takes no core access in a cycle that
+starts with its forwarded queue full, or after its queue head has spent 16
+cycles at the head, until that write has left the queue. The bank registers
+one cycle ahead whether it will take a core access, which keeps the merge out
+of the grant loop. With that register and the second cycle of a
+read-modify-write, a head waits at most 17 cycles. A store waits in its core port while the pending table or
+the up-link queue is full, and a partial access holds its bank for two cycles.
+
+Subscriber lists
+----------------
+
+A subscriber entry is 32 bits. Bits 3 to 0 are the partition mask, and the
+source's own bit is ignored when a store is looked up. The other bits are stored
+and read back but do not steer the fabric. Each lookup unit holds a replica of
+all 256 entries for its own source partition.
+
+A ring write of a subscriber entry goes through these steps on ``clk``:
+
+1. New lookups stop in all four lookup units.
+2. The write waits until every store already looked up has been stamped, that is
+   until the lookup pipelines and the sequencer inputs are empty.
+3. The entry is written into all four replicas in one cycle.
+4. Lookups resume.
+
+The drain step keeps token order consistent with lookup order across the change.
+Without it a store looked up with the old list could be stamped after a store
+looked up with the new list, and a partition added by the change would keep the
+older value. Status bit 20 records that a write had to wait for at least one
+store. A ring read of an entry reads replica 0 in one SRAM cycle, and lookups of
+source 0 pause for that cycle.
+
+A subscriber write therefore takes effect between two tokens. Every store
+stamped before it goes to the partitions of the old list, and every store
+stamped after it to those of the new list. A partition removed by the write
+still receives the stores looked up before it.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - count
+     - job and size
+   * - ``spm_core_port``
+     - 4
+     - request register and skid (two requests), response register
+   * - ``spm_port_xbar``
+     - 1
+     - requests to banks with round robin per bank, responses back to cores,
+       one store grant per cycle
+   * - ``spm_bank``
+     - ``NUM_BANKS``
+     - core-accept register, forwarded queue (4 entries, with a thermometer
+       occupancy register of one bit per entry), head wait counter, merge,
+       byte merge, SRAM wrapper
+   * - ``spm_pending``
+     - 1
+     - pending table (16 entries, tag = index), token return, retirement
+   * - ``spm_uplink``
+     - 1
+     - up-link queue (8 entries with data), output register, credit counter
+   * - ``spm_dn_dist``
+     - 1
+     - down-link input register, input buffer (one entry per down-link
+       credit), credit return, watermark and oldest held token to the pending
+       table
+
+The bank is the hardest unit. Its merge (token compare, select and queue pop)
+must close in one cycle beside the macro, and a partial write loops from the
+SRAM's read data through the byte merge to its write data in one cycle. Where
+the heads of the queues are known a cycle ahead, their token compares are
+registered then.
+
+The grant loop (core port register, round robin, bank accept, grant back to the
+port register) is the partition's longest path. The core port registers and the
+port crossbar therefore sit at the partition's centre, and the bank's accept is
+a register, so that no merge logic lies in the loop.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - count
+     - job and size
+   * - ``spm_lookup``
+     - 4
+     - lookup input buffer of one source partition (one entry per up-link
+       credit), subscriber SRAM replica, entry register, credit return
+   * - ``spm_sequencer``
+     - 1
+     - rotating priority, token stamping, window, token returns
+   * - ``spm_xbar``
+     - 1
+     - four destination FIFOs (8 entries), down-link output registers,
+       watermarks, down-link credit counters
+   * - ``spm_ring``
+     - 1
+     - two ring stations and their handshakes to ``clk``
+   * - ``spm_status``
+     - 1
+     - status register and its capture register
+   * - ``spm_fill_pipe``
+     - 1
+     - three through-bus stages north to south, credit return south to north
+
+Token stamping after the subscriber read is the top's longest path, at an
+estimated 720 to 790 ps at LVT. The sequencer registers, one cycle ahead, which
+destination FIFOs will have space and whether the window will be full.
+
+Register ring
+-------------
+
+The ring is a chain of stations on ``ring_clk``, from ``ring_in`` to
+``ring_out``. Station 0 holds the subscriber lists and station 1 the status
+register. Each station is one register stage, so a frame that passes takes two
+``ring_clk`` cycles from ``ring_in`` to ``ring_out``. The frame format and what
+the master sees are given in the interface specification.
+
+A station that takes a command holds it in its command register and runs a
+four-phase handshake with ``clk`` through ``spm_sync`` on each side.
+
+1. The station raises its request and holds the command unchanged while the
+   request is high.
+2. The ``clk`` side sees the request, carries out the command once and raises
+   its acknowledge. If it sees the request fall before it has acted, it drops
+   the command and does not acknowledge.
+3. The station sees the acknowledge, forms the reply and lowers the request.
+4. The ``clk`` side sees the request low and lowers the acknowledge.
+
+The station is busy from taking a command until its reply has left and it has
+seen the acknowledge low. It refuses commands while busy, and also after a ring
+reset until it sees the acknowledge low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - station
+     - command
+     - ``clk`` side action
+   * - 0
+     - write
+     - the drain and write of Subscriber lists
+   * - 0
+     - read
+     - reads replica 0 into the entry register, which holds it for the reply
+   * - 1
+     - read
+     - loads the status word into the capture register, which holds it while
+       the acknowledge crosses
+   * - 1
+     - write
+     - one clear strobe, which clears every sticky flag whose written bit is 1
+
+The held command crosses as data that is stable while the request is high. Its
+path to ``clk`` is bounded by a maximum delay of one ``clk`` period and has no
+hold check.
+
+Through-bus
+-----------
+
+The DMA-to-L2 fill bus crosses the block from north to south in the spine. Its
+valid, 512 data bits and 64 sideband bits pass three ``clk`` register stages,
+and the 16-bit credit return passes three stages from south to north, so each
+direction has a latency of three cycles. The bus has no ready. Its stage count
+is fixed by its owner. Only the valid and credit stages are reset, by
+``fill_rst_n`` alone. Each data stage is clock-gated by the valid entering it.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - wrapper
+     - contains
+     - note
+   * - ``spm_bank_sram``
+     - ``fakeram_256x64``
+     - bank SRAM, 16.72 x 42 um
+   * - ``spm_sub_sram``
+     - ``fakeram7_256x32``
+     - subscriber replica, 8.36 x 42 um
+   * - ``spm_clock_gate``
+     - ``ICGx1_ASAP7_75t_R``
+     - test enable tied to ``scan_en``
+   * - ``spm_sync``
+     - two flip-flops, parameter ``WIDTH``
+     - scan flip-flops like any other register
+   * - ``spm_reset_sync``
+     - two flip-flops with asynchronous reset
+     - not on a scan chain
+
+The kit's behavioural SRAM models OR the written data into the old word. The
+project's simulations use models with a plain write, in which a write cycle also
+returns the old word. The read data is undefined after a cycle without a read,
+so the RTL never uses it then. The fakeram Liberty has a typical view only, so
+every figure that rests on it is an estimate.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The plan sized the partition from an estimate of 68,000 cells of 0.17 um2 and
+eight macros. Synthesis of the partition at 16 banks replaces that estimate,
+and both are shown. The synthesized area sets the outline until RTL freeze,
+when it is fixed from the measured areas. The top has not yet been
+synthesized, so its figures rest on the estimate of 30,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - quantity
+     - plan estimate, 8 banks
+     - synthesis, 16 banks
+   * - standard cells
+     - 68,000 x 0.17 um2 = 11,560 um2
+     - 54,715 cells, 7,623 um2
+   * - macros
+     - 8 x 16.72 x 42 um = 5,618 um2
+     - 16 x 16.72 x 42 um = 11,236 um2
+   * - core area at 62% utilization
+     - 17,178 / 0.62 = 27,706 um2
+     - 18,859 / 0.62 = 30,417 um2
+   * - core, 1.4 tall to 1 wide
+     - sqrt(27,706 / 1.4) = 140.7 um wide, 196.9 um tall
+     - sqrt(30,417 / 1.4) = 147.4 um wide, 206.4 um tall
+
+The core is snapped to 147.312 x 205.200 um (steps of 0.432 um across and
+2.16 um up), which gives 62.4% utilization and an aspect of 1.393. Margins of
+0.864 um east and west and 1.08 um north and south make the partition outline
+149.04 x 207.36 um. After placement the utilization is 67.9%, because scan
+flip-flops, spare cells, tap cells and port buffers add to the synthesized
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - top quantity
+     - derivation
+   * - die height
+     - 5 + 207.36 + 10 + 207.36 + 5 = 434.70 um (1,610 rows)
+   * - die width, 1.1 tall to 1 wide
+     - 434.70 / 1.1 = 395.17 um
+   * - spine width
+     - 395.17 - 2 x (5 + 149.04 + 1.08 halo) = 84.89 um
+   * - spine area
+     - 84.89 x 434.70 = 36,900 um2
+   * - top cells and SRAMs (estimate)
+     - 30,000 x 0.17 + 4 x 8.36 x 42 = 5,100 + 1,404 = 6,504 um2, 17.6% of
+       the spine
+
+The channels between each partition and the die edge are 5 um and the channel
+between the north and south partitions is 10 um, within the limit of 10 um. The
+spine holds the top's only rows. Its low fill leaves room for the through-bus
+and link repeaters.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 50
+
+   * - instance
+     - corner
+     - orientation
+     - core ports, link pins
+   * - ``u_part0``
+     - north-west
+     - R0
+     - west edge, east edge south half
+   * - ``u_part1``
+     - north-east
+     - MY
+     - east edge, west edge south half
+   * - ``u_part2``
+     - south-west
+     - MX
+     - west edge, east edge north half
+   * - ``u_part3``
+     - south-east
+     - R180
+     - east edge, west edge north half
+
+In its own R0 view a partition has its core ports on the west edge across the
+centre band, and its link, token return, clock, reset and scan pins on the east
+edge in the south half of the band. The four orientations put every partition's
+core ports on the die's west or east edge and its link pins on the edge that
+faces the spine, in the half nearer the die's centre.
+
+Partition interior
+~~~~~~~~~~~~~~~~~~
+
+A bank macro has its signal pins on one of its long edges (M4), with the clock,
+enable and address pins at one end. In the R0 view the 16 macros stand in four
+columns of four, two stacked from the north edge and two from the south edge in
+each column, so the banks form a north row (banks 0 to 7) and a south row
+(banks 8 to 15), each two macros deep. Columns 0 and 1 face each other across
+channel A and columns 2 and 3 across channel B, and columns 1 and 2 stand back
+to back in the middle. North macros are in R180 or MX and south macros in MY or
+R0, so that each pin edge faces its channel and the clock, enable and address
+pins face the centre band. Each channel holds the controllers of the eight
+banks around it, so that the merge and the byte merge sit beside the pins. The
+centre band holds the core port registers and the port crossbar at its middle,
+and the pending table, the up-link queue and the down-link input buffer towards
+the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - column x (lower left)
+     - 0.864, 57.780, 74.520 and 131.436 um
+   * - stacks y (lower left)
+     - south 1.104 and 43.104 um, north 122.280 and 164.280 um
+   * - channel width
+     - 57.780 - (0.864 + 16.72) = 40.2 um, 84 um tall at each edge
+   * - centre band
+     - 122.280 - 85.104 = 37.2 um tall, the full core wide
+   * - keep-out around a macro
+     - 1.08 um
+   * - core port pins
+     - 4 x 152 = 608 on M4, one per track, y 87.4 to 120.1 um
+   * - link, token return, clock, reset and scan pins
+     - 224 on M4, one per track, y 87.3 to 103.6 um on the east edge
+
+The core port pins take nearly every M4 track of the band's west edge. The
+longest grant loop runs from the centre registers to the outer macros of the
+stacks, and the write data paths to the far banks are the worst paths of the
+placed partition.
+
+A trial global route of this arrangement on M2 to M5 overflows on about 23% of
+the partition, on horizontal edges only. Every bank's read and write data must
+cross the partition from east to west, and the macros block M2 and M4, so only
+the centre band carries horizontal wires below M6. The arrangement is therefore
+still open. Two bank rows of four at 8 banks route without overflow in a trial
+of the same flow, and 16 macros turned by 90 degrees in rows with horizontal
+channels have not been tried.
+
+Spine and layers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - layer
+     - direction
+     - use
+   * - M1, M2
+     - rails
+     - standard-cell power at both levels
+   * - M2 to M5
+     - alternating
+     - partition signals, top signals in the spine
+   * - M4
+     - east-west
+     - partition pins, top core port pins
+   * - M5
+     - north-south
+     - partition power straps and supply pins, north-south bundles inside the
+       spine, top pins on the north and south edges
+   * - M6
+     - east-west
+     - top only, the eight update links from the partitions' pins into the
+       spine
+   * - M7
+     - north-south
+     - top only, north-south bundles across the spine and over the partitions'
+       inner strips
+   * - M8, M9
+     - east-west, north-south
+     - top power grid over the whole die
+
+The inner strip of a partition is the 20 um along its spine edge. The top
+owns M6 and M7 there. Elsewhere over the partitions these layers carry only
+the via stacks of the top's power grid.
+
+Just north of the centre about 1,170 nets cross north to south: the through-bus
+(577 forward and 16 credit bits), the two north down-links with their
+watermarks, the two north token returns, the lookup outputs of the two north
+partitions to the sequencer, the subscriber writes to the north replicas, and
+control.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - track supply just north of the centre
+     - derivation
+   * - M7 in the spine and inner strips
+     - (84.89 + 2 x 20) / 0.064 = 1,951 tracks
+   * - M5 in the spine
+     - 84.89 / 0.048 = 1,768 tracks
+   * - usable after power, taking 10% of each
+     - 0.9 x (1,951 + 1,768) = 3,347 tracks
+   * - demand
+     - about 1,170 nets, 35% of the usable tracks
+
+The top's pins on the north and south edges are on M5, 0.096 um apart. The 593
+through-bus pins at the north edge take 57 um and the about 720 at the south
+edge (through-bus out, credit in, ring, clocks, resets and scan) take 69 um,
+both within the spine's 84.89 um.
+
+Clocking
+--------
+
+Trees
+~~~~~
+
+The ``clk`` port is at the south edge at the spine. The top's tree runs north
+through the spine and feeds the top's own registers and the four partition
+clock pins. Each partition builds its own tree from its clock pin. The top
+balances each partition's clock pin as a sink with the partition's own mean
+insertion delay, taken from its timing model, so that the mean arrival at the
+partition's port registers matches the mean arrival at the top's registers
+within 20 ps. The ``ring_clk`` tree is small and serves the two ring stations
+and the ``ring_clk`` side of their synchronizers, near the south edge.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay does not eat into them. The port registers of each level must
+reach the clock within 40.7 ps (5% of the period) of that mean.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every link is registered on both sides of the partition boundary. The
+register-to-register path across a link has the period less the setup
+uncertainty, 813.8 - 25 = 788.8 ps, and carries no logic. It is split between
+the levels by the wire that each must drive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - estimate at SS
+     - partition side
+     - top side
+   * - register to pin, or pin to register
+     - within 30 um
+     - up to 100 um (centre crossbar to the pin)
+   * - clock-to-output or setup
+     - 50 ps or 25 ps
+     - 50 ps or 25 ps
+   * - buffered wire at about 1 ps per um
+     - 30 ps
+     - 100 ps
+   * - estimated use
+     - 80 ps
+     - 150 ps
+   * - budget
+     - 200 ps
+     - 588.8 ps
+
+The partition is therefore constrained with an input and output delay of
+588.8 ps on every link port (``up_*``, ``dn_*``, ``ret_*``), which leaves it
+200 ps. Its core ports take the top's core port budget (Port budgets in the
+integration notes) plus 25 ps for the edge channel and port buffer, that is
+350 ps in and out, which leaves 438.8 ps for the 74 um from the edge to the
+centre registers. ``rst_n``, ``scan_in`` and ``scan_out`` are budgeted like the
+links. ``scan_en`` gets one fifth of the period outside the partition and
+leaves the rest to the partition's enable tree. The top is timed with the
+partition's timing model, and the project's flat timing script checks the
+paths across the boundary.
+
+Tight paths
+~~~~~~~~~~~
+
+Two paths were expected to close with little margin: the bank merge (about
+810 ps at RVT, 650 ps at LVT) and token stamping after the subscriber read.
+SLVT cells are limited to 25% of the cells of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - partition after placement, slow corner, ideal clock
+     - worst setup slack
+     - SLVT share
+   * - before timing repair
+     - -77.1 ps
+     - 10.5%
+
+The worst paths run from the core port registers through the crossbar's write
+data select to the write data pins of the far banks, about 100 um away, where
+about 450 ps of the 822 ps path is wire and repeaters. Registering the write
+data and row at the bank, or selecting them one cycle earlier, takes that wire
+out of the SRAM's setup path. Timing repair has not yet run on these paths.
+
+Power
+-----
+
+The static drop limit is 3% per rail, shared between the levels because their
+drops add: 1% (6.3 mV) inside the partition and 2% (12.6 mV) in the top. Each
+256x64 macro is taken at 3 mW (4.8 mA) and each 256x32 macro at 2 mW (3.2 mA),
+so a partition's 16 macros draw 76.2 mA and the top's four 12.7 mA. Cell power
+comes from the activity of the sustained workload run.
+
+The partition grid has M1 and M2 rails and M5 straps of 0.12 um at a pitch of
+3.24 um over the whole core and the macros. The straps join the macros' M4
+supply bars and are the partition's VDD and VSS pins. They take about 12% of
+the M5 tracks. The top's grid has M1 and M2 rails and M5 straps in the spine
+and a mesh of M8 and M9 over the whole die, which reaches the partitions' M5
+straps through via stacks. It may take at most 10% of the M5 and M7 tracks in
+the spine, which the track count above assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - static drop
+     - limit
+     - result
+   * - partition, slow corner, default activity, no clock tree
+     - 1%
+     - 0.91% (estimate)
+   * - top
+     - 2%
+     - not run
+
+The partition's worst points are the row ends beside the macros of columns 1
+and 3, where the bank controllers crowd the pin edges. Halving the strap pitch
+from 6.48 um took the drop from 1.06% to 0.91%. More margin would need M3 and
+M4 straps in the channels.
+
+Test
+----
+
+Every register outside the reset synchronizers is a scan flip-flop. Chains are
+per clock domain, stitched by location after the first global placement. The
+scan ports are declared in the RTL, whose scan outputs are tied to 0 until
+stitching.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 40
+
+   * - level
+     - chains
+     - clock
+     - length
+   * - ``spm_partition``
+     - 2
+     - ``clk``
+     - 5,446 and 5,445 flip-flops after placement, spares included
+   * - ``khulna_spm``
+     - 2
+     - ``clk``
+     - about 4,400 flip-flops each (estimate)
+   * - ``khulna_spm``
+     - 1
+     - ``ring_clk``
+     - about 250 flip-flops (estimate)
+
+The top brings out 11 chains, with partition ``p`` on chains ``2p`` and
+``2p+1``, the top's ``clk`` chains on 8 and 9, and its ``ring_clk`` chain on
+10. Chains shift at 100 MHz, so the longest takes about 55 us per load. Clock
+gates take ``scan_en`` on their test enable. No chain ends on the first stage
+of a synchronizer, because that stage can capture an asynchronous input and
+must be followed by another scan flip-flop before the scan output. The scan
+flip-flop has only an inverted output, so a chain of odd length delivers its
+data inverted, and the scan shift simulation through every chain takes the
+parity of each chain from the stitching report.
+
+Spare cells
+-----------
+
+Spare gates and scan flip-flops take about 3% of the cell area of each level.
+Groups are placed one in every 30 um square that has room outside the macros'
+keep-outs, and more beside the logic that the B0 changes touch. The spare
+flip-flops sit on the clock net of the registers beside them, so the tree
+builder puts them on an existing leaf, and the chains take them in by location.
+Every spare input is tied low through the group's tie cell, and the tie nets
+are kept from repair.
+
+Each level has a base mix of cells, and every group of a level holds that mix
+repeated the same whole number of times, at least once, chosen so that the
+spare area comes nearest 3% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - base group
+     - partition
+     - top
+   * - gates
+     - 4 NAND2, 4 NOR2, 2 each of NAND3, NOR3, AOI21, OAI21, AOI22, AO22,
+       OA22, MAJ, OAI22, AND2, OR2 and XOR2, 4 INV, 2 BUF (38)
+     - 2 NAND2, 2 NOR2, one each of NAND3, NOR3, AOI21, OAI21, AOI22, OAI22,
+       AND2, OR2 and XOR2, 2 INV, one BUF (16)
+   * - scan flip-flops (``SDFHx1``, LVT)
+     - 4 in every group
+     - 1 in a square's group, 3 at the status register, 2 at the status
+       station
+   * - tie cell
+     - ``TIELOx1``
+     - ``TIELOx1``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - count
+     - partition, placed
+     - top, estimate
+   * - 3% of the cell area
+     - 0.03 x 9,023 = 271 um2
+     - 0.03 x 5,100 = 153 um2
+   * - 30 um squares with room
+     - 31 of the 5 x 7 = 35 squares over the core
+     - 3 x 15 = 45 over the spine
+   * - extra groups
+     - 16, one beside each bank's core-accept register
+     - 2, at the status register and at its ring station
+   * - repeats of the base mix
+     - 1
+     - 153 / (47 x 1.72) = 1.9, so 2
+   * - spare cells and area
+     - 47 groups, 2,021 cells, 270.7 um2 (3.0%)
+     - 47 groups, about 182 um2 (3.6%)
+
+The group at the status register has its flip-flops on the status register's
+``clk`` leaf. The group at the status station has its flip-flops on that
+station's ``ring_clk`` leaf and on the ``ring_clk`` chain, so at least one
+spare scan flip-flop stands there. The spare-cell listing of each level after
+placement gives every group with its place, cells, clock net and chain, and is
+checked against the B0 budgets below before the A0 database is frozen.
+
+B0 stepping
+-----------
+
+A0 tapes out without two changes, which B0 makes in metal only. Each change uses
+under 30 spare gates, adds or moves no cell, keeps the clock tree, and is a
+script on A0's routed database, proven equivalent to the changed RTL. The RTL
+change is a patch applied to a copy, and A0's RTL and scripts stay as they are.
+At every level B0's layers below M1 match A0's.
+
+Change a
+~~~~~~~~
+
+In B0 a bank's core-accept register is also cleared while its forwarded queue
+holds three or more writes. Because that register is loaded one cycle ahead, a
+bank takes no core access in a cycle that follows a cycle which started with
+three or more writes in its queue. Cores see their requests to that bank wait,
+and a core's ``core_req_ready`` falls once both of its request slots hold such
+requests. Three or more writes is the third bit of the bank's thermometer
+occupancy register, and the scan flip-flop holding it already gives its
+inverted value. Each bank therefore takes one AND2 in front of its core-accept
+register, 16 gates at 16 banks. Using the register's present value rather than
+its next value keeps the new gate off the merge path.
+
+Change b
+~~~~~~~~
+
+In B0 status bit 24 is a sticky flag, set in every cycle in which the sequencer
+has a head waiting and the window is full, and cleared by writing 1 like the
+other sticky flags. The flag and its capture bit are two spare flip-flops on
+the status register's ``clk`` leaf. A status read also loads the capture bit
+into bit 24 of the station's command register, which returns it in the reply.
+The clear needs the written bit 24 held stable on ``ring_clk`` while the
+request crosses. A0's status station keeps all 32 written bits in its command
+register, because a write reply returns them. Change b nevertheless keeps its
+own copy of the written bit in the spare scan flip-flop on the station's
+``ring_clk`` leaf, loaded when the station takes a command, so that the change
+does not rest on how synthesis shaped the command register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 10 44
+
+   * - change
+     - spare cells used
+     - gates
+     - A0 provides
+   * - a
+     - one AND2 per bank, from the group beside its core-accept register
+     - 16
+     - the thermometer occupancy register of each forwarded queue and the
+       core-accept register, both kept by name through synthesis, the spare
+       group beside each core-accept register, and at least 40 ps of setup
+       slack at that register
+   * - b, flag and capture
+     - NAND2, AND2, AOI21, NOR2, AOI22 and three INV, and two flip-flops,
+       from the status register's group
+     - 8
+     - the window-full and head-waiting nets of the sequencer, the capture load
+       and clear strobes, the status register's reset, and the spare group
+       there
+   * - b, ring side
+     - two AOI22 and four INV, and one flip-flop, from the status station's
+       group
+     - 6
+     - the station's take strobe, ``ring_in`` bit 24, the read-data load of
+       bit 24 of the command register, and the spare group with its
+       ``ring_clk`` flip-flop
+
+Change b uses 14 gates and three flip-flops. On the B0 RTL the ring bench run
+reads the flag after a window stall and clears it, and the backpressure run
+fills a bank queue to three. Port traffic has filled the window to at most 41
+in the backpressure run, so the window stall is reached in a build of the bench
+with a smaller window limit. The equivalence proof of each B0 layout against
+its patched RTL closes the changes.
+
+Protocol verification
+---------------------
+
+The ordering protocol is checked by two Murphi models in ``model/``, run by the
+Rumur model checker. ``make model`` generates the C
+checkers, compiles them with ``-O2 -mcx16``, runs them with a limit of 300 s
+each and fails on any error. It runs outside CI. Each model is also run in
+variants with one rule of the protocol removed or one timing changed, and each
+variant must report its counterexample. Idle queue slots and fields are left
+undefined, so that states that differ only in stale contents are not counted
+twice.
+
+Message model
+~~~~~~~~~~~~~
+
+``messages.m`` holds the protocol at the smallest size at which requests
+collide. Partitions 0 and 1 each make two single-byte stores to either byte of
+one two-byte word, and partition 2 only receives. The page starts with
+partitions 0 and 1 subscribed, and one subscriber write may change the bit of
+any partition. The model contains the local write, the pending table, the
+up-link, the subscriber lookup, the sequencer, the destination FIFOs, the
+watermark, the down-link with its input path, the merge with its byte mask, the
+retire rule, the token return and the drain step of subscriber writes. Rules
+fire in any order, so every interleaving of the units is covered. A message
+that its receiver does not expect is an error: a token return without a waiting
+entry or for an entry that has its token, a store forwarded to its own
+partition, or a queue overflow.
+
+Tokens are 3 bits wide and start two below the wrap, so that every run crosses
+it. The model cannot count cycles, so its sequencer stalls when the span from
+the oldest token held anywhere to the next token reaches 3. The design's bound
+comes from the window and the hold-off instead (Bounds on token age).
+
+The model checks that at quiet every copy holds, per byte, the latest-token
+store addressed to it, a store being addressed to exactly the partitions in the
+subscriber list when it is stamped. It also checks that no forwarded write
+overwrites a newer value, that serial comparison agrees with the stamping order
+after the wrap, and that no state other than the finished one is stuck.
+
+Merge model
+~~~~~~~~~~~
+
+``merge.m`` holds one bank of one partition, cycle by cycle. In each cycle the
+environment chooses a core request to the bank (none, a load or a single-byte
+store), a store from another partition arriving at the sequencer, the rotating
+priority when a local and a remote store are both ready, and whether another
+destination holds the local store back. The model contains the pending table,
+the up-link and lookup delay, the sequencer with its window, the destination
+FIFO, the down-link registers with credits, the watermark, the input buffer, the
+bank queue with its bypass, core priority with the hold-off, the token return
+registers and the timing of read-modify-write. Its timing is that of the store
+pipeline without the distribution register, and a variant adds that register.
+
+Besides the properties of the message model, it checks that the input buffer
+never overflows, that a bank queue head waits at most one cycle beyond the
+hold-off, and that from every state all stores can complete and the pending
+table can empty.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - item
+     - design
+     - message model
+     - merge model
+   * - stores
+     - unbounded
+     - 2 + 2
+     - 3 local + 3 remote
+   * - token width
+     - 12 bits
+     - 3 bits
+     - 4 bits
+   * - token window
+     - 64
+     - 3 (live span)
+     - 3
+   * - pending table
+     - 16
+     - 2
+     - 3
+   * - destination FIFO
+     - 8
+     - 1
+     - 2
+   * - down-link credits
+     - 6
+     - a path of 2
+     - 2
+   * - bank queue
+     - 4
+     - in the path
+     - 2
+   * - hold-off
+     - 16 cycles
+     - none
+     - 4 cycles
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - configuration
+     - result
+     - states
+     - time
+   * - message model
+     - pass
+     - 1,121,863
+     - 9 s
+   * - message model, retirement on the watermark only
+     - counterexample
+     - 11,584
+     - under 1 s
+   * - message model, subscriber write without the drain step
+     - counterexample
+     - 1,425
+     - under 1 s
+   * - message model, token return after the data
+     - counterexample
+     - 40,106
+     - under 1 s
+   * - merge model
+     - pass
+     - 1,824,153
+     - 83 s
+   * - merge model, with the distribution register
+     - pass
+     - 3,024,867
+     - 150 s
+   * - merge model, retirement on the watermark only
+     - counterexample
+     - 751,414
+     - 11 s
+   * - merge model, retirement checks the bank queue only
+     - counterexample
+     - 652,362
+     - 12 s
+   * - merge model, one more token return register
+     - counterexample
+     - 1,833,746
+     - 53 s
+   * - merge model, watermark used one cycle early
+     - counterexample
+     - 684,404
+     - 18 s
+
+Passing runs use four threads. Counterexample runs use one, so that the trace
+is a shortest one, and the state count is the number explored up to the error.
+
+Rules that the counterexamples give
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A pending entry retires only when no older forwarded write is in the
+  partition's down-link path (rule 1). Checking the bank queue alone is not
+  enough, because the older write can still be in the input register or the
+  input buffer when the entry's token and the watermark arrive.
+* The token return stays at least one cycle ahead of the data (Store and load
+  pipeline). One more register on the token return lets a write stamped in the
+  same cycle meet an entry without a token, which masks it although the write
+  is newer. One more register on the down-link path passes.
+* The retire logic uses the watermark registered in the partition together
+  with the down-link input register (Tokens).
+* A subscriber write waits until every store already looked up has been
+  stamped (Subscriber lists).
+
+Decisions taken in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The writer of the models had to settle points that the ordering rules left
+open. Each is now part of this specification.
+
+* The subscriber list that counts for a store is the one in force when the
+  store is stamped, so a subscriber write takes effect between two tokens.
+* The watermark is computed from registers and registered twice, at the top
+  and in the partition.
+* Merge, retirement and token return act on the state at the start of the
+  cycle.
+* The merge takes its write from the bank queue head, else the input buffer
+  head, else the input register. One write leaves the input buffer stage per
+  cycle, and exactly one credit is returned for it, registered in the
+  partition and again at the top before the counter counts it.
+* The core priority for the next cycle is registered, which with the second
+  cycle of a read-modify-write lets a head wait one cycle beyond the hold-off.
+* Destination FIFO space for stamping is taken from the count at the start of
+  the cycle.
+* A local store is visible from its grant. A forwarded read-modify-write takes
+  its mask in its first cycle and holds the bank in the next.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models leave out loads as data checks (a load only occupies the bank),
+full-word stores, more than one word, bank or page, the round robin among a
+partition's cores (the merge model offers at most one core request a cycle)
+and the subscriber SRAM read by the ring. The message model returns down-link
+credits at once and treats the up-link queue and the lookup input buffer as one
+queue. The merge model keeps the other destinations of a local store out of
+the token window. Neither model covers resets, the ring handshake or the
+through-bus, which the reset and ring bench runs cover. The token span of the
+full-size design is not model-checked and rests on Bounds on token age.
+
+Counterexamples as tests
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - counterexample
+     - sequence at the ports
+     - test
+   * - retirement on the watermark only, or on the bank queue only
+     - Core 4 (partition 1) stores byte 0 of a word in cycle 0 and core 0
+       (partition 0) stores it in cycle 1, so that partition 1's store is
+       stamped first. Cores 1 to 3 load the same bank back to back until the
+       hold-off lets the forwarded write in. After quiet, loads from cores 0
+       and 4 must both return partition 0's byte. A variant has single loads
+       in cycles 9 and 10 only.
+     - races
+   * - subscriber write without the drain step
+     - A store waits at the sequencer behind a full destination FIFO while a
+       ring write adds partition 2. A second store to the word, sent after the
+       ring reply, must end in all three copies, and status bit 20 must be
+       set.
+     - ring
+   * - token return one register late
+     - Cores 0 and 4 store byte 0 of one word in the same cycle with no other
+       traffic, repeated with the rotating priority at each of its positions.
+       After quiet partitions 0 and 1 must agree.
+     - races
+   * - watermark used one cycle early
+     - Needs a credit stall on the down-link with six writes in flight, which
+       is hard to reach at full size.
+     - planned, an assertion in the partition that no forwarded write older
+       than a retiring pending head is in its down-link path
