@@ -24,28 +24,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8138, "target_ns": 0.8138},
-    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "fill_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fill_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tb_khulna_spm",
-    "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram7_256x32.v", "tb/tb_khulna_spm.sv"],
+    "files": [
+      "tb/spm_ref_model.sv",
+      "tb/tb_khulna_spm.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=races",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=reset_fabric",
+      "+test=reset_ring",
+      "+test=reset_fill",
+      "+test=long_stream",
+      "+test=message_cases",
+      "+test=merge_cases"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/spm_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/khulna_spm.sdc"]},
-  "goal": {"figure": "bench_accesses_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/khulna_spm.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accesses_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

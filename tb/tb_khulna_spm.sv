@@ -1,0 +1,1580 @@
+`timescale 1ns/1ps
+
+module tb_khulna_spm;
+  import spm_ref_pkg::*;
+
+  localparam int SCAN_CHAINS = 11;
+  localparam int NORMAL = 0;
+  localparam int READBACK = 1;
+  localparam int PROBE = 2;
+  localparam int RING_TIMEOUT = 400;
+  localparam longint REQUEST_TIMEOUT = 5000;
+
+  // ports
+  logic clk = 0;
+  logic ring_clk = 0;
+  logic rst_n = 0;
+  logic ring_rst_n = 0;
+  logic fill_rst_n = 0;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+  logic [CORES-1:0] core_req_valid = '0;
+  wire [CORES-1:0] core_req_ready;
+  logic [CORES-1:0] core_req_write = '0;
+  logic [CORES*AW-1:0] core_req_addr = '0;
+  logic [CORES*64-1:0] core_req_wdata = '0;
+  logic [CORES*8-1:0] core_req_strb = '0;
+  wire [CORES-1:0] core_rsp_valid;
+  wire [CORES*64-1:0] core_rsp_rdata;
+  logic fill_in_valid = 0;
+  logic [511:0] fill_in_data = '0;
+  logic [63:0] fill_in_side = '0;
+  wire [15:0] fill_credit_out;
+  wire fill_out_valid;
+  wire [511:0] fill_out_data;
+  wire [63:0] fill_out_side;
+  logic [15:0] fill_credit_in = '0;
+  logic ring_in_valid = 0;
+  logic [47:0] ring_in_data = '0;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+
+  khulna_spm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .fill_rst_n(fill_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .core_req_valid(core_req_valid),
+    .core_req_ready(core_req_ready),
+    .core_req_write(core_req_write),
+    .core_req_addr(core_req_addr),
+    .core_req_wdata(core_req_wdata),
+    .core_req_strb(core_req_strb),
+    .core_rsp_valid(core_rsp_valid),
+    .core_rsp_rdata(core_rsp_rdata),
+    .fill_in_valid(fill_in_valid),
+    .fill_in_data(fill_in_data),
+    .fill_in_side(fill_in_side),
+    .fill_credit_out(fill_credit_out),
+    .fill_out_valid(fill_out_valid),
+    .fill_out_data(fill_out_data),
+    .fill_out_side(fill_out_side),
+    .fill_credit_in(fill_credit_in),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  spm_ref_model model = new();
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  bit trace = 0;
+  real period_ns = 0.8138;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  function automatic void info(string text);
+    $display("INFO %0t cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #10 ring_clk = ~ring_clk;
+  end
+
+  // core requests
+  typedef struct {
+    bit write;
+    int addr;
+    logic [7:0] strb;
+    logic [63:0] data;
+    longint at;
+    int kind;
+    int id;
+  } request_t;
+
+  typedef struct {
+    bit write;
+    int addr;
+    longint hs;
+    int index;
+    int kind;
+    int id;
+  } accepted_t;
+
+  request_t waiting[CORES][$];
+  request_t shown[CORES];
+  bit presented[CORES];
+  bit withdraw[CORES];
+  accepted_t accepted[CORES][$];
+  int next_id = 1;
+  longint hs_at[int];
+  longint rsp_at[int];
+  logic [63:0] rsp_data[int];
+  int stores_seen = 0;
+
+  // fabric reset tracking
+  bit fabric_live = 0;
+  longint reset_low_edge = -1;
+  longint reset_high_edge = -1;
+  bit ready_seen[CORES];
+
+  // throughput window
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_access[PARTS];
+  longint window_out[PARTS];
+  longint window_in[PARTS];
+
+  function automatic int issue(int core, bit write, int addr, logic [7:0] strb, logic [63:0] data,
+                               longint at = 0, int kind = NORMAL);
+    request_t r;
+    r.write = write;
+    r.addr = addr;
+    r.strb = strb;
+    r.data = data;
+    r.at = at;
+    r.kind = kind;
+    r.id = next_id++;
+    waiting[core].push_back(r);
+    return r.id;
+  endfunction
+
+  function automatic void load(int core, int addr, longint at = 0, int kind = NORMAL);
+    void'(issue(core, 0, addr, '0, '0, at, kind));
+  endfunction
+
+  function automatic void store(int core, int addr, logic [7:0] strb, logic [63:0] data, longint at = 0);
+    void'(issue(core, 1, addr, strb, data, at, NORMAL));
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int i = 0; i < CORES; i++)
+      waiting[i].delete();
+  endfunction
+
+  function automatic bit core_idle(int i);
+    return waiting[i].size() == 0 && !presented[i] && accepted[i].size() == 0;
+  endfunction
+
+  function automatic bit quiet();
+    for (int i = 0; i < CORES; i++)
+      if (waiting[i].size() != 0 || presented[i] || accepted[i].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void accept(int i, longint now);
+    accepted_t a;
+    int part;
+    logic [3:0] destinations;
+    part = i / 4;
+    a.write = shown[i].write;
+    a.addr = shown[i].addr;
+    a.hs = now;
+    a.kind = shown[i].kind;
+    a.id = shown[i].id;
+    a.index = -1;
+    if (a.write) begin
+      a.index = model.add_store(part, i % 4, now, a.addr, shown[i].strb, shown[i].data);
+      stores_seen++;
+    end
+    if (a.kind != NORMAL)
+      hs_at[a.id] = now;
+    accepted[i].push_back(a);
+    if (trace)
+      info($sformatf("core %0d %s word 0x%03x strb %02x data %016x", i, a.write ? "store" : "load", a.addr,
+                     shown[i].strb, shown[i].data));
+
+    if (now >= window_start && now < window_end) begin
+      window_access[part]++;
+      if (a.write) begin
+        destinations = model.sub_reach[page_of(a.addr)] & ~(4'b1 << part);
+        if (destinations != 0)
+          window_out[part]++;
+        for (int q = 0; q < PARTS; q++)
+          if (destinations[q])
+            window_in[q]++;
+      end
+    end
+  endfunction
+
+  function automatic void respond(int i, longint now, logic [63:0] data);
+    accepted_t a;
+    if (accepted[i].size() == 0) begin
+      fail($sformatf("core %0d response with no request outstanding", i));
+      return;
+    end
+    a = accepted[i].pop_front();
+    if (trace)
+      info($sformatf("core %0d response %016x to the %s of cycle %0d", i, data, a.write ? "store" : "load", a.hs));
+    if (now < a.hs + 3)
+      fail($sformatf("core %0d response in cycle %0d after its handshake, before cycle 3", i, now - a.hs));
+    if (a.kind == PROBE && a.write && now != a.hs + 3)
+      fail($sformatf("core %0d uncontended store answered in cycle %0d, not 3", i, now - a.hs));
+    if (a.kind != NORMAL) begin
+      rsp_at[a.id] = now;
+      rsp_data[a.id] = data;
+    end
+    if (a.write) begin
+      if (data !== 64'h0)
+        fail($sformatf("core %0d store response data %016x, not 0", i, data));
+      model.store_done(a.addr, a.index, now);
+    end else begin
+      if (!model.check_load(i / 4, i % 4, a.hs, now, a.addr, data))
+        fail(model.why);
+      if (a.kind == READBACK)
+        model.readback[i / 4][a.addr] = data;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    longint now;
+    now = cycle;
+    cycle <= cycle + 1;
+
+    // reset edges as sampled
+    if (rst_n !== 1'b1) begin
+      if (reset_low_edge < 0 || reset_high_edge >= 0) begin
+        reset_low_edge = now;
+        reset_high_edge = -1;
+      end
+    end else if (reset_low_edge >= 0 && reset_high_edge < 0) begin
+      reset_high_edge = now;
+      for (int i = 0; i < CORES; i++)
+        ready_seen[i] = 0;
+    end
+
+    for (int i = 0; i < CORES; i++) begin
+      bit in_reset;
+      in_reset = reset_low_edge >= 0 && reset_high_edge < 0;
+
+      if (in_reset && now >= reset_low_edge + 6 && core_req_ready[i] !== 1'b0)
+        fail($sformatf("core %0d ready is %b in cycle %0d of fabric reset", i, core_req_ready[i], now - reset_low_edge));
+      if (in_reset && now >= reset_low_edge + 6 && fabric_live && core_rsp_valid[i] !== 1'b0)
+        fail($sformatf("core %0d response valid is %b in cycle %0d of fabric reset", i, core_rsp_valid[i], now - reset_low_edge));
+      if (reset_high_edge >= 0 && core_req_ready[i] === 1'b1)
+        ready_seen[i] = 1;
+      if (reset_high_edge >= 0 && now == reset_high_edge + 16 && !ready_seen[i])
+        fail($sformatf("core %0d ready still low 16 cycles after fabric reset", i));
+
+      if (fabric_live) begin
+        if (core_rsp_valid[i] === 1'b1)
+          respond(i, now, core_rsp_rdata[i*64 +: 64]);
+        else if (core_rsp_valid[i] !== 1'b0)
+          fail($sformatf("core %0d response valid is %b", i, core_rsp_valid[i]));
+        if (!in_reset && core_req_ready[i] !== 1'b0 && core_req_ready[i] !== 1'b1)
+          fail($sformatf("core %0d ready is %b", i, core_req_ready[i]));
+        if (accepted[i].size() != 0 && now == accepted[i][0].hs + REQUEST_TIMEOUT)
+          fail($sformatf("core %0d request from cycle %0d has no response", i, accepted[i][0].hs));
+      end
+
+      if (presented[i] && core_req_valid[i] && core_req_ready[i] === 1'b1) begin
+        if (in_reset && now >= reset_low_edge + 6)
+          fail($sformatf("core %0d request accepted during fabric reset", i));
+        accept(i, now);
+        presented[i] = 0;
+      end
+
+      // a request not yet accepted may be taken back
+      if (withdraw[i]) begin
+        presented[i] = 0;
+        withdraw[i] = 0;
+      end
+
+      if (!presented[i] && waiting[i].size() != 0 && waiting[i][0].at <= now + 1) begin
+        shown[i] = waiting[i].pop_front();
+        presented[i] = 1;
+        core_req_valid[i] <= 1'b1;
+        core_req_write[i] <= shown[i].write;
+        core_req_addr[i*AW +: AW] <= shown[i].addr[AW-1:0];
+        core_req_wdata[i*64 +: 64] <= shown[i].write ? shown[i].data : {$urandom, $urandom};
+        core_req_strb[i*8 +: 8] <= shown[i].write ? shown[i].strb : 8'($urandom);
+      end else if (!presented[i]) begin
+        core_req_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!quiet())
+      fail($sformatf("requests still outstanding after %0d cycles", limit));
+  endtask
+
+  task automatic wait_until(longint edge_index);
+    while (cycle < edge_index)
+      @(posedge clk);
+  endtask
+
+  // through-bus traffic and check
+  bit fill_traffic = 0;
+  bit fill_live = 0;
+  bit fill_force = 0;
+  longint fill_low_edge = -1;
+  longint fill_high_edge = -1;
+  longint fill_beats = 0;
+  longint fill_lost = 0;
+
+  always @(posedge clk) begin
+    longint now;
+    bit gray;
+    now = cycle;
+
+    if (fill_rst_n !== 1'b1) begin
+      if (fill_low_edge < 0 || fill_high_edge >= 0) begin
+        fill_low_edge = now;
+        fill_high_edge = -1;
+      end
+    end else if (fill_low_edge >= 0 && fill_high_edge < 0) begin
+      fill_high_edge = now;
+    end
+
+    // beats in flight may vanish as the reset acts, and beats presented in the
+    // cycle of the release and the one after may be dropped
+    gray = fill_low_edge >= 0 && ((now >= fill_low_edge + 1 && now <= fill_low_edge + 2) ||
+                                  (fill_high_edge >= 0 && now >= fill_high_edge + 3 && now <= fill_high_edge + 4));
+
+    if (fill_live) begin
+      if (gray) begin
+        if (fill_out_valid !== 1'b0 &&
+            !(fill_out_valid === 1'b1 && model.fill_valid[2] === 1'b1 &&
+              fill_out_data === model.fill_data[2] && fill_out_side === model.fill_side[2]))
+          fail("through-bus beat corrupted while its reset acts");
+        if (fill_out_valid !== 1'b1 && model.fill_valid[2] === 1'b1)
+          fill_lost++;
+        if (fill_credit_out !== 16'h0 && fill_credit_out !== model.fill_credit[2])
+          fail("through-bus credit corrupted while its reset acts");
+      end else begin
+        if (fill_out_valid !== model.fill_valid[2])
+          fail($sformatf("through-bus valid %b, expected %b", fill_out_valid, model.fill_valid[2]));
+        else if (fill_out_valid === 1'b1 &&
+                 (fill_out_data !== model.fill_data[2] || fill_out_side !== model.fill_side[2]))
+          fail("through-bus beat data differs from the beat sent three cycles before");
+        if (fill_credit_out !== model.fill_credit[2])
+          fail($sformatf("through-bus credit %04x, expected %04x", fill_credit_out, model.fill_credit[2]));
+        if (fill_out_valid === 1'b1)
+          fill_beats++;
+      end
+    end
+
+    model.fill_step(fill_rst_n !== 1'b1, fill_in_valid, fill_in_data, fill_in_side, fill_credit_in);
+
+    if (fill_traffic) begin
+      logic [511:0] data;
+      fill_in_valid <= fill_force || ($urandom_range(0, 2) != 0);
+      for (int k = 0; k < 16; k++)
+        data[32*k +: 32] = $urandom;
+      fill_in_data <= data;
+      fill_in_side <= {$urandom, $urandom};
+      fill_credit_in <= 16'($urandom & $urandom);
+    end else begin
+      fill_in_valid <= 1'b0;
+      fill_credit_in <= 16'h0;
+    end
+  end
+
+  // register ring
+  logic [47:0] ring_seen[$];
+  realtime ring_seen_at[$];
+  int ring_reply_cycles = 0;
+  bit ring_live = 0;
+  bit ring_lock = 0;
+  longint ring_cycle = 0;
+  longint ring_low_edge = -1;
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_low_edge < 0)
+        ring_low_edge = ring_cycle;
+      if (ring_cycle >= ring_low_edge + 4 && ring_out_valid !== 1'b0)
+        fail($sformatf("ring output valid is %b during ring reset", ring_out_valid));
+    end else begin
+      ring_low_edge = -1;
+      if (trace && (ring_in_valid || ring_out_valid))
+        info($sformatf("ring in %b %012x out %b %012x", ring_in_valid, ring_in_data, ring_out_valid, ring_out_data));
+      if (ring_live) begin
+        if (ring_out_valid === 1'b1) begin
+          ring_seen.push_back(ring_out_data);
+          ring_seen_at.push_back($realtime);
+        end
+        else if (ring_out_valid !== 1'b0)
+          fail($sformatf("ring output valid is %b", ring_out_valid));
+      end
+    end
+  end
+
+  function automatic logic [47:0] ring_frame(bit write, int station, int index, logic [31:0] data);
+    return {1'b0, write, 1'b0, 4'(station), 8'(index), 1'b0, data};
+  endfunction
+
+  task automatic ring_take();
+    while (ring_lock)
+      @(posedge ring_clk);
+    ring_lock = 1;
+  endtask
+
+  task automatic ring_give();
+    ring_lock = 0;
+  endtask
+
+  // commands go out back to back and every refused one is sent again
+  task automatic ring_batch(input logic [47:0] commands[$], output logic [31:0] results[$],
+                            output int refusals, output int passed);
+    int todo[$];
+    int out[$];
+    int waited;
+    realtime sent_at[int];
+
+    ring_take();
+    results = {};
+    refusals = 0;
+    passed = 0;
+    foreach (commands[k]) begin
+      results.push_back('0);
+      todo.push_back(k);
+    end
+
+    // ring inputs change at the falling edge, clear of the sampling edge
+    while (todo.size() != 0) begin
+      foreach (todo[j]) begin
+        @(negedge ring_clk);
+        ring_in_valid = 1'b1;
+        ring_in_data = commands[todo[j]];
+        sent_at[todo[j]] = $realtime + 10.0;
+      end
+      @(negedge ring_clk);
+      ring_in_valid = 1'b0;
+      ring_in_data = '0;
+
+      out = todo;
+      todo = {};
+      waited = 0;
+      while (out.size() != 0 && waited < RING_TIMEOUT) begin
+        @(posedge ring_clk);
+        waited++;
+        while (ring_seen.size() != 0) begin
+          logic [47:0] frame;
+          realtime seen_at;
+          int found;
+          int k;
+          frame = ring_seen.pop_front();
+          seen_at = ring_seen_at.pop_front();
+          found = -1;
+          foreach (out[j])
+            if (found < 0 && {commands[out[j]][46], commands[out[j]][44:33]} == {frame[46], frame[44:33]})
+              found = j;
+          if (found < 0) begin
+            fail($sformatf("ring frame %012x matches no command", frame));
+            continue;
+          end
+          k = out[found];
+          out.delete(found);
+          if (!frame[47]) begin
+            passed++;
+            results[k] = frame[31:0];
+            if (frame !== commands[k])
+              fail($sformatf("ring frame %012x to an unknown station came back as %012x", commands[k], frame));
+          end else if (frame[45]) begin
+            refusals++;
+            todo.push_back(k);
+            if (frame !== (commands[k] | {1'b1, 1'b0, 1'b1, 45'h0}))
+              fail($sformatf("refused frame %012x differs from its command %012x", frame, commands[k]));
+          end else begin
+            results[k] = frame[31:0];
+            ring_reply_cycles = int'((seen_at - sent_at[k]) / 20.0 + 0.5);
+            if (frame[32] !== 1'b0)
+              fail($sformatf("ring reply %012x sets the reserved bit", frame));
+            if (commands[k][46] && frame[31:0] !== commands[k][31:0])
+              fail($sformatf("ring write reply carries %08x, written %08x", frame[31:0], commands[k][31:0]));
+          end
+        end
+      end
+      if (out.size() != 0) begin
+        fail($sformatf("ring: %0d commands got no reply within %0d ring cycles", out.size(), RING_TIMEOUT));
+        break;
+      end
+    end
+    ring_give();
+  endtask
+
+  task automatic ring_read(int station, int index, output logic [31:0] data);
+    logic [47:0] commands[$];
+    logic [31:0] results[$];
+    int refusals;
+    int passed;
+    commands.push_back(ring_frame(0, station, index, '0));
+    ring_batch(commands, results, refusals, passed);
+    data = results[0];
+  endtask
+
+  task automatic ring_write(int station, int index, logic [31:0] data);
+    logic [47:0] commands[$];
+    logic [31:0] results[$];
+    int refusals;
+    int passed;
+    commands.push_back(ring_frame(1, station, index, data));
+    ring_batch(commands, results, refusals, passed);
+  endtask
+
+  task automatic read_status(output logic [31:0] status, input bit idle = 0);
+    ring_read(1, 0, status);
+    if (!model.check_status(status, idle))
+      fail(model.why);
+  endtask
+
+  task automatic write_subscribers(int page, logic [3:0] mask, bit in_flight = 0);
+    logic [31:0] entry;
+    entry = {$urandom_range(0, 32'h0fffffff), mask};
+    if (in_flight)
+      model.set_subscribers(page, entry, 1);
+    ring_write(0, page, entry);
+    if (in_flight)
+      model.subscribers_changed(page, cycle);
+    else
+      model.set_subscribers(page, entry, 0);
+  endtask
+
+  // drain, then read every word written since the last check from every copy
+  task automatic settle_all(string label);
+    logic [31:0] status;
+    int polls;
+    int words[$];
+    int failed;
+
+    wait_quiet();
+    wait_cycles(40);
+    for (polls = 0; polls < 20; polls++) begin
+      read_status(status);
+      if (status[7:0] == 0 && status[11:8] == 0)
+        break;
+      wait_cycles(50);
+    end
+    if (polls == 20)
+      fail($sformatf("%s: fabric has not drained, status %08x", label, status));
+    wait_cycles(40);
+
+    foreach (model.touched[addr])
+      words.push_back(addr);
+    foreach (words[k])
+      for (int q = 0; q < PARTS; q++)
+        load(4 * q + k % 4, words[k], 0, READBACK);
+    wait_quiet();
+
+    failed = 0;
+    foreach (words[k])
+      if (!model.settle(words[k])) begin
+        failed++;
+        fail($sformatf("%s: %s", label, model.why));
+      end
+    model.settle_subscribers();
+    info($sformatf("%s: %0d words settled, %0d wrong", label, words.size(), failed));
+  endtask
+
+  // reset sequences
+  task automatic fabric_reset_pulse(int hold_cycles);
+    #(period_ns * 0.31);
+    rst_n = 0;
+    info("fabric reset asserted");
+    wait_cycles(hold_cycles);
+    #(period_ns * 0.43);
+
+    // whatever was in flight is lost or lands partly
+    for (int i = 0; i < CORES; i++)
+      accepted[i].delete();
+    model.fabric_reset();
+    rst_n = 1;
+    info("fabric reset released");
+  endtask
+
+  task automatic initial_reset();
+    fabric_live = 0;
+    rst_n = 0;
+    ring_rst_n = 0;
+    fill_rst_n = 0;
+    wait_cycles(20);
+    #(period_ns * 0.37);
+    rst_n = 1;
+    @(negedge clk);
+    fill_rst_n = 1;
+    @(posedge ring_clk);
+    #(4.1);
+    ring_rst_n = 1;
+    fabric_live = 1;
+    repeat (10) @(posedge ring_clk);
+    ring_live = 1;
+    fill_live = 1;
+    for (int i = 0; i < CORES; i++)
+      if (core_req_ready[i] !== 1'b1)
+        fail($sformatf("core %0d not ready after reset", i));
+  endtask
+
+  // traffic helpers
+  function automatic logic [63:0] random_word();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic logic [7:0] random_strobe(int full_percent);
+    logic [7:0] strb;
+    if ($urandom_range(0, 99) < full_percent)
+      return 8'hff;
+    strb = 8'($urandom);
+    if (strb == 8'hff || strb == 8'h00)
+      strb = 8'h01 << $urandom_range(0, 7);
+    return strb;
+  endfunction
+
+  // core c owns the words of pages first..first+count-1 whose (page + bank) % 4 == c % 4,
+  // with partitions separated by page group
+  function automatic void random_traffic(int pages_first, int pages_per_part, int count, int store_percent);
+    for (int i = 0; i < CORES; i++) begin
+      int part;
+      int c;
+      part = i / 4;
+      c = i % 4;
+      for (int k = 0; k < count; k++) begin
+        int bank;
+        int page;
+        bank = $urandom_range(0, NUM_BANKS - 1);
+        if ($urandom_range(0, 99) < store_percent) begin
+          page = pages_first + part * pages_per_part + 4 * $urandom_range(0, pages_per_part / 4 - 1) + ((c - bank) & 3);
+          store(i, word_at(page, bank), $urandom_range(0, 19) == 0 ? 8'h00 : random_strobe(60), random_word());
+        end else begin
+          page = pages_first + $urandom_range(0, PARTS * pages_per_part - 1);
+          load(i, word_at(page, bank));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void refresh_owned(int pages_first, int pages_per_part);
+    for (int i = 0; i < CORES; i++)
+      for (int j = 0; j < pages_per_part; j++)
+        for (int bank = 0; bank < NUM_BANKS; bank++)
+          if (((j + bank) & 3) == i % 4)
+            store(i, word_at(pages_first + (i / 4) * pages_per_part + j, bank), 8'hff, random_word());
+  endfunction
+
+  task automatic program_pages(int first, int count, logic [3:0] mask);
+    for (int p = first; p < first + count; p++)
+      write_subscribers(p, mask);
+  endtask
+
+  // workload
+  task automatic test_workload();
+    int warmup;
+    int length;
+    real accesses;
+    real out_rate;
+    real in_rate;
+
+    // page group g (pages 4g..4g+3) is written by partition g and read by g and g+1
+    for (int g = 0; g < PARTS; g++)
+      program_pages(4 * g, 4, (4'b1 << g) | (4'b1 << ((g + 1) % PARTS)));
+    fill_traffic = 1;
+
+    // neighbouring partitions use opposite halves of the banks and each core two
+    // banks of its half, so the four core accesses and the forwarded write of a
+    // partition always meet distinct banks, partial stores included
+    warmup = 300;
+    length = 2000;
+    for (int i = 0; i < CORES; i++) begin
+      int part;
+      int c;
+      part = i / 4;
+      c = i % 4;
+      for (int k = 0; k < warmup + length + 400; k++) begin
+        int bank;
+        int group;
+        bank = (part % 2) * (NUM_BANKS / 2) + (NUM_BANKS / 8) * c + k % (NUM_BANKS / 8);
+        if ((k + c) % 4 == 0) begin
+          store(i, word_at(4 * part + (k / 8) % 4, bank), random_strobe(70), random_word());
+        end else begin
+          group = $urandom_range(0, 1) ? part : (part + PARTS - 1) % PARTS;
+          load(i, word_at(4 * group + $urandom_range(0, 3), bank));
+        end
+      end
+    end
+
+    for (int q = 0; q < PARTS; q++) begin
+      window_access[q] = 0;
+      window_out[q] = 0;
+      window_in[q] = 0;
+    end
+    window_start = cycle + warmup;
+    window_end = window_start + length;
+    wait_until(window_end);
+    stop_traffic();
+    settle_all("workload");
+
+    accesses = 0;
+    out_rate = 0;
+    in_rate = 0;
+    for (int q = 0; q < PARTS; q++) begin
+      accesses += window_access[q];
+      out_rate += window_out[q];
+      in_rate += window_in[q];
+      info($sformatf("partition %0d: %0d accesses, %0d forwarded out, %0d forwarded in over %0d cycles",
+                     q, window_access[q], window_out[q], window_in[q], length));
+    end
+    $display("FIGURE accesses_per_cycle %0.3f", accesses / (PARTS * length));
+    $display("FIGURE forwarded_out_per_cycle %0.3f", out_rate / (PARTS * length));
+    $display("FIGURE forwarded_in_per_cycle %0.3f", in_rate / (PARTS * length));
+
+    // a store in every cycle to one bank, a stride vector, while the other
+    // cores load three other banks
+    for (int i = 0; i < CORES; i++) begin
+      int part;
+      int c;
+      part = i / 4;
+      c = i % 4;
+      for (int k = 0; k < 800; k++)
+        if (c == 0)
+          store(i, word_at(4 * part + k % 4, (part % 2) * (NUM_BANKS / 2) + 3), random_strobe(100), random_word());
+        else
+          load(i, word_at(4 * part + $urandom_range(0, 3), (part % 2) * (NUM_BANKS / 2) + c - 1));
+    end
+    for (int q = 0; q < PARTS; q++) begin
+      window_access[q] = 0;
+      window_out[q] = 0;
+      window_in[q] = 0;
+    end
+    window_start = cycle + 100;
+    window_end = window_start + 500;
+    wait_until(window_end);
+    stop_traffic();
+    settle_all("stores to one bank");
+    for (int q = 0; q < PARTS; q++) begin
+      info($sformatf("partition %0d, stores to one bank: %0d accesses, %0d forwarded out, %0d forwarded in over 500 cycles",
+                     q, window_access[q], window_out[q], window_in[q]));
+      if (window_access[q] < 4 * 500 * 95 / 100 || window_out[q] < 500 * 95 / 100)
+        fail($sformatf("partition %0d sustains %0d stores to one bank in 500 cycles", q, window_out[q]));
+    end
+  endtask
+
+  // forward latency
+  task automatic test_latency();
+    logic [63:0] value[160];
+    int worst;
+    int next_word;
+    string kinds[3];
+
+    kinds[0] = "full";
+    kinds[1] = "one-byte";
+    kinds[2] = "half-word";
+    program_pages(0, 10, 4'hf);
+    for (int w = 0; w < 160; w++) begin
+      value[w] = random_word();
+      store(4 * (w % 4) + 3, w, 8'hff, value[w]);
+    end
+    settle_all("latency set-up");
+
+    worst = 0;
+    next_word = 0;
+    for (int kind = 0; kind < 3; kind++)
+      for (int source = 0; source < PARTS; source++) begin
+        int destination;
+        int latency;
+        int first_probe;
+        bit seen_new[int];
+        int answered[int];
+        destination = (source + 1) % PARTS;
+        for (int offset = 4; offset <= 14; offset++) begin
+          int w;
+          int store_id;
+          int load_id;
+          logic [7:0] strb;
+          logic [63:0] data;
+          logic [63:0] got;
+          longint start;
+          bit is_new;
+          bit is_old;
+
+          w = next_word;
+          next_word++;
+          strb = kind == 0 ? 8'hff : kind == 1 ? 8'h01 << (offset % 8) : (offset % 2 ? 8'hf0 : 8'h0f);
+          data = ~value[w];
+          wait_cycles(2);
+          store_id = issue(4 * source, 1, w, strb, data, 0, PROBE);
+          while (!hs_at.exists(store_id))
+            @(posedge clk);
+          start = hs_at[store_id];
+          load_id = issue(4 * destination + 1, 0, w, '0, '0, start + offset, PROBE);
+          while (!rsp_at.exists(load_id))
+            @(posedge clk);
+          got = rsp_data[load_id];
+          is_new = 1;
+          is_old = 1;
+          for (int b = 0; b < 8; b++)
+            if (strb[b]) begin
+              if (got[8*b +: 8] !== data[8*b +: 8])
+                is_new = 0;
+              if (got[8*b +: 8] !== value[w][8*b +: 8])
+                is_old = 0;
+            end
+          if (!is_new && !is_old)
+            fail($sformatf("latency probe word 0x%03x read %016x, neither old %016x nor new %016x",
+                           w, got, value[w], data));
+          seen_new[int'(hs_at[load_id] - start)] = is_new;
+          answered[int'(hs_at[load_id] - start)] = int'(rsp_at[load_id] - start);
+          for (int b = 0; b < 8; b++)
+            if (strb[b])
+              value[w][8*b +: 8] = data[8*b +: 8];
+          wait_cycles(30);
+        end
+
+        // a probe answered in cycle r read the bank in cycle r - 2, so the
+        // write closed at r - 3 at the latest
+        latency = 99;
+        first_probe = 99;
+        for (int offset = 14; offset >= 0; offset--)
+          if (seen_new.exists(offset)) begin
+            if (!seen_new[offset])
+              break;
+            first_probe = offset;
+            latency = answered[offset] - 3;
+          end
+        info($sformatf("%s store from partition %0d to %0d: first returning probe %0d, bank write in cycle %0d",
+                       kinds[kind], source, destination, first_probe, latency));
+        if (latency > worst)
+          worst = latency;
+      end
+    // the hold-off bounds how long core accesses can keep a forwarded write out
+    for (int source = 0; source < PARTS; source++) begin
+      int destination;
+      int addr;
+      int store_id;
+      longint start;
+      int first_new;
+      destination = (source + 2) % PARTS;
+      addr = word_at(9, 4 + source);
+      wait_cycles(20);
+      start = cycle + 10;
+      for (int t = 0; t < 60; t++) begin
+        for (int c = 1; c < 4; c++)
+          load(4 * destination + c, word_at(10 + (t + c) % 8, 4 + source), start);
+        load(4 * destination, addr, start, READBACK);
+      end
+      store_id = issue(4 * source, 1, addr, 8'hff, ~value[addr], start + 4, PROBE);
+      while (!hs_at.exists(store_id))
+        @(posedge clk);
+      first_new = -1;
+      while (first_new < 0 && cycle < hs_at[store_id] + 80) begin
+        @(posedge clk);
+        if (model.readback[destination][addr] === ~value[addr])
+          first_new = int'(cycle - hs_at[store_id]);
+      end
+      value[addr] = ~value[addr];
+      stop_traffic();
+      wait_quiet();
+      info($sformatf("store from partition %0d seen under core traffic at partition %0d after %0d cycles",
+                     source, destination, first_new));
+      if (first_new < 0 || first_new > 40)
+        fail($sformatf("forwarded write kept out of a busy bank for %0d cycles, beyond the 16-cycle hold-off", first_new));
+    end
+    settle_all("latency");
+    $display("FIGURE forward_latency_cycles %0d", worst);
+    if (worst > 11)
+      fail($sformatf("forward latency %0d cycles exceeds the limit of 11", worst));
+  endtask
+
+  // racing stores to one word
+  function automatic logic [63:0] tagged_data(int addr, int tag);
+    logic [63:0] data;
+    for (int b = 0; b < 8; b++)
+      data[8*b +: 8] = {tag[4:0], 3'(b)} ^ 8'(addr * 37);
+    return data;
+  endfunction
+
+  function automatic void insert_request(int core, bit write, int addr, logic [7:0] strb, logic [63:0] data, longint at);
+    request_t r;
+    int k;
+    r.write = write;
+    r.addr = addr;
+    r.strb = strb;
+    r.data = data;
+    r.at = at;
+    r.kind = NORMAL;
+    r.id = next_id++;
+    k = waiting[core].size();
+    while (k > 0 && waiting[core][k-1].at > at)
+      k--;
+    waiting[core].insert(k, r);
+  endfunction
+
+  function automatic void race_store(int part, int addr, logic [7:0] strb, int tag, longint at);
+    int core;
+    core = 4 * part + $urandom_range(0, 3);
+    insert_request(core, 1, addr, strb, tagged_data(addr, tag), at);
+    insert_request(core, 0, addr, '0, '0, at + 1);
+    insert_request(4 * ((part + 1 + $urandom_range(0, 2)) % PARTS) + $urandom_range(0, 3), 0, addr, '0, '0,
+                   at + $urandom_range(1, 12));
+  endfunction
+
+  task automatic test_races();
+    program_pages(0, 8, 4'hf);
+    write_subscribers(1, 4'b0110);
+    write_subscribers(3, 4'b1101);
+    for (int round = 0; round < 4; round++) begin
+      longint start;
+      start = cycle + 10;
+      for (int i = 0; i < 48; i++) begin
+        int addr;
+        int pattern;
+        int a;
+        int b;
+        longint at;
+        addr = word_at(i / NUM_BANKS + 2 * (round % 2), i % NUM_BANKS);
+        at = start + 3 * i;
+        a = $urandom_range(0, 3);
+        b = (a + $urandom_range(1, 3)) % PARTS;
+        pattern = (i + round) % 6;
+        case (pattern)
+          0: begin
+            race_store(a, addr, 8'h0f, 1, at);
+            race_store(b, addr, 8'hf0, 2, at);
+          end
+          1: begin
+            race_store(a, addr, 8'h0f, 1, at);
+            race_store(b, addr, 8'hf0, 2, at + $urandom_range(1, 10));
+          end
+          2: begin
+            for (int p = 0; p < PARTS; p++)
+              race_store(p, addr, 8'hff, p + 1, at);
+          end
+          3: begin
+            int n;
+            n = $urandom_range(2, 4);
+            for (int k = 0; k < n; k++)
+              race_store((a + k) % PARTS, addr, random_strobe(20), k + 1, at + $urandom_range(0, 8));
+          end
+          4: begin
+            for (int k = 0; k < 8; k++)
+              race_store($urandom_range(0, 3), addr, 8'h01 << k, k + 1, at + $urandom_range(0, 4));
+            race_store(b, addr, 8'h3c, 9, at + $urandom_range(2, 6));
+          end
+          default: begin
+            race_store(a, addr, 8'hff, 1, at);
+            race_store(a, addr, 8'h81, 2, at + 1);
+            race_store(b, addr, 8'h00, 5, at + 1);
+            race_store(b, addr, 8'h18, 3, at + $urandom_range(0, 3));
+            race_store(b, addr, 8'hff, 4, at + $urandom_range(4, 8));
+          end
+        endcase
+      end
+      wait_until(start + 3 * 48 + 20);
+      settle_all($sformatf("races round %0d", round));
+    end
+  endtask
+
+  // full forwarded queue and token window
+  task automatic test_backpressure();
+    logic [31:0] status;
+    int max_window;
+    bit saw_full;
+    bit cleared_while_full;
+    longint stop_at;
+
+    // partitions 1 and 2 feed partition 0 through pages 0..3 and 4..7, while
+    // partitions 0 and 3 keep the sequencer stamping for other destinations
+    program_pages(0, 4, 4'b0011);
+    program_pages(4, 4, 4'b0101);
+    program_pages(8, 4, 4'b1001);
+    program_pages(12, 4, 4'b1010);
+    fill_traffic = 1;
+
+    for (int k = 0; k < 1600; k++) begin
+      for (int c = 1; c < 4; c++)
+        load(c, word_at($urandom_range(0, 7), 0));
+      if (k % 8 == 3)
+        store(0, word_at(3, 0), random_strobe(0), random_word());
+      else
+        store(0, word_at(8 + $urandom_range(0, 3), 1 + k % (NUM_BANKS - 1)), 8'hff, random_word());
+      store(4, word_at($urandom_range(0, 3), 0), random_strobe(0), random_word());
+      store(8, word_at(4 + $urandom_range(0, 3), 0), random_strobe(0), random_word());
+      store(12, word_at(12 + $urandom_range(0, 3), 1 + k % (NUM_BANKS - 1)), 8'hff, random_word());
+      for (int p = 1; p < PARTS; p++)
+        for (int c = 1; c < 4; c++)
+          if (k % 2 == 0)
+            load(4 * p + c, word_at($urandom_range(0, 15), $urandom_range(2, NUM_BANKS - 1)));
+    end
+
+    max_window = 0;
+    saw_full = 0;
+    cleared_while_full = 0;
+    stop_at = cycle + 1500;
+    wait_cycles(150);
+    while (cycle < stop_at) begin
+      read_status(status);
+      if (status[6:0] > max_window)
+        max_window = status[6:0];
+      if (status[7])
+        saw_full = 1;
+      if (status[24])
+        fail($sformatf("status %08x: bit 24 is set in A0", status));
+
+      // a clear in a cycle where the FIFO is full leaves its flag set
+      if (status[8] && !cleared_while_full) begin
+        ring_write(1, 0, 32'h00010000);
+        read_status(status);
+        if (status[8] && !status[16])
+          fail($sformatf("status %08x: FIFO 0 full now but its flag was cleared", status));
+        cleared_while_full = status[8];
+      end
+      wait_cycles(20);
+    end
+    if (!cleared_while_full)
+      info("destination FIFO 0 was not seen full across a clear");
+    info($sformatf("largest token window read under back-pressure: %0d, full seen %0d", max_window, saw_full));
+    stop_traffic();
+    settle_all("backpressure");
+
+    read_status(status, 1);
+    if (!status[16])
+      fail($sformatf("status %08x: destination FIFO 0 never reported full", status));
+    ring_write(1, 0, 32'h000f0000);
+    read_status(status, 1);
+    if (status[19:16] != 0)
+      fail($sformatf("status %08x: FIFO-full flags not cleared by writing 1", status));
+  endtask
+
+  // ring run
+  task automatic test_ring();
+    logic [47:0] commands[$];
+    logic [31:0] results[$];
+    logic [31:0] entries[8];
+    logic [31:0] status;
+    int refusals;
+    int passed;
+    int page;
+    longint start;
+
+    // back-to-back frames to one station
+    for (int p = 0; p < 8; p++) begin
+      entries[p] = {$urandom_range(0, 32'h0fffffff), 4'hf};
+      commands.push_back(ring_frame(1, 0, p, entries[p]));
+    end
+    ring_batch(commands, results, refusals, passed);
+    for (int p = 0; p < 8; p++)
+      model.set_subscribers(p, entries[p], 0);
+    info($sformatf("8 back-to-back subscriber writes: %0d refusals", refusals));
+    if (refusals == 0)
+      fail("back-to-back frames to a busy station were never refused");
+
+    commands = {};
+    for (int p = 7; p >= 0; p--)
+      commands.push_back(ring_frame(0, 0, p, '0));
+    commands.push_back(ring_frame(0, 1, 77, '0));
+    commands.push_back(ring_frame(1, 9, 3, 32'h5a5a1234));
+    commands.push_back(ring_frame(0, 15, 200, '0));
+    ring_batch(commands, results, refusals, passed);
+    for (int p = 0; p < 8; p++)
+      if (results[7 - p] !== entries[p])
+        fail($sformatf("subscriber entry %0d reads %08x, written %08x", p, results[7 - p], entries[p]));
+    if (!model.check_status(results[8], 1))
+      fail(model.why);
+    if (passed != 2)
+      fail($sformatf("%0d of 2 frames to unknown stations came back unchanged", passed));
+    info($sformatf("mixed burst: %0d refusals", refusals));
+
+    // live fields ignore writes, spare bits stay 0
+    ring_write(1, 0, 32'hffffffff);
+    read_status(status, 1);
+
+    // reply time with the fabric idle
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] entry;
+      ring_read(p % 2, p, entry);
+      if (ring_reply_cycles > 16)
+        fail($sformatf("reply from station %0d after %0d ring cycles on an idle fabric", p % 2, ring_reply_cycles));
+    end
+
+    // subscriber change while stores wait at the sequencer
+    program_pages(8, 8, 4'hf);
+    page = 20;
+    write_subscribers(page, 4'b0011);
+    fill_traffic = 1;
+    start = cycle + 10;
+    for (int k = 0; k < 900; k++) begin
+      for (int c = 0; c < 3; c++)
+        load(4 + c, word_at($urandom_range(0, 15), 0));
+      store(0, word_at($urandom_range(0, 3), 0), random_strobe(0), random_word());
+      store(8, word_at(4 + $urandom_range(0, 3), 0), random_strobe(0), random_word());
+      store(12, word_at(8 + $urandom_range(0, 3), 0), random_strobe(0), random_word());
+    end
+    for (int c = 1; c < 4; c++)
+      for (int k = 0; k < 24; k++)
+        store(c, word_at(page, 2 * c - 1 + k % 2), 8'hff, random_word(), start + 250 + 2 * k);
+    wait_until(start + 300);
+    write_subscribers(page, 4'b0111, 1);
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      store(7, word_at(page, bank), 8'hff, random_word());
+    wait_cycles(100);
+    read_status(status);
+    if (!status[17])
+      fail($sformatf("status %08x: destination FIFO 1 never reported full", status));
+    if (!status[20])
+      fail($sformatf("status %08x: subscriber write under traffic did not report waiting for lookups", status));
+    stop_traffic();
+    settle_all("subscriber change");
+
+    ring_write(1, 0, 32'h001f0000);
+    read_status(status, 1);
+    if (status[20:16] != 0)
+      fail($sformatf("status %08x: sticky flags not cleared by writing 1", status));
+
+    // the new subscriber takes part from here on
+    for (int q = 0; q < 3; q++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        store(4 * q + 2, word_at(page, bank), random_strobe(50), random_word());
+    settle_all("after subscriber change");
+  endtask
+
+  // shared traffic for the reset runs: pages 0..15, four per partition
+  task automatic reset_setup();
+    program_pages(0, 16, 4'hf);
+    fill_traffic = 1;
+    refresh_owned(0, 4);
+    random_traffic(0, 4, 3000, 30);
+  endtask
+
+  task automatic first_access_after_reset();
+    for (int i = 0; i < CORES; i++) begin
+      waiting[i].delete();
+      withdraw[i] = 1;
+    end
+    @(posedge clk);
+    for (int i = 0; i < CORES; i++) begin
+      int addr;
+      logic [63:0] data;
+      addr = word_at(4 * (i / 4), i % 4);
+      data = random_word();
+      waiting[i].delete();
+      store(i, addr, 8'hff, data);
+      load(i, addr);
+    end
+  endtask
+
+  task automatic check_ring_alive(string label);
+    logic [47:0] commands[$];
+    logic [31:0] results[$];
+    int refusals;
+    int passed;
+    commands.push_back(ring_frame(1, 12, 1, 32'hc0ffee00));
+    for (int p = 0; p < 4; p++)
+      commands.push_back(ring_frame(0, 0, p, '0));
+    ring_batch(commands, results, refusals, passed);
+    if (passed != 1)
+      fail($sformatf("%s: frame to an unknown station did not pass", label));
+    for (int p = 0; p < 4; p++)
+      if (results[1 + p] !== model.sub_entry[p])
+        fail($sformatf("%s: subscriber entry %0d reads %08x, written %08x", label, p, results[1 + p], model.sub_entry[p]));
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] status;
+    reset_setup();
+    wait_cycles(200);
+    write_subscribers(5, 4'hf);
+    read_status(status);
+    if (!status[20])
+      info($sformatf("status %08x: subscriber write did not wait for lookups", status));
+
+    wait_cycles(100);
+    fork
+      fabric_reset_pulse(200);
+      begin
+        wait_cycles(5);
+        first_access_after_reset();
+      end
+      begin
+        wait_cycles(10);
+        check_ring_alive("during fabric reset");
+      end
+    join
+    wait_quiet();
+    wait_cycles(20);
+    read_status(status);
+    if (status[20:16] != 0)
+      fail($sformatf("status %08x: sticky flags survived the fabric reset", status));
+    check_ring_alive("after fabric reset");
+
+    refresh_owned(0, 4);
+    random_traffic(0, 4, 400, 30);
+    wait_cycles(300);
+    stop_traffic();
+    settle_all("after fabric reset");
+  endtask
+
+  task automatic test_reset_ring();
+    logic [31:0] status;
+    logic [47:0] commands[$];
+    logic [31:0] results[$];
+    int refusals;
+    int passed;
+
+    reset_setup();
+    wait_cycles(200);
+    write_subscribers(5, 4'hf);
+    read_status(status);
+    if (!status[20])
+      info($sformatf("status %08x: subscriber write did not wait for lookups", status));
+
+    // reset the ring with a read in flight and frames arriving
+    ring_take();
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_frame(0, 0, 3, '0);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    @(posedge ring_clk);
+    #(3.7);
+    ring_rst_n = 0;
+    ring_live = 0;
+    info("ring reset asserted");
+    repeat (4) @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = ring_frame(0, 1, 0, '0);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    #(6.1);
+    ring_rst_n = 1;
+    info("ring reset released");
+    repeat (8) @(posedge ring_clk);
+    ring_seen.delete();
+    ring_seen_at.delete();
+    ring_live = 1;
+    ring_give();
+
+    check_ring_alive("after ring reset");
+    read_status(status);
+    if (!status[20] && model.sub_valid[5])
+      info($sformatf("status %08x after ring reset", status));
+    ring_write(1, 0, 32'h00100000);
+    read_status(status);
+    if (status[20])
+      fail($sformatf("status %08x: subscriber-wait flag not cleared by writing 1", status));
+
+    wait_cycles(300);
+    stop_traffic();
+    settle_all("across ring reset");
+  endtask
+
+  task automatic test_reset_fill();
+    logic [31:0] status;
+    reset_setup();
+    wait_cycles(300);
+    @(negedge clk);
+    fill_rst_n = 0;
+    info("through-bus reset asserted");
+    wait_cycles(12);
+    fill_force = 1;
+    @(negedge clk);
+    fill_rst_n = 1;
+    wait_cycles(4);
+    fill_force = 0;
+    info("through-bus reset released");
+    read_status(status);
+    wait_cycles(400);
+    stop_traffic();
+    settle_all("across through-bus reset");
+    info($sformatf("through-bus: %0d beats checked, %0d lost while its reset acted", fill_beats, fill_lost));
+  endtask
+
+  // a pending store must not outlive 4,096 tokens
+  task automatic test_long_stream();
+    int target;
+    int start_stores;
+    logic [63:0] first;
+
+    program_pages(0, 8, 4'hf);
+    for (int p = 0; p < PARTS; p++)
+      program_pages(8 + 2 * p, 2, 4'b1 << p);
+    fill_traffic = 1;
+    target = word_at(0, 0);
+
+    for (int k = 0; k < 2200; k++)
+      load(0, word_at($urandom_range(0, 7), 0));
+    wait_cycles(20);
+    first = random_word();
+    store(1, target, 8'hff, first);
+    for (int k = 0; k < 20; k++)
+      store(1, word_at(1 + k % 7, 0), random_strobe(50), random_word());
+    wait_cycles(80);
+
+    // every copy holds the first store before the long stream goes on
+    for (int q = 0; q < PARTS; q++)
+      load(4 * q + 2, target, 0, READBACK);
+    while (!core_idle(2) || !core_idle(6) || !core_idle(10) || !core_idle(14))
+      @(posedge clk);
+    for (int q = 0; q < PARTS; q++)
+      if (model.readback[q][target] !== first)
+        fail($sformatf("partition %0d holds %016x for the first store %016x", q, model.readback[q][target], first));
+    if (!model.settle(target))
+      fail(model.why);
+
+    // tokens from stores with no destination
+    start_stores = stores_seen;
+    for (int i = 0; i < CORES; i++) begin
+      if (i == 0 || i == 1)
+        continue;
+      for (int k = 0; k < 400; k++) begin
+        int bank;
+        int j;
+        bank = 1 + $urandom_range(0, NUM_BANKS - 2);
+        j = $urandom_range(0, 1);
+        store(i, word_at(8 + 2 * (i / 4) + j, bank), random_strobe(80), random_word());
+      end
+    end
+    while (stores_seen - start_stores < 4400)
+      @(posedge clk);
+    info($sformatf("%0d tokens since the first store", stores_seen - start_stores));
+    for (int i = 2; i < CORES; i++)
+      waiting[i].delete();
+    store(4, target, 8'hff, random_word());
+    wait_cycles(100);
+    stop_traffic();
+    settle_all("long stream");
+  endtask
+
+  // message model counterexamples replayed at the ports
+  task automatic test_message_cases();
+    logic [31:0] status;
+    int n;
+    int page;
+    longint start;
+
+    program_pages(0, 4, 4'b0011);
+    program_pages(4, 12, 4'hf);
+    fill_traffic = 1;
+
+    // older write held in the receiver's bank queue while the newer local
+    // store learns its token and the watermark passes it
+    n = 0;
+    for (int side = 0; side < 2; side++)
+      for (int offset = -1; offset <= 1; offset++)
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          int addr;
+          longint at;
+          addr = word_at(n / NUM_BANKS, n % NUM_BANKS);
+          n++;
+          at = cycle + 30;
+          for (int t = 0; t < 28; t++)
+            for (int c = 1; c < 4; c++)
+              load(4 * (side == 0 ? 1 : 0) + c, word_at(4 + (t + c) % 12, bank_of(addr)), at - 6 + t);
+          store(0, addr, 8'h01, tagged_data(addr, 1), at);
+          store(4, addr, 8'h01, tagged_data(addr, 2), at + offset);
+          wait_until(at + 60);
+        end
+
+    // same byte from two partitions in nearby cycles with no other traffic
+    for (int k = 0; k < 12; k++) begin
+      int addr;
+      longint at;
+      addr = word_at(n / NUM_BANKS, n % NUM_BANKS);
+      n++;
+      at = cycle + 10;
+      store($urandom_range(0, 3), addr, 8'h01 << (k % 8), tagged_data(addr, 1), at);
+      store(4 + $urandom_range(0, 3), addr, 8'h01 << (k % 8), tagged_data(addr, 2), at + k % 3 - 1);
+      wait_until(at + 40);
+    end
+    settle_all("held older write and token return");
+
+    // a store waits at the sequencer while a subscriber write adds partition 2
+    page = 40;
+    write_subscribers(page, 4'b0011);
+    start = cycle + 10;
+    for (int k = 0; k < 600; k++) begin
+      for (int c = 0; c < 3; c++)
+        load(4 + c, word_at(4 + $urandom_range(0, 11), 0), start);
+      store(0, word_at(4 + $urandom_range(0, 3), 0), random_strobe(0), random_word(), start);
+      store(8, word_at(8 + $urandom_range(0, 3), 0), random_strobe(0), random_word(), start);
+      store(12, word_at(12 + $urandom_range(0, 3), 0), random_strobe(0), random_word(), start);
+    end
+    for (int bank = 1; bank < 5; bank++)
+      store(1, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 1), start + 250 + bank);
+    wait_until(start + 258);
+    write_subscribers(page, 4'b0111, 1);
+
+    // a store looked up after the change, while the older one may still wait
+    for (int bank = 1; bank < 5; bank++)
+      store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
+    wait_cycles(50);
+    read_status(status);
+    if (!status[17])
+      fail($sformatf("status %08x: destination FIFO 1 never reported full", status));
+    if (!status[20])
+      fail($sformatf("status %08x: subscriber write did not report waiting for lookups", status));
+    stop_traffic();
+    settle_all("subscriber added behind a waiting store");
+
+    // the new subscriber takes every later store
+    for (int bank = 1; bank < 5; bank++)
+      store(2 + 8 * (bank % 2), word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 3));
+    settle_all("store after the subscriber change");
+  endtask
+
+  // merge model counterexamples replayed at the ports
+  task automatic test_merge_cases();
+    logic [31:0] status;
+    int n;
+    int expect_addr[$];
+    int expect_byte[$];
+    logic [7:0] expect_value[$];
+
+    program_pages(0, 4, 4'b0011);
+    program_pages(4, 12, 4'hf);
+    fill_traffic = 1;
+    n = 0;
+
+    // a forwarded write stamped one cycle before the local store to the same
+    // byte waits for the bank while the local store learns its token
+    for (int variant = 0; variant < 2; variant++)
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        int addr;
+        int b;
+        longint at;
+        addr = word_at(n / NUM_BANKS, n % NUM_BANKS);
+        n++;
+        b = repeat_index % 2;
+        at = cycle + 20;
+        store(4 + repeat_index, addr, 8'h01 << b, tagged_data(addr, 1), at);
+        store(0, addr, 8'h01 << b, tagged_data(addr, 2), at + 1);
+        if (variant == 0) begin
+          for (int t = 2; t <= 30; t++)
+            for (int c = 1; c < 4; c++)
+              load(c, word_at(4 + (t + c) % 12, bank_of(addr)), at + t);
+        end else begin
+          load(1, word_at(5, bank_of(addr)), at + 9);
+          load(1, word_at(6, bank_of(addr)), at + 10);
+        end
+        expect_addr.push_back(addr);
+        expect_byte.push_back(b);
+        expect_value.push_back(tagged_data(addr, 2) >> (8 * b));
+        wait_until(at + 80);
+      end
+
+    // same-cycle stores with the rotating priority moved by zero to three stamps
+    for (int shift = 0; shift < 4; shift++)
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        int addr;
+        longint at;
+        addr = word_at(n / NUM_BANKS, n % NUM_BANKS);
+        n++;
+        at = cycle + 20;
+        for (int j = 0; j < shift; j++)
+          store(8 + 4 * (j % 2) + j / 2, word_at(12 + j, n % NUM_BANKS), 8'hff, random_word(), at - 4 + j);
+        store(repeat_index, addr, 8'h01, tagged_data(addr, 1), at);
+        store(4 + repeat_index, addr, 8'h01, tagged_data(addr, 2), at);
+        wait_until(at + 40);
+      end
+    settle_all("older forwarded write and token return");
+    foreach (expect_addr[k])
+      for (int q = 0; q < 2; q++)
+        if (model.copy_data[q][expect_addr[k]][8*expect_byte[k] +: 8] !== expect_value[k])
+          fail($sformatf("word 0x%03x byte %0d at partition %0d holds %02x, the later store wrote %02x",
+                         expect_addr[k], expect_byte[k], q,
+                         model.copy_data[q][expect_addr[k]][8*expect_byte[k] +: 8], expect_value[k]));
+
+    // an older write held in FIFO 0 for want of down-link credit while
+    // partition 0 stores the same byte
+    for (int k = 0; k < 500; k++) begin
+      for (int c = 1; c < 4; c++)
+        load(c, word_at(4 + $urandom_range(0, 11), 0), cycle + 10);
+      store(4, word_at(4 + $urandom_range(0, 3), 0), random_strobe(0), random_word(), cycle + 10);
+      store(8, word_at(8 + $urandom_range(0, 3), 0), random_strobe(0), random_word(), cycle + 10);
+    end
+    wait_cycles(200);
+    read_status(status);
+    if (!status[16])
+      fail($sformatf("status %08x: destination FIFO 0 never reported full", status));
+    for (int repeat_index = 0; repeat_index < 8; repeat_index++) begin
+      int addr;
+      longint at;
+      addr = word_at(n / NUM_BANKS, 2 + n % (NUM_BANKS - 2));
+      n++;
+      at = cycle + 5;
+      for (int j = 0; j < 3; j++)
+        store(5, addr, 8'h01, tagged_data(addr, 1 + j), at + j);
+      store(0, addr, 8'h01, tagged_data(addr, 4), at + 4 + 2 * repeat_index);
+      wait_until(at + 40);
+    end
+    stop_traffic();
+    settle_all("older write held for down-link credit");
+  endtask
+
+  initial begin
+    longint limit_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    $timeformat(-9, 1, " ns", 12);
+    limit_ns = 300000;
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    initial_reset();
+    info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "races": test_races();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "reset_fabric": test_reset_fabric();
+      "reset_ring": test_reset_ring();
+      "reset_fill": test_reset_fill();
+      "long_stream": test_long_stream();
+      "message_cases": test_message_cases();
+      "merge_cases": test_merge_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    info($sformatf("%0d cycles, %0d through-bus beats checked", cycle, fill_beats));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
