@@ -1,0 +1,2 @@
+source constraints/spm_partition_clock.sdc
+source constraints/spm_partition_ports.sdc

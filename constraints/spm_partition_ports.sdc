@@ -1,0 +1,40 @@
+source /opt/signoff/sdc.tcl
+
+# drivers and loads
+if {![info exists ideal_drivers] || !$ideal_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# core ports
+set core_inputs [get_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb*}]
+set core_outputs [get_ports {core_req_ready* core_rsp_valid* core_rsp_rdata*}]
+set_input_delay {*}$outside -max 325 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 325 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# links to the top
+# Both ends of every link are registers, so each side gets half of the period.
+set link_budget [expr {$clk_period / 2}]
+set link_inputs [get_ports {up_credit dn_valid dn_data* dn_wmark* ret_valid ret_token* ret_tag*}]
+set link_outputs [get_ports {up_valid up_data* dn_credit}]
+set_input_delay {*}$outside -max $link_budget $link_inputs
+set_input_delay {*}$outside -min 0 $link_inputs
+set_output_delay {*}$outside -max $link_budget $link_outputs
+set_output_delay {*}$outside -min 0 $link_outputs
+
+# reset and test
+set control_inputs [get_ports {rst_n scan_in*}]
+set_input_delay {*}$outside -max $link_budget $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max $link_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The scan enable reaches every flip-flop of the partition, so its tree gets four fifths of the
+# period and the top's spine one fifth.
+set enable_budget [expr {$clk_period / 5}]
+set_input_delay {*}$outside -max $enable_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

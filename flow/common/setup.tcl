@@ -1,0 +1,50 @@
+proc read_physical_views {} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+}
+
+# corners: slow, fast, or both; with one, its libraries are read as the only corner
+proc load_libraries {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib $::env(LIB_FILES_[string toupper $corner]) {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
+    }
+    set_dont_use $::env(DONT_USE)
+}
+
+proc save_stage {} {
+    write_db $::env(OUT_DB)
+    write_def $::env(OUT_DEF)
+}
+
+proc report_file {name} {
+    return [file join $::env(REPORT_DIR) $name]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# instances of one master, in the dictionary order of their names
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}

@@ -1,0 +1,33 @@
+source flow/common/setup.tcl
+source flow/spm_partition/settings.tcl
+
+read_db $::env(IN_DB)
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# The M5 straps become the pins through which the top feeds the partition from M6.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset $strap_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# banks
+# The SRAM supply pins are M4 bars across the macro, joined by the M5 straps that cross them, or
+# that lie along them where the banks are turned.
+define_pdn_grid -name banks -macro -cells $macro_master -voltage_domains CORE -halo $macro_halo
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+
+check_power_grid -net VDD -error_file [report_file pdn_vdd_errors.rpt]
+check_power_grid -net VSS -error_file [report_file pdn_vss_errors.rpt]
+
+save_stage

@@ -1,0 +1,72 @@
+# floorplan
+set core_utilization 0.62
+set core_aspect 1.4
+set core_margin_x 0.864
+set core_margin_y 1.08
+set width_step 0.432
+set height_step 2.16
+set site_name asap7sc7p5t
+set macro_master fakeram_256x64
+set macro_arrangement rows
+set macro_columns 4
+set split_columns 6
+set macros_per_row 3
+set macro_gap 0.216
+set macro_channel 20.0
+set macro_halo 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+# M5 straps come in VDD and VSS pairs 0.384 um apart at a multiple of the SRAM's 0.768 um supply
+# bar pitch, so that turned banks can be placed with their M4 bars under the straps.
+set strap_width 0.12
+set strap_spacing 0.264
+set strap_pitch 3.072
+set strap_offset 1.212
+set bar_pitch 0.768
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_spacing_tracks 1
+set core_port_pattern core_*
+set link_port_patterns {up_* dn_* ret_* clk rst_n scan_*}
+set cores_per_partition 4
+
+# routing
+set signal_layers M2-M5
+set top_routing_layer M5
+
+# scan
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 2
+set synchronizer_first_stage {*first_q*}
+
+# placement
+set place_density 0.68
+set spare_tile 30.0
+set spare_share 0.03
+set grant_logic_pattern {*u_bank.core_ok_q*}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_members {
+    SDFHx1_ASAP7_75t_L 4
+    NAND2x1_ASAP7_75t_R 4
+    NOR2x1_ASAP7_75t_R 4
+    NAND3x1_ASAP7_75t_R 2
+    NOR3x1_ASAP7_75t_R 2
+    AOI21x1_ASAP7_75t_R 2
+    OAI21x1_ASAP7_75t_R 2
+    AOI22x1_ASAP7_75t_R 2
+    AO22x1_ASAP7_75t_R 2
+    OA22x2_ASAP7_75t_R 2
+    MAJx2_ASAP7_75t_R 2
+    OAI22x1_ASAP7_75t_R 2
+    AND2x2_ASAP7_75t_R 2
+    OR2x2_ASAP7_75t_R 2
+    XOR2x2_ASAP7_75t_R 2
+    INVx2_ASAP7_75t_R 4
+    BUFx2_ASAP7_75t_R 2
+}
