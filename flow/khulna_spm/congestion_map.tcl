@@ -1,0 +1,32 @@
+# OpenROAD draws this picture from a placed stage's DEF (IN_DEF) into OUT_PNG.
+source flow/common/setup.tcl
+source flow/khulna_spm/settings.tcl
+
+read_physical_views
+read_liberty [lindex $::env(LIB_FILES_SLOW) 0]
+read_def $::env(IN_DEF)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M3 0.5
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -allow_congestion
+
+# the spine, with a margin that shows the partitions' inner edges
+set block [ord::get_db_block]
+set spine [[lindex [$block getRows] 0] getBBox]
+foreach row [$block getRows] {
+    $spine merge [$row getBBox]
+}
+set margin 6.0
+set area [list [expr {[microns [$spine xMin]] - $margin}] 0 \
+    [expr {[microns [$spine xMax]] + $margin}] [microns [[$block getDieArea] yMax]]]
+
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        lappend options -display_option [list "Layers/[$layer getName]" false]
+    }
+}
+lappend options -display_option {"Heat Maps/Routing Congestion" true}
+save_image {*}$options -area $area -resolution 0.25 $::env(OUT_PNG)

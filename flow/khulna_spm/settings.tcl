@@ -1,0 +1,63 @@
+# floorplan
+set die_aspect 1.1
+set edge_channel 4.86
+set middle_channel 9.72
+set partition_master spm_partition
+set partition_orientations {u_part0 {north west R0} u_part1 {north east MY} u_part2 {south west MX} u_part3 {south east R180}}
+set partition_halo 1.08
+set spine_margin_y 2.16
+set row_height 0.27
+set site_width 0.054
+set site_name asap7sc7p5t
+set macro_master fakeram7_256x32
+set macro_halo 1.08
+set macro_gap 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set core_port_pattern core_*
+set core_pin_layer M4
+set edge_pin_layer M5
+set edge_pin_step 0.096
+set north_port_patterns {fill_credit_out* fill_in_valid fill_in_data* fill_in_side*}
+set south_port_patterns {ring_in_* ring_out_* clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out* fill_rst_n
+                         fill_out_valid fill_out_data* fill_out_side* fill_credit_in*}
+
+# through-bus stages
+set fill_stage_band 30.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# scan
+set scan_enable_port scan_en
+set clk_chains {8 9}
+set ring_chain 10
+set scan_band 2.16
+set synchronizer_first_stage {*first_q*}
+
+# placement
+set place_density 0.55
+set spare_tile 30.0
+set spare_share 0.03
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_members {
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R 2
+    NAND3x1_ASAP7_75t_R 1
+    NOR3x1_ASAP7_75t_R 1
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    AOI22x1_ASAP7_75t_R 1
+    OAI22x1_ASAP7_75t_R 1
+    AND2x2_ASAP7_75t_R 1
+    OR2x2_ASAP7_75t_R 1
+    XOR2x2_ASAP7_75t_R 1
+    INVx2_ASAP7_75t_R 2
+    BUFx2_ASAP7_75t_R 1
+}
+set status_register_pattern {*u_status*}
