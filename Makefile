@@ -44,6 +44,7 @@ block_lib = build/$(1)/abstract/$(1)_$(2).lib
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 LIB_FILES_SLOW := $(call seq_libs,SS) $(call cell_libs,SS) $(MACRO_LIBS) $(foreach block,$(BLOCKS),$(call block_lib,$(block),slow))
 LIB_FILES_FAST := $(call seq_libs,FF) $(call cell_libs,FF) $(MACRO_LIBS) $(foreach block,$(BLOCKS),$(call block_lib,$(block),fast))
+LIB_FILES_TYP := $(call seq_libs,TT) $(call cell_libs,TT) $(MACRO_LIBS) $(foreach block,$(BLOCKS),$(call block_lib,$(block),typ))
 LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) \
              $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef)
 
@@ -63,7 +64,7 @@ SIGNOFF_SDC_DIR := /opt/signoff
 NETLIST := $(BUILD_DIR)/synth.v
 STAGES_DIR := $(BUILD_DIR)/synth_stages
 
-export PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST LEF_FILES DONT_USE SDC_FILE ABSTRACT_SDC
+export PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST LIB_FILES_TYP LEF_FILES DONT_USE SDC_FILE ABSTRACT_SDC
 export SIGNOFF_SDC_DIR NETLIST REPORT_DIR LOG_DIR ABSTRACT_DIR
 
 # Physical stages in order. Each reads the database of the one before (the netlist for the first).
@@ -117,11 +118,12 @@ $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage),$(or $(previous),$(
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
 
-# timing views and LEF for the level above, each corner in a session of its own
+# timing views (slow, fast and typical) and LEF for the level above, each corner in a session of its own
 ABSTRACT_SOURCE := $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
 $(ABSTRACT_DIR)/$(LEVEL).stamp: $(ABSTRACT_SOURCE) FORCE
 	@mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
-	@scripts/stamp $@ $(ABSTRACT_SOURCE) $(COMMON_TCL) $(LEVEL_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS)
+	@scripts/stamp $@ $(ABSTRACT_SOURCE) $(COMMON_TCL) $(LEVEL_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS) \
+	  LIB_FILES_TYP="$(LIB_FILES_TYP)"
 
 $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL).stamp
 	@echo "abstract of $(LEVEL)"
@@ -129,6 +131,8 @@ $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL).stamp
 	  scripts/timed $(LOG_DIR)/abstract_slow $(PNR_RUN) $(call PNR_LOG,abstract_slow) flow/common/abstract.tcl
 	@IN_DB=$(ABSTRACT_SOURCE) CORNER=fast \
 	  scripts/timed $(LOG_DIR)/abstract_fast $(PNR_RUN) $(call PNR_LOG,abstract_fast) flow/common/abstract.tcl
+	@IN_DB=$(ABSTRACT_SOURCE) CORNER=typ \
+	  scripts/timed $(LOG_DIR)/abstract_typ $(PNR_RUN) $(call PNR_LOG,abstract_typ) flow/common/abstract.tcl
 
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef
 

@@ -4,7 +4,8 @@ if {![info exists clk_period]} {
 
 # clk
 create_clock -name clk -period $clk_period [get_ports clk]
-set_clock_uncertainty -setup 25 [get_clocks clk]
+set clk_setup_uncertainty 25
+set_clock_uncertainty -setup $clk_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # on-chip variation

@@ -9,16 +9,19 @@ set_load 10 [all_outputs]
 set outside [at_mean_arrival clk]
 
 # core ports
+# The top's core port budget of 325 ps grows by 25 ps for the edge channel and port buffer.
+set core_budget 350
 set core_inputs [get_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb*}]
 set core_outputs [get_ports {core_req_ready* core_rsp_valid* core_rsp_rdata*}]
-set_input_delay {*}$outside -max 325 $core_inputs
+set_input_delay {*}$outside -max $core_budget $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
-set_output_delay {*}$outside -max 325 $core_outputs
+set_output_delay {*}$outside -max $core_budget $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # links to the top
-# Both ends of every link are registers, so each side gets half of the period.
-set link_budget [expr {$clk_period / 2}]
+# Both ends of every link are registers. The partition keeps 200 ps for the short wire between
+# pin and register, and the top takes the rest of the period less the setup uncertainty.
+set link_budget [expr {$clk_period - $clk_setup_uncertainty - 200}]
 set link_inputs [get_ports {up_credit dn_valid dn_data* dn_wmark* ret_valid ret_token* ret_tag*}]
 set link_outputs [get_ports {up_valid up_data* dn_credit}]
 set_input_delay {*}$outside -max $link_budget $link_inputs

@@ -74,7 +74,8 @@ if {$macro_arrangement eq "columns"} {
     set base [expr {[llength $banks] / $split_columns}]
     set extra [expr {[llength $banks] % $split_columns}]
 
-    # Pins are moved inwards onto the M4 tracks, which the macro's own pin pitch keeps in step.
+    # Each bank moves inwards until its pins lie on M4 tracks, because the router finds no way
+    # into a pin that is off its track.
     set tracks [[$block findTrackGrid [[$block getTech] findLayer $pin_layer_horizontal]] getGridY]
     set track_origin [lindex $tracks 0]
     set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
@@ -86,13 +87,13 @@ if {$macro_arrangement eq "columns"} {
         set north_count [expr {($stack + 1) / 2}]
         set pair_left [expr {$core_left + ($column / 2) * $pair_span}]
         if {$column % 2 == 0} {
-            set x $pair_left
+            set x [expr {$site_width * ceil($pair_left / $site_width - 1e-6)}]
             set orients {R180 MY}
         } else {
             set x [expr {$pair_left + $pair_span - $macro_width}]
+            set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
             set orients {MX R0}
         }
-        set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
         set north_edge [dbu $core_top]
         set south_edge [dbu $core_bottom]
         for {set level 0} {$level < $stack} {incr level} {
@@ -106,6 +107,7 @@ if {$macro_arrangement eq "columns"} {
             set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
             set offset [expr {($centre - $track_origin) % $track_pitch}]
             set y [expr {$north ? $y - $offset : $y + ($track_pitch - $offset) % $track_pitch}]
+            $bank setPlacementStatus PLACED
             place_macro -macro_name [$bank getName] -location [list $x [microns $y]] -orientation $orient -exact
             if {$north} {
                 set north_edge $y
@@ -125,7 +127,8 @@ if {$macro_arrangement eq "columns"} {
     # Rows pair off from the edge, the second facing the first across a channel, and a last
     # row on its own faces the centre band. The turned banks block only horizontal wires inside
     # their rows, while vertical wires cross them on M5. Each bank moves east by under one bar
-    # pitch so that its supply bars, now upright, lie under the M5 straps.
+    # pitch so that its supply bars, now upright, lie under the M5 straps. The router reaches none
+    # of the turned banks' pins (DRT-0073), so this arrangement goes no further than global route.
     set macro_width [microns [[[lindex $banks 0] getMaster] getHeight]]
     set macro_height [microns [[[lindex $banks 0] getMaster] getWidth]]
     set rows [expr {($per_edge + $macros_per_row - 1) / $macros_per_row}]

@@ -7,7 +7,7 @@ set width_step 0.432
 set height_step 2.16
 set site_name asap7sc7p5t
 set macro_master fakeram_256x64
-set macro_arrangement rows
+set macro_arrangement split_columns
 set macro_columns 4
 set split_columns 6
 set macros_per_row 3
