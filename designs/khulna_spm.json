@@ -80,7 +80,8 @@
   "model": "tb/spm_ref_model.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "spm_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -14,6 +14,12 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+[[macro]]
+name = "spm_partition"
+lef = "build/spm_partition/abstract/spm_partition.lef"
+gds = "build/spm_partition/final.gds"
+lib = { slow = "build/spm_partition/abstract/spm_partition_slow.lib", typical = "build/spm_partition/abstract/spm_partition_typ.lib", fast = "build/spm_partition/abstract/spm_partition_fast.lib" }
+
 [[mode]]
 name = "func"
 sdc = ["constraints/khulna_spm_func.sdc"]
@@ -21,3 +27,34 @@ sdc = ["constraints/khulna_spm_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/khulna_spm_shift.sdc"]
+
+# scan ports are held by case analysis in func; 100 ps keeps the partitions' chain ends timed
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"

@@ -10,6 +10,10 @@ gds = "build/spm_partition/final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spm_partition_func.sdc"]
@@ -17,3 +21,53 @@ sdc = ["constraints/spm_partition_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/spm_partition_shift.sdc"]
+
+# budgets derived in the specification's partition chapter from the registers on both sides of each link
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["up_*", "dn_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5888]
+output_ns = [0.0, 0.5888]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.16276]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["up_*", "dn_*", "ret_*", "rst_n", "scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 9.775]
+output_ns = [0.0, 9.775]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
