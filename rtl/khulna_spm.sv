@@ -12,7 +12,10 @@ module khulna_spm
   input  logic                               ring_rst_n,
   input  logic                               fill_rst_n,
   input  logic                               scan_en,
+  // top chains are stitched after placement, so their inputs are not read here
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [SCAN_CHAINS-1:0]             scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [SCAN_CHAINS-1:0]             scan_out,
 
   input  logic [CORE_COUNT-1:0]              core_req_valid,
@@ -210,7 +213,9 @@ module khulna_spm
   logic [PARTS-1:0]                  stamp;
 
   for (genvar p = 0; p < PARTS; p++) begin : g_lookup
+    // verilator lint_off UNUSEDSIGNAL
     logic [SUB_W-1:0] replica_rdata;
+    // verilator lint_on UNUSEDSIGNAL
 
     spm_lookup #(.NUM_BANKS(NUM_BANKS), .SOURCE(p)) u_lookup (
       .clk        (clk),

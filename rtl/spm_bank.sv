@@ -7,8 +7,9 @@ module spm_bank
   output logic               core_ok,
   input  logic               core_valid,
   input  logic               core_write,
-  input  logic               core_store,
   input  logic [ROW_W-1:0]   core_row,
+  input  logic               store_target,
+  input  logic [ROW_W-1:0]   store_row,
   input  logic [STRB_W-1:0]  core_strb,
   input  logic [WORD_W-1:0]  core_wdata,
   output logic [WORD_W-1:0]  rdata,
@@ -35,6 +36,8 @@ module spm_bank
   logic [FWD_DEPTH-1:0]              read_select_q;
   logic [FWD_DEPTH-1:0]              write_select_q;
   logic [FWD_DEPTH-1:0]              level_q;
+  logic [TOKEN_W-1:0]                queue_head_token_q;
+  logic [ROW_W-1:0]                  queue_head_row_q;
   logic [4:0]                        wait_count_q;
   logic                              core_ok_q;
   logic                              rmw_q;
@@ -42,8 +45,8 @@ module spm_bank
   logic [STRB_W-1:0]                 rmw_strb_q;
   logic [WORD_W-1:0]                 rmw_wdata_q;
 
-  logic [TOKEN_W-1:0] queue_head_token;
-  logic [ROW_W-1:0]   queue_head_row;
+  logic [TOKEN_W-1:0] queue_next_token;
+  logic [ROW_W-1:0]   queue_next_row;
   logic [STRB_W-1:0]  queue_head_strb;
   logic [WORD_W-1:0]  queue_head_wdata;
   logic               head_valid;
@@ -63,6 +66,7 @@ module spm_bank
   logic               core_partial;
   logic               rmw_next;
   logic               forward_priority;
+  logic               store_here;
 
   logic               sram_ce;
   logic               sram_we;
@@ -75,21 +79,33 @@ module spm_bank
   // forwarded head, queue or bypass
   // one-hot queue pointers keep the head select shallow ahead of the merge
   always_comb begin
-    queue_head_token = '0;
-    queue_head_row = '0;
     queue_head_strb = '0;
     queue_head_wdata = '0;
+    queue_next_token = '0;
+    queue_next_row = '0;
     for (int e = 0; e < FWD_DEPTH; e++) begin
-      queue_head_token = queue_head_token | ({TOKEN_W{read_select_q[e]}} & queue_token_q[e]);
-      queue_head_row = queue_head_row | ({ROW_W{read_select_q[e]}} & queue_row_q[e]);
       queue_head_strb = queue_head_strb | ({STRB_W{read_select_q[e]}} & queue_strb_q[e]);
       queue_head_wdata = queue_head_wdata | ({WORD_W{read_select_q[e]}} & queue_wdata_q[e]);
+      queue_next_token = queue_next_token | ({TOKEN_W{read_select_q[(e + FWD_DEPTH - 1) % FWD_DEPTH]}} & queue_token_q[e]);
+      queue_next_row = queue_next_row | ({ROW_W{read_select_q[(e + FWD_DEPTH - 1) % FWD_DEPTH]}} & queue_row_q[e]);
+    end
+  end
+
+  // token and row of the queue head are kept in registers a cycle ahead, so the pending
+  // match and the token compares start from flip-flops
+  always_ff @(posedge clk) begin
+    if (queue_pop && level_q[1]) begin
+      queue_head_token_q <= queue_next_token;
+      queue_head_row_q <= queue_next_row;
+    end else if (queue_pop || !level_q[0]) begin
+      queue_head_token_q <= dist_token;
+      queue_head_row_q <= dist_row;
     end
   end
 
   assign head_valid = level_q[0] | dist_valid;
-  assign head_token = level_q[0] ? queue_head_token : dist_token;
-  assign head_row = level_q[0] ? queue_head_row : dist_row;
+  assign head_token = level_q[0] ? queue_head_token_q : dist_token;
+  assign head_row = level_q[0] ? queue_head_row_q : dist_row;
   assign head_strb = level_q[0] ? queue_head_strb : dist_strb;
   assign head_wdata = level_q[0] ? queue_head_wdata : dist_wdata;
 
@@ -145,7 +161,7 @@ module spm_bank
   assign dist_room = !level_q[FWD_DEPTH-1] & !(level_q[FWD_DEPTH-2] & dist_valid);
 
   assign queue_valid = level_q[0];
-  assign queue_token = queue_head_token;
+  assign queue_token = queue_head_token_q;
 
   // hold-off count of the forwarded head
   always_ff @(posedge clk) begin
@@ -177,11 +193,15 @@ module spm_bank
 
   assign core_ok = core_ok_q;
 
-  // captured in every cycle outside a write-back, so the merge result is not an enable
+  // the store candidate can take this bank
+  // it is then granted, or a load of another core is, so no forwarded write runs in this cycle
+  assign store_here = store_target & core_ok_q;
+
+  // captured in every cycle outside a write-back, so neither the merge result nor the grant is an enable
   always_ff @(posedge clk) begin
     if (!rmw_q) begin
-      if (core_valid) begin
-        rmw_row_q <= core_row;
+      if (store_here) begin
+        rmw_row_q <= store_row;
         rmw_strb_q <= core_strb;
         rmw_wdata_q <= core_wdata;
       end else begin
@@ -199,8 +219,7 @@ module spm_bank
     end
   end
 
-  // a store candidate for this bank leaves no cycle to a forwarded write
-  assign access_wdata = core_store ? core_wdata : head_wdata;
+  assign access_wdata = store_here ? core_wdata : head_wdata;
   assign sram_wdata = rmw_q ? rmw_merged : access_wdata;
   assign sram_ce = rmw_q | core_valid | forward_access;
   assign sram_we = rmw_q | (core_valid ? (core_write & (&core_strb)) : merge_full);

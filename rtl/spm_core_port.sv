@@ -21,73 +21,83 @@ module spm_core_port
   output logic [WORD_W-1:0] head_wdata,
   output logic [STRB_W-1:0] head_strb,
   input  logic              head_pop,
+  output logic              next_store,
 
   input  logic              rsp_valid,
   input  logic [WORD_W-1:0] rsp_rdata
 );
 
-  logic                   ready_q;
-  logic [1:0]             valid_q;
-  logic                   read_q;
-  logic                   write_q;
-  logic [1:0]             entry_write_q;
-  logic [1:0][AW-1:0]     entry_addr_q;
-  logic [1:0][WORD_W-1:0] entry_wdata_q;
-  logic [1:0][STRB_W-1:0] entry_strb_q;
-  logic                   rsp_valid_q;
-  logic [WORD_W-1:0]      rsp_rdata_q;
+  logic              ready_q;
+  logic              head_valid_q;
+  logic              head_write_q;
+  logic [AW-1:0]     head_addr_q;
+  logic [WORD_W-1:0] head_wdata_q;
+  logic [STRB_W-1:0] head_strb_q;
+  logic              skid_valid_q;
+  logic              skid_write_q;
+  logic [AW-1:0]     skid_addr_q;
+  logic [WORD_W-1:0] skid_wdata_q;
+  logic [STRB_W-1:0] skid_strb_q;
+  logic              rsp_valid_q;
+  logic [WORD_W-1:0] rsp_rdata_q;
 
-  logic       accept;
-  logic [1:0] valid_next;
+  logic accept;
+  logic head_load;
+  logic head_valid_next;
+  logic skid_valid_next;
+  logic head_write_next;
 
-  // two-entry request buffer, read in order
+  // head register and skid, the head always in the same register
+  // ready is registered, so an accepted request always finds the skid free
   assign accept = core_req_valid & ready_q;
+  assign head_load = !head_valid_q | head_pop;
+  assign head_valid_next = head_load ? (skid_valid_q | accept) : 1'b1;
+  assign skid_valid_next = !head_pop & (skid_valid_q | (head_valid_q & accept));
 
-  always_comb begin
-    valid_next = valid_q;
-    if (head_pop) begin
-      valid_next[read_q] = 1'b0;
-    end
-    if (accept) begin
-      valid_next[write_q] = 1'b1;
-    end
-  end
+  // head of the next cycle is a store, for the crossbar's registered store choice
+  assign head_write_next = head_load ? (skid_valid_q ? skid_write_q : core_req_write) : head_write_q;
+  assign next_store = head_valid_next & head_write_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      valid_q <= '0;
-      read_q <= 1'b0;
-      write_q <= 1'b0;
+      head_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      ready_q <= !(&valid_next);
-      valid_q <= valid_next;
-      if (head_pop) begin
-        read_q <= !read_q;
-      end
-      if (accept) begin
-        write_q <= !write_q;
-      end
+      ready_q <= !(head_valid_next & skid_valid_next);
+      head_valid_q <= head_valid_next;
+      skid_valid_q <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (accept && write_q == 1'(e)) begin
-        entry_write_q[e] <= core_req_write;
-        entry_addr_q[e] <= core_req_addr;
-        entry_wdata_q[e] <= core_req_wdata;
-        entry_strb_q[e] <= core_req_strb;
+    if (head_load) begin
+      if (skid_valid_q) begin
+        head_write_q <= skid_write_q;
+        head_addr_q <= skid_addr_q;
+        head_wdata_q <= skid_wdata_q;
+        head_strb_q <= skid_strb_q;
+      end else begin
+        head_write_q <= core_req_write;
+        head_addr_q <= core_req_addr;
+        head_wdata_q <= core_req_wdata;
+        head_strb_q <= core_req_strb;
       end
+    end
+    if (accept) begin
+      skid_write_q <= core_req_write;
+      skid_addr_q <= core_req_addr;
+      skid_wdata_q <= core_req_wdata;
+      skid_strb_q <= core_req_strb;
     end
   end
 
   assign core_req_ready = ready_q;
-  assign head_valid = valid_q[read_q];
-  assign head_write = entry_write_q[read_q];
-  assign head_addr = entry_addr_q[read_q];
-  assign head_wdata = entry_wdata_q[read_q];
-  assign head_strb = entry_strb_q[read_q];
+  assign head_valid = head_valid_q;
+  assign head_write = head_write_q;
+  assign head_addr = head_addr_q;
+  assign head_wdata = head_wdata_q;
+  assign head_strb = head_strb_q;
 
   // response register
   always_ff @(posedge clk) begin

@@ -9,8 +9,11 @@ module spm_partition
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  // scan is stitched after placement, so these are not read here
+  // verilator lint_off UNUSEDSIGNAL
   input  logic                     scan_en,
   input  logic [PART_CHAINS-1:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [PART_CHAINS-1:0]   scan_out,
 
   input  logic [CORES-1:0]         core_req_valid,
@@ -61,6 +64,8 @@ module spm_partition
   logic [NUM_BANKS-1:0]                 bank_write;
   logic [NUM_BANKS-1:0][ROW_W-1:0]      bank_row;
   logic [NUM_BANKS-1:0]                 bank_store;
+  logic [ROW_W-1:0]                     store_row;
+  logic [CORES-1:0]                     next_store;
   logic [NUM_BANKS-1:0][WORD_W-1:0]     bank_rdata;
 
   logic [NUM_BANKS-1:0]                 dist_valid;
@@ -109,6 +114,7 @@ module spm_partition
       .head_wdata     (head_wdata[c]),
       .head_strb      (head_strb[c]),
       .head_pop       (head_pop[c]),
+      .next_store     (next_store[c]),
       .rsp_valid      (rsp_valid[c]),
       .rsp_rdata      (rsp_rdata[c])
     );
@@ -128,6 +134,7 @@ module spm_partition
     .head_wdata    (head_wdata),
     .head_strb     (head_strb),
     .head_pop      (head_pop),
+    .next_store    (next_store),
     .rsp_valid     (rsp_valid),
     .rsp_rdata     (rsp_rdata),
     .store_blocked (store_blocked),
@@ -140,6 +147,7 @@ module spm_partition
     .bank_write    (bank_write),
     .bank_row      (bank_row),
     .bank_store    (bank_store),
+    .store_row     (store_row),
     .bank_rdata    (bank_rdata)
   );
 
@@ -152,7 +160,8 @@ module spm_partition
       .core_valid         (bank_valid[b]),
       .core_write         (bank_write[b]),
       .core_row           (bank_row[b]),
-      .core_store         (bank_store[b]),
+      .store_target       (bank_store[b]),
+      .store_row          (store_row),
       .core_strb          (store_strb),
       .core_wdata         (store_wdata),
       .rdata              (bank_rdata[b]),

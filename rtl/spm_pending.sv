@@ -44,6 +44,7 @@ module spm_pending
 
   logic [PENDING_DEPTH-1:0]              ready_q;
   logic [PENDING_DEPTH-1:0]              passed;
+  logic [PENDING_DEPTH-1:0]              older_held;
   logic [PENDING_DEPTH-1:0]              tail_select;
   logic [PENDING_DEPTH-1:0]              returned;
   logic [PENDING_DEPTH-1:0]              retiring;
@@ -77,15 +78,19 @@ module spm_pending
   // later is newer than the watermark, so it is registered and the head retires a cycle later
   always_comb begin
     logic [TOKEN_W-1:0] token;
-    logic               path_older;
-    logic               queue_older;
     for (int e = 0; e < PENDING_DEPTH; e++) begin
       token = token_q[e];
-      path_older = path_valid & token_older(path_token, token);
-      queue_older = queue_valid[bank_q[e]] & token_older(queue_token[bank_q[e]], token);
-      passed[e] = valid_q[e] & known_q[e] & token_older(token, wmark) & !path_older & !queue_older;
+      older_held[e] = (path_valid & token_older(path_token, token))
+                    | (queue_valid[bank_q[e]] & token_older(queue_token[bank_q[e]], token));
+      passed[e] = valid_q[e] & known_q[e] & token_older(token, wmark) & !older_held[e];
     end
   end
+
+  // an entry leaves only when no forwarded write older than it is held in the down-link
+  // path or in its bank's queue, whose oldest writes are the path and queue heads
+  // the reset register is unknown for the first cycles of a simulation, so only a known high counts
+  retire_after_older_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (retire_one -> !older_held[head_q]) && (retire_two -> !older_held[second]));
 
   assign second = head_q + 1'b1;
   assign retire_one = ready_q[head_q];
@@ -164,8 +169,8 @@ module spm_pending
   end
 
   assign push_tag = tail_q;
-  // the tail entry is still live only when every entry is
-  assign full = valid_q[tail_q];
+  // live entries are contiguous, so the table is full only when every entry is live
+  assign full = &valid_q;
 
   // byte strobes of pending stores per bank and row
   always_comb begin

@@ -1,10 +1,13 @@
 package spm_pkg;
 
+  // the package serves both levels, so each level leaves some of these unread
+  // verilator lint_off UNUSEDPARAM
+
   // sizing parameter of the partition, set from the first synthesis
   localparam int BANKS_DEFAULT = 16;
 
   localparam int ROWS = 256;
-  localparam int ROW_W = 8;
+  localparam int ROW_W = $clog2(ROWS);
   localparam int WORD_W = 64;
   localparam int STRB_W = 8;
   localparam int TOKEN_W = 12;
@@ -31,6 +34,7 @@ package spm_pkg;
 
   localparam int PART_CHAINS = 2;
   localparam int TOP_CHAINS = 3;
+  // verilator lint_on UNUSEDPARAM
 
   // a older than b by serial-number arithmetic
   function automatic logic token_older(input logic [TOKEN_W-1:0] a, input logic [TOKEN_W-1:0] b);

@@ -14,6 +14,7 @@ module spm_port_xbar
   input  logic [CORES-1:0][WORD_W-1:0]        head_wdata,
   input  logic [CORES-1:0][STRB_W-1:0]        head_strb,
   output logic [CORES-1:0]                    head_pop,
+  input  logic [CORES-1:0]                    next_store,
 
   output logic [CORES-1:0]                    rsp_valid,
   output logic [CORES-1:0][WORD_W-1:0]        rsp_rdata,
@@ -29,13 +30,16 @@ module spm_port_xbar
   output logic [NUM_BANKS-1:0]                bank_write,
   output logic [NUM_BANKS-1:0][ROW_W-1:0]     bank_row,
   output logic [NUM_BANKS-1:0]                bank_store,
+  output logic [ROW_W-1:0]                    store_row,
   input  logic [NUM_BANKS-1:0][WORD_W-1:0]    bank_rdata
 );
 
   localparam int CORE_W = $clog2(CORES);
 
   logic [CORE_W-1:0]                store_last_q;
-  logic [CORES-1:0]                 store_select;
+  logic [CORES-1:0]                 store_select_q;
+  logic [CORE_W-1:0]                store_last_next;
+  logic [CORES-1:0]                 store_select_next;
   logic [NUM_BANKS-1:0][CORE_W-1:0] bank_last_q;
   logic [CORES-1:0][NUM_BANKS-1:0]  request;
   logic [CORES-1:0][NUM_BANKS-1:0]  grant;
@@ -45,17 +49,35 @@ module spm_port_xbar
   logic [CORES-1:0][BANK_W-1:0]     rsp_bank_q;
 
   // one store candidate per cycle, round robin over cores
+  // the choice is made a cycle ahead from the ports' next heads, so the store data
+  // and strobes leave the centre without waiting for the arbitration
   always_comb begin
     logic [CORE_W-1:0] index;
     logic found;
-    store_select = '0;
+    store_last_next = store_last_q;
+    for (int c = 0; c < CORES; c++) begin
+      if (store_push && store_select_q[c]) begin
+        store_last_next = CORE_W'(c);
+      end
+    end
+    store_select_next = '0;
     found = 1'b0;
     for (int k = 1; k <= CORES; k++) begin
-      index = store_last_q + CORE_W'(k);
-      if (!found && head_valid[index] && head_write[index]) begin
-        store_select[index] = 1'b1;
+      index = store_last_next + CORE_W'(k);
+      if (!found && next_store[index]) begin
+        store_select_next[index] = 1'b1;
         found = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_last_q <= '0;
+      store_select_q <= '0;
+    end else begin
+      store_last_q <= store_last_next;
+      store_select_q <= store_select_next;
     end
   end
 
@@ -65,7 +87,7 @@ module spm_port_xbar
       for (int b = 0; b < NUM_BANKS; b++) begin
         request[c][b] = head_valid[c]
                       & (head_addr[c][BANK_W-1:0] == BANK_W'(b))
-                      & (!head_write[c] | (store_select[c] & !store_blocked))
+                      & (!head_write[c] | (store_select_q[c] & !store_blocked))
                       & bank_core_ok[b];
       end
     end
@@ -109,24 +131,20 @@ module spm_port_xbar
   end
 
   // request to each bank
-  // write data and strobes come from the single store candidate, so they reach
-  // every bank without passing the round robin
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       bank_valid[b] = 1'b0;
       bank_write[b] = 1'b0;
-      bank_store[b] = 1'b0;
       bank_row[b] = '0;
       for (int c = 0; c < CORES; c++) begin
         bank_valid[b] = bank_valid[b] | grant[c][b];
         bank_write[b] = bank_write[b] | (grant[c][b] & head_write[c]);
-        bank_store[b] = bank_store[b] | (request[c][b] & head_write[c]);
         bank_row[b] = bank_row[b] | ({ROW_W{grant[c][b]}} & head_addr[c][AW-1:BANK_W]);
       end
     end
   end
 
-  // granted store to the pending table and up-link queue
+  // store candidate to the banks, the pending table and the up-link queue
   always_comb begin
     store_push = 1'b0;
     store_addr = '0;
@@ -134,23 +152,20 @@ module spm_port_xbar
     store_wdata = '0;
     for (int c = 0; c < CORES; c++) begin
       store_push = store_push | (head_pop[c] & head_write[c]);
-      store_addr = store_addr | ({AW{store_select[c]}} & head_addr[c]);
-      store_strb = store_strb | ({STRB_W{store_select[c]}} & head_strb[c]);
-      store_wdata = store_wdata | ({WORD_W{store_select[c]}} & head_wdata[c]);
+      store_addr = store_addr | ({AW{store_select_q[c]}} & head_addr[c]);
+      store_strb = store_strb | ({STRB_W{store_select_q[c]}} & head_strb[c]);
+      store_wdata = store_wdata | ({WORD_W{store_select_q[c]}} & head_wdata[c]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      store_last_q <= '0;
-    end else begin
-      for (int c = 0; c < CORES; c++) begin
-        if (head_pop[c] && head_write[c]) begin
-          store_last_q <= CORE_W'(c);
-        end
-      end
+  // the bank adds its own core_ok, so the target carries no arbitration
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_store[b] = (|store_select_q) & !store_blocked & (store_addr[BANK_W-1:0] == BANK_W'(b));
     end
   end
+
+  assign store_row = store_addr[AW-1:BANK_W];
 
   // responses one cycle after the grant
   always_ff @(posedge clk) begin

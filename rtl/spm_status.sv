@@ -33,6 +33,8 @@ module spm_status
   end
 
   // status word
+  // a sticky flag reads 1 already in the cycle its condition first holds, so a word that
+  // shows a FIFO full now also shows it has been full
   logic [STATUS_W-1:0] word;
 
   always_comb begin
@@ -40,8 +42,8 @@ module spm_status
     word[6:0] = window_occupancy;
     word[7] = window_full;
     word[11:8] = fifo_full;
-    word[FULL_SEEN_LSB +: PARTS] = full_seen;
-    word[DRAIN_SEEN_BIT] = drain_seen;
+    word[FULL_SEEN_LSB +: PARTS] = full_seen | fifo_full;
+    word[DRAIN_SEEN_BIT] = drain_seen | drain_waited;
   end
 
   // read capture

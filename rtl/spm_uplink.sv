@@ -61,7 +61,7 @@ module spm_uplink
     end
   end
 
-  assign full = valid_q[write_pointer_q];
+  assign full = &valid_q;
 
   // credits
   always_ff @(posedge clk) begin

@@ -93,12 +93,14 @@ module spm_xbar
       dest_space <= '1;
       fifo_full <= '0;
     end else begin
+      // the full flag comes from the count compares, so the late push skips the adder
       for (int q = 0; q < PARTS; q++) begin
-        logic [COUNT_W-1:0] count_next;
-        count_next = fifo_count[q] + COUNT_W'(push[q]) - COUNT_W'(pop[q]);
-        fifo_count[q] <= count_next;
-        dest_space[q] <= count_next < COUNT_W'(DEST_DEPTH);
-        fifo_full[q] <= count_next == COUNT_W'(DEST_DEPTH);
+        logic full_next;
+        full_next = !pop[q] && (fifo_count[q] == COUNT_W'(DEST_DEPTH)
+                                || (push[q] && fifo_count[q] == COUNT_W'(DEST_DEPTH - 1)));
+        fifo_count[q] <= fifo_count[q] + COUNT_W'(push[q]) - COUNT_W'(pop[q]);
+        dest_space[q] <= !full_next;
+        fifo_full[q] <= full_next;
         if (push[q]) begin
           write_pointer[q] <= write_pointer[q] + PTR_W'(1);
         end
