@@ -6,9 +6,11 @@ work. The reviewers worked concrete cases through it and recomputed its
 budgets. A second review of the revised plan found four more cases. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it, and its result so far. Bench runs are named as in
-the testbench and were run on the RTL in Verilator with seed 1, and model runs
-are those of ``make model``. Flow runs are named by their stage. The partition
-has been placed, the top not yet.
+the testbench. Every run passes on the RTL in Verilator with seed 1 and in the
+simulator with seeds 1 to 3. Model runs are those of ``make model``, and both
+models pass. Flow runs are named by their stage. Both levels are placed by the
+flow, and both have been routed in trial runs outside its make targets.
+Sign-off has not been run.
 
 First review
 ------------
@@ -73,7 +75,8 @@ First review
        one cycle ahead of the down-link.
      - bench run latency, which reports ``forward_latency_cycles`` for full and
        partial stores
-     - latency passes, 10 cycles full and 11 partial
+     - latency passes with ``forward_latency_cycles`` = 11, full stores
+       written in cycle 10 and partial stores in cycle 11
    * - 6
      - Core 0 on the west edge requests bank 7 at the east end of the south
        row. Port register, round robin, bank accept and grant back came to
@@ -81,10 +84,10 @@ First review
      - serious
      - Core port registers and port crossbar at the partition's centre, and a
        bank accept registered one cycle ahead.
-     - placed timing of the partition at the slow corner, with the worst grant
-       path in its run record
-     - placed before repair, ideal clock: the grant loop is not among the
-       failing paths, the worst (-77.1 ps) being write data to far banks
+     - placed and routed timing of the partition at the slow corner
+     - The grant loop is not among the worst paths, which end at the write
+       data pins of the far banks. Placed +23.5 ps. Trial route +11.3 ps
+       setup and +10.2 ps hold on extracted wires, with 15 router markers.
    * - 7
      - M6 runs east to west, so about 1,170 nets just north of the centre need
        north-south tracks against 1,312 M7 tracks in the spine, less power.
@@ -92,7 +95,10 @@ First review
      - North-south bundles use M7 across the spine and over the partitions'
        inner strips, and M5 inside the spine.
      - the top's global route, with its congestion map committed
-     - not run yet
+     - Trial route of the top: every global route overflow has free tracks,
+       detailed routing ends with 0 markers, and M7 stays inside the spine.
+       The congestion map of the spine exists. Setup is met, and hold fails by
+       up to 12.9 ps at SS at the partitions' core port inputs.
    * - 8
      - A fabric reset while the DMA streams fill beats reset the through-bus
        stages, losing up to three beats and three credit returns, so the bus
@@ -112,7 +118,8 @@ First review
        ring station, with spare groups placed at both.
      - bench run ring on the B0 RTL, reading the flag after a window stall,
        and the equivalence proof of the B0 layout
-     - not built yet
+     - B0 not built yet. The spare groups at the status register and its
+       station are placed.
    * - 10
      - A response register on partition 0's west edge is clocked about 395 ps
        after the clock port, which leaves too little of the 325 ps output
@@ -121,11 +128,13 @@ First review
      - No change. Port budgets count from the mean clock arrival at the port
        registers, which must lie within 40.7 ps of that mean.
      - sign-off clock check at both levels
-     - not run yet
+     - Sign-off not run. In the trial routes the port registers lie within
+       7.0 ps of the mean in the partition and 6.3 ps in the top.
 
 Two budgets close with little margin and stay as risks for the designers: the
 bank merge and token stamping after the subscriber read. Both are checked in
-placed timing.
+placed timing, and neither is among the worst paths of its level after
+placement or in the trial routes.
 
 Second review
 -------------
@@ -183,11 +192,16 @@ Second review
        the clock tree.
      - serious
      - At least one spare scan flip-flop sits on the status station's
-       ``ring_clk`` leaf in A0, counted in change b's budget. Not built yet.
-     - planned: the spare-cell listing of each level after placement, checked
-       before A0 is frozen, then the B0 ring run and equivalence proof
-     - not built yet
+       ``ring_clk`` leaf in A0, counted in change b's budget.
+     - the top's placement, the spare-cell listing of each level after
+       routing, checked before A0 is frozen, then the B0 ring run and
+       equivalence proof
+     - Placed: two spare flip-flops on the status station's ``ring_clk`` net
+       and three on the status register's ``clk`` net. The listing after
+       routing is not made, and B0 is not built.
 
-In case 14 A0's status station already keeps all 32 written bits, because a
-write reply returns them. The spare flip-flop is kept so that change b does not
-depend on that.
+In case 14 A0's status station already keeps all 32 written bits, because the
+reply to a write echoes the written data. The spare flip-flop is kept so that
+change b does not depend on that. What remains to check is that the clock tree
+leaves the spare flip-flops on the leaves of the status station and the status
+register, which the listing of each level after routing shows.

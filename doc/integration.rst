@@ -6,9 +6,12 @@ cores. Each is delivered as a hard block with its four ``spm_partition``
 instances inside. The block is a rectangle, 1.1 tall to 1 wide, with the core
 ports on its west and east edges, the fill bus entering at the north edge and
 leaving at the south edge through the central spine, and the ring, clocks,
-resets and scan ports on the south edge at the spine. The specification gives
-its function, sizes and timing, and the interface specification its ports and
-registers.
+resets and scan ports on the south edge at the spine. As placed it measures
+394.740 x 434.160 um. The core ports are on M4, each straight across the
+4.86 um edge channel from the partition pin that it feeds, and the north and
+south ports are on M5 within the spine (x 155.034 to 239.706 um). The
+specification gives its function, sizes and timing, and the interface
+specification its ports and registers.
 
 Clocks
 ------
@@ -133,8 +136,8 @@ top's ``clk`` chains on 8 and 9, and its ``ring_clk`` chain on 10. Chains 0 to
 9 shift on ``clk`` and chain 10 on ``ring_clk``, both at 100 MHz with
 ``scan_en`` at 1. The flip-flops of the two reset synchronizers are not on a
 chain. Capture runs at the shift frequency, and the block offers no at-speed
-test. The chain lengths are estimates in the specification (Test) until the
-first stitched netlist.
+test. The chain lengths after placement are given in the specification
+(Test).
 
 Power
 -----
@@ -146,7 +149,8 @@ from those pins down, so the chip grid's own drop is outside it.
 Views
 -----
 
-Both revisions, A0 and B0, are handed over, each at both levels.
+Both revisions, A0 and B0, are handed over. The partition's views are those
+with which the top is built and timed.
 
 .. list-table::
    :header-rows: 1
@@ -155,22 +159,29 @@ Both revisions, A0 and B0, are handed over, each at both levels.
    * - view
      - content
    * - GDS
-     - the layout of each level, and the merged block
+     - the layout of each level, and the merged block with the partitions'
+       layout in it
    * - LEF
-     - abstract of each level, pins and obstructions
+     - abstract of the partition, 149.040 x 207.360 um, with its signal pins
+       on M4 on the sides given under Partition placement in the
+       specification, its VDD and VSS pins as M5 straps over the whole
+       partition, and M1 to M5 blocked
    * - Liberty
-     - timing model of each level at the slow and fast corners in ``func``
+     - timing model of the partition at the slow (SS), typical (TT) and fast
+       (FF) corners
    * - netlist
      - routed Verilog netlist of each level, with the scan chains stitched
    * - SPEF
-     - parasitics of each level at each corner
+     - parasitics of each level at the slow, typical and fast corners
    * - SDC
-     - constraints of each level for ``func`` and ``shift``
+     - constraints of each level as its views are timed, and the ``func`` and
+       ``shift`` mode files
    * - ECO scripts
      - the two B0 changes, as scripts on A0's routed database
    * - spare cells
      - the spare cells of each level, and those used by B0
 
-The SRAM models have a typical timing view only, so every timing figure that
-rests on them, including the Liberty arcs through the bank and subscriber
-SRAMs, is an estimate.
+The flow does not yet write a LEF or a Liberty model of the block itself, which
+the chip needs. The SRAM models have a typical timing view only, so every
+timing figure that rests on them, including the Liberty arcs through the bank
+and subscriber SRAMs, is an estimate.

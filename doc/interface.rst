@@ -385,8 +385,10 @@ Status register
 
 The status register is read and written through station 1. A write clears every
 sticky flag whose written bit is 1 and has no other effect. A flag whose set
-condition holds in the cycle of a clear stays 1. Sticky flags reset to 0 with
-``rst_n``.
+condition holds in the cycle of a clear stays 1. A sticky flag reads 1 already
+in the cycle in which its condition first holds, so a word that shows
+destination FIFO ``p`` full (bit ``8+p``) also shows bit ``16+p``. Sticky flags
+reset to 0 with ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -484,8 +486,10 @@ Requests that meet
        as usual. A command carried out just before the reset may be carried
        out again, with the same result.
    * - a ring command in flight when the ring resets
-     - The command has been carried out once or not at all, and no reply comes.
-       The master sends it again after the ring is out of reset.
+     - The command is carried out once or not at all, and no reply comes. A
+       subscriber write still waiting for lookups to drain is written after the
+       ring reset once they have drained. The master sends the command again
+       after the ring is out of reset.
    * - fill beats during a fabric reset
      - They pass with their credits as at any other time, because ``rst_n``
        does not reach the through-bus.

@@ -165,8 +165,9 @@ Ring commands across resets
 Each ring command is idempotent. A subscriber write writes the same entry again,
 a clear writes zeros again, and a read has no effect. The handshake of the
 ring stations (see Register ring) is built so that a reset of either side
-leaves each command carried out at most once per handshake and never leaves a
-station and its ``clk`` side out of step.
+leaves each command carried out at most once per handshake. A ring reset
+during a long subscriber write can leave a station and its ``clk`` side out of
+step in A0 (Open points).
 
 * Fabric reset alone. The ``clk`` side of each station returns to idle with its
   acknowledge low. A station that still holds its request sees the command
@@ -175,11 +176,12 @@ station and its ``clk`` side out of step.
   before the reset may be carried out again, with the same result. A station
   that had already seen the acknowledge completes normally.
 * Ring reset alone. The stations drop their commands and requests and send no
-  reply. A command in flight has been carried out once or not at all. The
-  ``clk`` side abandons a subscriber write that is still waiting for lookups to
-  drain, and lookups resume. After release a station refuses commands until it
-  sees its acknowledge low. The ring master treats every command in flight as
-  lost and sends it again.
+  reply. A command in flight is carried out once or not at all. The ``clk``
+  side finishes every command that it has seen. A subscriber write that is
+  still waiting for lookups to drain is written once they have drained, after
+  the ring reset if need be, and lookups stay stopped until then. After release
+  a station refuses commands until it sees its acknowledge low. The ring master
+  treats every command in flight as lost and sends it again.
 
 This relies on ``clk`` running while ``ring_rst_n`` is low, so that the
 ``clk`` side sees the request fall long before the station leaves reset.
@@ -555,9 +557,11 @@ Top
      - 1
      - three through-bus stages north to south, credit return south to north
 
-Token stamping after the subscriber read is the top's longest path, at an
-estimated 720 to 790 ps at LVT. The sequencer registers, one cycle ahead, which
-destination FIFOs will have space and whether the window will be full.
+Token stamping after the subscriber read was estimated at 720 to 790 ps at
+LVT. After placement the top's longest paths are instead the destination FIFO
+full flags and the window occupancy (Tight paths). The sequencer registers,
+one cycle ahead, which destination FIFOs will have space and whether the
+window will be full.
 
 Register ring
 -------------
@@ -574,8 +578,8 @@ four-phase handshake with ``clk`` through ``spm_sync`` on each side.
 1. The station raises its request and holds the command unchanged while the
    request is high.
 2. The ``clk`` side sees the request, carries out the command once and raises
-   its acknowledge. If it sees the request fall before it has acted, it drops
-   the command and does not acknowledge.
+   its acknowledge. Once it has seen the request it finishes the command, even
+   if the request falls meanwhile.
 3. The station sees the acknowledge, forms the reply and lowers the request.
 4. The ``clk`` side sees the request low and lowers the acknowledge.
 
@@ -657,10 +661,9 @@ Sizes
 ~~~~~
 
 The plan sized the partition from an estimate of 68,000 cells of 0.17 um2 and
-eight macros. Synthesis of the partition at 16 banks replaces that estimate,
-and both are shown. The synthesized area sets the outline until RTL freeze,
-when it is fixed from the measured areas. The top has not yet been
-synthesized, so its figures rest on the estimate of 30,000 cells.
+eight macros. Synthesis of the partition at 16 banks replaced that estimate,
+and both are shown. The outline was set from the synthesized area and is now
+fixed by placement.
 
 .. list-table::
    :header-rows: 1
@@ -671,131 +674,158 @@ synthesized, so its figures rest on the estimate of 30,000 cells.
      - synthesis, 16 banks
    * - standard cells
      - 68,000 x 0.17 um2 = 11,560 um2
-     - 54,715 cells, 7,623 um2
+     - 53,395 cells, 7,612 um2
    * - macros
      - 8 x 16.72 x 42 um = 5,618 um2
      - 16 x 16.72 x 42 um = 11,236 um2
    * - core area at 62% utilization
      - 17,178 / 0.62 = 27,706 um2
-     - 18,859 / 0.62 = 30,417 um2
+     - 18,848 / 0.62 = 30,400 um2
    * - core, 1.4 tall to 1 wide
      - sqrt(27,706 / 1.4) = 140.7 um wide, 196.9 um tall
-     - sqrt(30,417 / 1.4) = 147.4 um wide, 206.4 um tall
+     - sqrt(30,400 / 1.4) = 147.4 um wide, 206.3 um tall
 
 The core is snapped to 147.312 x 205.200 um (steps of 0.432 um across and
 2.16 um up), which gives 62.4% utilization and an aspect of 1.393. Margins of
 0.864 um east and west and 1.08 um north and south make the partition outline
-149.04 x 207.36 um. After placement the utilization is 67.9%, because scan
-flip-flops, spare cells, tap cells and port buffers add to the synthesized
-area.
+149.040 x 207.360 um. Both figures are measured on the placed partition and
+are the outline of its LEF view. After placement the utilization is 68.0%,
+because scan flip-flops, spare cells, tap cells and port buffers add to the
+synthesized area.
+
+The top is sized around four partitions of that outline. Every figure in the
+next table is measured on the placed top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 66
 
    * - top quantity
-     - derivation
+     - placed value
    * - die height
-     - 5 + 207.36 + 10 + 207.36 + 5 = 434.70 um (1,610 rows)
+     - 4.872 + 207.36 + 9.72 + 207.36 + 4.848 = 434.160 um (1,608 rows)
    * - die width, 1.1 tall to 1 wide
-     - 434.70 / 1.1 = 395.17 um
+     - 434.160 / 1.1 = 394.69 um, snapped to 394.740 um
+   * - channels
+     - 4.86 um from each partition to the die edge (4.848 to 4.872 um),
+       9.72 um between the north and south partitions
    * - spine width
-     - 395.17 - 2 x (5 + 149.04 + 1.08 halo) = 84.89 um
+     - 84.672 um of rows (x 155.034 to 239.706 um), 1.134 um clear of the
+       partitions on either side
    * - spine area
-     - 84.89 x 434.70 = 36,900 um2
-   * - top cells and SRAMs (estimate)
-     - 30,000 x 0.17 + 4 x 8.36 x 42 = 5,100 + 1,404 = 6,504 um2, 17.6% of
-       the spine
+     - 84.672 x 434.160 = 36,761 um2
+   * - top cells
+     - 29,195 at synthesis, 41,553 after placement with taps (6,375 um2),
+       18.4% of the spine's row area
+   * - subscriber SRAMs
+     - 4 x 8.36 x 42 um = 1,404 um2, in the spine
 
-The channels between each partition and the die edge are 5 um and the channel
-between the north and south partitions is 10 um, within the limit of 10 um. The
-spine holds the top's only rows. Its low fill leaves room for the through-bus
-and link repeaters.
+The channels are within the limit of 10 um. The spine holds the top's only
+rows. Its low fill leaves room for the through-bus and link repeaters.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 16 50
+   :widths: 14 16 14 22 34
 
    * - instance
      - corner
      - orientation
+     - lower left (um)
      - core ports, link pins
    * - ``u_part0``
      - north-west
      - R0
+     - 4.860, 221.952
      - west edge, east edge south half
    * - ``u_part1``
      - north-east
      - MY
+     - 240.840, 221.952
      - east edge, west edge south half
    * - ``u_part2``
      - south-west
      - MX
+     - 4.860, 4.872
      - west edge, east edge north half
    * - ``u_part3``
      - south-east
      - R180
+     - 240.840, 4.872
      - east edge, west edge north half
 
-In its own R0 view a partition has its core ports on the west edge across the
-centre band, and its link, token return, clock, reset and scan pins on the east
-edge in the south half of the band. The four orientations put every partition's
-core ports on the die's west or east edge and its link pins on the edge that
-faces the spine, in the half nearer the die's centre.
+In its own R0 view a partition has its 608 core port pins on the west edge
+across the band free of banks (y 53.4 to 117.3 um, core 0 northmost), and its
+224 link, token return, clock, reset and scan pins on the east edge in the
+southern half of that band (y 45.3 to 103.6 um), all on M4. The four
+orientations put every partition's core ports on the die's west or east edge
+and its link pins on the edge that faces the spine, in the half nearer the
+die's centre. The top's core ports stand on the die edge straight across the
+channel from the partition pins that they feed.
 
 Partition interior
 ~~~~~~~~~~~~~~~~~~
 
 A bank macro has its signal pins on one of its long edges (M4), with the clock,
-enable and address pins at one end. In the R0 view the 16 macros stand in four
-columns of four, two stacked from the north edge and two from the south edge in
-each column, so the banks form a north row (banks 0 to 7) and a south row
-(banks 8 to 15), each two macros deep. Columns 0 and 1 face each other across
-channel A and columns 2 and 3 across channel B, and columns 1 and 2 stand back
-to back in the middle. North macros are in R180 or MX and south macros in MY or
-R0, so that each pin edge faces its channel and the clock, enable and address
-pins face the centre band. Each channel holds the controllers of the eight
-banks around it, so that the merge and the byte merge sit beside the pins. The
-centre band holds the core port registers and the port crossbar at its middle,
-and the pending table, the up-link queue and the down-link input buffer towards
-the east edge.
+enable and address pins at one end. In the R0 view the 16 macros stand
+unturned in six columns of 3, 3, 3, 3, 2 and 2 banks from west to east (banks
+0 to 2 in the first column, 3 to 5 in the second, and so on to banks 14 and 15
+in the sixth). The columns form three pairs, and the pin edges of each pair
+face one channel of about 15.6 um between them. The second and third columns
+stand back to back, and so do the fourth and fifth. Every column stacks its
+banks from the north and south edges. A three-bank column puts two banks at
+the north edge and one at the south edge, and a two-bank column one at each
+edge, so a band 79.2 um tall and free of banks runs across the whole core. In
+the east pair it is 121.2 um tall. North macros are in R180 (pins east) or MX
+(pins west), and south macros in MY or R0.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - quantity
+   * - placed quantity
      - value
-   * - column x (lower left)
-     - 0.864, 57.780, 74.520 and 131.436 um
-   * - stacks y (lower left)
-     - south 1.104 and 43.104 um, north 122.280 and 164.280 um
-   * - channel width
-     - 57.780 - (0.864 + 16.72) = 40.2 um, 84 um tall at each edge
-   * - centre band
-     - 122.280 - 85.104 = 37.2 um tall, the full core wide
+   * - column x (west edge)
+     - 0.864, 33.210, 50.004, 82.350, 99.090 and 131.436 um
+   * - north banks y (lower edge)
+     - 164.280 and 122.280 um in columns 1 to 4, 164.280 um in columns 5
+       and 6
+   * - south banks y (lower edge)
+     - 1.104 um, so that the pins lie on M4 tracks
+   * - channels
+     - 15.6 um wide, at x 17.6 to 33.2, 66.7 to 82.4 and 115.8 to 131.4 um
+   * - band free of banks
+     - y 43.1 to 122.3 um (79.2 um), up to 164.3 um in the east pair
+       (121.2 um)
    * - keep-out around a macro
      - 1.08 um
    * - core port pins
-     - 4 x 152 = 608 on M4, one per track, y 87.4 to 120.1 um
+     - 4 x 152 = 608 on M4, one per track, y 53.4 to 117.3 um
    * - link, token return, clock, reset and scan pins
-     - 224 on M4, one per track, y 87.3 to 103.6 um on the east edge
+     - 224 on M4, one per track, y 45.3 to 103.6 um on the east edge
 
-The core port pins take nearly every M4 track of the band's west edge. The
-longest grant loop runs from the centre registers to the outer macros of the
-stacks, and the write data paths to the far banks are the worst paths of the
-placed partition.
+The band holds the core port registers and the port crossbar at its middle,
+and the pending table, the up-link queue and the down-link input buffer
+towards the east edge. The channels were meant for the bank controllers, but
+placement keeps most bank logic in the band beside the crossbar (the spare
+groups at the core-accept registers lie in x 46 to 100 um and y 58 to
+109 um), so the write data wires run from the band into the channels. The
+worst paths of the routed partition end at the write data pins of the far
+banks (Tight paths).
 
-A trial global route of this arrangement on M2 to M5 overflows on about 23% of
-the partition, on horizontal edges only. Every bank's read and write data must
-cross the partition from east to west, and the macros block M2 and M4, so only
-the centre band carries horizontal wires below M6. The arrangement is therefore
-still open. Two bank rows of four at 8 banks route without overflow in a trial
-of the same flow, and 16 macros turned by 90 degrees in rows with horizontal
-channels have not been tried.
+This arrangement was chosen over two others, whose trials are given in the
+run record Partition bank arrangement at 16 banks. Four columns of four banks
+walled off horizontal routing. Each column blocks M2 and M4 over most of the
+core height, so every wire between a channel and the core ports or another
+channel had to pass one band of 37.2 um, and global route overflowed on about
+a quarter of the die. Banks turned by 90 degrees into rows along the north and
+south edges routed globally without overflow, but detailed routing could not
+reach any of their 2,224 signal pins, which lay off their tracks or were shut
+in by fixed metal once the banks were aligned to the power straps. In the six
+split columns every bank pin lies on an M4 track and every SRAM supply bar
+meets a strap.
 
 Spine and layers
 ~~~~~~~~~~~~~~~~
@@ -836,7 +866,8 @@ The inner strip of a partition is the 20 um along its spine edge. The top
 owns M6 and M7 there. Elsewhere over the partitions these layers carry only
 the via stacks of the top's power grid.
 
-Just north of the centre about 1,170 nets cross north to south: the through-bus
+Just north of the centre about 1,170 nets (an estimate from the RTL) cross
+north to south: the through-bus
 (577 forward and 16 credit bits), the two north down-links with their
 watermarks, the two north token returns, the lookup outputs of the two north
 partitions to the sequencer, the subscriber writes to the north replicas, and
@@ -849,18 +880,23 @@ control.
    * - track supply just north of the centre
      - derivation
    * - M7 in the spine and inner strips
-     - (84.89 + 2 x 20) / 0.064 = 1,951 tracks
+     - (84.672 + 2 x 20) / 0.064 = 1,948 tracks
    * - M5 in the spine
-     - 84.89 / 0.048 = 1,768 tracks
+     - 84.672 / 0.048 = 1,764 tracks
    * - usable after power, taking 10% of each
-     - 0.9 x (1,951 + 1,768) = 3,347 tracks
+     - 0.9 x (1,948 + 1,764) = 3,341 tracks
    * - demand
      - about 1,170 nets, 35% of the usable tracks
 
 The top's pins on the north and south edges are on M5, 0.096 um apart. The 593
 through-bus pins at the north edge take 57 um and the about 720 at the south
 edge (through-bus out, credit in, ring, clocks, resets and scan) take 69 um,
-both within the spine's 84.89 um.
+both within the spine's 84.672 um.
+
+In the trial route of the top the 892 link nets between the partition pins
+and the spine route on M5 and M6, and the 95 nets longer than 100 um north to
+south on M5 to M7. No M6 or M7 wire lies over a partition outside the inner
+strips, and M7 stays inside the spine, so the strips are spare.
 
 Clocking
 --------
@@ -880,6 +916,10 @@ and the ``ring_clk`` side of their synchronizers, near the south edge.
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not eat into them. The port registers of each level must
 reach the clock within 40.7 ps (5% of the period) of that mean.
+In the trial routes the port registers lie within 7.0 ps of the mean arrival
+in the partition and within 6.3 ps in the top, and the top's partition clock
+pins within 7.5 ps of balance. The partition views used there still had an
+ideal clock, so the balance is checked again with the routed views.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -928,24 +968,43 @@ Tight paths
 
 Two paths were expected to close with little margin: the bank merge (about
 810 ps at RVT, 650 ps at LVT) and token stamping after the subscriber read.
-SLVT cells are limited to 25% of the cells of each level.
+Neither is the worst path of its level after placement. SLVT cells are limited
+to 25% of the cells of each level. Setup is taken at SS and hold at the worse
+of SS and FF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 46 18 18 18
 
-   * - partition after placement, slow corner, ideal clock
+   * - level and stage
      - worst setup slack
+     - worst hold slack
      - SLVT share
-   * - before timing repair
-     - -77.1 ps
-     - 10.5%
+   * - partition, placed after timing repair, ideal clock
+     - +23.5 ps
+     - +17.5 ps
+     - 8.0%
+   * - partition, trial route, extracted wires
+     - +11.3 ps
+     - +10.2 ps
+     - 10.3%
+   * - top, placed, ideal clock
+     - +52.6 ps
+     -
+     - 4.2%
+   * - top, trial route, extracted wires
+     - +29.8 ps
+     - -12.9 ps (SS), -14.2 ps (FF)
+     -
 
-The worst paths run from the core port registers through the crossbar's write
-data select to the write data pins of the far banks, about 100 um away, where
-about 450 ps of the 822 ps path is wire and repeaters. Registering the write
-data and row at the bank, or selecting them one cycle earlier, takes that wire
-out of the SRAM's setup path. Timing repair has not yet run on these paths.
+The worst paths of the partition run from the crossbar's store select and
+from the distribution register to the write data pins of the far banks, about
+100 um away, where wire and repeaters take about half the period. Registering
+the write data beside each bank takes that wire out of the SRAM's setup path,
+but it changes the bank arbitration and is not made in A0 (Open points). The
+worst paths of the top are logic at the die centre, the destination FIFO full
+flags and the sequencer's window occupancy. Every failing hold end of the top
+is a core port input at a partition pin (Open points).
 
 Power
 -----
@@ -956,10 +1015,10 @@ drops add: 1% (6.3 mV) inside the partition and 2% (12.6 mV) in the top. Each
 so a partition's 16 macros draw 76.2 mA and the top's four 12.7 mA. Cell power
 comes from the activity of the sustained workload run.
 
-The partition grid has M1 and M2 rails and M5 straps of 0.12 um at a pitch of
-3.24 um over the whole core and the macros. The straps join the macros' M4
-supply bars and are the partition's VDD and VSS pins. They take about 12% of
-the M5 tracks. The top's grid has M1 and M2 rails and M5 straps in the spine
+The partition grid has M1 and M2 rails and M5 straps of 0.12 um over the
+whole core and the macros, VDD and VSS 0.384 um apart at a pitch of 3.072 um.
+The straps join M2 and every M4 supply bar of every bank, and are the
+partition's VDD and VSS pins. The top's grid has M1 and M2 rails and M5 straps in the spine
 and a mesh of M8 and M9 over the whole die, which reaches the partitions' M5
 straps through via stacks. It may take at most 10% of the M5 and M7 tracks in
 the spine, which the track count above assumes.
@@ -971,17 +1030,16 @@ the spine, which the track count above assumes.
    * - static drop
      - limit
      - result
-   * - partition, slow corner, default activity, no clock tree
+   * - partition after placement, slow corner, default activity, no clock
+       tree, fed at the M5 pins
      - 1%
-     - 0.91% (estimate)
-   * - top
+     - 0.43% VDD, 0.46% VSS (estimate)
+   * - top after placement, the spine's own cells
      - 2%
-     - not run
+     - 1.44% VDD, 1.27% VSS (estimate)
 
-The partition's worst points are the row ends beside the macros of columns 1
-and 3, where the bank controllers crowd the pin edges. Halving the strap pitch
-from 6.48 um took the drop from 1.06% to 0.91%. More margin would need M3 and
-M4 straps in the channels.
+The top's figure leaves out the partitions' current, which their views do not
+carry, so the drop of the whole block is not yet known.
 
 Test
 ----
@@ -1002,19 +1060,19 @@ stitching.
    * - ``spm_partition``
      - 2
      - ``clk``
-     - 5,446 and 5,445 flip-flops after placement, spares included
+     - 5,612 and 5,611 flip-flops after placement, spares included
    * - ``khulna_spm``
      - 2
      - ``clk``
-     - about 4,400 flip-flops each (estimate)
+     - 4,844 flip-flops each after placement, spares included
    * - ``khulna_spm``
      - 1
      - ``ring_clk``
-     - about 250 flip-flops (estimate)
+     - 191 flip-flops after placement, spares included
 
 The top brings out 11 chains, with partition ``p`` on chains ``2p`` and
 ``2p+1``, the top's ``clk`` chains on 8 and 9, and its ``ring_clk`` chain on
-10. Chains shift at 100 MHz, so the longest takes about 55 us per load. Clock
+10. Chains shift at 100 MHz, so the longest takes about 56 us per load. Clock
 gates take ``scan_en`` on their test enable. No chain ends on the first stage
 of a synchronizer, because that stage can capture an asynchronous input and
 must be followed by another scan flip-flop before the scan output. The scan
@@ -1063,29 +1121,30 @@ spare area comes nearest 3% of the cell area.
 
    * - count
      - partition, placed
-     - top, estimate
-   * - 3% of the cell area
-     - 0.03 x 9,023 = 271 um2
-     - 0.03 x 5,100 = 153 um2
+     - top, placed
    * - 30 um squares with room
-     - 31 of the 5 x 7 = 35 squares over the core
+     - all 5 x 7 = 35 squares over the core
      - 3 x 15 = 45 over the spine
    * - extra groups
      - 16, one beside each bank's core-accept register
      - 2, at the status register and at its ring station
    * - repeats of the base mix
      - 1
-     - 153 / (47 x 1.72) = 1.9, so 2
+     - 2
    * - spare cells and area
-     - 47 groups, 2,021 cells, 270.7 um2 (3.0%)
-     - 47 groups, about 182 um2 (3.6%)
+     - 51 groups, 2,193 cells, 293.7 um2 (3.3%)
+     - 47 groups, 182.0 um2 (3.0% of the cell area before spares and repair,
+       2.9% after)
 
-The group at the status register has its flip-flops on the status register's
-``clk`` leaf. The group at the status station has its flip-flops on that
-station's ``ring_clk`` leaf and on the ``ring_clk`` chain, so at least one
-spare scan flip-flop stands there. The spare-cell listing of each level after
-placement gives every group with its place, cells, clock net and chain, and is
-checked against the B0 budgets below before the A0 database is frozen.
+The top's placement puts the three flip-flops of the group at the status
+register on the status register's ``clk`` net and the two of the group at the
+status station on that station's ``ring_clk`` net, which is on the
+``ring_clk`` chain. Change b therefore finds its spare flip-flop on the
+``ring_clk`` side. The clock tree turns these nets into leaves, so the
+spare-cell listing of each level is taken after routing. It gives every group
+with its place, cells, clock leaf and chain, and is checked against the B0
+budgets below before the A0 database is frozen. That listing has not yet been
+made.
 
 B0 stepping
 -----------
@@ -1400,5 +1459,48 @@ Counterexamples as tests
    * - watermark used one cycle early
      - Needs a credit stall on the down-link with six writes in flight, which
        is hard to reach at full size.
-     - planned, an assertion in the partition that no forwarded write older
-       than a retiring pending head is in its down-link path
+     - merge_cases as a stress replay (an older write held in FIFO 0 without
+       down-link credit, then the same byte stored locally), and the assertion
+       ``retire_after_older_writes`` in ``spm_pending``, active in every run,
+       that no forwarded write older than a retiring pending entry is in the
+       down-link path or the entry's bank queue
+
+Open points
+-----------
+
+These points are open in A0 as it stands.
+
+* Ring reset during a subscriber write. A station counts as busy only while
+  its request, its reply or its synchronized acknowledge is high. When a ring
+  reset ends while the ``clk`` side still waits for the lookups to drain, the
+  acknowledge is still low and the station takes the next command. The ``clk``
+  side then finishes the old write and raises its acknowledge, and the station
+  answers the new command although it was never carried out. A new write is
+  lost, and a read returns the entry captured by an earlier read. A simulation
+  of ``spm_ring`` alone shows exactly this for a read sent after a ring reset
+  of four ``ring_clk`` cycles. The drain must outlast the ring reset and the
+  station's restart, about 100 ``clk`` cycles, so it takes a long stall at the
+  sequencer. The station must stay busy until its ``clk`` side is idle.
+* Write data to the far banks. The routed partition meets setup by 11.3 ps,
+  and only after repair on global and extracted wires. The worst paths are the
+  store select and the distribution register's fan-out to the write data pins
+  of the far banks (Tight paths). Registering the write data beside each bank
+  would make a bank busy in the cycle after every store and change the bank
+  arbitration, so A0 is frozen without it.
+* Core port hold at the partition pins. In the top's trial route every failing
+  hold end is a core port input at a partition pin, by up to 12.9 ps at SS and
+  14.2 ps at FF. These nets cross the edge channel without a cell, and the
+  core port budgets allow no minimum delay above 0 ps, so the top cannot mend
+  them. The partition needs about 30 ps more hold margin at its core
+  inputs at SS, or the top a shorter clock tree.
+* Router markers in the partition. The partition's trial route ends with 15
+  markers. Eight are M4 spacing faults from the floorplan, where the fourth and
+  fifth columns stand 0.02 um apart and along the lower edge of the northmost
+  banks of columns 1 to 4. Five shorts and a cut spacing fault lie where the
+  middle channel meets the band, and one short lies at the north edge. The
+  partition's SPEF holds the shorted nets as routed.
+* Views and checks. Both levels were routed only in trial runs outside the
+  flow's make targets. The top used partition views with an ideal clock, and
+  its GDS does not yet contain the partitions. Sign-off, the layout rule check
+  of the GDS, the equivalence proof of the routed netlists and the static drop
+  of the whole block have not been run.
