@@ -142,7 +142,8 @@ reset is sampled low (assertion) or high (release).
      - Within 4 ``ring_clk`` cycles ``ring_out_valid`` is 0 and frames at
        ``ring_in`` are dropped, for as long as ``ring_rst_n`` is low.
      - Frames are handled normally from the 8th ``ring_clk`` edge on. Before
-       that they may be dropped.
+       that they may be dropped. A station whose ``clk`` side is still
+       finishing a command refuses commands until it is done.
      - Clears the ring stations and the ``ring_clk`` side of their
        handshakes. The fabric goes on with the subscriber lists as they are.
    * - ``fill_rst_n``
@@ -165,9 +166,7 @@ Ring commands across resets
 Each ring command is idempotent. A subscriber write writes the same entry again,
 a clear writes zeros again, and a read has no effect. The handshake of the
 ring stations (see Register ring) is built so that a reset of either side
-leaves each command carried out at most once per handshake. A ring reset
-during a long subscriber write can leave a station and its ``clk`` side out of
-step in A0 (Open points).
+leaves each command carried out at most once per handshake.
 
 * Fabric reset alone. The ``clk`` side of each station returns to idle with its
   acknowledge low. A station that still holds its request sees the command
@@ -180,7 +179,8 @@ step in A0 (Open points).
   side finishes every command that it has seen. A subscriber write that is
   still waiting for lookups to drain is written once they have drained, after
   the ring reset if need be, and lookups stay stopped until then. After release
-  a station refuses commands until it sees its acknowledge low. The ring master
+  a station refuses commands until its ``clk`` side is idle, which can be
+  long after the release when a write waits for the drain. The ring master
   treats every command in flight as lost and sends it again.
 
 This relies on ``clk`` running while ``ring_rst_n`` is low, so that the
@@ -583,9 +583,14 @@ four-phase handshake with ``clk`` through ``spm_sync`` on each side.
 3. The station sees the acknowledge, forms the reply and lowers the request.
 4. The ``clk`` side sees the request low and lowers the acknowledge.
 
-The station is busy from taking a command until its reply has left and it has
-seen the acknowledge low. It refuses commands while busy, and also after a ring
-reset until it sees the acknowledge low.
+The ``clk`` side also keeps a busy flag, set when it sees the request and
+cleared when it lowers the acknowledge, which reaches the station through its
+own ``spm_sync``. The station is busy from taking a command until its reply has
+left and it sees both the acknowledge and the busy flag low, and it refuses
+commands while busy. A ring reset clears the station but not its ``clk`` side,
+so the busy flag keeps the station from taking a new command until the ``clk``
+side has finished the one it had seen. Without it, the acknowledge of that
+command would complete the new one.
 
 .. list-table::
    :header-rows: 1
@@ -1470,17 +1475,17 @@ Open points
 
 These points are open in A0 as it stands.
 
-* Ring reset during a subscriber write. A station counts as busy only while
-  its request, its reply or its synchronized acknowledge is high. When a ring
-  reset ends while the ``clk`` side still waits for the lookups to drain, the
-  acknowledge is still low and the station takes the next command. The ``clk``
-  side then finishes the old write and raises its acknowledge, and the station
-  answers the new command although it was never carried out. A new write is
-  lost, and a read returns the entry captured by an earlier read. A simulation
-  of ``spm_ring`` alone shows exactly this for a read sent after a ring reset
-  of four ``ring_clk`` cycles. The drain must outlast the ring reset and the
-  station's restart, about 100 ``clk`` cycles, so it takes a long stall at the
-  sequencer. The station must stay busy until its ``clk`` side is idle.
+* Ring reset during a subscriber write, fixed. A station used to count as busy
+  only while its request, its reply or its synchronized acknowledge was high,
+  so a ring reset that ended while the ``clk`` side still waited for the
+  lookups to drain let the station take the next command, which the old
+  write's acknowledge then completed. The station now also waits for the busy
+  flag of its ``clk`` side (Register ring). In a simulation of ``spm_ring``
+  alone, a read sent after a ring reset of four ``ring_clk`` cycles is refused
+  until the drain ends and then returns the right entry, where it returned the
+  entry of an earlier read before. The top-level testbench has no case that
+  holds the drain across a ring reset, because that needs a sequencer stall of
+  about 100 ``clk`` cycles.
 * Write data to the far banks. The routed partition meets setup by 11.3 ps,
   and only after repair on global and extracted wires. The worst paths are the
   store select and the distribution register's fan-out to the write data pins

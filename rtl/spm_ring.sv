@@ -51,13 +51,18 @@ module spm_ring
   logic [STATIONS-1:0]                 acknowledge;
   logic [STATIONS-1:0]                 acknowledge_ring;
   logic [STATIONS-1:0]                 request_clk;
+  logic [STATIONS-1:0]                 clk_busy;
+  logic [STATIONS-1:0]                 clk_busy_ring;
   logic [STATIONS-1:0][DATA_W-1:0]     read_data;
 
   logic [SUB_W-1:0]                    sram_rdata_capture;
   logic                                acknowledge_subscriber;
   logic                                acknowledge_status;
+  logic                                clk_busy_subscriber;
+  logic                                clk_busy_status;
 
   assign acknowledge = {acknowledge_status, acknowledge_subscriber};
+  assign clk_busy = {clk_busy_status, clk_busy_subscriber};
   assign read_data[SUBSCRIBER_STATION] = sram_rdata_capture;
   assign read_data[STATUS_STATION] = status_capture;
 
@@ -72,6 +77,13 @@ module spm_ring
     .clk (ring_clk),
     .d   (acknowledge),
     .q   (acknowledge_ring)
+  );
+
+  // the clk side finishes a command across a ring reset, so the station stays busy until it is idle
+  spm_sync #(.WIDTH(STATIONS)) u_clk_busy_sync (
+    .clk (ring_clk),
+    .d   (clk_busy),
+    .q   (clk_busy_ring)
   );
 
   // ring stations
@@ -93,7 +105,7 @@ module spm_ring
     assign addressed = in_valid
                     && !in_frame[BIT_REPLY]
                     && in_frame[STATION_LSB +: STATION_W] == STATION_W'(s);
-    assign busy = request[s] || reply_pending[s] || acknowledge_ring[s];
+    assign busy = request[s] || reply_pending[s] || acknowledge_ring[s] || clk_busy_ring[s];
     assign take = addressed && !busy;
 
     always_ff @(posedge ring_clk) begin
@@ -174,6 +186,7 @@ module spm_ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sub_state <= SUB_IDLE;
+      clk_busy_subscriber <= 1'b0;
       acknowledge_subscriber <= 1'b0;
       lookup_hold <= '0;
       sram_write <= 1'b0;
@@ -184,6 +197,7 @@ module spm_ring
       case (sub_state)
         SUB_IDLE: begin
           if (request_clk[SUBSCRIBER_STATION]) begin
+            clk_busy_subscriber <= 1'b1;
             sub_state <= SUB_START;
           end
         end
@@ -223,6 +237,7 @@ module spm_ring
         end
         SUB_DONE: begin
           if (!request_clk[SUBSCRIBER_STATION]) begin
+            clk_busy_subscriber <= 1'b0;
             acknowledge_subscriber <= 1'b0;
             sub_state <= SUB_IDLE;
           end
@@ -255,6 +270,7 @@ module spm_ring
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_state <= STATUS_IDLE;
+      clk_busy_status <= 1'b0;
       acknowledge_status <= 1'b0;
       status_load <= 1'b0;
       status_clear <= 1'b0;
@@ -262,6 +278,7 @@ module spm_ring
       case (status_state)
         STATUS_IDLE: begin
           if (request_clk[STATUS_STATION]) begin
+            clk_busy_status <= 1'b1;
             status_state <= STATUS_START;
           end
         end
@@ -278,6 +295,7 @@ module spm_ring
         end
         default: begin
           if (!request_clk[STATUS_STATION]) begin
+            clk_busy_status <= 1'b0;
             acknowledge_status <= 1'b0;
             status_state <= STATUS_IDLE;
           end
