@@ -47,6 +47,8 @@ LIB_FILES_FAST := $(call seq_libs,FF) $(call cell_libs,FF) $(MACRO_LIBS) $(forea
 LIB_FILES_TYP := $(call seq_libs,TT) $(call cell_libs,TT) $(MACRO_LIBS) $(foreach block,$(BLOCKS),$(call block_lib,$(block),typ))
 LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef) \
              $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),build/$(block)/abstract/$(block).lef \
+                 $(foreach corner,slow typ fast,$(call block_lib,$(block),$(corner))))
 
 # sources and constraints
 # the level's own sources, as its design description lists them
@@ -68,18 +70,23 @@ export PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST LIB_FILES_TYP LEF_FILES DONT_U
 export SIGNOFF_SDC_DIR NETLIST REPORT_DIR LOG_DIR ABSTRACT_DIR
 
 # Physical stages in order. Each reads the database of the one before (the netlist for the first).
-STAGES_spm_partition := floorplan scan pdn place_global place_repair place_detail
-STAGES_khulna_spm ?= floorplan pdn place_global place_repair place_detail
+STAGES_spm_partition := floorplan scan pdn place_global place_repair place_detail cts route finish
+STAGES_khulna_spm ?= floorplan pdn place_global place_repair place_detail cts route finish
 STAGES := $(STAGES_$(LEVEL))
-ABSTRACT_STAGE ?= $(lastword $(STAGES))
+PLACE_STAGE := place_detail
+ABSTRACT_STAGE ?= $(PLACE_STAGE)
+FINAL_STAGE := $(lastword $(STAGES))
 
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
-LEVEL_TCL := $(filter-out $(STAGES:%=flow/$(LEVEL)/%.tcl),$(sort $(wildcard flow/$(LEVEL)/*.tcl)))
+# Scripts that no stage sources (views, pictures) stay out of the stamps.
+LEVEL_TCL := $(filter-out $(STAGES:%=flow/$(LEVEL)/%.tcl) flow/$(LEVEL)/views.tcl flow/$(LEVEL)/congestion_map.tcl,\
+               $(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)*.sdc))
 STAGE_VARS := PLATFORM_DIR="$(PLATFORM_DIR)" LIB_FILES_SLOW="$(LIB_FILES_SLOW)" LIB_FILES_FAST="$(LIB_FILES_FAST)" \
               LEF_FILES="$(LEF_FILES)" DONT_USE="$(DONT_USE)" THREADS="$(THREADS)" PNR="$(PNR_RUN)"
 
-.PHONY: all synth floorplan place abstract check check_floorplan vt_share clean clean_stages versions $(STAGES)
+.PHONY: all synth floorplan place abstract check check_floorplan vt_share clean clean_stages versions $(STAGES) \
+        gds views pictures
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,7 +111,8 @@ synth: $(NETLIST)
 define stage_rules
 $(BUILD_DIR)/$(1).stamp: $(2) FORCE
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
-	@scripts/stamp $$@ $(2) flow/$(LEVEL)/$(1).tcl $(COMMON_TCL) $(LEVEL_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS)
+	@scripts/stamp $$@ $(2) flow/$(LEVEL)/$(1).tcl $(COMMON_TCL) $(LEVEL_TCL) $(CONSTRAINTS) $(BLOCK_VIEWS) tools/tools.mk \
+	  -- $(STAGE_VARS)
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	@echo "$(1) of $(LEVEL)"
@@ -116,7 +124,10 @@ endef
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage),$(or $(previous),$(NETLIST))))$(eval previous := $(BUILD_DIR)/$(stage).odb))
 
 floorplan: $(BUILD_DIR)/floorplan.odb
-place: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
+place: $(BUILD_DIR)/$(PLACE_STAGE).odb
+
+# the placed netlist, written by the last placement stage
+$(BUILD_DIR)/$(PLACE_STAGE).v: $(BUILD_DIR)/$(PLACE_STAGE).odb ;
 
 # timing views (slow, fast and typical) and LEF for the level above, each corner in a session of its own
 ABSTRACT_SOURCE := $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
@@ -136,10 +147,74 @@ $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL).stamp
 
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef
 
+# routed views for the level above, each corner in a session of its own, under the same names
+VIEW_CORNERS := slow typ fast
+VIEWS_SOURCE := $(BUILD_DIR)/$(FINAL_STAGE).odb
+$(ABSTRACT_DIR)/views.stamp: $(VIEWS_SOURCE) FORCE
+	@mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
+	@scripts/stamp $@ $(VIEWS_SOURCE) flow/$(LEVEL)/views.tcl $(COMMON_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS) \
+	  LIB_FILES_TYP="$(LIB_FILES_TYP)"
+
+$(ABSTRACT_DIR)/$(LEVEL)_fast.spef: $(ABSTRACT_DIR)/views.stamp
+	@echo "views of $(LEVEL)"
+	@$(foreach corner,$(VIEW_CORNERS),IN_DB=$(VIEWS_SOURCE) CORNER=$(corner) \
+	  scripts/timed $(LOG_DIR)/views_$(corner) $(PNR_RUN) $(call PNR_LOG,views_$(corner)) flow/$(LEVEL)/views.tcl &&) true
+
+views: $(ABSTRACT_DIR)/$(LEVEL)_fast.spef
+
+# GDS of the routed level with the kit's cell layouts
+# The SRAMs have no layout in the platform, and a block whose GDS is not built yet stays an empty
+# cell too. KLayout looks for a LEF from the DEF's folder, so every LEF goes by its full path.
+PYTHON_EXE ?= python3
+GDS_FILES := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+             $(wildcard $(foreach block,$(BLOCKS),build/$(block)/final.gds))
+GDS_ALLOW_EMPTY := fakeram.*$(foreach block,$(BLOCKS),$(if $(wildcard build/$(block)/final.gds),,|$(block)))
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/def2gds.py
+	@echo "gds of $(LEVEL)"
+	@scripts/timed $(LOG_DIR)/gds $(PYTHON_EXE) scripts/def2gds.py --def $(BUILD_DIR)/final.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(foreach lef,$(LEF_FILES),--lef $(abspath $(lef))) \
+	  $(foreach gds,$(GDS_FILES),--gds $(gds)) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@
+
+gds: $(BUILD_DIR)/final.gds
+
+# pictures, drawn by OpenROAD because the layout tool draws none
+# The routed picture and the congestion map are drawn only where routing has been built. OpenROAD
+# writes full colour, so ImageMagick cuts each picture to 256 colours to keep it small.
+PICTURE_DIR := doc/pictures
+PICTURE_WIDTH := 800
+CONGESTION_DEF_spm_partition := route_global.def
+CONGESTION_DEF_khulna_spm := route.def
+DRAW = QT_QPA_PLATFORM=offscreen WIDTH=$(PICTURE_WIDTH) openroad -exit -no_init -no_splash -threads 4
+SHRINK = convert $@ -colors 256 PNG8:$@
+
+$(PICTURE_DIR)/$(LEVEL)_placed.png: $(BUILD_DIR)/$(PLACE_STAGE).odb scripts/layout_picture.tcl
+	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
+	IN_DEF=$(BUILD_DIR)/$(PLACE_STAGE).def OUT_PNG=$@ $(DRAW) scripts/layout_picture.tcl > $(LOG_DIR)/picture_placed.out 2>&1
+	$(SHRINK)
+
+$(PICTURE_DIR)/$(LEVEL)_routed.png: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/layout_picture.tcl
+	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
+	IN_DEF=$(BUILD_DIR)/final.def OUT_PNG=$@ $(DRAW) scripts/layout_picture.tcl > $(LOG_DIR)/picture_routed.out 2>&1
+	$(SHRINK)
+
+$(PICTURE_DIR)/$(LEVEL)_congestion.png: $(BUILD_DIR)/route.odb flow/$(LEVEL)/congestion_map.tcl
+	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
+	IN_DEF=$(BUILD_DIR)/$(CONGESTION_DEF_$(LEVEL)) OUT_PNG=$@ \
+	  scripts/timed $(LOG_DIR)/picture_congestion $(DRAW) flow/$(LEVEL)/congestion_map.tcl
+	$(SHRINK)
+
+pictures: $(PICTURE_DIR)/$(LEVEL)_placed.png \
+  $(if $(wildcard $(BUILD_DIR)/$(FINAL_STAGE).odb),$(PICTURE_DIR)/$(LEVEL)_routed.png $(PICTURE_DIR)/$(LEVEL)_congestion.png)
+
 # own checks
+# CHECK_SETTINGS adds a settings file and CHECK_DEF_EDIT a sed script run on a copy of the DEF,
+# so that a faulty case can be shown to fail.
 CHECK_SETTINGS ?=
-check_floorplan: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
-	scripts/check_floorplan --def $(BUILD_DIR)/$(ABSTRACT_STAGE).def \
+CHECK_DEF_EDIT ?=
+CHECK_DEF := $(BUILD_DIR)/$(ABSTRACT_STAGE).def
+check_floorplan: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb $(CHECK_DEF_EDIT)
+	$(if $(CHECK_DEF_EDIT),sed -f $(CHECK_DEF_EDIT) $(CHECK_DEF) |) scripts/check_floorplan \
+	  --def $(if $(CHECK_DEF_EDIT),-,$(CHECK_DEF)) \
 	  $(foreach settings,flow/$(LEVEL)/settings.tcl $(CHECK_SETTINGS),--settings $(settings)) \
 	  $(foreach lef,$(LEF_FILES),--lef $(lef))
 
@@ -152,11 +227,16 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean_stages:
-	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def $(BUILD_DIR)/$(stage).stamp)
+	rm -f $(foreach stage,$(STAGES),$(BUILD_DIR)/$(stage).odb $(BUILD_DIR)/$(stage).def $(BUILD_DIR)/$(stage).stamp) \
+	  $(BUILD_DIR)/$(PLACE_STAGE).v $(BUILD_DIR)/route_global.* $(BUILD_DIR)/final.*
 
 clean:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# The equivalence check proves the placed netlist, the last that `make place` writes.
+# FINAL_NETLIST=build/LEVEL/final.v proves the routed one.
+FINAL_NETLIST ?= $(BUILD_DIR)/$(PLACE_STAGE).v
 
 -include tools/eqcheck.mk

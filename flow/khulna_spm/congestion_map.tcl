@@ -10,7 +10,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M3 0.5
 set_global_routing_layer_adjustment M4-M7 0.25
-global_route -allow_congestion
+# the picture needs only where the crowding lies, so the route stops after ten rounds
+global_route -allow_congestion -congestion_iterations 10 -verbose
 
 # the spine, with a margin that shows the partitions' inner edges
 set block [ord::get_db_block]

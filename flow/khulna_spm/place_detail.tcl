@@ -70,3 +70,4 @@ set_global_routing_layer_adjustment M4-M7 0.25
 global_route -allow_congestion -congestion_report_file [report_file place_congestion.rpt]
 
 save_stage
+write_verilog [file rootname $::env(OUT_DB)].v

@@ -31,6 +31,10 @@ set fill_stage_band 30.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7
+set inner_strip 20.0
+set link_layers M5-M6
+set bundle_layers M5-M7
+set bundle_length 100.0
 
 # scan
 set scan_enable_port scan_en
@@ -61,3 +65,17 @@ set spare_members {
     BUFx2_ASAP7_75t_R 1
 }
 set status_register_pattern {*u_status*}
+
+# clock tree
+set clock_rc_layer M5
+set clock_max_skew 30.0
+set partition_window 20.0
+set tap_tries 10
+set port_register_window 40.7
+set ideal_clock_pin_load 100.0
+set partition_clock_pin_load 5.0
+set hold_margin 10.0
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -80,17 +80,30 @@ if {$macro_arrangement eq "columns"} {
     set track_origin [lindex $tracks 0]
     set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
 
+    # Back-to-back columns of two pairs stand one halo apart, because banks that abut leave M4
+    # spacing faults along their edges. The column nearer the core edge gives way, so the middle
+    # channel keeps its width.
+    set core_centre [expr {($core_left + $core_right) / 2.0}]
+
     set next 0
     set column_depths {}
     for {set column 0} {$column < $split_columns} {incr column} {
         set stack [expr {$base + ($column < $extra)}]
         set north_count [expr {($stack + 1) / 2}]
         set pair_left [expr {$core_left + ($column / 2) * $pair_span}]
+        set pair_right [expr {$pair_left + $pair_span}]
         if {$column % 2 == 0} {
-            set x [expr {$site_width * ceil($pair_left / $site_width - 1e-6)}]
+            set x $pair_left
+            if {$pair_left > $core_centre} {
+                set x [expr {$x + $macro_halo}]
+            }
+            set x [expr {$site_width * ceil($x / $site_width - 1e-6)}]
             set orients {R180 MY}
         } else {
-            set x [expr {$pair_left + $pair_span - $macro_width}]
+            set x [expr {$pair_right - $macro_width}]
+            if {$pair_right < $core_centre} {
+                set x [expr {$x - $macro_halo}]
+            }
             set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
             set orients {MX R0}
         }

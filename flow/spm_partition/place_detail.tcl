@@ -31,3 +31,4 @@ analyze_power_grid -net VDD -fed_at_ports -voltage_file [report_file place_ir_vd
 analyze_power_grid -net VSS -fed_at_ports -voltage_file [report_file place_ir_vss.csv]
 
 save_stage
+write_verilog [file rootname $::env(OUT_DB)].v
