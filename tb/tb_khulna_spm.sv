@@ -566,7 +566,8 @@ module tb_khulna_spm;
   endtask
 
   // drain, then read every word written since the last check from every copy
-  task automatic settle_all(string label);
+  // without polling, a fixed wait stands in for the status read of a drained fabric
+  task automatic settle_all(string label, bit poll = 1);
     logic [31:0] status;
     int polls;
     int words[$];
@@ -574,7 +575,7 @@ module tb_khulna_spm;
 
     wait_quiet();
     wait_cycles(40);
-    for (polls = 0; polls < 20; polls++) begin
+    for (polls = 0; poll && polls < 20; polls++) begin
       read_status(status);
       if (status[7:0] == 0 && status[11:8] == 0)
         break;
@@ -582,7 +583,7 @@ module tb_khulna_spm;
     end
     if (polls == 20)
       fail($sformatf("%s: fabric has not drained, status %08x", label, status));
-    wait_cycles(40);
+    wait_cycles(poll ? 40 : 120);
 
     foreach (model.touched[addr])
       words.push_back(addr);
@@ -902,6 +903,45 @@ module tb_khulna_spm;
       if (first_new < 0 || first_new > 40)
         fail($sformatf("forwarded write kept out of a busy bank for %0d cycles, beyond the 16-cycle hold-off", first_new));
     end
+
+    // one probe at the limit for every source and destination, with the rotating
+    // priority at each of its positions: a partial store's probe in cycle 10 and a
+    // full store's in cycle 11 must return the new value
+    for (int trial = 0; trial < 64; trial++) begin
+      int source;
+      int destination;
+      int w;
+      int offset;
+      int store_id;
+      int load_id;
+      bit full;
+      logic [7:0] strb;
+      logic [63:0] data;
+      logic [63:0] got;
+
+      source = trial % PARTS;
+      destination = (source + 1 + (trial / PARTS) % 3) % PARTS;
+      w = 132 + trial % 16;
+      full = trial % 4 == 3;
+      strb = full ? 8'hff : random_strobe(0);
+      data = random_word();
+      offset = full ? 11 : 10;
+      wait_cycles($urandom_range(12, 15));
+      store_id = issue(4 * source + 2, 1, w, strb, data, 0, PROBE);
+      while (!hs_at.exists(store_id))
+        @(posedge clk);
+      load_id = issue(4 * destination + 1, 0, w, '0, '0, hs_at[store_id] + offset, PROBE);
+      while (!rsp_at.exists(load_id))
+        @(posedge clk);
+      got = rsp_data[load_id];
+      if (hs_at[load_id] != hs_at[store_id] + offset)
+        info($sformatf("limit probe handshook in cycle %0d, not %0d", hs_at[load_id] - hs_at[store_id], offset));
+      for (int b = 0; b < 8; b++)
+        if (strb[b] && got[8*b +: 8] !== data[8*b +: 8])
+          fail($sformatf("%s store from partition %0d to word 0x%03x not yet written at partition %0d when probed in cycle %0d",
+                         full ? "full" : "partial", source, w, destination, offset));
+    end
+
     settle_all("latency");
     $display("FIGURE forward_latency_cycles %0d", worst);
     if (worst > 11)
@@ -1443,6 +1483,8 @@ module tb_khulna_spm;
     for (int bank = 1; bank < 5; bank++)
       store(2 + 8 * (bank % 2), word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 3));
     settle_all("store after the subscriber change");
+
+    queue_phase(16);
   endtask
 
   // merge model counterexamples replayed at the ports
@@ -1532,6 +1574,127 @@ module tb_khulna_spm;
     end
     stop_traffic();
     settle_all("older write held for down-link credit");
+
+    queue_phase(16);
+  endtask
+
+  // forwarded writes held in a bank queue around local stores to one word
+  function automatic logic [7:0] sparse_strobe();
+    logic [7:0] strb;
+    strb = 8'h01 << $urandom_range(0, 7);
+    if ($urandom_range(0, 1) == 1)
+      strb = strb | (8'h01 << $urandom_range(0, 7));
+    return strb;
+  endfunction
+
+  // Partition part takes a full store to the word from its neighbour behind
+  // zero to three older writes to the same bank, then local stores to the word and
+  // a newer store from the neighbour, while one of its cores loads the bank in
+  // every cycle. A held trial keeps the bank busy past the hold-off, so the older
+  // writes sit in the queue while the local stores learn their tokens. A released
+  // trial frees the bank just after the newer store has queued behind the full
+  // store, while the local store is still pending.
+  function automatic int queue_trial(int part, int bank, int word_page, int other_pages[3], int filler_page,
+                                     longint start, int token_base, output longint done);
+    int remote;
+    int addr;
+    int pre;
+    int local_stores;
+    logic [7:0] local_strb;
+    int lanes[$];
+    bit one_lane;
+    bit filler;
+    bit released;
+    longint first;
+    longint full_at;
+    longint head_at;
+    longint free_at;
+
+    remote = 4 * ((part + 1) % PARTS) + 3;
+    addr = word_at(word_page, bank);
+    released = $urandom_range(0, 1) == 1;
+    pre = released ? $urandom_range(0, 1) : $urandom_range(2, 3);
+    local_stores = released ? 1 : $urandom_range(3, 6);
+
+    // with one byte lane per local store, each pending entry alone decides its lane of the mask
+    one_lane = !released && $urandom_range(0, 1) == 1;
+    lanes = {0, 1, 2, 3, 4, 5, 6, 7};
+    lanes.shuffle();
+
+    // stores are stamped in the order of their handshakes here, so the full store's
+    // token is known: even in a held trial and odd in a released one, the newer store
+    // taking the same parity, so that a token bit 0 that is lost or forced shows
+    filler = ((token_base + pre) % 2) != (released ? 1 : 0);
+    if (filler)
+      insert_request(remote, 1, word_at(filler_page, bank), 8'hff, random_word(), start + 1);
+
+    first = start + 2;
+    for (int i = 0; i < pre; i++)
+      insert_request(remote, 1, word_at(other_pages[i], bank), random_strobe(50), random_word(), first + i);
+    full_at = first + pre;
+    insert_request(remote, 1, addr, 8'hff, random_word(), full_at);
+    for (int i = 0; i < local_stores; i++) begin
+      local_strb = one_lane ? 8'h01 << lanes[i] : sparse_strobe();
+      insert_request(4 * part, 1, addr, local_strb, random_word(), full_at + 2 + i);
+    end
+
+    // the newer store of a released trial covers the local one, so a wait that
+    // is skipped loses bytes
+    insert_request(remote, 1, addr, released ? local_strb | sparse_strobe() : sparse_strobe(), random_word(),
+                   full_at + 2 + local_stores + (released ? 1 : $urandom_range(0, 2)));
+
+    // the full store reaches the head once each older write has used its hold-off
+    head_at = first + 10 + 17 * pre;
+    if (released)
+      free_at = (head_at + 2 > full_at + 15 ? head_at + 2 : full_at + 15) + $urandom_range(0, 6);
+    else
+      free_at = head_at + $urandom_range(6, 20);
+    // the loads pause while the local stores, two bank cycles each, hold the bank
+    for (longint t = start; t < free_at; t++)
+      if (t < full_at + 2 || t >= full_at + 1 + 2 * local_stores)
+        insert_request(4 * part + 1, 0, word_at(other_pages[$urandom_range(0, 2)], bank), '0, '0, t);
+    done = free_at + 24;
+    return filler + pre + local_stores + 2;
+  endfunction
+
+  // each partition has pages of its own, so a word is written by one trial a round
+  // and a wrong value stays until the round is checked
+  task automatic queue_phase(int rounds);
+    int pages[4];
+    int tokens;
+
+    pages = '{8'h5a, 8'ha5, 8'h3c, 8'hc3};
+    for (int p = 0; p < PARTS; p++)
+      foreach (pages[i])
+        write_subscribers(pages[i] ^ (8'h11 * p), 4'hf);
+    write_subscribers(8'h55, 4'hf);
+
+    // partitions start 20 cycles apart, so the stores of one trial are stamped
+    // with consecutive tokens
+    wait_quiet();
+    tokens = stores_seen;
+    for (int round = 0; round < rounds; round++) begin
+      for (int j = 0; j < NUM_BANKS; j++) begin
+        longint start;
+        longint finish;
+        start = cycle + 4;
+        finish = start;
+        for (int p = 0; p < PARTS; p++) begin
+          int word_page;
+          int others[3];
+          longint done;
+          word_page = (round + 2 * p + j) % 4;
+          for (int i = 0; i < 3; i++)
+            others[i] = pages[(word_page + 1 + i) % 4] ^ (8'h11 * p);
+          tokens += queue_trial(p, (j + 5 * p) % NUM_BANKS, pages[word_page] ^ (8'h11 * p), others, 8'h55,
+                                start + 20 * p, tokens, done);
+          if (done > finish)
+            finish = done;
+        end
+        wait_until(finish);
+      end
+      settle_all($sformatf("queued writes, round %0d", round), 0);
+    end
   endtask
 
   initial begin
