@@ -23,9 +23,9 @@ name = "shift"
 sdc = ["constraints/spm_partition_shift.sdc"]
 
 # budgets derived in the specification's partition chapter from the registers on both sides of each link
+# the shift mode keeps the functional budget on the core ports
 [[timing.port]]
 name = "core_*"
-modes = ["func"]
 input_ns = [0.0, 0.35]
 output_ns = [0.0, 0.35]
 driver = "BUFx2_ASAP7_75t_R"
