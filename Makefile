@@ -131,10 +131,11 @@ $(BUILD_DIR)/$(PLACE_STAGE).v: $(BUILD_DIR)/$(PLACE_STAGE).odb ;
 
 # timing views (slow, fast and typical) and LEF for the level above, each corner in a session of its own
 ABSTRACT_SOURCE := $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
+ABSTRACT_STAMP = scripts/stamp $(ABSTRACT_DIR)/$(LEVEL).stamp $(ABSTRACT_SOURCE) $(COMMON_TCL) $(LEVEL_TCL) \
+  $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS) LIB_FILES_TYP="$(LIB_FILES_TYP)"
 $(ABSTRACT_DIR)/$(LEVEL).stamp: $(ABSTRACT_SOURCE) FORCE
 	@mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
-	@scripts/stamp $@ $(ABSTRACT_SOURCE) $(COMMON_TCL) $(LEVEL_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS) \
-	  LIB_FILES_TYP="$(LIB_FILES_TYP)"
+	@$(ABSTRACT_STAMP)
 
 $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL).stamp
 	@echo "abstract of $(LEVEL)"
@@ -148,6 +149,8 @@ $(ABSTRACT_DIR)/$(LEVEL).lef: $(ABSTRACT_DIR)/$(LEVEL).stamp
 abstract: $(ABSTRACT_DIR)/$(LEVEL).lef
 
 # routed views for the level above, each corner in a session of its own, under the same names
+# The abstract's stamp is brought up to date with them, so that `make abstract` keeps the routed
+# views until placement changes.
 VIEW_CORNERS := slow typ fast
 VIEWS_SOURCE := $(BUILD_DIR)/$(FINAL_STAGE).odb
 $(ABSTRACT_DIR)/views.stamp: $(VIEWS_SOURCE) FORCE
@@ -159,6 +162,7 @@ $(ABSTRACT_DIR)/$(LEVEL)_fast.spef: $(ABSTRACT_DIR)/views.stamp
 	@echo "views of $(LEVEL)"
 	@$(foreach corner,$(VIEW_CORNERS),IN_DB=$(VIEWS_SOURCE) CORNER=$(corner) \
 	  scripts/timed $(LOG_DIR)/views_$(corner) $(PNR_RUN) $(call PNR_LOG,views_$(corner)) flow/$(LEVEL)/views.tcl &&) true
+	@$(ABSTRACT_STAMP) && if [ -f $(ABSTRACT_DIR)/$(LEVEL).lef ]; then touch $(ABSTRACT_DIR)/$(LEVEL).lef; fi
 
 views: $(ABSTRACT_DIR)/$(LEVEL)_fast.spef
 
@@ -179,29 +183,34 @@ gds: $(BUILD_DIR)/final.gds
 
 # pictures, drawn by OpenROAD because the layout tool draws none
 # The routed picture and the congestion map are drawn only where routing has been built. OpenROAD
-# writes full colour, so ImageMagick cuts each picture to 256 colours to keep it small.
+# leaves out cells smaller than a pixel, so a layout is drawn at twice the width and scaled down
+# by ImageMagick. Every picture is cut to 64 colours to keep it small.
 PICTURE_DIR := doc/pictures
 PICTURE_WIDTH := 800
 CONGESTION_DEF_spm_partition := route_global.def
 CONGESTION_DEF_khulna_spm := route.def
-DRAW = QT_QPA_PLATFORM=offscreen WIDTH=$(PICTURE_WIDTH) openroad -exit -no_init -no_splash -threads 4
-SHRINK = convert $@ -colors 256 PNG8:$@
+DRAW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4
+PALETTE = convert $@ +dither -colors 64 PNG8:$@
 
 $(PICTURE_DIR)/$(LEVEL)_placed.png: $(BUILD_DIR)/$(PLACE_STAGE).odb scripts/layout_picture.tcl
 	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
-	IN_DEF=$(BUILD_DIR)/$(PLACE_STAGE).def OUT_PNG=$@ $(DRAW) scripts/layout_picture.tcl > $(LOG_DIR)/picture_placed.out 2>&1
-	$(SHRINK)
+	IN_DEF=$(BUILD_DIR)/$(PLACE_STAGE).def OUT_PNG=$@ WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  $(DRAW) scripts/layout_picture.tcl > $(LOG_DIR)/picture_placed.out 2>&1
+	convert $@ -resize 50% $@
+	$(PALETTE)
 
 $(PICTURE_DIR)/$(LEVEL)_routed.png: $(BUILD_DIR)/$(FINAL_STAGE).odb scripts/layout_picture.tcl
 	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
-	IN_DEF=$(BUILD_DIR)/final.def OUT_PNG=$@ $(DRAW) scripts/layout_picture.tcl > $(LOG_DIR)/picture_routed.out 2>&1
-	$(SHRINK)
+	IN_DEF=$(BUILD_DIR)/final.def OUT_PNG=$@ WIDTH=$$(( 2 * $(PICTURE_WIDTH) )) \
+	  $(DRAW) scripts/layout_picture.tcl > $(LOG_DIR)/picture_routed.out 2>&1
+	convert $@ -resize 50% $@
+	$(PALETTE)
 
 $(PICTURE_DIR)/$(LEVEL)_congestion.png: $(BUILD_DIR)/route.odb flow/$(LEVEL)/congestion_map.tcl
 	@mkdir -p $(PICTURE_DIR) $(LOG_DIR)
-	IN_DEF=$(BUILD_DIR)/$(CONGESTION_DEF_$(LEVEL)) OUT_PNG=$@ \
+	IN_DEF=$(BUILD_DIR)/$(CONGESTION_DEF_$(LEVEL)) OUT_PNG=$@ WIDTH=$(PICTURE_WIDTH) \
 	  scripts/timed $(LOG_DIR)/picture_congestion $(DRAW) flow/$(LEVEL)/congestion_map.tcl
-	$(SHRINK)
+	$(PALETTE)
 
 pictures: $(PICTURE_DIR)/$(LEVEL)_placed.png \
   $(if $(wildcard $(BUILD_DIR)/$(FINAL_STAGE).odb),$(PICTURE_DIR)/$(LEVEL)_routed.png $(PICTURE_DIR)/$(LEVEL)_congestion.png)

@@ -33,6 +33,15 @@ def macro_names(lef_files):
     return names
 
 
+def same_drawing(layout, first, second):
+    if first.bbox() != second.bbox() or first.child_cells() != second.child_cells():
+        return False
+    for layer in layout.layer_indexes():
+        if first.shapes(layer).size() != second.shapes(layer).size():
+            return False
+    return True
+
+
 def main():
     arguments = parse_arguments()
 
@@ -69,6 +78,24 @@ def main():
                 cell.copy_tree(library.cell(name))
                 found.add(name)
 
+    # A block's own GDS brings its cells and vias again, which KLayout renames (NAME$1). Each copy
+    # that matches the cell of its name takes that cell's place, so every cell is drawn once.
+    replacements = {}
+    for cell in layout.each_cell():
+        match = re.fullmatch(r"(.+)\$\d+", cell.name)
+        if match and layout.has_cell(match.group(1)):
+            original = layout.cell(match.group(1))
+            if same_drawing(layout, cell, original):
+                replacements[cell.cell_index()] = original.cell_index()
+    parents = {parent for index in replacements for parent in layout.cell(index).each_parent_cell()}
+    for parent in parents:
+        for instance in list(layout.cell(parent).each_inst()):
+            if instance.cell_index in replacements:
+                instance.cell_index = replacements[instance.cell_index]
+    for index in replacements:
+        layout.delete_cell(index)
+    merged = len(replacements)
+
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     missing = sorted(set(masters) - found)
     empty = [name for name in missing if allowed and allowed.fullmatch(name)]
@@ -79,7 +106,8 @@ def main():
         sys.exit(f"def2gds: no layout for {', '.join(unexpected)}")
 
     layout.write(arguments.out)
-    print(f"def2gds: {len(found)} masters from GDS, {len(empty)} empty, {len(vias)} via cells; "
+    print(f"def2gds: {len(found)} masters from GDS, {len(empty)} empty, {len(vias)} via cells, "
+          f"{merged} repeated cells merged; "
           f"wrote {arguments.out} with top cell {top.name}")
 
 

@@ -91,8 +91,9 @@ proc report_clock_figures {stage balance interim_views} {
             set offset [expr {[clock_arrival [get_pins [$inst getName]/clk] $scene] - $mean}]
             puts $report [format "%s sram %s %+.1f" $scene [$inst getName] $offset]
         }
-        set latency [view_clock_latency $::partition_master [scene_corner $scene] clk]
         foreach inst [instances_of $::partition_master] {
+            set transition [get_property [get_pins [$inst getName]/clk] slew_max]
+            set latency [view_clock_latency $::partition_master [scene_corner $scene] clk $transition]
             set offset [expr {[clock_arrival [get_pins [$inst getName]/clk] $scene] + $latency - $mean}]
             puts $report [format "%s partition %s view_latency %.1f offset %+.1f%s" $scene [$inst getName] $latency $offset \
                 [expr {abs($offset) > $::partition_window ? " outside_window" : ""}]]

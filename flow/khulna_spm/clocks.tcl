@@ -24,16 +24,40 @@ proc liberty_pin_text {lib pin} {
     return [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
 }
 
-# insertion delay that a block's view gives behind its clock pin (max_clock_tree_path), in ps
-proc view_clock_latency {master corner pin} {
-    set text [liberty_pin_text [block_view $master $corner] $pin]
+# insertion delay that a block's view gives behind its clock pin (max_clock_tree_path), in ps,
+# at the clock's transition at that pin
+# A routed view gives the delay as a table over the input transition, a placed one as a scalar.
+proc view_clock_latency {master corner pin {transition 0.0}} {
+    set lib [block_view $master $corner]
+    set text [liberty_pin_text $lib $pin]
     set latency 0.0
     foreach {all group} [regexp -all -inline {timing_type : max_clock_tree_path;(.*?)\}\s*\}} $text] {
-        foreach {all value} [regexp -all -inline {values\("([-0-9.eE]+)"\)} $group] {
-            set latency [expr {max($latency, $value)}]
+        foreach {all template values} [regexp -all -inline {\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $group] {
+            set latency [expr {max($latency, [table_value $lib $template [split $values ,] $transition])}]
         }
     }
     return $latency
+}
+
+# one-dimensional Liberty table read at one index value, between its points
+proc table_value {lib template values at} {
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+        error "$lib has no index for $template"
+    }
+    set index [split $index ,]
+    set last [expr {[llength $index] - 1}]
+    for {set point 0} {$point < $last - 1 && $at > [lindex $index [expr {$point + 1}]]} {incr point} {}
+    lassign [lrange $index $point [expr {$point + 1}]] x0 x1
+    lassign [lrange $values $point [expr {$point + 1}]] y0 y1
+    set at [expr {min(max($at, [lindex $index 0]), [lindex $index end])}]
+    return [expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}]
 }
 
 proc view_pin_capacitance {master corner pin} {

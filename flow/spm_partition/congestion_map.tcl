@@ -8,8 +8,8 @@ read_def $::env(IN_DEF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
-# the picture needs only where the crowding lies, so the route stops after ten rounds
-global_route -allow_congestion -congestion_iterations 10 -verbose
+# the picture needs only where the crowding lies, so the route stops after five rounds
+global_route -allow_congestion -congestion_iterations 5 -verbose
 
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {

@@ -80,9 +80,9 @@ if {$macro_arrangement eq "columns"} {
     set track_origin [lindex $tracks 0]
     set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
 
-    # Back-to-back columns of two pairs stand one halo apart, because banks that abut leave M4
-    # spacing faults along their edges. The column nearer the core edge gives way, so the middle
-    # channel keeps its width.
+    # The east pair's west column stands one halo from the column behind it, because banks
+    # 0.02 um apart left M4 spacing faults along their edges. Moving the west pair's east column
+    # the same way narrowed the west channel and left shorts at its mouth.
     set core_centre [expr {($core_left + $core_right) / 2.0}]
 
     set next 0
@@ -101,9 +101,6 @@ if {$macro_arrangement eq "columns"} {
             set orients {R180 MY}
         } else {
             set x [expr {$pair_right - $macro_width}]
-            if {$pair_right < $core_centre} {
-                set x [expr {$x - $macro_halo}]
-            }
             set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
             set orients {MX R0}
         }

@@ -64,13 +64,6 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 route_globally
-
-# one more round where setup still misses, again on a fresh route
-if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin
-    detailed_placement
-    route_globally
-}
 check_placement -verbose -report_file_name [report_file route_check.rpt]
 report_stage_timing [report_file route_repaired_timing.rpt]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
