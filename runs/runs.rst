@@ -59,3 +59,93 @@ stage was not reached.
      - 45
      - -
      - partition-floorplan
+   * - first placement, four columns
+     - partition
+     - detailed placement
+     - -77.1
+     - -1,555.7
+     - +6.5 (ideal clock)
+     - -
+     - -
+     - 18,859 (synthesis)
+     - partition-placed-timing
+   * - CI flow of make, split columns
+     - partition
+     - detailed placement
+     - +27.8
+     - 0
+     - +17.7 (ideal clock)
+     - -
+     - -
+     - -
+     - partition-placed-timing
+   * - route trial, split columns
+     - partition
+     - detailed route
+     - +11.3
+     - 0
+     - +10.2
+     - 0
+     - 15
+     - -
+     - partition-route-trial
+   * - first placement
+     - top
+     - detailed placement
+     - +52.6
+     - 0
+     - -
+     - 18 (free tracks)
+     - -
+     - 6,375 (spine cells)
+     - top-route-trial
+   * - CI flow of make
+     - top
+     - detailed placement
+     - +34.9
+     - 0
+     - +37.6 (ideal clock)
+     - -
+     - -
+     - -
+     - top-route-trial
+   * - route trial, first copy
+     - top
+     - detailed route
+     - +21.1
+     - 0
+     - -17.8 (FF)
+     - 32 (free tracks)
+     - 0
+     - -
+     - top-route-trial
+   * - route trial, rebuild
+     - top
+     - detailed route
+     - +29.8
+     - 0
+     - -14.2 (FF)
+     - 52 (free tracks)
+     - 0
+     - -
+     - top-route-trial
+   * - make flow at d1af087, east pair apart
+     - partition
+     - finish, GDS, views
+     - +10.8
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 4
+     - 8,954 cells + 11,236 macros
+     - partition-route-trial
+   * - make flow at d1af087
+     - top
+     - finish, GDS, views
+     - +57.4
+     - 0
+     - -17.2 (FF)
+     - 34 (free tracks)
+     - 0
+     - -
+     - top-route-trial
