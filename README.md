@@ -32,11 +32,11 @@ switching activity, are estimates.
 | hold WNS routed, extracted, worse of SS and FF | 0 ps | +10.0 ps | **-17.2 ps** (FF, 1,333 ends) | make flow |
 | router DRC markers | 0 | **4** | 0 | make flow |
 | port registers from the mean clock arrival | 40.7 ps | 7.1 ps | 14.1 ps | make flow |
-| SLVT share of cells | 25% | 8.4% | 3.8% | CI flow of 9:28 (runs/) |
+| SLVT share of cells | 25% | 10.1% | 4.2% | CI flow |
 | utilization (cells and macros over core) | 62% | 62.4% at the floorplan, 68.0% placed | spine only | CI flow |
 | aspect, tall to wide | partition 1.4, die 1.1 | 1.393 | 1.0999 | CI flow |
 | channels | 10 um | - | 4.86 um to the edges, 9.72 um between partitions | CI flow |
-| placed cells (planned about 68,000 a partition) | - | 62,862 and 4,218 taps | 38,270 in the spine | CI flow |
+| placed cells (planned about 68,000 a partition) | - | 62,815 and 4,218 taps | 35,039 in the spine, and taps | CI flow |
 | spare cells | about 3% of cell area | 3.3% (51 groups) | 2.9% (47 groups) | CI flow |
 | static IR drop, estimate at SS before the clock tree | 1% / 2% | 0.46% | 1.44% (spine cells only) | CI flow |
 | accesses per partition and cycle | at least 4 | 4.000 | | bench `workload` |
@@ -56,6 +56,9 @@ SLVT and equivalence checks and sign-off's early checks, all in CI.
 
 Open (nothing is signed off):
 
+- The partition's first whole sign-off run (runs/signoff-partition-first.rst) passed 26 checks,
+  among them slack (setup +28.8 ps, hold +8.5 ps), LVS, DRC, gatesim, power and drop, and
+  failed routing (4 M4 spacing markers) and record; the top has had no whole run.
 - The full sign-off has not passed at either level. Clock tree, routing, GDS and views run
   through make at both levels but not in CI. The partition leaves 4 router markers (M4 spacing
   where stacked north banks abut). The top misses hold by up to 17.2 ps at FF on the
