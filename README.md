@@ -110,7 +110,7 @@ protocol models. The ASAP7 kit is taken from the flow's platform folder and is n
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC by clock and interface, with a file for each mode |
 | `flow/` | the stage scripts of each level and the common procedures |
-| `scripts/` | own checks and helpers (floorplan check, SLVT share, CI) |
+| `scripts/` | own checks and scripts (floorplan check, SLVT share, GDS merge, pictures, CI) |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
 | `designs/` | the design descriptions that sign-off reads |
 | `runs/` | the table of runs and the record of each run that decided something |
