@@ -248,4 +248,7 @@ FORCE:
 # FINAL_NETLIST=build/LEVEL/final.v proves the routed one.
 FINAL_NETLIST ?= $(BUILD_DIR)/$(PLACE_STAGE).v
 
--include tools/eqcheck.mk
+-include tools/equivalence.mk
+
+# own checks that have make rules of their own
+-include $(wildcard scripts/*.mk)

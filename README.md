@@ -86,7 +86,7 @@ Open (nothing is signed off):
 | `scripts/ci` | the test command: sign-off's design, bench and mutant checks at both levels, the flow of both levels through placement, the floorplan and Vt checks, equivalence, and sign-off's early checks on each placed DEF |
 | `make LEVEL=spm_partition place abstract` | the partition from RTL through detailed placement, and its abstract (LEF, SS, TT and FF timing views) |
 | `make LEVEL=khulna_spm place` | the top through detailed placement against the partition's abstract |
-| `make LEVEL=<level> check eqcheck` | the floorplan and SLVT checks, and the equivalence proof of the level's last netlist |
+| `make LEVEL=<level> check equivalence` | the floorplan and SLVT checks, and the equivalence proof of the level's last netlist |
 | `make -C model` | the two protocol models and their seven counterexample variants (outside CI, about 7 minutes) |
 | `signoff run signoff/<level>.toml` | sign-off of a level |
 
