@@ -77,7 +77,7 @@ PLACE_STAGE := place_detail
 ABSTRACT_STAGE ?= $(PLACE_STAGE)
 FINAL_STAGE := $(lastword $(STAGES))
 
-COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS)
 # Scripts that no stage sources (views, pictures) stay out of the stamps.
 LEVEL_TCL := $(filter-out $(STAGES:%=flow/$(LEVEL)/%.tcl) flow/$(LEVEL)/views.tcl flow/$(LEVEL)/congestion_map.tcl,\
                $(sort $(wildcard flow/$(LEVEL)/*.tcl)))

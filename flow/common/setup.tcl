@@ -1,3 +1,8 @@
+# the layout tool's own commands under plain names
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 proc read_physical_views {} {
     foreach lef $::env(LEF_FILES) {
         read_lef $lef

@@ -23,7 +23,7 @@ foreach iterm $sram_pins {
     $iterm disconnect
 }
 
-clock_tree_synthesis -max_skew $clock_max_skew
+build_clock_tree $clock_max_skew
 report_cts -out_file [report_file cts_tree.rpt]
 
 set ::clock_tree_built 1

@@ -27,9 +27,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose -report_file_name [report_file finish_check.rpt]
 
-with_output_to_variable check { detailed_route -check_only }
+with_output_to_variable check { check_routing }
 regexp {Number of violations = (\d+)} $check -> violations
-set opens [check_wiring]
+set opens [count_wiring_faults]
 set report [open [report_file finish_route.rpt] w]
 puts $report "router_violations $violations"
 puts $report "wiring_faults $opens"
@@ -40,6 +40,6 @@ write_def [file join $folder final.def]
 write_verilog -remove_cells $fill_cells [file join $folder final.v]
 
 # timing on extracted wires; the database is written first, since extraction drops the router's patches
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_timing_figures finish
 report_clock_figures finish {} $interim_views

@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # scan_en is held by case analysis in both modes, so its tree is built here with the other nets
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_with_case_nets
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_repair_electrical.rpt]
 
 # two rounds of setup repair, the second on legal places, which catches the few ends that the first

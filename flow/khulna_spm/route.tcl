@@ -76,8 +76,8 @@ foreach net [$block getNets] {
         lappend bundles [$net getName]
     }
 }
-set_net_routing -layers $link_layers [get_nets $links]
-set_net_routing -layers $bundle_layers [get_nets $bundles]
+hold_nets_to_layers $link_layers [get_nets $links]
+hold_nets_to_layers $bundle_layers [get_nets $bundles]
 
 # global route
 set_global_routing_layer_adjustment M2-M3 0.5

@@ -23,7 +23,7 @@ foreach bank $banks {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_skew 30
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
+build_clock_tree $clock_skew -buf_list $clock_buffers -root_buf $clock_root
 
 # banks on the register tree
 # Each bank gets a strong buffer of its own on the net that feeds the nearest leaf buffer. On the

@@ -22,9 +22,9 @@ check_placement -verbose -report_file_name [report_file finish_check.rpt]
 
 # final checks
 set_thread_count 4
-detailed_route -check_only -output_drc [report_file finish_drc.rpt]
+check_routing -output_drc [report_file finish_drc.rpt]
 set markers [drt::detailed_route_num_drvs]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 set antenna_nets [check_antennas -report_file [report_file finish_antennas.rpt]]
 check_power_grid -net VDD -error_file [report_file finish_vdd_errors.rpt]
 check_power_grid -net VSS -error_file [report_file finish_vss_errors.rpt]
@@ -38,7 +38,7 @@ write_verilog -remove_cells $filler_masters $final.v
 write_verilog -include_pwr_gnd $final.physical.v
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 set channel [open [report_file finish_timing.rpt] w]
 foreach corner {slow fast} {
     puts $channel [format "%s: setup WNS %.2f ps, TNS %.2f ps, hold WNS %.2f ps, TNS %.2f ps" $corner \

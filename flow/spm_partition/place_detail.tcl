@@ -27,8 +27,8 @@ foreach bank [instances_of $macro_master] {
     set_pdnsim_inst_power -inst [$bank getName] -power 0.003
 }
 report_power > [report_file place_power.rpt]
-analyze_power_grid -net VDD -fed_at_ports -voltage_file [report_file place_ir_vdd.csv]
-analyze_power_grid -net VSS -fed_at_ports -voltage_file [report_file place_ir_vss.csv]
+analyze_drop_at_pins VDD [report_file place_ir_vdd.csv]
+analyze_drop_at_pins VSS [report_file place_ir_vss.csv]
 
 save_stage
 write_verilog [file rootname $::env(OUT_DB)].v

@@ -83,18 +83,16 @@ if {$worst < $setup_limit} {
 # The router starts again while that gains, so it gets 15 minutes and leaves what is left to the
 # repair rounds. A run still busy after 40 minutes ends there and fails.
 set_thread_count 4
-set_deadline 2400
-detailed_route -droute_time_limit 900 -output_drc [report_file route_drc.rpt] -verbose 1
+limit_stage_time 2400
+route_in_time 900 -output_drc [report_file route_drc.rpt] -verbose 1
 
 # repair on extracted wires
-repair_routed_timing -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args [list -output_drc [report_file route_drc.rpt]]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+repair_on_extracted_wires $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules [report_file route_drc.rpt]
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_stage_timing [report_file route_timing.rpt]
 
 set markers [drt::detailed_route_num_drvs]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 puts "detailed route: $markers markers, $wiring_faults wiring faults"
 
 save_stage

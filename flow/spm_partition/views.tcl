@@ -16,7 +16,7 @@ set_propagated_clock [all_clocks]
 # The timer takes the extracted wires only through the SPEF. Shorts that the router left are
 # extracted as they stand, and the final checks of the finish stage count them.
 set spef [file join $views ${name}_$corner.spef]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+extract_past_faults $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 write_timing_model -library_name ${name}_$corner [file join $views ${name}_$corner.lib]
