@@ -962,8 +962,11 @@ The partition is therefore constrained with an input and output delay of
 200 ps. Its core ports take the top's core port budget (Port budgets in the
 integration notes) plus 25 ps for the edge channel and port buffer, that is
 350 ps in and out, which leaves 438.8 ps for the 74 um from the edge to the
-centre registers. ``rst_n``, ``scan_in`` and ``scan_out`` are budgeted like the
-links. ``scan_en`` gets one fifth of the period outside the partition and
+centre registers. The core inputs also carry a minimum input delay of -35 ps,
+because inside the top the partition's registers take the clock up to about
+30 ps after the top's mean arrival, from which the top's core inputs are timed,
+and the top has no rows beside those nets to mend hold. ``rst_n``, ``scan_in``
+and ``scan_out`` are budgeted like the links. ``scan_en`` gets one fifth of the period outside the partition and
 leaves the rest to the partition's enable tree. The top is timed with the
 partition's timing model, and the project's flat timing script checks the
 paths across the boundary.
