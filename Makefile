@@ -79,13 +79,14 @@ FINAL_STAGE := $(lastword $(STAGES))
 
 COMMON_TCL := $(sort $(wildcard flow/common/*.tcl)) $(LAYOUT_HOOKS)
 # Scripts that no stage sources (views, pictures) stay out of the stamps.
-LEVEL_TCL := $(filter-out $(STAGES:%=flow/$(LEVEL)/%.tcl) flow/$(LEVEL)/views.tcl flow/$(LEVEL)/congestion_map.tcl,\
+LEVEL_TCL := $(filter-out $(STAGES:%=flow/$(LEVEL)/%.tcl) flow/$(LEVEL)/views.tcl flow/$(LEVEL)/model.tcl \
+               flow/$(LEVEL)/congestion_map.tcl,\
                $(sort $(wildcard flow/$(LEVEL)/*.tcl)))
 CONSTRAINTS := $(sort $(wildcard constraints/$(LEVEL)*.sdc))
 STAGE_VARS := PLATFORM_DIR="$(PLATFORM_DIR)" LIB_FILES_SLOW="$(LIB_FILES_SLOW)" LIB_FILES_FAST="$(LIB_FILES_FAST)" \
               LEF_FILES="$(LEF_FILES)" DONT_USE="$(DONT_USE)" THREADS="$(THREADS)" PNR="$(PNR_RUN)"
 
-.PHONY: all synth floorplan place abstract check check_floorplan vt_share clean clean_stages versions $(STAGES) \
+.PHONY: all synth floorplan place abstract check check_floorplan vt_share clean clean_stages versions $(STAGES) signoff outline \
         gds views pictures
 .DELETE_ON_ERROR:
 
@@ -155,13 +156,15 @@ VIEW_CORNERS := slow typ fast
 VIEWS_SOURCE := $(BUILD_DIR)/$(FINAL_STAGE).odb
 $(ABSTRACT_DIR)/views.stamp: $(VIEWS_SOURCE) FORCE
 	@mkdir -p $(ABSTRACT_DIR) $(LOG_DIR)
-	@scripts/stamp $@ $(VIEWS_SOURCE) flow/$(LEVEL)/views.tcl $(COMMON_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS) \
+	@scripts/stamp $@ $(VIEWS_SOURCE) flow/$(LEVEL)/views.tcl $(wildcard flow/$(LEVEL)/model.tcl) $(COMMON_TCL) $(CONSTRAINTS) tools/tools.mk -- $(STAGE_VARS) \
 	  LIB_FILES_TYP="$(LIB_FILES_TYP)"
 
 $(ABSTRACT_DIR)/$(LEVEL)_fast.spef: $(ABSTRACT_DIR)/views.stamp
 	@echo "views of $(LEVEL)"
 	@$(foreach corner,$(VIEW_CORNERS),IN_DB=$(VIEWS_SOURCE) CORNER=$(corner) \
 	  scripts/timed $(LOG_DIR)/views_$(corner) $(PNR_RUN) $(call PNR_LOG,views_$(corner)) flow/$(LEVEL)/views.tcl &&) true
+	@$(if $(wildcard flow/$(LEVEL)/model.tcl),$(foreach corner,$(VIEW_CORNERS),IN_DB=$(VIEWS_SOURCE) CORNER=$(corner) \
+	  scripts/timed $(LOG_DIR)/model_$(corner) $(PNR_RUN) $(call PNR_LOG,model_$(corner)) flow/$(LEVEL)/model.tcl &&)) true
 	@$(ABSTRACT_STAMP) && if [ -f $(ABSTRACT_DIR)/$(LEVEL).lef ]; then touch $(ABSTRACT_DIR)/$(LEVEL).lef; fi
 
 views: $(ABSTRACT_DIR)/$(LEVEL)_fast.spef
@@ -231,6 +234,16 @@ vt_share: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
 	scripts/vt_share $(BUILD_DIR)/$(ABSTRACT_STAGE).def
 
 check: check_floorplan vt_share
+
+# outlines that the utilization and aspect targets give from the routed areas of both levels
+outline:
+	scripts/outline --partition-def build/spm_partition/final.def --top-def build/khulna_spm/final.def \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef \
+	    build/spm_partition/abstract/spm_partition.lef,--lef $(lef))
+
+# Every level to GDS, sign-off of each, and the own checks. Outside CI.
+signoff:
+	scripts/signoff_all
 
 versions:
 	@$(TOOL_VERSIONS)
