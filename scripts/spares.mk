@@ -1,6 +1,6 @@
 # spare cells of the routed level
-# The top core spans the die, so its squares start at the die corner and cover the partitions, whose
-# own groups are read from their routed DEFs.
+# The top core spans the die, so its squares start at the die corner. The partitions count as macros
+# there, and their routed DEFs are read for the listing of their own groups.
 SPARE_DEF ?= $(BUILD_DIR)/final.def
 SPARE_DEF_EDIT ?=
 SPARE_BLOCK_DEFS ?= $(foreach block,$(BLOCKS),$(block)=build/$(block)/final.def)

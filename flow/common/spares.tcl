@@ -46,6 +46,25 @@ proc add_spare_group {prefix x y members tie_master clock_net enable_net} {
             $inst setDoNotTouch 1
         }
     }
+
+    # A group that stands in a region joins the region's first group, but for members wider than half
+    # the region. The legalizer keeps every cell outside a region's groups out of it, inclusive or
+    # not, and would push the group aside.
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            if {[lindex $location 0] >= [$box xMin] && [lindex $location 0] < [$box xMax] &&
+                [lindex $location 1] >= [$box yMin] && [lindex $location 1] < [$box yMax]} {
+                foreach group [lrange [$region getGroups] 0 0] {
+                    foreach inst $added {
+                        if {2 * [[$inst getMaster] getWidth] <= [$box getDX]} {
+                            $group addInst $inst
+                        }
+                    }
+                }
+                return $added
+            }
+        }
+    }
     return $added
 }
 
@@ -59,32 +78,61 @@ proc instance_area {insts} {
     return $area
 }
 
-# point of a tile nearest its centre that lies in the core and outside every box grown by margin;
-# empty where the boxes cover the tile
-proc free_point {tile core boxes margin} {
+# boxes of instances in um
+proc instance_boxes {insts} {
+    lmap inst $insts {
+        set box [$inst getBBox]
+        lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
+    }
+}
+
+# Point of a tile nearest its centre that lies at least margin inside the tile and outside every box
+# grown by halo, or empty where the boxes cover the tile. The tile is cut along the edges of the grown
+# boxes, and the point keeps the margin, or half the width of a narrower free strip, from the cuts,
+# so that legalization spreads the group around it rather than across the tile edge.
+proc free_point {tile boxes halo margin} {
     lassign $tile left bottom right top
-    lassign $core core_left core_bottom core_right core_top
+    set left [expr {$left + $margin}]
+    set bottom [expr {$bottom + $margin}]
+    set right [expr {$right - $margin}]
+    set top [expr {$top - $margin}]
+    if {$left >= $right || $bottom >= $top} {
+        return {}
+    }
     set centre_x [expr {($left + $right) / 2.0}]
     set centre_y [expr {($bottom + $top) / 2.0}]
+
+    set grown {}
+    foreach box $boxes {
+        lassign $box box_left box_bottom box_right box_top
+        set cut [list [expr {max($left, $box_left - $halo)}] [expr {max($bottom, $box_bottom - $halo)}] \
+                     [expr {min($right, $box_right + $halo)}] [expr {min($top, $box_top + $halo)}]]
+        if {[lindex $cut 0] < [lindex $cut 2] && [lindex $cut 1] < [lindex $cut 3]} {
+            lappend grown $cut
+        }
+    }
+    set xs [lsort -real -unique [concat $left $right [lmap cut $grown {lindex $cut 0}] [lmap cut $grown {lindex $cut 2}]]]
+    set ys [lsort -real -unique [concat $bottom $top [lmap cut $grown {lindex $cut 1}] [lmap cut $grown {lindex $cut 3}]]]
+
     set best {}
     set best_distance inf
-    set steps 8
-    for {set i 0} {$i <= $steps} {incr i} {
-        for {set j 0} {$j <= $steps} {incr j} {
-            set x [expr {$left + ($right - $left) * $i / double($steps)}]
-            set y [expr {$bottom + ($top - $bottom) * $j / double($steps)}]
-            if {$x < $core_left + $margin || $x > $core_right - $margin} continue
-            if {$y < $core_bottom + $margin || $y > $core_top - $margin} continue
+    foreach x_low [lrange $xs 0 end-1] x_high [lrange $xs 1 end] {
+        foreach y_low [lrange $ys 0 end-1] y_high [lrange $ys 1 end] {
+            set middle_x [expr {($x_low + $x_high) / 2.0}]
+            set middle_y [expr {($y_low + $y_high) / 2.0}]
             set blocked 0
-            foreach box $boxes {
-                lassign $box box_left box_bottom box_right box_top
-                if {$x > $box_left - $margin && $x < $box_right + $margin &&
-                    $y > $box_bottom - $margin && $y < $box_top + $margin} {
+            foreach cut $grown {
+                lassign $cut cut_left cut_bottom cut_right cut_top
+                if {$middle_x > $cut_left && $middle_x < $cut_right && $middle_y > $cut_bottom && $middle_y < $cut_top} {
                     set blocked 1
                     break
                 }
             }
             if {$blocked} continue
+            set keep_x [expr {min($margin, ($x_high - $x_low) / 2.0)}]
+            set keep_y [expr {min($margin, ($y_high - $y_low) / 2.0)}]
+            set x [expr {min(max($centre_x, $x_low + $keep_x), $x_high - $keep_x)}]
+            set y [expr {min(max($centre_y, $y_low + $keep_y), $y_high - $keep_y)}]
             set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
             if {$distance < $best_distance} {
                 set best [list $x $y]
@@ -95,24 +143,65 @@ proc free_point {tile core boxes margin} {
     return $best
 }
 
-# {tile index x y} for each tile of the core grid that has room outside the macros
-proc spare_tiles {tile_size macros halo} {
+# {tile index x y} for each square of the grid that has room outside the boxes
+# The grid starts at the lower left corner of the rows or of the die (grid rows or die), and each
+# square is cut to the bounding box of the rows. Where the free rows through the point are narrower
+# than strip, the group gets a region of its own on them, half a square tall, because legalization
+# would spread it across the square's edge into the wider rows beside. Flip-flops wider than half
+# such a strip stay outside the region, beside it.
+proc spare_tiles {grid tile_size boxes halo margin strip} {
     set block [ord::get_db_block]
-    set core_box [$block getCoreArea]
-    set core [lmap value [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]] {microns $value}]
-    lassign $core core_left core_bottom core_right core_top
-    set boxes [lmap macro $macros {
-        set box [$macro getBBox]
-        lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}
-    }]
+    set row_left inf
+    set row_bottom inf
+    set row_right -inf
+    set row_top -inf
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_left [expr {min($row_left, [microns [$box xMin]])}]
+        set row_bottom [expr {min($row_bottom, [microns [$box yMin]])}]
+        set row_right [expr {max($row_right, [microns [$box xMax]])}]
+        set row_top [expr {max($row_top, [microns [$box yMax]])}]
+    }
+    if {$grid eq "die"} {
+        set die [$block getDieArea]
+        set origin_x [microns [$die xMin]]
+        set origin_y [microns [$die yMin]]
+    } else {
+        set origin_x $row_left
+        set origin_y $row_bottom
+    }
+
     set points {}
-    for {set x $core_left} {$x < $core_right} {set x [expr {$x + $tile_size}]} {
-        for {set y $core_bottom} {$y < $core_top} {set y [expr {$y + $tile_size}]} {
-            set tile [list $x $y [expr {min($x + $tile_size, $core_right)}] [expr {min($y + $tile_size, $core_top)}]]
-            set point [free_point $tile $core $boxes $halo]
-            if {[llength $point]} {
-                lappend points [list tile [llength $points] {*}$point]
+    set first_column [expr {int(floor(($row_left - $origin_x) / $tile_size))}]
+    set first_level [expr {int(floor(($row_bottom - $origin_y) / $tile_size))}]
+    for {set column $first_column} {$origin_x + $column * $tile_size < $row_right} {incr column} {
+        for {set level $first_level} {$origin_y + $level * $tile_size < $row_top} {incr level} {
+            set x [expr {$origin_x + $column * $tile_size}]
+            set y [expr {$origin_y + $level * $tile_size}]
+            set tile [list [expr {max($x, $row_left)}] [expr {max($y, $row_bottom)}] \
+                          [expr {min($x + $tile_size, $row_right)}] [expr {min($y + $tile_size, $row_top)}]]
+            set point [free_point $tile $boxes $halo $margin]
+            if {![llength $point]} continue
+            lassign $point point_x point_y
+            set index [llength $points]
+            lappend points [list tile $index $point_x $point_y]
+
+            lassign $tile low tile_bottom high tile_top
+            foreach box $boxes {
+                lassign $box box_left box_bottom box_right box_top
+                if {$point_y <= $box_bottom - $halo || $point_y >= $box_top + $halo} continue
+                if {$box_right + $halo <= $point_x} {
+                    set low [expr {max($low, $box_right + $halo)}]
+                } elseif {$box_left - $halo >= $point_x} {
+                    set high [expr {min($high, $box_left - $halo)}]
+                }
             }
+            if {$high - $low >= $strip} continue
+            set region [odb::dbRegion_create $block spare_tile_$index]
+            $region setRegionType INCLUSIVE
+            odb::dbBox_create $region [dbu $low] [dbu [expr {max($tile_bottom, $point_y - $tile_size / 4)}]] \
+                [dbu $high] [dbu [expr {min($tile_top, $point_y + $tile_size / 4)}]]
+            odb::dbGroup_create $region spare_tile_$index
         }
     }
     return $points
@@ -174,4 +263,120 @@ proc add_spare_groups {points members tie_master share report} {
     }
     close $out
     return $spares
+}
+
+# clock port behind a net through buffers and inverters, empty behind any other cell
+proc buffered_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Moves every spare flip-flop whose clock leaf clocks no working register or block onto the leaf of
+# the nearest working register on the same clock, and removes the buffers that are left without load.
+# The tree builder gives spare flip-flops that stand apart from the logic leaves of their own.
+proc spares_to_working_leaves {report} {
+    set block [ord::get_db_block]
+    set spares {}
+    set working {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lassign [$inst getLocation] x y
+            lappend working [list $x $y [$clock getNet]]
+        }
+    }
+    set roots {}
+    foreach item $working {
+        set net [lindex $item 2]
+        if {![dict exists $roots $net]} {
+            dict set roots $net [buffered_clock_root $net]
+        }
+    }
+
+    set moved {}
+    set emptied {}
+    foreach spare $spares {
+        set clock [$spare findITerm CLK]
+        set net [$clock getNet]
+        set clocks_logic 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && ![string match spare_* [$inst getName]] &&
+                ([[$inst getMaster] isBlock] || ([$inst findITerm D] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"))} {
+                set clocks_logic 1
+                break
+            }
+        }
+        if {$clocks_logic} continue
+        set root [buffered_clock_root $net]
+        lassign [$spare getLocation] spare_x spare_y
+        set target NULL
+        set best inf
+        foreach item $working {
+            lassign $item x y leaf
+            if {[dict get $roots $leaf] ne $root || $root eq ""} continue
+            set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set target $leaf
+            }
+        }
+        if {$target eq "NULL"} {
+            error "no working clock leaf on [$net getName] for [$spare getName]"
+        }
+        $clock disconnect
+        $clock connect $target
+        lappend moved [format "%s %s -> %s %.2f um" [$spare getName] [$net getName] [$target getName] [microns $best]]
+        dict set emptied [$net getName] $net
+    }
+
+    # unloaded buffers, up the tree
+    set removed {}
+    set names [dict keys $emptied]
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} continue
+        set input [[$buffer findITerm A] getNet]
+        lappend removed "[$buffer getName] [$net getName]"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        if {$input ne "NULL"} {
+            lappend names [$input getName]
+        }
+    }
+
+    set out [open $report w]
+    puts $out "moved [llength $moved] removed [llength $removed]"
+    foreach line $moved {
+        puts $out "move $line"
+    }
+    foreach line $removed {
+        puts $out "remove $line"
+    }
+    close $out
 }

@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/khulna_spm/settings.tcl
 source flow/khulna_spm/clocks.tcl
 source flow/khulna_spm/checks.tcl
@@ -25,6 +26,7 @@ foreach iterm $sram_pins {
 
 build_clock_tree $clock_max_skew
 report_cts -out_file [report_file cts_tree.rpt]
+spares_to_working_leaves [report_file cts_spare_leaves.rpt]
 
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -60,28 +60,19 @@ proc register_group {insts} {
 }
 
 # spare groups
-# One group stands in every 30 um tile of the spine that has room. Two more stand beside the status
-# register and beside its ring station, on their clock nets, for the sticky flag of change b: the flag
-# and its capture bit on clk and the held write bit on ring_clk, each with one flip-flop to spare.
-set macro_boxes [lmap inst [instances_of $macro_master] {
-    set box [$inst getBBox]
-    list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-}]
+# One group stands in every 30 um square of the die, counted from its corner, that has spine rows
+# free of the SRAMs. Two more stand beside the status register and beside its ring station, on their
+# clock nets, for the sticky flag of change b: the flag and its capture bit on clk and the held write
+# bit on ring_clk, each with one flip-flop to spare.
 set logic [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] isBlock] || [string match $tap_master [[$inst getMaster] getName]] ? [continue] : $inst}
 }]
 set cell_area [instance_area $logic]
 
-set points {}
-for {set x $spine_left} {$x < $spine_right - 1.0} {set x [expr {$x + $spare_tile}]} {
-    for {set y $spine_bottom} {$y < $spine_top - 1.0} {set y [expr {$y + $spare_tile}]} {
-        set tile [list $x $y [expr {min($x + $spare_tile, $spine_right)}] [expr {min($y + $spare_tile, $spine_top)}]]
-        set point [free_point $tile $spine $macro_boxes $macro_halo]
-        if {[llength $point]} {
-            lappend points [list tile_[llength $points] {*}$point 1 [[$block findBTerm clk] getNet]]
-        }
-    }
-}
+set points [lmap tile [spare_tiles $spare_grid $spare_tile [instance_boxes [instances_of $macro_master]] $macro_halo $spare_margin $spare_strip] {
+    lassign $tile kind index x y
+    list ${kind}_$index $x $y 1 [[$block findBTerm clk] getNet]
+}]
 set status_registers [lmap inst $logic {
     expr {[string match $status_register_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}
 }]
@@ -157,11 +148,18 @@ proc loop_order {flops band} {
         lindex $item 4
     }
 }
+source flow/common/scan.tcl
+proc drives_port {inst} {
+    set net [[$inst findITerm QN] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
 proc stitch {order scan_in scan_out} {
     set block [ord::get_db_block]
-    # a chain must not end on the first stage of a synchronizer
+    # A chain must not end on the first stage of a synchronizer, nor on a register that drives an
+    # output port, which would then share its port buffer with the scan output.
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match $::synchronizer_first_stage [[lindex $order $last] getName]]} {
+    while {$last > 0 && ([string match $::synchronizer_first_stage [[lindex $order $last] getName]] ||
+                         [drives_port [lindex $order $last]])} {
         incr last -1
     }
     set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
@@ -184,21 +182,13 @@ proc stitch {order scan_in scan_out} {
         }
     }
 
-    # the RTL ties the scan output low: that driver goes
+    # The RTL ties the scan output low, through buffers that synthesis shares between the scan
+    # outputs. The tie and those buffers go, or their net keeps the port's name beside its new one.
     set out_term [$block findBTerm $scan_out]
     set tied [$out_term getNet]
     if {$tied ne "NULL"} {
         $out_term disconnect
-        if {![llength [$tied getBTerms]]} {
-            foreach iterm [$tied getITerms] {
-                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                    odb::dbInst_destroy [$iterm getInst]
-                }
-            }
-            if {![llength [$tied getITerms]]} {
-                odb::dbNet_destroy $tied
-            }
-        }
+        remove_dead_drivers $tied
     }
     $out_term connect $net
     return $order

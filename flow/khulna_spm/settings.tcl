@@ -46,6 +46,9 @@ set synchronizer_first_stage {*first_q*}
 # placement
 set place_density 0.55
 set spare_tile 30.0
+set spare_grid die
+set spare_margin 1.0
+set spare_strip 4.0
 set spare_share 0.03
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_flop SDFHx1_ASAP7_75t_L

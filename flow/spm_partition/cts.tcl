@@ -1,4 +1,5 @@
 source flow/common/setup.tcl
+source flow/common/spares.tcl
 source flow/spm_partition/settings.tcl
 
 read_db $::env(IN_DB)
@@ -24,6 +25,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_skew 30
 build_clock_tree $clock_skew -buf_list $clock_buffers -root_buf $clock_root
+spares_to_working_leaves [report_file cts_spare_leaves.rpt]
 
 # banks on the register tree
 # Each bank gets a strong buffer of its own on the net that feeds the nearest leaf buffer. On the

@@ -15,7 +15,7 @@ global_placement -timing_driven -density $place_density
 # One group goes into every tile of the grid that has room, and one beside each bank's grant
 # register, where the forwarded queue's occupancy would be decoded.
 set points [concat \
-    [spare_tiles $spare_tile [instances_of $macro_master] $macro_halo] \
+    [spare_tiles $spare_grid $spare_tile [instance_boxes [instances_of $macro_master]] $macro_halo $spare_margin $spare_strip] \
     [spare_points_near $grant_logic_pattern grant]]
 set spares [add_spare_groups $points $spare_members $spare_tie $spare_share [report_file spares.rpt]]
 global_connect

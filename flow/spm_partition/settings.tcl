@@ -48,6 +48,9 @@ set synchronizer_first_stage {*first_q*}
 # placement
 set place_density 0.68
 set spare_tile 30.0
+set spare_grid rows
+set spare_margin 1.0
+set spare_strip 4.0
 set spare_share 0.03
 set grant_logic_pattern {*u_bank.core_ok_q*}
 set spare_tie TIELOx1_ASAP7_75t_R
