@@ -56,5 +56,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# the register ring's clk and ring_clk sides, as the specification's register ring section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge_status", "u_ring.acknowledge_subscriber", "u_ring.clk_busy_status", "u_ring.clk_busy_subscriber", "u_ring.request"]
+reason = "request, acknowledge and busy flags of the ring's four-phase handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.held_write", "u_ring.held_index", "u_ring.held_data"]
+reason = "the ring station's held command stays unchanged while its request is high, and the clk side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.sram_rdata_capture", "u_status.capture"]
+to = ["u_ring.held_data"]
+reason = "read data stays unchanged until the acknowledge, and the ring side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_q", "u_reset_sync.second_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_q", "u_ring_reset_sync.second_q"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the ring_clk reset synchronizer"
+
 [power]
 workload = "test=workload"
