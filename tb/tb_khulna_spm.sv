@@ -13,9 +13,9 @@ module tb_khulna_spm;
   // ports
   logic clk = 0;
   logic ring_clk = 0;
-  logic rst_n = 0;
-  logic ring_rst_n = 0;
-  logic fill_rst_n = 0;
+  logic rst_n = 1;
+  logic ring_rst_n = 1;
+  logic fill_rst_n = 1;
   logic scan_en = 0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   wire [SCAN_CHAINS-1:0] scan_out;
@@ -618,8 +618,11 @@ module tb_khulna_spm;
     info("fabric reset released");
   endtask
 
+  // The resets fall shortly after time 0, ahead of the first clock edge, so that the reset
+  // synchronizers see an edge from any start state, as at power-on.
   task automatic initial_reset();
     fabric_live = 0;
+    #(period_ns * 0.1);
     rst_n = 0;
     ring_rst_n = 0;
     fill_rst_n = 0;
