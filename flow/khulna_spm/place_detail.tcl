@@ -11,6 +11,17 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [report_file place_check.rpt]
 
+# The regions that kept the fill stages and their spares together go once they are placed, because
+# the cells that later repairs add join no region, and the legalizer and sign-off then find them
+# in one.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement
 report_worst_slack -max > [report_file place_timing.rpt]
@@ -22,7 +33,6 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_electrical.rpt]
 
 # utilization of the spine, the only rows
-set block [ord::get_db_block]
 set row_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
