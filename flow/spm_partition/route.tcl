@@ -56,9 +56,11 @@ if {$antenna_nets > 0} {
 
 # repair on global routes
 # The cells that the repair moves are routed afresh, because an incremental route led some nets
-# round the crowded channel mouths and lost up to 100 ps again.
+# round the crowded channel mouths and lost up to 100 ps again. Legalizing and routing afresh moved
+# the write data to the far banks by up to 60 ps either way between runs that differed only in the
+# spares, so the repair aims 30 ps above zero.
 set hold_margin 10
-set setup_margin 5
+set setup_margin 30
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
