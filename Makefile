@@ -70,7 +70,7 @@ export PLATFORM_DIR LIB_FILES_SLOW LIB_FILES_FAST LIB_FILES_TYP LEF_FILES DONT_U
 export SIGNOFF_SDC_DIR NETLIST REPORT_DIR LOG_DIR ABSTRACT_DIR
 
 # Physical stages in order. Each reads the database of the one before (the netlist for the first).
-STAGES_spm_partition := floorplan scan pdn place_global place_repair place_detail cts route finish
+STAGES_spm_partition := floorplan scan pdn place_global place_repair place_detail cts route eco finish
 STAGES_khulna_spm ?= floorplan pdn place_global place_repair place_detail cts route finish
 STAGES := $(STAGES_$(LEVEL))
 PLACE_STAGE := place_detail
