@@ -72,6 +72,12 @@ set status_register_pattern {*u_status*}
 # clock tree
 set clock_rc_layer M5
 set clock_max_skew 30.0
+# The partitions take the clock later than balance by partition_clock_delay at SS, which the core
+# inputs' setup needs against the top's longer tree under OCV; partition_window is the tolerance
+# around that target.
+set partition_clock_delay 30.0
+set partition_clock_delay_cell BUFx4_ASAP7_75t_R
+set partition_clock_delay_stages 2
 set partition_window 20.0
 set tap_tries 10
 set port_register_window 40.7
