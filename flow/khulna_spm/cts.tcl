@@ -46,7 +46,8 @@ foreach iterm $sram_pins {
 # The core ports' paths launch at the top's mean arrival and end in the partitions, and OCV on the
 # top's 490 ps tree and the partition's own left the valid inputs 24 ps short of setup at SS, while
 # the links and core outputs kept more than 150 ps. A short chain in front of each partition's
-# clock pin gives those inputs the time; hold at them keeps the partitions' 35 ps margin.
+# clock pin gives those inputs the time. Hold at them rests on the partitions' 35 ps margin, and
+# kept 4 ps at FF with this chain.
 foreach inst [instances_of $partition_master] {
     set stem [string map {. _} [$inst getName]]
     for {set stage 1} {$stage <= $partition_clock_delay_stages} {incr stage} {

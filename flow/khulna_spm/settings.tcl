@@ -72,10 +72,10 @@ set status_register_pattern {*u_status*}
 # clock tree
 set clock_rc_layer M5
 set clock_max_skew 30.0
-# The partitions take the clock later than balance by partition_clock_delay at SS, which the core
-# inputs' setup needs against the top's longer tree under OCV; partition_window is the tolerance
-# around that target.
-set partition_clock_delay 30.0
+# Two buffers make the partitions take the clock later than balance, which the core inputs' setup
+# needs against the top's longer tree under OCV: about 80 ps at SS and 50 ps at FF.
+# partition_clock_delay and partition_window give the range that the clock report accepts.
+set partition_clock_delay 65.0
 set partition_clock_delay_cell BUFx4_ASAP7_75t_R
 set partition_clock_delay_stages 2
 set partition_window 20.0
