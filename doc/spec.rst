@@ -913,9 +913,14 @@ The ``clk`` port is at the south edge at the spine. The top's tree runs north
 through the spine and feeds the top's own registers and the four partition
 clock pins. Each partition builds its own tree from its clock pin. The top
 balances each partition's clock pin as a sink with the partition's own mean
-insertion delay, taken from its timing model, so that the mean arrival at the
-partition's port registers matches the mean arrival at the top's registers
-within 20 ps. The ``ring_clk`` tree is small and serves the two ring stations
+insertion delay, taken from its timing model. Two buffers in front of each
+partition's clock pin then make the mean arrival at the partition's registers
+later than the mean arrival at the top's registers, by about 80 ps at SS and
+50 ps at FF. The core inputs' paths start at the top's mean arrival and end in
+the partitions, and OCV on both trees took 24 ps more from their setup at SS
+than the partition alone sees. The links and core outputs keep more than
+150 ps, and hold at the core inputs rests on the partitions' 35 ps margin,
+which leaves about 4 ps at FF. The ``ring_clk`` tree is small and serves the two ring stations
 and the ``ring_clk`` side of their synchronizers, near the south edge.
 
 Port budgets count from the mean clock arrival at the port registers, so the
@@ -1093,11 +1098,17 @@ Spare cells
 
 Spare gates and scan flip-flops take about 3% of the cell area of each level.
 Groups are placed one in every 30 um square that has room outside the macros'
-keep-outs, and more beside the logic that the B0 changes touch. The spare
-flip-flops sit on the clock net of the registers beside them, so the tree
-builder puts them on an existing leaf, and the chains take them in by location.
-Every spare input is tied low through the group's tie cell, and the tie nets
-are kept from repair.
+keep-outs, and more beside the logic that the B0 changes touch. The squares are
+counted from the lower-left corner of the partition's rows and from the top's
+die corner, and each group stands at least 1 um inside its square. A group on a
+strip of free rows narrower than 4 um gets a region of its own, and a group in
+a fill-stage region of the spine joins that region, so that legalization keeps
+it in its square. At the top the partitions count as blocks, whose squares
+their own groups serve. The spare flip-flops sit on the clock net of the
+registers beside them, and a spare flip-flop that the tree builder leaves on a
+leaf of spares alone is moved to the nearest leaf with working registers. The
+chains take them in by location. Every spare input is tied low through the
+group's tie cell, and the tie nets are kept from repair.
 
 Each level has a base mix of cells, and every group of a level holds that mix
 repeated the same whole number of times, at least once, chosen so that the
@@ -1149,10 +1160,10 @@ register on the status register's ``clk`` net and the two of the group at the
 status station on that station's ``ring_clk`` net, which is on the
 ``ring_clk`` chain. Change b therefore finds its spare flip-flop on the
 ``ring_clk`` side. The clock tree turns these nets into leaves, so the
-spare-cell listing of each level is taken after routing. It gives every group
-with its place, cells, clock leaf and chain, and is checked against the B0
-budgets below before the A0 database is frozen. That listing has not yet been
-made.
+spare-cell listing of each level is taken after routing (``make spare_cells``,
+in ``reports/spare_cells.rpt`` of the level's build). It gives every group with
+its place, cells, clock leaf and chain, and fails on a square without a group,
+a spare flip-flop off a clock leaf or a chain, or a share outside 2.5 to 4%.
 
 B0 stepping
 -----------
@@ -1489,26 +1500,24 @@ These points are open in A0 as it stands.
   entry of an earlier read before. The top-level testbench has no case that
   holds the drain across a ring reset, because that needs a sequencer stall of
   about 100 ``clk`` cycles.
-* Write data to the far banks. The routed partition meets setup by 11.3 ps,
-  and only after repair on global and extracted wires. The worst paths are the
-  store select and the distribution register's fan-out to the write data pins
-  of the far banks (Tight paths). Registering the write data beside each bank
-  would make a bank busy in the cycle after every store and change the bank
-  arbitration, so A0 is frozen without it.
-* Core port hold at the partition pins. In the top's trial route every failing
-  hold end is a core port input at a partition pin, by up to 12.9 ps at SS and
-  14.2 ps at FF. These nets cross the edge channel without a cell, and the
-  core port budgets allow no minimum delay above 0 ps, so the top cannot mend
-  them. The partition needs about 30 ps more hold margin at its core
-  inputs at SS, or the top a shorter clock tree.
-* Router markers in the partition. The partition's trial route ends with 15
-  markers. Eight are M4 spacing faults from the floorplan, where the fourth and
-  fifth columns stand 0.02 um apart and along the lower edge of the northmost
-  banks of columns 1 to 4. Five shorts and a cut spacing fault lie where the
-  middle channel meets the band, and one short lies at the north edge. The
-  partition's SPEF holds the shorted nets as routed.
-* Views and checks. Both levels were routed only in trial runs outside the
-  flow's make targets. The top used partition views with an ideal clock, and
-  its GDS does not yet contain the partitions. Sign-off, the layout rule check
-  of the GDS, the equivalence proof of the routed netlists and the static drop
-  of the whole block have not been run.
+* Write data to the far banks. The routed partition meets setup by 2.0 ps in
+  the make flow, and only after repair on global and extracted wires. The worst
+  paths are the store select and the distribution register's fan-out to the
+  write data and write enable pins of the far banks (Tight paths). Small
+  changes to the placement move them by tens of ps on global routes, so the
+  repair there aims 30 ps above zero. Registering the write data beside each
+  bank would make a bank busy in the cycle after every store and change the
+  bank arbitration, so A0 is frozen without it.
+* Core port hold at the partition pins. The partition's core inputs carry 35 ps
+  of hold margin (Partition port budgets). With it, flat timing of the top
+  meets hold at the partitions' core inputs by about 26 ps at FF, where the
+  top missed it by 17.6 ps before.
+* Router markers in the partition. The routed partition keeps four M4 spacing
+  faults, one where each stacked north bank's first read pin lies 0.048 um
+  under the bank above, where M4 asks 0.072 um from wide metal. A gap between
+  the banks or a turned lower bank overflowed the middle channel or lost setup
+  on the far banks' write data.
+* Core ports at the top. The top's core ports run across the edge channels,
+  which hold no rows, straight to the partition pins, and each partition
+  buffers its own core ports. Sign-off's port-buffer item counts the partition
+  pins as logic at the top.

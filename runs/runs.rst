@@ -149,3 +149,73 @@ stage was not reached.
      - 0
      - -
      - top-route-trial
+   * - stacked north banks 4 M4 tracks apart
+     - partition
+     - global route
+     - -
+     - -
+     - -
+     - 47 on 32 edges
+     - -
+     - -
+     - partition-stacked-banks
+   * - lower north banks in the south orientation
+     - partition
+     - global route
+     - -
+     - -
+     - -
+     - 47 on 27 edges
+     - -
+     - -
+     - partition-stacked-banks
+   * - one-track gap closed to routing
+     - partition
+     - detailed route (stopped)
+     - -41.9 (global route)
+     - -74.0 (global route)
+     - +9.3 (global route)
+     - 0
+     - 29 to 36 in repair
+     - -
+     - partition-stacked-banks
+   * - core inputs with 35 ps hold margin, banks abutting
+     - partition
+     - finish, GDS, views
+     - +9.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 4
+     - -
+     - partition-stacked-banks
+   * - top against that partition
+     - top
+     - finish, GDS, views
+     - +0.8
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - -
+     - signoff-top-first
+   * - spares inside their squares
+     - partition
+     - global route (gate)
+     - -63.9 (global route)
+     - -
+     - +9.2 (global route)
+     - 0
+     - -
+     - -
+     - partition-stacked-banks
+   * - repair on global routes aims +30 ps, commit 3764590
+     - partition
+     - finish, GDS, views
+     - +2.0
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 4
+     - -
+     - signoff-partition-second
