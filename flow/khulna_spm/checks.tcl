@@ -96,7 +96,7 @@ proc report_clock_figures {stage balance interim_views} {
             set latency [view_clock_latency $::partition_master [scene_corner $scene] clk $transition]
             set offset [expr {[clock_arrival [get_pins [$inst getName]/clk] $scene] + $latency - $mean}]
             puts $report [format "%s partition %s view_latency %.1f offset %+.1f%s" $scene [$inst getName] $latency $offset \
-                [expr {abs($offset - $::partition_clock_delay) > $::partition_window ? " outside_window" : ""}]]
+                [expr {abs($offset) > $::port_register_window ? " outside_window" : ""}]]
         }
     }
     foreach item $balance {

@@ -42,20 +42,6 @@ foreach iterm $sram_pins {
     lappend balance [list $name {*}[hang_on_tree $iterm [get_pins $name/clk] $leaves slow $tap_tries]]
 }
 
-# partition clock pins later than balance
-# The core ports' paths launch at the top's mean arrival and end in the partitions, and OCV on the
-# top's 490 ps tree and the partition's own left the valid inputs 24 ps short of setup at SS, while
-# the links and core outputs kept more than 150 ps. A short chain in front of each partition's
-# clock pin gives those inputs the time. Hold at them rests on the partitions' 35 ps margin, and
-# kept 4 ps at FF with this chain.
-foreach inst [instances_of $partition_master] {
-    set stem [string map {. _} [$inst getName]]
-    for {set stage 1} {$stage <= $partition_clock_delay_stages} {incr stage} {
-        insert_buffer -load_pins [get_pins [$inst getName]/clk] -buffer_cell $partition_clock_delay_cell \
-            -buffer_name clkdelay_${stem}_$stage -net_name clkdelay_${stem}_$stage
-    }
-}
-
 # port budgets follow the tree
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

@@ -72,14 +72,9 @@ set status_register_pattern {*u_status*}
 # clock tree
 set clock_rc_layer M5
 set clock_max_skew 30.0
-# Two buffers make the partitions take the clock later than balance, which the core inputs' setup
-# needs against the top's longer tree under OCV: about 80 ps at SS and 50 ps at FF.
-# partition_clock_delay and partition_window give the range that the clock report accepts.
-set partition_clock_delay 65.0
-set partition_clock_delay_cell BUFx4_ASAP7_75t_R
-set partition_clock_delay_stages 2
-set partition_window 20.0
 set tap_tries 10
+# Port registers, and the partitions' registers through their views' latency, must lie within
+# this window of the mean register arrival.
 set port_register_window 40.7
 set ideal_clock_pin_load 100.0
 set partition_clock_pin_load 5.0

@@ -141,6 +141,94 @@ set_thread_count 4
 route_in_time 900 -output_drc [report_file eco_drc.rpt] -verbose 1
 
 extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# hold delay off the core inputs' setup paths
+# At the top the core inputs' paths also carry OCV on the top's clock tree, which the partition
+# alone doesn't see, and flat timing read them 11 ps short of setup where the partition kept 8 ps.
+# Hold repair before routing left buffers on these paths, some on nets that also feed other ends,
+# where the routed paths keep far more hold slack than the margin. Against a later arrival of
+# core_setup_margin at the core inputs, each hold buffer on a path that misses it goes, worst path
+# first, while the hold slack through it, less its own delay at the fast corner, stays at least
+# core_hold_keep. A merged net has no parasitics until it is extracted again, so its hold slack
+# reads low in the meantime.
+# the core inputs' paths are repaired against an arrival core_setup_margin later than the
+# budget; a hold buffer goes only where core_hold_keep of hold slack stays, and at most
+# core_hold_removals go
+set core_setup_margin 40.0
+set core_hold_keep 15.0
+set core_hold_removals 200
+if {![info exists ::core_budget]} {
+    error "the core port budget is not set by the SDC"
+}
+set core_inputs [get_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb*}]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {$::core_budget + $core_setup_margin}] $core_inputs
+proc min_delay {name} {
+    set delays {}
+    foreach edge {rise fall} {
+        set from [get_property [get_pins $name/A] arrival_min_$edge]
+        set to [get_property [get_pins $name/Y] arrival_min_$edge]
+        if {[string is double -strict $from] && [string is double -strict $to]} {
+            lappend delays [expr {$to - $from}]
+        }
+    }
+    expr {[llength $delays] ? [tcl::mathfunc::min {*}$delays] : ""}
+}
+proc worst_core_path {core_inputs} {
+    lindex [find_timing_paths -from $core_inputs -path_delay max] 0
+}
+global_route -start_incremental
+set removed 0
+set kept {}
+set merged {}
+set report [open [report_file eco_core_hold.rpt] w]
+puts $report [format "core inputs later by %.1f ps, hold kept %.1f ps" $core_setup_margin $core_hold_keep]
+puts $report [format "before: core input setup slack %.2f ps against the later arrival" \
+    [get_property [worst_core_path $core_inputs] slack]]
+while {$removed < $core_hold_removals} {
+    set candidate ""
+    foreach path [find_timing_paths -from $core_inputs -path_delay max -slack_max 0 \
+                      -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property [get_property $point pin] instance]]
+            if {![string match hold* $name] || $name in $kept} continue
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+                set candidate $inst
+                break
+            }
+        }
+        if {$candidate ne ""} break
+    }
+    if {$candidate eq ""} break
+    set name [$candidate getName]
+    set master [[$candidate getMaster] getName]
+    set hold [get_property [get_pins $name/Y] slack_min]
+    set delay [min_delay $name]
+    if {$delay eq "" || $hold - $delay < $core_hold_keep} {
+        lappend kept $name
+        puts $report [format "kept %s (%s): hold slack %.2f ps, delay %s ps" $name $master $hold $delay]
+        continue
+    }
+    lappend merged [[[$candidate findITerm A] getNet] getName] [[[$candidate findITerm Y] getNet] getName]
+    remove_buffers $name
+    incr removed
+    puts $report [format "removed %s (%s): hold slack %.2f ps, delay %.2f ps" $name $master $hold $delay]
+}
+puts $report [format "after: core input setup slack %.2f ps against the later arrival, %d removed, %d kept" \
+    [get_property [worst_core_path $core_inputs] slack] $removed [llength $kept]]
+close $report
+foreach name [lsort -unique $merged] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+route_in_time 900 -output_drc [report_file eco_drc.rpt] -verbose 1
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# reports against the budget
+set_input_delay {*}[at_mean_arrival clk] -max $::core_budget $core_inputs
 report_worst_slack -max > [report_file eco_timing.rpt]
 report_tns -max >> [report_file eco_timing.rpt]
 report_worst_slack -min >> [report_file eco_timing.rpt]
@@ -148,6 +236,6 @@ report_tns -min >> [report_file eco_timing.rpt]
 report_checks -path_delay max -from [get_ports core_req_valid*] -group_path_count 5 -endpoint_path_count 1 \
     -format end >> [report_file eco_timing.rpt]
 set markers [drt::detailed_route_num_drvs]
-puts "eco: $moved chains moved, $markers markers, [count_wiring_faults] wiring faults"
+puts "eco: $moved chains moved, $removed hold buffers removed, $markers markers, [count_wiring_faults] wiring faults"
 
 save_stage
