@@ -913,14 +913,13 @@ The ``clk`` port is at the south edge at the spine. The top's tree runs north
 through the spine and feeds the top's own registers and the four partition
 clock pins. Each partition builds its own tree from its clock pin. The top
 balances each partition's clock pin as a sink with the partition's own mean
-insertion delay, taken from its timing model. Two buffers in front of each
-partition's clock pin then make the mean arrival at the partition's registers
-later than the mean arrival at the top's registers, by about 80 ps at SS and
-50 ps at FF. The core inputs' paths start at the top's mean arrival and end in
-the partitions, and OCV on both trees took 24 ps more from their setup at SS
-than the partition alone sees. The links and core outputs keep more than
-150 ps, and hold at the core inputs rests on the partitions' 35 ps margin,
-which leaves about 4 ps at FF. The ``ring_clk`` tree is small and serves the two ring stations
+insertion delay, taken from its timing model. The partitions' registers then
+take the clock about 25 to 35 ps after the mean arrival at the top's registers,
+inside the 40.7 ps window of the port registers. The core inputs' paths start
+at the mean arrival and end in the partitions, and OCV on the top's tree, which
+the partition alone does not see, costs them about 11 ps of setup at SS in
+flat timing. The partition's ECO therefore repairs them against an arrival
+40 ps later than the budget (Partition port budgets). The ``ring_clk`` tree is small and serves the two ring stations
 and the ``ring_clk`` side of their synchronizers, near the south edge.
 
 Port budgets count from the mean clock arrival at the port registers, so the
@@ -969,8 +968,14 @@ integration notes) plus 25 ps for the edge channel and port buffer, that is
 350 ps in and out, which leaves 438.8 ps for the 74 um from the edge to the
 centre registers. The core inputs also carry a minimum input delay of -35 ps,
 because inside the top the partition's registers take the clock up to about
-30 ps after the top's mean arrival, from which the top's core inputs are timed,
-and the top has no rows beside those nets to mend hold. ``rst_n``, ``scan_in``
+35 ps after the top's mean arrival, from which the top's core inputs are timed,
+and the top has no rows beside those nets to mend hold. Hold repair before
+routing leaves buffers on the core inputs' setup paths, some on nets that feed
+many ends, where the routed paths keep far more hold slack than that margin
+needs. The partition's ECO stage times the core inputs 40 ps later than the
+budget and takes out each hold buffer on a path that misses that arrival,
+where the hold slack through it, less its own delay at FF, stays at least
+15 ps. ``rst_n``, ``scan_in``
 and ``scan_out`` are budgeted like the links. ``scan_en`` gets one fifth of the period outside the partition and
 leaves the rest to the partition's enable tree. The top is timed with the
 partition's timing model, and the project's flat timing script checks the
@@ -1500,18 +1505,20 @@ These points are open in A0 as it stands.
   entry of an earlier read before. The top-level testbench has no case that
   holds the drain across a ring reset, because that needs a sequencer stall of
   about 100 ``clk`` cycles.
-* Write data to the far banks. The routed partition meets setup by 2.0 ps in
-  the make flow, and only after repair on global and extracted wires. The worst
-  paths are the store select and the distribution register's fan-out to the
+* Write data to the far banks. The routed partition meets setup by 12.1 ps in
+  the make flow, on a scan input path, and the far banks' write data by more
+  than 16 ps, only after repair on global and extracted wires. Those paths are
+  the store select and the distribution register's fan-out to the
   write data and write enable pins of the far banks (Tight paths). Small
   changes to the placement move them by tens of ps on global routes, so the
   repair there aims 30 ps above zero. Registering the write data beside each
   bank would make a bank busy in the cycle after every store and change the
   bank arbitration, so A0 is frozen without it.
-* Core port hold at the partition pins. The partition's core inputs carry 35 ps
-  of hold margin (Partition port budgets). With it, flat timing of the top
-  meets hold at the partitions' core inputs by about 26 ps at FF, where the
-  top missed it by 17.6 ps before.
+* Core port timing at the partition pins. The partition's core inputs carry
+  35 ps of hold margin and are repaired 40 ps beyond their setup budget
+  (Partition port budgets). With both, flat timing of the top meets setup by
+  15.5 ps at SS and hold by 6.7 ps at FF, where before the ECO it missed setup
+  by 3.3 ps at the core inputs and hold by 10.5 ps at the top's outputs.
 * Router markers in the partition. The routed partition keeps four M4 spacing
   faults, one where each stacked north bank's first read pin lies 0.048 um
   under the bank above, where M4 asks 0.072 um from wide metal. A gap between
