@@ -42,6 +42,58 @@ foreach iterm $sram_pins {
     lappend balance [list $name {*}[hang_on_tree $iterm [get_pins $name/clk] $leaves slow $tap_tries]]
 }
 
+# gated port registers beyond the window
+# The tree builder balances gated branches against free ones coarsely: in one build the
+# through-bus stages, behind their clock gates, took the clock 46 to 51 ps after the mean at SS,
+# outside the 40.7 ps window. While a port register behind a clock gate lies further than
+# port_register_target from the mean, the gate's clock pin is hung on the tree net near it that
+# brings that register nearest the mean, or stays where it is if none does better.
+set gate_report [open [report_file cts_port_gates.rpt] w]
+set tree [lmap item [tree_nets clk] { expr {[lindex $item 2] > 0 ? $item : [continue]} }]
+set moved_gates {}
+for {set round 1} {$round <= $gate_rounds} {incr round} {
+    set mean [mean_clock_arrival clk slow]
+    set far ""
+    set worst $port_register_target
+    foreach pin [port_register_pins] {
+        if {[catch {clock_arrival $pin slow} time] || abs($time - $mean) <= $worst} continue
+
+        # the clock gate above the register, through buffers
+        set gate ""
+        set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set inst [[$net getFirstOutput] getInst]
+            if {[string match ICG* [[$inst getMaster] getName]]} {
+                set gate $inst
+                break
+            }
+            if {![string match BUF* [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm A] getNet]
+        }
+        if {$gate eq "" || [$gate getName] in $moved_gates} continue
+        set far [list $pin $gate]
+        set worst [expr {abs($time - $mean)}]
+    }
+    if {$far eq ""} break
+    lassign $far pin gate
+    lappend moved_gates [$gate getName]
+    set input [$gate findITerm CLK]
+    set original [$input getNet]
+    set before [expr {[clock_arrival $pin slow] - $mean}]
+    $input disconnect
+    lassign [hang_on_tree $input $pin $tree slow $tap_tries] net depth offset
+    if {abs($offset) >= abs($before)} {
+        $input disconnect
+        $input connect $original
+        estimate_parasitics -placement
+        puts $gate_report [format "%s via %s: %+.1f ps, kept" [$gate getName] [get_full_name $pin] $before]
+    } else {
+        puts $gate_report [format "%s via %s: %+.1f to %+.1f ps on %s at depth %d" [$gate getName] \
+            [get_full_name $pin] $before $offset [$net getName] $depth]
+    }
+}
+close $gate_report
+
 # port budgets follow the tree
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

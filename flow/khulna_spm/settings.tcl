@@ -76,6 +76,9 @@ set tap_tries 10
 # Port registers, and the partitions' registers through their views' latency, must lie within
 # this window of the mean register arrival.
 set port_register_window 40.7
+# clock gates of port registers further than this from the mean are hung anew, up to gate_rounds
+set port_register_target 30.0
+set gate_rounds 6
 set ideal_clock_pin_load 100.0
 set partition_clock_pin_load 5.0
 set hold_margin 10.0
