@@ -219,3 +219,93 @@ stage was not reached.
      - 4
      - -
      - signoff-partition-second
+   * - same files on a new machine, commit 65f0269
+     - partition
+     - finish, GDS, views
+     - +8.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 4
+     - -
+     - signoff-partition-second
+   * - same files on a new machine, commit 65f0269
+     - top
+     - finish, GDS, views
+     - +16.0
+     - 0
+     - +4.3 (FF)
+     - 0
+     - 0
+     - -
+     - top-balance
+   * - flat timing of that build
+     - top
+     - flat, both levels
+     - -3.3
+     - -42.0
+     - -10.5 (FF)
+     - -
+     - -
+     - -
+     - top-balance
+   * - core inputs repaired 40 ps late from the placement on
+     - partition
+     - global route (gate)
+     - -157.1 (global route)
+     - -
+     - +5.5 (global route)
+     - -
+     - -
+     - -
+     - top-balance
+   * - ECO takes hold buffers off the core inputs, commit 09df935
+     - partition
+     - finish, GDS, views
+     - +12.1
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 4
+     - -
+     - top-balance
+   * - partitions at balance, commit 09df935
+     - top
+     - finish, GDS, views
+     - +15.5
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - -
+     - top-balance
+   * - through-bus leaves hung anew, three rounds
+     - top
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-balance
+   * - through-bus clock gate hung anew, commit dac0b45
+     - top
+     - finish, GDS, views
+     - +19.3
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - -
+     - top-balance
+   * - flat timing of that build
+     - top
+     - flat, both levels
+     - +19.3
+     - 0
+     - +7.4 (FF)
+     - -
+     - -
+     - -
+     - top-balance
