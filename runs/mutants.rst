@@ -37,3 +37,131 @@ writes the unmerged word, which nobody reads before the merged word replaces it;
 distribution register never holds its value. The partition's count sits exactly at the bar, and
 some of the new targets are caught in only about half of the hand-made trials, so a change of
 the draw can drop it below.
+
+Survivors of the partition's check of 21 December
+-------------------------------------------------
+
+Sign-off's mutant check on ``spm_partition`` passed with six survivors on commit 65f0269. Each
+was applied by hand to a scratch copy of the RTL under ``build/``, only inside ``u_part0`` as
+sign-off does, and the testbench was built on that copy in Verilator. Three now fail a new phase
+of the bench, one is proved equal to the partition as written, and two are left open.
+
+========  =====================================================  ==================  ==============
+survivor  change                                                 answer              outcome
+========  =====================================================  ==================  ==============
+3         bank 3, ``distance != '0`` stuck at 1 in the wait      none                open, argued
+9         bit 8 of the returned token stuck at 1 in a head       none                open, argued
+          candidate
+15        bank 0, the full-strobe term of ``sram_we`` stuck at   ``reset_fabric``    caught
+          1, so a partial core store writes in its first cycle
+29        bit 51 of the distribution register set while it       ``make              proved equal
+          holds                                                  mutant_proof``
+107       bank 14, ``!forward_apply`` stuck at 1 in the queue    ``latency``         caught
+          push, so a bypassed write is also queued
+110       ``store_push`` inverted in the store round robin       ``races``           caught
+========  =====================================================  ==================  ==============
+
+Survivor 110 moves the store candidate's round robin only when its store is not taken. While
+every core of a partition has a store waiting for one bank, one core then keeps the bank until
+its stores run out. ``races`` ends with a phase of 32 trials in which two to four cores of
+every partition each queue six stores to one bank, full or partial. Each store is answered a
+fixed time after its grant, so the answers give the grant order, and the interface
+specification (Requests that meet) requires a waiting core to be granted before any other core
+gets the bank twice::
+
+    ERROR 4028.9 ns cycle 4949: partition 0 bank 0: a store of one core granted twice while a store of another core waited
+
+The phase keeps to stores to one bank, because the real RTL does not meet that sentence in a
+wider case. In a scratch run of the simulator, one core loaded bank 5 in every cycle, a second
+kept stores to bank 5 waiting and a third stored now and then to bank 7. Over 40 trials the
+loading core got bank 5 twice while a store waited 16 times, in cycles in which the store
+candidate had moved to the third core. Without the third core's stores it did not happen.
+Whether a store that is not the candidate counts as waiting is not settled, and the case is not
+in the bench.
+
+Survivor 107 applies a write that reaches an idle bank through the bypass and also queues it,
+so the bank applies it a second time one cycle later. The pending entries mask the second copy
+as they masked the first, so no byte goes wrong, but the next forwarded write to the bank waits
+a cycle behind the copy. ``latency`` gained 64 pairs, one for each bank of each destination: a
+full store and a partial store from one core to two words of one bank in consecutive cycles.
+The bank applies the full write in its own arrival cycle, so the partial write meets an idle
+bank, and its probe in cycle 10 must return the new value (Forward latency)::
+
+    ERROR 10339.0 ns cycle 12701: partial store from partition 3 to word 0x03e, a cycle behind a full store to its bank, not yet written at partition 0 when probed in cycle 10
+
+Survivor 15 writes a partial core store's unmerged word in the store's first bank cycle. In
+normal operation the write-back of the second cycle replaces it before any access can read
+it, because the model returns the old word in a write cycle. A fabric reset that acts at the
+end of the first cycle leaves the unmerged word behind, with the store's data in the bytes
+that it does not strobe. ``reset_fabric`` ends with 96 trials: every partition makes a partial
+store whose data is the complement of the stored word, and the fabric reset falls at one of six
+offsets around the grant. The store may land or be lost (Reset of one domain alone), but the
+load after the reset must return the old value in every byte that the store does not strobe::
+
+    ERROR 8861.6 ns cycle 10886: load by core 0 at word 0x030 byte 0 returned b1, legal values 4e (copy)
+
+Survivor 29 changes the distribution register only in cycles after one without a take, and in
+those cycles no bank has ``dist_valid`` and none reads the data. The data still reaches the write
+data pins of the idle banks, and the equivalence checker of the flow compares macros at every
+pin, so it reports the mutant as different there (the notes on the tools quote it).
+``make mutant_proof`` proves it equal to the partition as written at every port instead. It
+applies ``tests/mutants/mutant_dist_hold.sed`` to a copy of ``spm_dn_dist.sv``, flattens both
+partitions in Yosys, pairs every signal of the same name, and proves the pairs by induction over
+up to three cycles. The bank macro is replaced by its pins as a read or write uses them: the
+enable, the row while enabled and the word while written, which are proved equal. Its read word
+is an input shared by both designs, which is sound because two macros with one start state that
+see the same accesses read the same words. The data of the distribution register and of each
+bank's head, read-modify-write register and macro write port may differ
+(``tests/mutants/mutant_dist_hold.free``), and every other pair, all ports included, must be
+proved. The proof took 27 minutes on one thread::
+
+    Found 13568 $equiv cells in equiv:
+      Of those cells 13568 are proven and 0 are unproven.
+      Equivalence successfully proven!
+    mutant_proof: equal at the ports
+
+The induction assumes the pairs equal in the cycles before the one that it proves, so it rests
+on the pairs being equal in the first cycles from a common start. They are, for the same reason
+as in the step: the register differs only after a cycle without a take, and no bank reads it
+then. That base is argued, not proved by the script.
+``MUTANT_EDIT=tests/mutants/mutant_dist_load.sed`` sets the bit in the loaded data as well, which
+every distributed write then carries, and the target fails after 40 minutes at bit 51 of every
+bank queue entry, 64 pairs in all::
+
+    Unproven $equiv $auto$equiv_make.cc:295:find_same_wires$23495: \g_bank[3].u_bank.queue_wdata_q_gold [51] \g_bank[3].u_bank.queue_wdata_q_gate [51]
+    Found a total of 64 unproven $equiv cells.
+    mutant_proof: not proved
+
+Survivors 3 and 9 are equivalent only in the fabric that the top builds, and no test at the
+ports can reach them. Survivor 3 makes bank 3 wait when the forwarded head's token equals the
+pending head's token. A forwarded write comes from another partition and carries its own
+stamp, and live tokens stay within 2,047 of each other (Bounds on token age), so the two tokens
+never meet. Survivor 9 sets bit 8 of the pending head's token, so that it reads up to 256
+newer, in the one cycle after the entry learns its token. Only a forwarded write newer than the
+store could then skip its wait, and the token return is recorded two cycles before any such
+write can reach a merge (Store and load pipeline). With the partition's inputs free, both
+mutants can change its ports, so a proof of the partition alone cannot succeed, and a proof
+would need the top's stamping and token-return timing as constraints on those inputs. That was
+not attempted. All eleven runs pass on survivor 3 and on survivor 9 in each of the three head
+candidates, in Verilator.
+
+=================================  =========  =========
+bench                              before     after
+=================================  =========  =========
+``races`` cycles                   4,160      6,154
+``latency`` cycles                 11,287     13,252
+``reset_fabric`` cycles            6,792      12,948
+eleven runs in sign-off's bench    8.0 s      8.9 s
+=================================  =========  =========
+
+``signoff run signoff/spm_partition.toml --only bench -j 2`` passes on the real RTL with the new
+phases (14 of 14 items, bench_forward_latency_cycles 11). In the simulator the eleven runs pass
+on the real RTL, the three new phases fail on their mutants with the same lines (other times or
+bytes where the random draw differs), and the bench as it was passes on all three.
+
+Sign-off's bench, coverage, gatesim and mutant checks then ran again on the partition with these
+phases and with assertions held off until the resets have acted (``signoff run
+signoff/spm_partition.toml --only bench,coverage,mutants,gatesim -j 3``, on the build of commit
+09df935). All four passed: lines and branches 100%, and the mutants 27 of 30 over all modules
+and 20 of 20 in control logic, where the bars are 26 and 14. The survivors left are 3, 9 and 29.
+Still open are a proof of survivors 3 and 9 and of the base of the induction for survivor 29.

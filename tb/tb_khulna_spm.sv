@@ -7,6 +7,7 @@ module tb_khulna_spm;
   localparam int NORMAL = 0;
   localparam int READBACK = 1;
   localparam int PROBE = 2;
+  localparam int TIMED = 3;
   localparam int RING_TIMEOUT = 400;
   localparam longint REQUEST_TIMEOUT = 5000;
 
@@ -619,8 +620,11 @@ module tb_khulna_spm;
   endtask
 
   // The resets fall shortly after time 0, ahead of the first clock edge, so that the reset
-  // synchronizers see an edge from any start state, as at power-on.
+  // synchronizers see an edge from any start state, as at power-on. Assertions stay off until the
+  // resets have acted: from a random start, a partition's reset comes from the top's synchronizer,
+  // whose random state can read as released at the first edge.
   task automatic initial_reset();
+    $assertoff;
     fabric_live = 0;
     #(period_ns * 0.1);
     rst_n = 0;
@@ -635,6 +639,7 @@ module tb_khulna_spm;
     #(4.1);
     ring_rst_n = 1;
     fabric_live = 1;
+    $asserton;
     repeat (10) @(posedge ring_clk);
     ring_live = 1;
     fill_live = 1;
@@ -945,6 +950,46 @@ module tb_khulna_spm;
                          full ? "full" : "partial", source, w, destination, offset));
     end
 
+    // A full store and then a partial one from one core to two words of one bank: the
+    // destination bank applies the full write in its arrival cycle and is free again for
+    // the partial one a cycle later, so the partial store's probe in cycle 10 must still
+    // return the new value. Every bank of every destination takes a pair.
+    for (int trial = 0; trial < PARTS * NUM_BANKS; trial++) begin
+      int source;
+      int destination;
+      int bank;
+      int store_id;
+      int load_id;
+      logic [7:0] strb;
+      logic [63:0] data;
+      logic [63:0] got;
+      bit stale;
+
+      destination = trial % PARTS;
+      bank = (trial / PARTS + 5 * destination) % NUM_BANKS;
+      source = (destination + 1 + trial % 3) % PARTS;
+      strb = random_strobe(0);
+      data = random_word();
+      wait_cycles($urandom_range(12, 15));
+      store(4 * source + 2, word_at(2, bank), 8'hff, random_word());
+      store_id = issue(4 * source + 2, 1, word_at(3, bank), strb, data, 0, PROBE);
+      while (!hs_at.exists(store_id))
+        @(posedge clk);
+      load_id = issue(4 * destination + 1, 0, word_at(3, bank), '0, '0, hs_at[store_id] + 10, PROBE);
+      while (!rsp_at.exists(load_id))
+        @(posedge clk);
+      got = rsp_data[load_id];
+      if (hs_at[load_id] != hs_at[store_id] + 10)
+        info($sformatf("paired probe handshook in cycle %0d, not 10", hs_at[load_id] - hs_at[store_id]));
+      stale = 0;
+      for (int b = 0; b < 8; b++)
+        if (strb[b] && got[8*b +: 8] !== data[8*b +: 8])
+          stale = 1;
+      if (stale)
+        fail($sformatf("partial store from partition %0d to word 0x%03x, a cycle behind a full store to its bank, not yet written at partition %0d when probed in cycle 10",
+                       source, word_at(3, bank), destination));
+    end
+
     settle_all("latency");
     $display("FIGURE forward_latency_cycles %0d", worst);
     if (worst > 11)
@@ -983,6 +1028,70 @@ module tb_khulna_spm;
     insert_request(4 * ((part + 1 + $urandom_range(0, 2)) % PARTS) + $urandom_range(0, 3), 0, addr, '0, '0,
                    at + $urandom_range(1, 12));
   endfunction
+
+  // Every core of a set keeps a store to one bank waiting, so the bank's round robin
+  // must give each of them the bank before it gives any one of them the bank twice.
+  // The store candidate is chosen ahead of the bank grant, and a choice that stays
+  // on one core starves the others.
+  task automatic shared_bank_phase();
+    for (int p = 0; p < PARTS; p++)
+      write_subscribers(48 + p, 4'b1 << p);
+
+    for (int trial = 0; trial < 2 * NUM_BANKS; trial++) begin
+      int bank;
+      int cores;
+      int ids[PARTS][4][$];
+      longint start;
+
+      bank = (3 * trial) % NUM_BANKS;
+      cores = 2 + trial % 3;
+      start = cycle + 4;
+      foreach (ids[p, c])
+        ids[p][c].delete();
+      for (int p = 0; p < PARTS; p++)
+        for (int c = 0; c < cores; c++) begin
+          int core;
+          core = 4 * p + (c + trial + p) % 4;
+          for (int k = 0; k < 6; k++)
+            ids[p][c].push_back(issue(core, 1, word_at(48 + p, bank), trial % 4 == 3 ? random_strobe(0) : 8'hff,
+                                      random_word(), start, TIMED));
+        end
+      wait_quiet();
+
+      // answers keep the grant order, because each store is answered a fixed time after its grant
+      for (int p = 0; p < PARTS; p++) begin
+        bit unfair;
+        unfair = 0;
+        for (int y = 0; y < cores; y++)
+          for (int k = 1; k < ids[p][y].size(); k++) begin
+            longint earlier;
+            longint later;
+            earlier = rsp_at[ids[p][y][k-1]];
+            later = rsp_at[ids[p][y][k]];
+            for (int x = 0; x < cores; x++) begin
+              bit waiting_core;
+              bit served;
+              if (x == y)
+                continue;
+              waiting_core = 0;
+              served = 0;
+              foreach (ids[p][x][j]) begin
+                if (rsp_at[ids[p][x][j]] > earlier)
+                  waiting_core = 1;
+                if (rsp_at[ids[p][x][j]] > earlier && rsp_at[ids[p][x][j]] < later)
+                  served = 1;
+              end
+              if (waiting_core && !served)
+                unfair = 1;
+            end
+          end
+        if (unfair)
+          fail($sformatf("partition %0d bank %0d: a store of one core granted twice while a store of another core waited",
+                         p, bank));
+      end
+    end
+    settle_all("stores of several cores to one bank");
+  endtask
 
   task automatic test_races();
     program_pages(0, 8, 4'hf);
@@ -1038,6 +1147,8 @@ module tb_khulna_spm;
       wait_until(start + 3 * 48 + 20);
       settle_all($sformatf("races round %0d", round));
     end
+
+    shared_bank_phase();
   endtask
 
   // full forwarded queue and token window
@@ -1277,6 +1388,50 @@ module tb_khulna_spm;
     wait_cycles(300);
     stop_traffic();
     settle_all("after fabric reset");
+
+    cut_store_phase();
+  endtask
+
+  // A partial store in every partition, with a fabric reset that falls a few cycles
+  // around its grant. The store may land or be lost, but its unstrobed bytes must keep
+  // the old word, so each store's data is the complement of the word it updates.
+  // Each store has a word of its own, so every byte that it leaves is known.
+  function automatic int cut_word(int part, int offset, int bank);
+    return word_at(4 * (part + PARTS * (offset / 4)) + offset % 4, bank);
+  endfunction
+
+  task automatic cut_store_phase();
+    int offsets;
+
+    offsets = 6;
+    for (int page = 4 * PARTS; page < 8 * PARTS; page++)
+      if (page % 4 < offsets - 4)
+        write_subscribers(page, 4'hf);
+    for (int offset = 0; offset < offsets; offset++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        for (int q = 0; q < PARTS; q++)
+          store(4 * q + bank % 4, cut_word(q, offset, bank), 8'hff, random_word());
+    settle_all("before cut stores");
+
+    for (int trial = 0; trial < offsets * NUM_BANKS; trial++) begin
+      int bank;
+      int offset;
+      longint start;
+
+      bank = trial % NUM_BANKS;
+      offset = trial / NUM_BANKS;
+      start = cycle + 8;
+      for (int q = 0; q < PARTS; q++)
+        store(4 * q + bank % 4, cut_word(q, offset, bank), random_strobe(0),
+              ~model.copy_data[q][cut_word(q, offset, bank)], start + offset);
+      wait_until(start);
+      fabric_reset_pulse(4);
+      wait_cycles(20);
+      for (int q = 0; q < PARTS; q++)
+        load(4 * q + bank % 4, cut_word(q, offset, bank));
+      wait_quiet();
+    end
+    settle_all("after cut stores");
   endtask
 
   task automatic test_reset_ring();
