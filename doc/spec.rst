@@ -1078,15 +1078,15 @@ stitching.
    * - ``spm_partition``
      - 2
      - ``clk``
-     - 5,612 and 5,611 flip-flops after placement, spares included
+     - 5,612 and 5,611 flip-flops as routed, spares included
    * - ``khulna_spm``
      - 2
      - ``clk``
-     - 4,844 flip-flops each after placement, spares included
+     - 4,845 flip-flops each as routed, spares included
    * - ``khulna_spm``
      - 1
      - ``ring_clk``
-     - 191 flip-flops after placement, spares included
+     - 195 flip-flops as routed, spares included
 
 The top brings out 11 chains, with partition ``p`` on chains ``2p`` and
 ``2p+1``, the top's ``clk`` chains on 8 and 9, and its ``ring_clk`` chain on

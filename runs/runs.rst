@@ -309,3 +309,23 @@ stage was not reached.
      - -
      - -
      - top-balance
+   * - spare scan enables on enable leaves, commit 3e9b389
+     - top
+     - finish, GDS, views
+     - +13.6
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - -
+     - signoff-top-second
+   * - flat timing of that build
+     - top
+     - flat, both levels
+     - +20.0
+     - 0
+     - +7.8 (FF)
+     - -
+     - -
+     - -
+     - signoff-top-second

@@ -1,4 +1,18 @@
 name,figure,value
+khulna_spm,bench_accesses_per_cycle,4
+khulna_spm,bench_cycles,6933
+khulna_spm,bench_forward_latency_cycles,11
+khulna_spm,bench_forwarded_in_per_cycle,1
+khulna_spm,bench_forwarded_out_per_cycle,1
+khulna_spm,cell_area_um2,6818.91
+khulna_spm,core_area_um2,36395.4
+khulna_spm,die_area_um2,171380
+khulna_spm,hold_slack_ns,0.005264
+khulna_spm,period_ns,0.8138
+khulna_spm,power_mw,605.957
+khulna_spm,setup_slack_ns,0.026837
+khulna_spm,synth_cells,29592
+khulna_spm,wire_length_um,581848
 spm_partition,bench_accesses_per_cycle,4
 spm_partition,bench_cycles,6933
 spm_partition,bench_forward_latency_cycles,11
