@@ -126,10 +126,11 @@ foreach side {max min} {
 }
 puts $report $unconstrained
 
-if {$setup_wns < 0 || $hold_wns < 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || [llength $open_ends]} {
     puts $report "result fail"
     close $report
-    puts stderr [format "flat timing %s %s: setup %.2f ps, hold %.2f ps" $mode $corner $setup_wns $hold_wns]
+    puts stderr [format "flat timing %s %s: setup %.2f ps, hold %.2f ps, %d unconstrained ends" $mode $corner \
+        $setup_wns $hold_wns [llength $open_ends]]
     exit 1
 }
 puts $report "result pass"

@@ -1,5 +1,7 @@
 include = "signoff/khulna_spm.limits.toml"
 design = "designs/khulna_spm.json"
+# the timing audit of the top's 3,741 ports had not ended after an hour at the default
+patience = 10
 
 [files]
 synth = "build/khulna_spm/synth.v"
