@@ -1517,7 +1517,7 @@ These points are open in A0 as it stands.
 * Core port timing at the partition pins. The partition's core inputs carry
   35 ps of hold margin and are repaired 40 ps beyond their setup budget
   (Partition port budgets). With both, flat timing of the top meets setup by
-  15.5 ps at SS and hold by 6.7 ps at FF, where before the ECO it missed setup
+  20.0 ps at SS and hold by 7.8 ps at FF, where before the ECO it missed setup
   by 3.3 ps at the core inputs and hold by 10.5 ps at the top's outputs.
 * Router markers in the partition. The routed partition keeps four M4 spacing
   faults, one where each stacked north bank's first read pin lies 0.048 um
@@ -1528,3 +1528,16 @@ These points are open in A0 as it stands.
   which hold no rows, straight to the partition pins, and each partition
   buffers its own core ports. Sign-off's port-buffer item counts the partition
   pins as logic at the top.
+* M4 spacing at the east banks' pins. Sign-off's layout rule check of the top
+  found M4 spaces of 31 nm, where 40 nm is needed, 24 to 55 nm inside the west
+  edge of banks 14 and 15 of each partition, where their M4 pins stand. The
+  partition's own check drew windows that hold none of them.
+* Static drop at the top. The top's grid drops 4.99% on VDD at the
+  partitions' centres, against the 2% budget, while the spine's cells see at
+  most 0.82%. The M6 and M7 straps over the partitions are as sparse as over
+  the spine.
+* Bank grants under mixed traffic. A core that loads a bank every cycle can be
+  granted it twice while another core's store to that bank waits, once the
+  store candidate has moved to a third core that stores elsewhere. The
+  round-robin rule (Requests that meet, in Khulna-SPM interface) does not say
+  whether such a store counts as waiting.

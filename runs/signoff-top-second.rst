@@ -62,5 +62,6 @@ at SS, hold +7.0 ps at FF) and mutants passed; electrical was open on its listed
 alone. The mutants were caught 28 of 30 over all modules and 19 of 20 in control logic, with
 survivors 3 and 26 (token compares in a bank's head wait) and 90 (a pending entry's
 token-return select). That run was stopped in its timing audit for clocks, which could not end
-within its hour, and a run of clocks, sdc, constrained and exceptions alone with patience 10
-followed (AUDIT_RESULT).
+within its hour. A run of clocks, sdc, constrained and exceptions alone with patience 10 followed
+and was stopped after 18 minutes, in the audit's first pass over the ports (370 of 3,741), so
+that CI could be run on the machine; those four checks stay unjudged at the top.
