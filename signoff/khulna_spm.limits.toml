@@ -71,3 +71,8 @@ min = 1.0
 [[goal]]
 figure = "bench_forward_latency_cycles"
 max = 11
+
+# four partition outlines at 62% utilization, two by two with their channels, 1.1 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 194000

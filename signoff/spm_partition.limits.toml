@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
+
+# outline at 62% utilization of the cells and SRAMs as routed at RTL freeze (21,209 um2), 1.4 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 35000
