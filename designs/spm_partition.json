@@ -55,6 +55,7 @@
       "+test=reset_ring",
       "+test=reset_fill",
       "+test=long_stream",
+      "+test=window",
       "+test=message_cases",
       "+test=merge_cases"
     ],

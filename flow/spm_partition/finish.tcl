@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/spm_partition/settings.tcl
+source flow/spm_partition/bank_slack.tcl
 
 read_db $::env(IN_DB)
 load_libraries {slow fast}
@@ -47,6 +48,7 @@ foreach corner {slow fast} {
 }
 puts $channel "router markers $markers, wiring faults $wiring_faults, antenna nets $antenna_nets"
 close $channel
+report_bank_slack [report_file finish_banks.rpt]
 report_clock_skew > [report_file finish_skew.rpt]
 report_clock_skew -hold >> [report_file finish_skew.rpt]
 report_clock_latency >> [report_file finish_skew.rpt]

@@ -7,14 +7,22 @@ read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 read_sdc $::env(SDC_FILE)
 
-# core from the synthesized area
+# core from the routed area
+# Scan, spares, the clock tree and repair grow the synthesized cells by the factor that the last
+# routed build measured, so the core is sized for the cells as routed.
 set block [ord::get_db_block]
 set synth_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set synth_area [expr {$synth_area + $area}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    }
 }
-set core_width [expr {$width_step * round(sqrt($synth_area / $core_utilization / $core_aspect) / $width_step)}]
+set routed_area [expr {($synth_area - $macro_area) * $cell_growth + $macro_area}]
+set core_width [expr {$width_step * round(sqrt($routed_area / $core_utilization / $core_aspect) / $width_step)}]
 set core_height [expr {$height_step * round($core_width * $core_aspect / $height_step)}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
@@ -32,141 +40,119 @@ set core_bottom $core_margin_y
 set core_top [expr {$core_margin_y + $core_height}]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 
-if {$macro_arrangement eq "columns"} {
-    # Columns come in pairs whose pin edges face each other across a channel that holds the
-    # bank controllers, and each column stacks its banks from the edge inwards.
-    set stack [expr {$per_edge / $macro_columns}]
-    set macro_width [microns [[[lindex $banks 0] getMaster] getWidth]]
-    set macro_height [microns [[[lindex $banks 0] getMaster] getHeight]]
-    set pair_span [expr {$core_width / ($macro_columns / 2.0)}]
-    foreach {edge orient_east orient_west} {north R180 MX south MY R0} {
-        set first [expr {$edge eq "north" ? 0 : $per_edge}]
-        for {set slot 0} {$slot < $per_edge} {incr slot} {
-            set bank [lindex $banks [expr {$first + $slot}]]
-            set column [expr {$slot / $stack}]
-            set level [expr {$slot % $stack}]
-            set pair_left [expr {$core_left + ($column / 2) * $pair_span}]
-            if {$column % 2 == 0} {
-                set x $pair_left
-                set orient $orient_east
-            } else {
-                set x [expr {$pair_left + $pair_span - $macro_width}]
-                set orient $orient_west
-            }
-            set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
-            if {$edge eq "north"} {
-                set y [expr {$core_top - ($level + 1) * $macro_height}]
-            } else {
-                set y [expr {$core_bottom + $level * $macro_height}]
-            }
-            place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient
+# banks
+# Short columns come in pairs whose pin edges face a channel. Each column splits its banks between
+# the two edges, the larger share north, so that one band free of banks runs across the whole core
+# for horizontal wires. The banks keep their own orientation, so their M4 supply bars cross every
+# M5 strap.
+set macro_width [microns [[[lindex $banks 0] getMaster] getWidth]]
+set macro_height [microns [[[lindex $banks 0] getMaster] getHeight]]
+set pair_span [expr {$core_width / ($split_columns / 2.0)}]
+set base [expr {[llength $banks] / $split_columns}]
+set extra [expr {[llength $banks] % $split_columns}]
+
+# Columns that hold a bank less stand at the core's edges. A short column's empty slot then opens
+# onto its channel and the core edge, where a short inner column left a pocket behind the next
+# column's banks, which the placer filled with their write-data logic and whose wires ran round
+# the banks (runs/partition-outline.rst).
+set by_centre [lsort -real -index 1 [lmap column [lsearch -all [lrepeat $split_columns x] x] {
+    list $column [expr {abs($column - ($split_columns - 1) / 2.0)}]
+}]]
+set tall_columns [lmap pair [lrange $by_centre 0 [expr {$extra - 1}]] {lindex $pair 0}]
+
+# Each bank moves inwards until its pins lie on M4 tracks, because the router finds no way into a
+# pin that is off its track.
+set tracks [[$block findTrackGrid [[$block getTech] findLayer $pin_layer_horizontal]] getGridY]
+set track_origin [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
+
+# M5 strap edges, as the power grid will draw them
+set strap_edges {}
+set strap_step [expr {$strap_width + $strap_spacing}]
+for {set centre [expr {$core_left + $strap_offset}]} {$centre < $core_right} {set centre [expr {$centre + $strap_pitch}]} {
+    foreach middle [list $centre [expr {$centre + $strap_step}]] {
+        lappend strap_edges [list [expr {$middle - $strap_width / 2}] [expr {$middle + $strap_width / 2}]]
+    }
+}
+
+# A strap that crosses a bank next to its pin edge puts a via on the first supply bar, 31 nm from
+# the wire that enters the pin (M4.S.2). Each bank slides along its row, away from the core edge
+# behind it, until no strap lies within the clearance inside its pin edge.
+proc pin_edge_clear {x facing} {
+    upvar strap_edges strap_edges macro_width macro_width pin_edge_clearance clearance
+    if {$facing eq "west"} {
+        set low $x
+        set high [expr {$x + $clearance}]
+    } else {
+        set low [expr {$x + $macro_width - $clearance}]
+        set high [expr {$x + $macro_width}]
+    }
+    foreach edges $strap_edges {
+        lassign $edges left right
+        if {$left < $high && $right > $low} {
+            return 0
         }
     }
-    set edge_depth [expr {$stack * $macro_height}]
-} elseif {$macro_arrangement eq "split_columns"} {
-    # Short columns come in pairs whose pin edges face a channel. Each column splits its banks
-    # between the two edges, the larger share north, so that one band free of banks runs across
-    # the whole core for horizontal wires. The banks keep their own orientation, so their M4
-    # supply bars cross every M5 strap.
-    set macro_width [microns [[[lindex $banks 0] getMaster] getWidth]]
-    set macro_height [microns [[[lindex $banks 0] getMaster] getHeight]]
-    set pair_span [expr {$core_width / ($split_columns / 2.0)}]
-    set base [expr {[llength $banks] / $split_columns}]
-    set extra [expr {[llength $banks] % $split_columns}]
+    return 1
+}
 
-    # Each bank moves inwards until its pins lie on M4 tracks, because the router finds no way
-    # into a pin that is off its track.
-    set tracks [[$block findTrackGrid [[$block getTech] findLayer $pin_layer_horizontal]] getGridY]
-    set track_origin [lindex $tracks 0]
-    set track_pitch [expr {[lindex $tracks 1] - $track_origin}]
+# The columns of neighbouring pairs stand back to back one halo apart, because banks 0.02 um
+# apart left M4 spacing faults along their edges.
+set next 0
+set column_depths {}
+for {set column 0} {$column < $split_columns} {incr column} {
+    set stack [expr {$base + ($column in $tall_columns)}]
+    set north_count [expr {($stack + 1) / 2}]
+    set pair_left [expr {$core_left + ($column / 2) * $pair_span}]
+    set pair_right [expr {$pair_left + $pair_span}]
+    if {$column % 2 == 0} {
+        set x [expr {$column > 0 ? $pair_left + $macro_halo / 2 : $pair_left}]
+        set x [expr {$site_width * ceil($x / $site_width - 1e-6)}]
+        set facing east
+        set step $site_width
+        set orients {R180 MY}
+    } else {
+        set x [expr {$column < $split_columns - 1 ? $pair_right - $macro_halo / 2 - $macro_width : $pair_right - $macro_width}]
+        set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
+        set facing west
+        set step [expr {-$site_width}]
+        set orients {MX R0}
+    }
+    while {![pin_edge_clear $x $facing]} {
+        set x [expr {$x + $step}]
+    }
 
-    # The east pair's west column stands one halo from the column behind it, because banks
-    # 0.02 um apart left M4 spacing faults along their edges. Moving the west pair's east column
-    # the same way narrowed the west channel and left shorts at its mouth.
-    set core_centre [expr {($core_left + $core_right) / 2.0}]
-
-    set next 0
-    set column_depths {}
-    for {set column 0} {$column < $split_columns} {incr column} {
-        set stack [expr {$base + ($column < $extra)}]
-        set north_count [expr {($stack + 1) / 2}]
-        set pair_left [expr {$core_left + ($column / 2) * $pair_span}]
-        set pair_right [expr {$pair_left + $pair_span}]
-        if {$column % 2 == 0} {
-            set x $pair_left
-            if {$pair_left > $core_centre} {
-                set x [expr {$x + $macro_halo}]
-            }
-            set x [expr {$site_width * ceil($x / $site_width - 1e-6)}]
-            set orients {R180 MY}
+    # Stacked banks stand two halos apart, so that the pin next to the neighbour's edge keeps
+    # room for the wire that enters it.
+    set north_edge [dbu $core_top]
+    set south_edge [dbu $core_bottom]
+    for {set level 0} {$level < $stack} {incr level} {
+        set bank [lindex $banks $next]
+        incr next
+        set north [expr {$level < $north_count}]
+        set orient [lindex $orients [expr {!$north}]]
+        set gap [dbu [expr {($north ? $level : $level - $north_count) > 0 ? $stack_gap : 0.0}]]
+        set y [expr {$north ? $north_edge - $gap - [dbu $macro_height] : $south_edge + $gap}]
+        place_macro -macro_name [$bank getName] -location [list $x [microns $y]] -orientation $orient -exact
+        set pin [[$bank findITerm rd_out\[0\]] getBBox]
+        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set offset [expr {($centre - $track_origin) % $track_pitch}]
+        set y [expr {$north ? $y - $offset : $y + ($track_pitch - $offset) % $track_pitch}]
+        $bank setPlacementStatus PLACED
+        place_macro -macro_name [$bank getName] -location [list $x [microns $y]] -orientation $orient -exact
+        if {$north} {
+            set north_edge $y
         } else {
-            set x [expr {$pair_right - $macro_width}]
-            set x [expr {$site_width * floor($x / $site_width + 1e-6)}]
-            set orients {MX R0}
-        }
-        set north_edge [dbu $core_top]
-        set south_edge [dbu $core_bottom]
-        for {set level 0} {$level < $stack} {incr level} {
-            set bank [lindex $banks $next]
-            incr next
-            set north [expr {$level < $north_count}]
-            set orient [lindex $orients [expr {!$north}]]
-            set y [expr {$north ? $north_edge - [dbu $macro_height] : $south_edge}]
-            place_macro -macro_name [$bank getName] -location [list $x [microns $y]] -orientation $orient -exact
-            set pin [[$bank findITerm rd_out\[0\]] getBBox]
-            set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
-            set offset [expr {($centre - $track_origin) % $track_pitch}]
-            set y [expr {$north ? $y - $offset : $y + ($track_pitch - $offset) % $track_pitch}]
-            $bank setPlacementStatus PLACED
-            place_macro -macro_name [$bank getName] -location [list $x [microns $y]] -orientation $orient -exact
-            if {$north} {
-                set north_edge $y
-            } else {
-                set south_edge [expr {$y + [dbu $macro_height]}]
-            }
-        }
-        lappend column_depths [list [microns [expr {$south_edge - [dbu $core_bottom]}]] \
-            [microns [expr {[dbu $core_top] - $north_edge}]]]
-    }
-    lassign [lindex $column_depths 0] west_south west_north
-    lassign [lindex $column_depths end] east_south east_north
-    set south_depth [tcl::mathfunc::max {*}[lmap depths $column_depths {lindex $depths 0}]]
-    set north_depth [tcl::mathfunc::max {*}[lmap depths $column_depths {lindex $depths 1}]]
-} else {
-    # Banks are turned so that their pin edges run east to west, in rows from the west edge.
-    # Rows pair off from the edge, the second facing the first across a channel, and a last
-    # row on its own faces the centre band. The turned banks block only horizontal wires inside
-    # their rows, while vertical wires cross them on M5. Each bank moves east by under one bar
-    # pitch so that its supply bars, now upright, lie under the M5 straps. The router reaches none
-    # of the turned banks' pins (DRT-0073), so this arrangement goes no further than global route.
-    set macro_width [microns [[[lindex $banks 0] getMaster] getHeight]]
-    set macro_height [microns [[[lindex $banks 0] getMaster] getWidth]]
-    set rows [expr {($per_edge + $macros_per_row - 1) / $macros_per_row}]
-    foreach {edge orient_inward orient_outward} {north R90 R270 south R270 R90} {
-        set first [expr {$edge eq "north" ? 0 : $per_edge}]
-        for {set slot 0} {$slot < $per_edge} {incr slot} {
-            set bank [lindex $banks [expr {$first + $slot}]]
-            set row [expr {$slot / $macros_per_row}]
-            set index [expr {$slot % $macros_per_row}]
-            set orient [expr {$row % 2 ? $orient_outward : $orient_inward}]
-            set x [dbu [expr {$core_left + $index * ($macro_width + $macro_gap)}]]
-            set bar [dbu [expr {$orient eq "R90" ? 0.036 : 0.372}]]
-            set phase [expr {([dbu [expr {$core_left + $strap_offset}]] - $bar - $x) % [dbu $bar_pitch]}]
-            set x [microns [expr {$x + $phase}]]
-            set depth [expr {$row * $macro_height + (($row + 1) / 2) * $macro_channel}]
-            if {$edge eq "north"} {
-                set y [expr {$core_top - $depth - $macro_height}]
-            } else {
-                set y [expr {$core_bottom + $depth}]
-            }
-            place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
+            set south_edge [expr {$y + [dbu $macro_height]}]
         }
     }
-    set edge_depth [expr {$rows * $macro_height + ($rows / 2) * $macro_channel}]
+    lappend column_depths [list [microns [expr {$south_edge - [dbu $core_bottom]}]] \
+        [microns [expr {[dbu $core_top] - $north_edge}]]]
 }
-if {$macro_arrangement ne "split_columns"} {
-    lassign [lrepeat 6 $edge_depth] west_south west_north east_south east_north south_depth north_depth
-}
+lassign [lindex $column_depths 0] west_south west_north
+lassign [lindex $column_depths end] east_south east_north
+set south_depth [tcl::mathfunc::max {*}[lmap depths $column_depths {lindex $depths 0}]]
+set north_depth [tcl::mathfunc::max {*}[lmap depths $column_depths {lindex $depths 1}]]
 foreach bank $banks {
     $bank setPlacementStatus FIRM
 }
@@ -216,7 +202,8 @@ puts $report [format "synthesized_area_um2 %.1f" $synth_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
-puts $report [format "utilization %.4f" [expr {$synth_area / ($core_width * $core_height)}]]
+puts $report [format "expected_routed_area_um2 %.1f" $routed_area]
+puts $report [format "expected_utilization %.4f" [expr {$routed_area / ($core_width * $core_height)}]]
 puts $report [format "aspect %.4f" [expr {$core_height / $core_width}]]
 puts $report [format "centre_band_um %.3f" $band_height]
 foreach bank $banks {

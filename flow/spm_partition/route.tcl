@@ -1,5 +1,6 @@
 source flow/common/setup.tcl
 source flow/spm_partition/settings.tcl
+source flow/spm_partition/bank_slack.tcl
 
 read_db $::env(IN_DB)
 load_libraries {slow fast}
@@ -70,6 +71,7 @@ check_placement -verbose -report_file_name [report_file route_check.rpt]
 report_stage_timing [report_file route_repaired_timing.rpt]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
     > [report_file route_global_paths.rpt]
+report_bank_slack [report_file route_global_banks.rpt]
 save_global_route
 
 # timing gate

@@ -1,5 +1,8 @@
 # floorplan
+# Routed standard-cell area over synthesized, 9,973 over 7,614 um2 in the routed build of
+# commit 09df935.
 set core_utilization 0.62
+set cell_growth 1.31
 set core_aspect 1.4
 set core_margin_x 0.864
 set core_margin_y 1.08
@@ -7,24 +10,22 @@ set width_step 0.432
 set height_step 2.16
 set site_name asap7sc7p5t
 set macro_master fakeram_256x64
-set macro_arrangement split_columns
-set macro_columns 4
 set split_columns 6
-set macros_per_row 3
-set macro_gap 0.216
-set macro_channel 20.0
 set macro_halo 1.08
+set stack_gap 2.16
+set pin_edge_clearance 0.3
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # power grid
-# M5 straps come in VDD and VSS pairs 0.384 um apart at a multiple of the SRAM's 0.768 um supply
-# bar pitch, so that turned banks can be placed with their M4 bars under the straps.
+# M5 straps come in VDD and VSS pairs 0.384 um apart, at four times the SRAM's 0.768 um supply
+# bar pitch.
 set strap_width 0.12
 set strap_spacing 0.264
 set strap_pitch 3.072
 set strap_offset 1.212
-set bar_pitch 0.768
+# length of the supply pin pieces, equal to the top's M6 pitch over the partitions
+set pin_piece 5.4
 
 # pins
 set pin_layer_horizontal M4

@@ -13,10 +13,10 @@ set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 
-# The timer takes the extracted wires only through the SPEF. Shorts that the router left are
-# extracted as they stand, and the final checks of the finish stage count them.
+# The timer takes the extracted wires only through the SPEF. Extraction stops on an open or a
+# short, so no view is written from a faulty layout.
 set spef [file join $views ${name}_$corner.spef]
-extract_past_faults $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 write_timing_model -library_name ${name}_$corner [file join $views ${name}_$corner.lib]
