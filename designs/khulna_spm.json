@@ -72,6 +72,7 @@
       "+test=reset_ring",
       "+test=reset_fill",
       "+test=long_stream",
+      "+test=window",
       "+test=message_cases",
       "+test=merge_cases"
     ]

@@ -276,7 +276,7 @@ proc buffered_clock_root {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             return ""
         }
         set net [[$inst findITerm A] getNet]
@@ -360,7 +360,7 @@ proc spares_to_working_leaves {report} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set buffer [$driver getInst]
-        if {![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} continue
+        if {![regexp {^(BUF|INV|CKINV)} [[$buffer getMaster] getName]]} continue
         set input [[$buffer findITerm A] getNet]
         lappend removed "[$buffer getName] [$net getName]"
         odb::dbInst_destroy $buffer

@@ -28,6 +28,54 @@ build_clock_tree $clock_max_skew
 report_cts -out_file [report_file cts_tree.rpt]
 spares_to_working_leaves [report_file cts_spare_leaves.rpt]
 
+# spares of the status register and its station on those registers' own leaves
+# Change b of B0 takes its flip-flops on the status register's ungated clk leaf and on the
+# station's ring_clk leaf, which the tree builder need not give the groups placed beside them.
+proc hang_on_nearest_leaf {spare registers} {
+    lassign [$spare getLocation] spare_x spare_y
+    set best inf
+    set target NULL
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set target [[$register findITerm CLK] getNet]
+        }
+    }
+    set clock [$spare findITerm CLK]
+    if {$target eq "NULL"} {
+        error "no register leaf for [$spare getName]"
+    }
+    if {[$clock getNet] ne $target} {
+        $clock disconnect
+        $clock connect $target
+    }
+    return [format "%s %s %.2f um" [$spare getName] [$target getName] [microns $best]]
+}
+set block [ord::get_db_block]
+set ring_clock_net [[$block findBTerm ring_clk] getNet]
+set group_registers [dict create status {} station {}]
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm D] eq "NULL" || [string match spare_* [$inst getName]]} continue
+    set root [buffered_clock_root [$clock getNet]]
+    if {[string match $status_register_pattern [$inst getName]] && $root eq "clk"} {
+        dict lappend group_registers status $inst
+    } elseif {$root eq "ring_clk"} {
+        dict lappend group_registers station $inst
+    }
+}
+set report [open [report_file cts_named_spares.rpt] w]
+foreach group {status station} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_${group}_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            puts $report [hang_on_nearest_leaf $inst [dict get $group_registers $group]]
+        }
+    }
+}
+close $report
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -166,16 +166,37 @@ proc ports_matching {patterns} {
     }
     return $names
 }
+# An M5 pin above the end of an M5 strap leaves the router no way down to it, so the pins skip
+# the straps' places and their spacing.
+proc clear_of_spine_straps {x} {
+    set reach [expr {$::spine_strap_width / 2 + $::spine_strap_clearance}]
+    foreach first [list $::spine_strap_offset [expr {$::spine_strap_offset + $::spine_strap_width + $::spine_strap_spacing}]] {
+        set phase [expr {fmod($x - $first, $::spine_strap_pitch)}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $::spine_strap_pitch}]
+        }
+        if {$phase < $reach || $::spine_strap_pitch - $phase < $reach} {
+            return 0
+        }
+    }
+    return 1
+}
 foreach {edge patterns} [list north $north_port_patterns south $south_port_patterns] {
     set names [ports_matching $patterns]
-    set x [expr {($spine_left + $spine_right - [llength $names] * $edge_pin_step) / 2}]
+    set x [expr {($spine_left + $spine_right - 1.15 * [llength $names] * $edge_pin_step) / 2}]
     if {$x < $spine_left} {
         error "[llength $names] $edge ports do not fit across the spine"
     }
     set y [expr {$edge eq "north" ? $die_height : 0}]
     foreach name $names {
+        while {![clear_of_spine_straps $x]} {
+            set x [expr {$x + $edge_pin_step}]
+        }
         place_pin -pin_name $name -layer $edge_pin_layer -location [list $x $y] -force_to_die_boundary
         set x [expr {$x + $edge_pin_step}]
+    }
+    if {$x > $spine_right} {
+        error "[llength $names] $edge ports do not fit across the spine between its straps"
     }
 }
 

@@ -15,14 +15,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
-# Rails feed M5 straps in the spine alone, because the partitions own M1 to M5 below them. M6 to M9
-# run over the whole die and carry the partitions' current as well as the top's. M8 and M9 carry no
-# signals at this level, so their straps are wide. M5 and M7 are pitched to hold the spine's own
-# drop near 1.5%, within the top's 2% share.
+# Rails feed M5 straps in the spine alone, because the partitions own M1 to M5 below them. M7 to M9
+# run over the whole die and carry the partitions' current as well as the top's, and M6 runs over
+# the spine and channels. M8 and M9 carry no signals at this level, so their straps are wide. M5 and
+# M7 are pitched to hold the spine's own drop near 1.5%, within the top's 2% share.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width $spine_strap_width -spacing $spine_strap_spacing \
+    -pitch $spine_strap_pitch -offset $spine_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
@@ -37,9 +38,35 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
-# A partition brings its supply up as M5 straps, which the top's M6 straps cross and join.
-define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+# A partition brings its supply up as M5 straps and publishes each as pieces one M6 pitch long,
+# centred on the strap's middle, because the drop analysis feeds a block pin at the middle of each
+# of its shapes. The partitions' own M6 pairs cross the middle of every piece, so that each piece
+# gets full vias and the block's current enters the top along the whole strap. The core grid's M6
+# stays off the partitions.
+set master [[ord::get_db] findMaster $partition_master]
+set strap_low inf
+set strap_high -inf
+foreach mpin [[$master findMTerm VDD] getMPins] {
+    foreach box [$mpin getGeometry] {
+        set strap_low [expr {min($strap_low, [microns [$box yMin]])}]
+        set strap_high [expr {max($strap_high, [microns [$box yMax]])}]
+    }
+}
+# Mirrored copies share one offset, which holds only while the straps are centred in the block.
+if {abs($strap_low + $strap_high - [microns [$master getHeight]]) > 0.01} {
+    error "$partition_master supply straps are not centred in the block"
+}
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_offset [expr {fmod(($strap_low + $strap_high - $m6_width - $m6_spacing) / 2, $partition_m6_pitch)}]
+# The halo keeps the spine's M6 ends off the M7 strap beside a partition, where their vias would
+# stand closer to the partition's own than V6 allows.
+define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE \
+    -halo [list $partition_halo 0 $partition_halo 0]
+add_pdn_stripe -grid partitions -layer M6 -width $m6_width -spacing $m6_spacing -pitch $partition_m6_pitch \
+    -offset [format %.3f $m6_offset]
 add_pdn_connect -grid partitions -layers {M5 M6}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # lookup SRAMs
 # An SRAM gets M5 straps of its own over its M4 supply pins. Its grid keeps out the spine's straps

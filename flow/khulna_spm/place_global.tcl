@@ -69,9 +69,28 @@ set logic [lmap inst [$block getInsts] {
 }]
 set cell_area [instance_area $logic]
 
+# A group takes a flip-flop only within reach of a working register on the ungated clock, because
+# the tree later hangs the spare on that register's leaf, and a leaf stretched 35 to 90 um across
+# the spine broke the clock slew limit at the spares.
+set clk_net [[$block findBTerm clk] getNet]
+set register_points [lmap inst $logic {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] ne $clk_net || [$inst findITerm D] eq "NULL"} continue
+    lassign [$inst getLocation] register_x register_y
+    list [microns $register_x] [microns $register_y]
+}]
+proc register_within {x y reach} {
+    foreach point $::register_points {
+        lassign $point register_x register_y
+        if {abs($register_x - $x) + abs($register_y - $y) <= $reach} {
+            return 1
+        }
+    }
+    return 0
+}
 set points [lmap tile [spare_tiles $spare_grid $spare_tile [instance_boxes [instances_of $macro_master]] $macro_halo $spare_margin $spare_strip] {
     lassign $tile kind index x y
-    list ${kind}_$index $x $y 1 [[$block findBTerm clk] getNet]
+    list ${kind}_$index $x $y [register_within $x $y $spare_flop_reach] [[$block findBTerm clk] getNet]
 }]
 set status_registers [lmap inst $logic {
     expr {[string match $status_register_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL" ? $inst : [continue]}

@@ -15,11 +15,16 @@ set macro_gap 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# power grid
+# M6 pitch over the partitions, equal to the length of the partition's supply pin pieces
+set partition_m6_pitch 5.4
+
 # pins
 set core_port_pattern core_*
 set core_pin_layer M4
 set edge_pin_layer M5
 set edge_pin_step 0.096
+set spine_strap_clearance 0.12
 set north_port_patterns {fill_credit_out* fill_in_valid fill_in_data* fill_in_side*}
 set south_port_patterns {ring_in_* ring_out_* clk rst_n ring_clk ring_rst_n scan_en scan_in* scan_out* fill_rst_n
                          fill_out_valid fill_out_data* fill_out_side* fill_credit_in*}
@@ -52,11 +57,12 @@ set spare_strip 4.0
 set spare_share 0.03
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flop_reach 30.0
+# The spine's 66 squares of 30 um take a group each, so a group holds no three-input gate, to keep
+# the spares near 3% of the routed cells.
 set spare_members {
     NAND2x1_ASAP7_75t_R 2
     NOR2x1_ASAP7_75t_R 2
-    NAND3x1_ASAP7_75t_R 1
-    NOR3x1_ASAP7_75t_R 1
     AOI21x1_ASAP7_75t_R 1
     OAI21x1_ASAP7_75t_R 1
     AOI22x1_ASAP7_75t_R 1
@@ -86,3 +92,10 @@ set hold_margin 10.0
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# power grid
+# M5 straps of the spine, as VDD and VSS pairs
+set spine_strap_width 0.12
+set spine_strap_spacing 0.072
+set spine_strap_pitch 5.4
+set spine_strap_offset 0.3
