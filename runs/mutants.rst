@@ -165,3 +165,80 @@ signoff/spm_partition.toml --only bench,coverage,mutants,gatesim -j 3``, on the 
 09df935). All four passed: lines and branches 100%, and the mutants 27 of 30 over all modules
 and 20 of 20 in control logic, where the bars are 26 and 14. The survivors left are 3, 9 and 29.
 Still open are a proof of survivors 3 and 9 and of the base of the induction for survivor 29.
+
+The top's survivors and the partition's 3 and 9
+-----------------------------------------------
+
+Sign-off's mutant check ran again at both levels on the bench of twelve runs, with the
+mixed-traffic phase of ``races`` and the new ``window`` run (Bank waits under mixed traffic and the
+token window from the ports)::
+
+    signoff run signoff/khulna_spm.toml --only mutants -j 4 --out build/so_mut_top
+    signoff run signoff/spm_partition.toml --only mutants -j 4 --out build/so_mut_part
+
+Both passed with the survivors that they had before. The draw follows the RTL's text, which did
+not change, so the same mutants were drawn, and no new test caught any of the five.
+
+================================  =================  =================
+check                             before             after
+================================  =================  =================
+khulna_spm, all (bar 26)          28, survivors 3,   28, survivors 3,
+                                  26                 26
+khulna_spm, control (bar 14)      19, survivor 90    19, survivor 90
+spm_partition, all (bar 26)       27, survivors 3,   27, survivors 3,
+                                  9, 29              9, 29
+spm_partition, control (bar 14)   20                 20
+bench, twelve runs, Verilator     8.9 s (eleven)     11.0 s
+================================  =================  =================
+
+Each survivor changes a port only under a condition that the fabric never produces, so no test at
+the ports can catch it:
+
+===================  ==========================================  ====================================
+survivor             change                                      differs only when
+===================  ==========================================  ====================================
+top 3                bit 10 of the token difference in the wait  a forwarded head is exactly 1,024
+                     of partition 1, bank 14, stuck at 0         tokens newer than the known pending
+                                                                 head
+top 26, partition 3  ``distance != '0`` stuck at 1 in the wait   a forwarded head carries the pending
+                     of partition 3, bank 4 (partition: bank 3)  head's own token
+top 90               bit 3 of ``second`` inverted where the      an entry retires alone while the
+                     returned flag of the second head candidate  next learns its token, or an entry
+                     is read in partition 3                      eight further learns its token first
+partition 9          bit 8 of the returned token stuck at 1 in   the cycle after an entry learns its
+                     a head candidate                            token, for a forwarded write between
+                                                                 the true and the changed token
+===================  ==========================================  ====================================
+
+The arguments, with what the twelve runs reached, counted in a scratch copy of the bench with
+hierarchical monitors under ``build/``:
+
+* Top 26 and partition 3. Tokens are unique over 4,096 stamps, and live tokens stay within 2,047
+  of each other (Bounds on token age), so a forwarded write never carries a pending store's
+  token. The smallest distance between a known pending head and a bank head was 1.
+* Top 3. A pending entry is passed by at most 64 tokens while a write older than it is still in
+  its destination FIFO, and then waits only for the older writes already in its partition, which
+  the specification bounds at about 976 tokens. A forwarded write 1,024 tokens newer therefore
+  never meets it. The largest distance was 57.
+* Top 90. Tokens come back in store order, so an entry eight places further never learns its
+  token before the next head, and the mutant can only hold the head's known flag low for one
+  cycle after the token return. A write stamped in the same cycle as the returned token or later
+  reaches a bank head two cycles after the return at the earliest (Store and load pipeline). The
+  flag changed in 957 cycles and no newer write was at a head of partition 3 in the next cycle.
+  The shortest gap from a token return to a newer write at a head was the two cycles, in
+  ``message_cases`` and ``merge_cases``.
+* Partition 9. The changed token lasts the same one cycle, with the same lead of the token return.
+  Up to 6,342 such cycles occurred, none with a newer write at a head.
+
+All twelve runs also pass with each of these mutants applied to every partition, or every bank,
+of a scratch copy of the RTL in the simulator (top 90 both with the flag alone and with the token
+select as well).
+
+No proof was made. ``make mutant_proof`` pairs the signals of the partition as written and of the
+mutant and proves the pairs by induction from any state in which they are equal. With the
+partition's inputs free, each of these mutants changes its ports (an equal token on the down-link,
+a token return out of order, a forwarded write in the cycle after its return), so the proof of the
+partition alone cannot close. At the top the induction also starts from states that the fabric
+never reaches, with colliding or unordered tokens. A proof would need the fabric's token rules
+(unique live tokens, returns in store order, the two-cycle lead of the token return) as invariants
+proved over the whole top, which was not attempted.

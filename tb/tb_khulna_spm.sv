@@ -92,6 +92,17 @@ module tb_khulna_spm;
     $display("INFO %0t cycle %0d: %s", $realtime, cycle, text);
   endfunction
 
+  // the verdict stays the last line of the bench, and a failed run also exits non-zero
+  task automatic end_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+  endtask
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -139,6 +150,24 @@ module tb_khulna_spm;
   longint reset_low_edge = -1;
   longint reset_high_edge = -1;
   bit ready_seen[CORES];
+
+  // bank waits, taken at the ports: a request is granted two cycles before its answer, and it
+  // reaches the head of its port one cycle after its handshake or after the grant ahead of it
+  typedef struct {
+    int core;
+    int bank;
+    bit write;
+    longint head;
+    longint grant;
+  } grant_t;
+
+  localparam int LOAD_WAIT_LIMIT = 19;
+  localparam int STORE_WAIT_LIMIT = 115;
+  bit wait_check = 0;
+  longint last_grant[CORES];
+  int wait_worst[2];
+  grant_t grants[$];
+  int granted_bank[CORES][longint];
 
   // throughput window
   longint window_start = -1;
@@ -220,6 +249,27 @@ module tb_khulna_spm;
     end
   endfunction
 
+  function automatic void note_grant(int i, accepted_t a, longint now);
+    grant_t g;
+    int limit;
+    g.core = i;
+    g.bank = bank_of(a.addr);
+    g.write = a.write;
+    g.grant = now - 2;
+    g.head = a.hs + 1 > last_grant[i] + 1 ? a.hs + 1 : last_grant[i] + 1;
+    last_grant[i] = g.grant;
+    if (!wait_check)
+      return;
+    grants.push_back(g);
+    granted_bank[i][g.grant] = g.bank;
+    if (g.grant - g.head > wait_worst[g.write])
+      wait_worst[g.write] = int'(g.grant - g.head);
+    limit = g.write ? STORE_WAIT_LIMIT : LOAD_WAIT_LIMIT;
+    if (g.grant - g.head > limit)
+      fail($sformatf("core %0d %s to bank %0d at the head of its port from cycle %0d, granted in cycle %0d after %0d cycles, beyond %0d",
+                     i, g.write ? "store" : "load", g.bank, g.head, g.grant, g.grant - g.head, limit));
+  endfunction
+
   function automatic void respond(int i, longint now, logic [63:0] data);
     accepted_t a;
     if (accepted[i].size() == 0) begin
@@ -227,6 +277,7 @@ module tb_khulna_spm;
       return;
     end
     a = accepted[i].pop_front();
+    note_grant(i, a, now);
     if (trace)
       info($sformatf("core %0d response %016x to the %s of cycle %0d", i, data, a.write ? "store" : "load", a.hs));
     if (now < a.hs + 3)
@@ -1093,6 +1144,102 @@ module tb_khulna_spm;
     settle_all("stores of several cores to one bank");
   endtask
 
+  // In three partitions one core loads bank x in every cycle and a second stores to it, while a
+  // third stores now and then to bank y, which a fourth core loads in every cycle. After each store
+  // of the second core the store candidate passes to the third, and while that store waits for bank
+  // y the first core is granted bank x again. One of the three forwards its stores to the fourth
+  // partition, whose cores load the banks that take them in every cycle. That partition stores
+  // nothing, so no pending store holds its forwarded writes, and the others' banks take no
+  // forwarded writes. Every request of the phase must be granted within the longest wait of the
+  // interface specification.
+  task automatic mixed_bank_phase();
+    int twice_load;
+    int twice_store;
+
+    // page 56 + 4p + q goes from partition p to q, and page 56 + 5p stays in p
+    for (int p = 0; p < PARTS; p++)
+      for (int q = 0; q < PARTS; q++)
+        write_subscribers(56 + 4 * p + q, (4'b1 << p) | (4'b1 << q));
+    wait_quiet();
+    wait_cycles(20);
+
+    twice_load = 0;
+    twice_store = 0;
+    wait_worst = '{0, 0};
+    wait_check = 1;
+    for (int trial = 0; trial < 16; trial++) begin
+      int x;
+      int y;
+      int receiver;
+      int sender;
+      longint start;
+
+      x = (5 * trial) % NUM_BANKS;
+      y = (x + 1 + trial % 3) % NUM_BANKS;
+      receiver = trial % PARTS;
+      sender = (receiver + 1) % PARTS;
+      start = cycle + 4;
+      grants.delete();
+      foreach (granted_bank[c])
+        granted_bank[c].delete();
+      for (int p = 0; p < PARTS; p++) begin
+        int bank_x;
+        int bank_y;
+        int page;
+        bank_x = (x + 4 * p) % NUM_BANKS;
+        bank_y = (y + 4 * p) % NUM_BANKS;
+        page = 56 + 4 * p + (p == sender ? receiver : p);
+        for (int t = 0; t < 100; t++) begin
+          if (p == receiver) begin
+            for (int c = 0; c < 4; c++)
+              load(4 * p + c, word_at(56 + $urandom_range(0, 15), c % 2 ? (y + 4 * sender) % NUM_BANKS : (x + 4 * sender) % NUM_BANKS),
+                   start + t);
+          end else begin
+            load(4 * p + (trial + p + 2) % 4, word_at(56 + $urandom_range(0, 15), bank_x), start + t);
+            load(4 * p + (trial + p + 3) % 4, word_at(56 + $urandom_range(0, 15), bank_y), start + t);
+            if (t % 2 == 0)
+              store(4 * p + (trial + p) % 4, word_at(page, bank_x), random_strobe(50), random_word(), start + t);
+            if (t % 4 == 1)
+              store(4 * p + (trial + p + 1) % 4, word_at(page, bank_y), random_strobe(30), random_word(), start + t);
+          end
+        end
+      end
+      wait_quiet();
+
+      // another core of the partition granted the bank twice while a request waited for it
+      foreach (grants[r]) begin
+        bit twice;
+        twice = 0;
+        for (int c = grants[r].core & ~3; c < (grants[r].core & ~3) + 4; c++) begin
+          int count;
+          count = 0;
+          if (c == grants[r].core)
+            continue;
+          for (longint t = grants[r].head; t < grants[r].grant; t++)
+            if (granted_bank[c].exists(t) && granted_bank[c][t] == grants[r].bank)
+              count++;
+          if (count >= 2)
+            twice = 1;
+        end
+        if (twice && grants[r].write)
+          twice_store++;
+        if (twice && !grants[r].write)
+          twice_load++;
+      end
+    end
+    wait_check = 0;
+
+    info($sformatf("mixed traffic at shared banks: longest wait %0d cycles for a load and %0d for a store, %0d stores and %0d loads waited while another core was granted their bank twice",
+                   wait_worst[0], wait_worst[1], twice_store, twice_load));
+    $display("FIGURE bank_wait_load_cycles %0d", wait_worst[0]);
+    $display("FIGURE bank_wait_store_cycles %0d", wait_worst[1]);
+    if (twice_load != 0)
+      fail($sformatf("%0d loads waited while another core was granted their bank twice", twice_load));
+    if (twice_store == 0)
+      fail("no store waited while another core was granted its bank twice, so the phase missed its case");
+    settle_all("mixed traffic at shared banks");
+  endtask
+
   task automatic test_races();
     program_pages(0, 8, 4'hf);
     write_subscribers(1, 4'b0110);
@@ -1149,6 +1296,7 @@ module tb_khulna_spm;
     end
 
     shared_bank_phase();
+    mixed_bank_phase();
   endtask
 
   // full forwarded queue and token window
@@ -1566,6 +1714,84 @@ module tb_khulna_spm;
     settle_all("long stream");
   endtask
 
+  // status reads while the traffic runs: the largest window and how many reads found it full
+  task automatic window_reads(int cycles, output int largest, output int full_reads, output int reads);
+    logic [31:0] status;
+    longint stop_at;
+    largest = 0;
+    full_reads = 0;
+    reads = 0;
+    stop_at = cycle + cycles;
+    wait_cycles(100);
+    while (cycle < stop_at) begin
+      read_status(status);
+      reads++;
+      if (status[6:0] > largest)
+        largest = status[6:0];
+      if (status[7] && status[6:0] == 7'd64)
+        full_reads++;
+      if (status[7] != (status[6:0] >= 7'd64))
+        fail($sformatf("status %08x: window full flag disagrees with the occupancy", status));
+      if (status[24])
+        fail($sformatf("status %08x: bit 24 is set in A0", status));
+      wait_cycles(10);
+    end
+  endtask
+
+  // Token window filled from the ports. Partition 3's cores load bank x in every cycle, every store
+  // of partition 0 goes to bank x of partition 3, and partitions 1 and 2 store at full rate to pages
+  // of their own. The bank still takes a forwarded write every two or three cycles, because a full
+  // queue has priority over the loads, so FIFO 3 moves on and the window stays below 64.
+  // In the second part partition 3 also stores to its bank z, which its fourth core loads in every
+  // cycle, and one store of partition 0 in three goes to bank z. A forwarded write held there by
+  // the loads keeps partition 3's stores pending, rule 2 then holds the newer writes at the head of
+  // the full queue of bank x, the down-link to partition 3 runs out of credit, and the window fills.
+  task automatic test_window();
+    int x;
+    int z;
+    int largest;
+    int full_reads;
+    int reads;
+
+    x = 5;
+    z = 7;
+    for (int q = 0; q < PARTS; q++)
+      write_subscribers(64 + q, 4'b1 << q);
+    write_subscribers(68, 4'b1001);
+    fill_traffic = 1;
+
+    for (int k = 0; k < 2000; k++) begin
+      for (int c = 0; c < 4; c++)
+        load(12 + c, word_at(64 + $urandom_range(0, 4), x));
+      store(k % 4, word_at(68, x), random_strobe(0), random_word());
+      for (int q = 1; q < 3; q++)
+        store(4 * q + k % 4, word_at(64 + q, (x + 3 + k % 11) % NUM_BANKS), 8'hff, random_word());
+    end
+    window_reads(1600, largest, full_reads, reads);
+    info($sformatf("loads and forwarded writes at one bank: largest window %0d, full in %0d of %0d reads",
+                   largest, full_reads, reads));
+    $display("FIGURE window_one_bank %0d", largest);
+    stop_traffic();
+    settle_all("window, one bank");
+
+    for (int k = 0; k < 3000; k++) begin
+      for (int c = 1; c < 4; c++)
+        load(12 + c, word_at(64 + $urandom_range(0, 4), c == 3 ? z : x));
+      store(12, word_at(67, z), 8'hff, random_word());
+      store(k % 4, word_at(68, k % 3 == 0 ? z : x), random_strobe(0), random_word());
+      for (int q = 1; q < 3; q++)
+        store(4 * q + k % 4, word_at(64 + q, (x + 3 + k % 11) % NUM_BANKS), 8'hff, random_word());
+    end
+    window_reads(2400, largest, full_reads, reads);
+    info($sformatf("forwarded writes held by pending stores: largest window %0d, full in %0d of %0d reads",
+                   largest, full_reads, reads));
+    $display("FIGURE window_held %0d", largest);
+    if (full_reads == 0)
+      fail($sformatf("the token window never read full in %0d reads, largest %0d", reads, largest));
+    stop_traffic();
+    settle_all("window, held writes");
+  endtask
+
   // message model counterexamples replayed at the ports
   task automatic test_message_cases();
     logic [31:0] status;
@@ -1867,8 +2093,7 @@ module tb_khulna_spm;
       begin
         #(limit_ns);
         fail($sformatf("watchdog: %s still running after %0d ns", test_name, limit_ns));
-        $display("BENCH FAIL");
-        $finish;
+        end_run();
       end
     join_none
 
@@ -1884,6 +2109,7 @@ module tb_khulna_spm;
       "reset_ring": test_reset_ring();
       "reset_fill": test_reset_fill();
       "long_stream": test_long_stream();
+      "window": test_window();
       "message_cases": test_message_cases();
       "merge_cases": test_merge_cases();
       default: fail($sformatf("unknown test %s", test_name));
@@ -1891,11 +2117,7 @@ module tb_khulna_spm;
     wait_cycles(10);
     info($sformatf("%0d cycles, %0d through-bus beats checked", cycle, fill_beats));
     $display("FIGURE cycles %0d", cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
+    end_run();
   end
 
 endmodule
