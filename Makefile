@@ -223,21 +223,23 @@ pictures: $(PICTURE_DIR)/$(LEVEL)_placed.png \
 # so that a faulty case can be shown to fail.
 CHECK_SETTINGS ?=
 CHECK_DEF_EDIT ?=
-CHECK_DEF := $(BUILD_DIR)/$(ABSTRACT_STAGE).def
-check_floorplan: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb $(CHECK_DEF_EDIT)
+# Both read the routed level, whose cells count as placed.
+CHECK_DEF := $(BUILD_DIR)/final.def
+check_floorplan: $(BUILD_DIR)/$(FINAL_STAGE).odb $(CHECK_DEF_EDIT)
 	$(if $(CHECK_DEF_EDIT),sed -f $(CHECK_DEF_EDIT) $(CHECK_DEF) |) scripts/check_floorplan \
 	  --def $(if $(CHECK_DEF_EDIT),-,$(CHECK_DEF)) \
 	  $(foreach settings,flow/$(LEVEL)/settings.tcl $(CHECK_SETTINGS),--settings $(settings)) \
 	  $(foreach lef,$(LEF_FILES),--lef $(lef))
 
-vt_share: $(BUILD_DIR)/$(ABSTRACT_STAGE).odb
-	scripts/vt_share $(BUILD_DIR)/$(ABSTRACT_STAGE).def
+vt_share: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	scripts/vt_share $(CHECK_DEF)
 
 check: check_floorplan vt_share
 
 # outlines that the utilization and aspect targets give from the routed areas of both levels
 outline:
 	scripts/outline --partition-def build/spm_partition/final.def --top-def build/khulna_spm/final.def \
+	  --top-settings flow/khulna_spm/settings.tcl \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef \
 	    build/spm_partition/abstract/spm_partition.lef,--lef $(lef))
 
