@@ -4,13 +4,25 @@ Design review
 The plan was reviewed by reading, against the requirements, before any design
 work. The reviewers worked concrete cases through it and recomputed its
 budgets. A second review of the revised plan found four more cases. Each row
-gives the failing case, its severity, the fix or the reason for none, and the
-test or run that covers it, and its result so far. Bench runs are named as in
-the testbench. Every run passes on the RTL in Verilator with seed 1 and in the
-simulator with seeds 1 to 3. Model runs are those of ``make model``, and both
-models pass. Flow runs are named by their stage. Both levels are placed by the
-flow, and both have been routed in trial runs outside its make targets.
-Sign-off has not been run.
+gives the failing case, its severity, the fix or the reason for none, the test
+or run that covers it, and its result.
+
+Bench runs are named as in the testbench. Every run passes on the RTL in
+Verilator with seed 1 and in the simulator with seeds 1 to 3, and sign-off's
+bench check passed at both levels. Model runs are those of ``make model``, and
+both models pass. Flow runs are the make flow of a level through routing, GDS
+and views, and run records are named by their titles. CI runs the flow of both
+levels through detailed routing and fails on negative slack or router faults
+that the list of sign-off misses does not hold. It also runs the equivalence
+proof of each routed level, sign-off's early checks, the function checks and
+the project's own checks, and leaves sign-off's layout checks to
+``make signoff``. The partition's whole sign-off on its current outline, the build of
+commit b541f99, passed every check except two items of bookkeeping. One was a
+listed miss that no longer failed, and the other the record of figures, which
+changed with the outline; a later whole run of the same layout passed. The top's
+checks passed in parts on its current build but clocks, which fails on the
+clock slew of 15 spare flip-flops (75.0 ps at TT against 60 ps), and the
+port-buffer item, which stays a tool row.
 
 First review
 ------------
@@ -85,9 +97,12 @@ First review
      - Core port registers and port crossbar at the partition's centre, and a
        bank accept registered one cycle ahead.
      - placed and routed timing of the partition at the slow corner
-     - The grant loop is not among the worst paths, which end at the write
-       data pins of the far banks. Placed +23.5 ps. Trial route +11.3 ps
-       setup and +10.2 ps hold on extracted wires, with 15 router markers.
+     - In the routed build of commit b541f99 the core-accept registers keep
+       at least +59.5 ps (bank 6), and the level meets setup by 16.4 ps at SS
+       and hold by 10.1 ps at FF with no router marker (Partition outline at
+       62% routed, and its layout rule faults). Sign-off of that build gave
+       +14.1 ps and +9.5 ps. The figures rest on the SRAMs' typical-only
+       timing view and are estimates.
    * - 7
      - M6 runs east to west, so about 1,170 nets just north of the centre need
        north-south tracks against 1,312 M7 tracks in the spine, less power.
@@ -95,10 +110,13 @@ First review
      - North-south bundles use M7 across the spine and over the partitions'
        inner strips, and M5 inside the spine.
      - the top's global route, with its congestion map committed
-     - Trial route of the top: every global route overflow has free tracks,
-       detailed routing ends with 0 markers, and M7 stays inside the spine.
-       The congestion map of the spine exists. Setup is met, and hold fails by
-       up to 12.9 ps at SS at the partitions' core port inputs.
+     - The top on the redrawn die routes through make with no router marker,
+       meets setup by 15.9 ps at SS and hold by 8.2 ps at FF, and flat timing
+       of both levels gives +15.9 ps and +7.9 ps (Top die round the larger
+       partitions). A first route left 13 markers where north edge pins stood
+       over the ends of the spine's M5 straps, and the pins now skip those
+       places. The committed congestion map is of the die before it was
+       redrawn.
    * - 8
      - A fabric reset while the DMA streams fill beats reset the through-bus
        stages, losing up to three beats and three credit returns, so the bus
@@ -117,9 +135,11 @@ First review
        (flag and capture bit), the existing strobes, and spare gates at the
        ring station, with spare groups placed at both.
      - bench run ring on the B0 RTL, reading the flag after a window stall,
-       and the equivalence proof of the B0 layout
+       bench run window, which fills the window from the ports, and the
+       equivalence proof of the B0 layout
      - B0 not built yet. The spare groups at the status register and its
-       station are placed.
+       station are placed. On A0 the window run reads the window full with a
+       head waiting.
    * - 10
      - A response register on partition 0's west edge is clocked about 395 ps
        after the clock port, which leaves too little of the 325 ps output
@@ -128,8 +148,17 @@ First review
      - No change. Port budgets count from the mean clock arrival at the port
        registers, which must lie within 40.7 ps of that mean.
      - sign-off clock check at both levels
-     - Sign-off not run. In the trial routes the port registers lie within
-       7.0 ps of the mean in the partition and 6.3 ps in the top.
+     - Sign-off's clocks check passed at the partition in its whole runs,
+       the latest on the build of commit b541f99. At the top the timing audit
+       with patience 10 ended in 91 minutes on the build of commit 3e9b389
+       and passed sdc, constrained and exceptions. Its clocks check failed on
+       the clock slew of 15 spare flip-flops (67.8 ps against 60 ps at TT),
+       and spare groups now take a flip-flop only within 30 um of a working
+       register. The
+       flow placed the top's port registers within 10.2 ps of the mean on the
+       build of commit dac0b45 (Flat timing, the core inputs and the top's
+       clock balance). The top's clocks check on the current build is being
+       run.
 
 Two budgets close with little margin and stay as risks for the designers: the
 bank merge and token stamping after the subscriber read. Both are checked in

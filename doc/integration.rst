@@ -7,11 +7,11 @@ instances inside. The block is a rectangle, 1.1 tall to 1 wide, with the core
 ports on its west and east edges, the fill bus entering at the north edge and
 leaving at the south edge through the central spine, and the ring, clocks,
 resets and scan ports on the south edge at the spine. As placed it measures
-394.740 x 434.160 um. The core ports are on M4, each straight across the
-4.86 um edge channel from the partition pin that it feeds, and the north and
-south ports are on M5 within the spine (x 155.034 to 239.706 um). The
-specification gives its function, sizes and timing, and the interface
-specification its ports and registers.
+418.284 x 460.080 um. The core ports are on M4, each straight across the
+4.86 um edge channel from the partition pin that it feeds. The north and south
+ports are on M5 within the spine (x 164.106 to 254.178 um), clear of the
+spine's M5 supply straps. The specification gives its function, sizes and
+timing, and the interface specification its ports and registers.
 
 Clocks
 ------
@@ -152,6 +152,11 @@ Views
 Both revisions, A0 and B0, are handed over. The partition's views are those
 with which the top is built and timed.
 
+The partition is signed off (SIGNOFF PASS on the build of commit b541f99). The
+top is not: its checks passed in parts on the build of commit 08029b6 but
+clocks, which fails on the clock slew of 15 spare flip-flops, and the
+port-buffer item, which stays a tool row.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
@@ -162,17 +167,20 @@ with which the top is built and timed.
      - the layout of each level, and the merged block with the partitions'
        layout in it
    * - LEF
-     - abstract of the partition, 149.040 x 207.360 um, with its signal pins
-       on M4 on the sides given under Partition placement in the
-       specification, its VDD and VSS pins as M5 straps over the whole
-       partition, and M1 to M5 blocked
+     - abstract of each level. The partition's is 158.112 x 220.320 um, with
+       its signal pins on M4 on the sides given under Partition placement in
+       the specification, its VDD and VSS pins as M5 straps over the whole
+       partition in pieces 5.4 um long, and M1 to M5 blocked. The block's is
+       418.284 x 460.080 um.
    * - Liberty
-     - timing model of the partition at the slow (SS), typical (TT) and fast
-       (FF) corners
+     - timing model of each level at the slow (SS), typical (TT) and fast
+       (FF) corners, each corner written in a session of its own
    * - netlist
      - routed Verilog netlist of each level, with the scan chains stitched
    * - SPEF
-     - parasitics of each level at the slow, typical and fast corners
+     - parasitics of each level at the slow, typical and fast corners, from
+       the ordinary extraction, which stops on an open or a short, so that no
+       view is written from a layout with either
    * - SDC
      - constraints of each level as its views are timed, and the ``func`` and
        ``shift`` mode files
@@ -181,7 +189,73 @@ with which the top is built and timed.
    * - spare cells
      - the spare cells of each level, and those used by B0
 
-The flow does not yet write a LEF or a Liberty model of the block itself, which
-the chip needs. The SRAM models have a typical timing view only, so every
-timing figure that rests on them, including the Liberty arcs through the bank
-and subscriber SRAMs, is an estimate.
+The SRAM models have a typical timing view only, so every timing figure that
+rests on them, including the Liberty arcs through the bank and subscriber
+SRAMs, is an estimate.
+
+Each revision's views of a level stand in its own build folder under the same
+file names, A0's in ``build/LEVEL`` and B0's in ``build/LEVEL_b0``, where
+``LEVEL`` is ``spm_partition`` or ``khulna_spm``. ``make LEVEL=LEVEL views gds``
+builds A0's, and ``make LEVEL=LEVEL b0_handoff`` B0's from the ECO database,
+each Liberty corner in a session of its own. B0's top is built and timed with
+B0's partition views. ``make b0`` builds both levels of B0 in order, with their
+equivalence proofs, the XOR of their layers below M1 against A0 and the bench
+runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - view
+     - partition
+     - top
+   * - GDS
+     - ``final.gds``
+     - ``final.gds``, with the partition's GDS of the same revision
+   * - LEF
+     - ``abstract/spm_partition.lef``
+     - ``abstract/khulna_spm.lef``
+   * - Liberty
+     - ``abstract/spm_partition_CORNER.lib``
+     - ``abstract/khulna_spm_CORNER.lib``
+   * - netlist
+     - ``final.v``
+     - ``final.v``
+   * - SPEF
+     - ``abstract/spm_partition_CORNER.spef``
+     - ``abstract/khulna_spm_CORNER.spef``
+   * - SDC
+     - ``abstract/spm_partition.sdc``
+     - ``abstract/khulna_spm_CORNER.sdc``
+   * - spare cells
+     - ``reports/spare_cells.rpt``, and in B0 ``reports/b0_spares.rpt``
+     - as for the partition
+
+``CORNER`` is ``slow``, ``typ`` or ``fast``.
+
+Differences between A0 and B0
+-----------------------------
+
+B0 changes metal and vias only. Both revisions have the same outline, ports,
+pins and layers below M1, and each level's LEF is the same in both. Two
+behaviours differ at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - B0 against A0
+   * - ``core_req_ready``
+     - A request to a bank also waits while that bank's forwarded queue holds
+       three or more writes, so ready can fall where A0 keeps it high. A steady
+       stream of forwarded writes into one bank holds the requests to that bank
+       for as long as it lasts (Core port protocol in the interface
+       specification).
+   * - ``ring_out_data``
+     - Bit 24 of a status read is the stall flag, which reads 0 in A0, and a
+       status write with bit 24 set clears it.
+
+The timing models differ only by the wiring of the changes. The worst setup
+slack of the top at the slow corner is 13.6 ps in A0 and 10.8 ps in B0, both
+from the routed databases.

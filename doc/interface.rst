@@ -223,6 +223,66 @@ A store with all strobes 1 is a full store, and any other store is partial and
 is read-modify-write. A store with all strobes 0 is accepted and answered and
 changes no byte in any copy.
 
+Bank waits
+~~~~~~~~~~
+
+A request waits at the head of its core port until its bank grants it. The
+wait runs from the first cycle in which the request is at the head, the later
+of the cycle after its handshake and the cycle after the grant of the request
+ahead of it, to its grant. The grant falls two cycles before the response, so the wait can
+be read at the ports.
+
+A load takes part in its bank's round robin in every cycle of its wait. A
+partition grants one store a cycle, and a store takes part only while it is the
+partition's store candidate. The candidate is chosen one cycle ahead by round
+robin over the cores whose head is a store, starting after the core whose store
+was granted last, so it also moves to a core earlier in that order as soon as
+that core has a store at its head. No other core of the partition is granted a
+bank twice while a load or the candidate waits for it. While a store is not the
+candidate, other cores can be granted its bank any number of times.
+
+The longest waits hold while the pending table and the up-link queue have room
+and no forwarded write of the partition waits at the head of a bank queue for a
+pending store (rule 2 in Ordering of the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - request
+     - longest wait
+   * - load
+     - 19 cycles
+   * - store, from the cycle in which it is the candidate
+     - 16 cycles
+   * - store
+     - 115 cycles
+
+A load waits for at most three grants to other cores, a partial store holding
+the bank for two cycles, and between them the bank takes forwarded writes while
+its queue is full or its head has reached the hold-off, a partial one for two
+cycles. The candidate waits in the same way behind loads only. A store that is
+not the candidate waits while the stores of other cores are candidates, and
+each other core's store is granted at most once before it. The figure for a
+store allows every one of those candidacies its 16 cycles, including those cut
+short when a core earlier in the order gets a store.
+
+A forwarded write that rule 2 holds at the head of a full queue, or past its
+hold-off, keeps the bank's cores out until it is applied (Bank arbitration in
+the specification), so their wait then lasts as long as the pending store that
+holds the write.
+
+In B0 a request to a bank also waits while that bank's forwarded queue holds
+three or more writes. The bank takes no core access in a cycle that follows a
+cycle which started with three or more writes queued, so once the queue
+reaches three no core is granted the bank for at least two cycles, and for as
+long as forwarded writes keep the queue at three. The core's later requests
+wait behind the waiting one, and ``core_req_ready`` falls once both of the
+port's slots are held. Every accepted request is still answered once the queue
+drains below three. The queue is not visible at the ports. Its writes come
+from stores of other partitions to the bank's words, and each arrives ten
+cycles after its store's handshake when the fabric is otherwise idle.
+
 Link formats
 ------------
 
@@ -388,7 +448,8 @@ sticky flag whose written bit is 1 and has no other effect. A flag whose set
 condition holds in the cycle of a clear stays 1. A sticky flag reads 1 already
 in the cycle in which its condition first holds, so a word that shows
 destination FIFO ``p`` full (bit ``8+p``) also shows bit ``16+p``. Sticky flags
-reset to 0 with ``rst_n``.
+reset to 0 with ``rst_n``, and neither ``ring_rst_n`` nor ``fill_rst_n`` touches
+them. B0's bit 24 follows the same rules.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +480,8 @@ reset to 0 with ``rst_n``.
      - reads 0
      - spare
    * - 24
-     - reads 0 in A0. In B0, the sequencer has stalled on a full token window.
+     - reads 0 in A0. In B0, the sequencer has stalled on a full token window:
+       a head waited while the window had no room for a stamp.
      - spare in A0, sticky and write 1 to clear in B0
    * - 31:25
      - reads 0
@@ -446,15 +508,17 @@ Requests that meet
    * - two cores of one partition to one bank in one cycle
      - One is granted and the other waits in its port register. The order
        follows the bank's round robin, and a waiting core is granted before
-       any other core of the partition is granted that bank twice. Both are
-       answered, each in its own core's order.
+       any other core of the partition is granted that bank twice. A store
+       counts as waiting only while it is its partition's store candidate
+       (Bank waits). Both are answered, each in its own core's order.
    * - two cores of one partition store to different banks in one cycle
      - One store is granted per cycle, the other in a later cycle. The order is
        free.
    * - a core access and a forwarded write to one bank in one cycle
      - The core access goes first, unless the cycle starts with the forwarded
        queue full or with its head past its hold-off (rule in Ordering, Bank
-       arbitration).
+       arbitration). In B0 the forwarded write also goes first in a cycle that
+       follows a cycle which started with three or more writes queued.
    * - a local store and a forwarded write to one word
      - Per byte, every copy ends with the write with the later token. A
        forwarded write older than the local store, or arriving before the
@@ -480,7 +544,7 @@ Requests that meet
      - Station 1 runs one command at a time, so the two are ordered by their
        arrival at the station. A read returns the flags as they stand in its
        capture cycle. A clear clears only the flags written with 1, and a flag
-       set again in the clear's own cycle stays 1.
+       set again in the clear's own cycle stays 1. B0's bit 24 behaves alike.
    * - a ring command in flight when the fabric resets
      - The command is carried out after the fabric reset ends and is answered
        as usual. A command carried out just before the reset may be carried

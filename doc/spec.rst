@@ -380,6 +380,17 @@ the partition registers it again together with its down-link input register.
 The retire logic uses only that copy in the partition. A watermark used one
 cycle earlier would pass a write that has not yet entered the partition.
 
+The window fills only while a destination FIFO keeps an old write for many
+cycles. Loads in every cycle at the one bank that takes every forwarded write
+to a partition do not do that, because a full bank queue has priority over
+them. The bank then takes a forwarded write every two cycles, or every three
+for partial writes, and FIFO ``q`` moves on, so with two other sources
+stamping at full rate the window reached 54 in the window run. It fills when
+rule 2 holds the head of a full bank queue, so that the down-link to that
+partition runs out of credit. In the window run a forwarded write held at a
+second bank by its loads keeps the receiving partition's own stores pending,
+and these hold the newer writes at the first bank.
+
 Bounds on token age
 ~~~~~~~~~~~~~~~~~~~
 
@@ -452,6 +463,8 @@ one cycle ahead whether it will take a core access, which keeps the merge out
 of the grant loop. With that register and the second cycle of a
 read-modify-write, a head waits at most 17 cycles. A store waits in its core port while the pending table or
 the up-link queue is full, and a partial access holds its bank for two cycles.
+In B0 a bank also takes no core access in a cycle that follows a cycle which
+started with three or more writes in its queue (Change a).
 
 Subscriber lists
 ----------------
@@ -666,9 +679,11 @@ Sizes
 ~~~~~
 
 The plan sized the partition from an estimate of 68,000 cells of 0.17 um2 and
-eight macros. Synthesis of the partition at 16 banks replaced that estimate,
-and both are shown. The outline was set from the synthesized area and is now
-fixed by placement.
+eight macros. The outline of record is sized from synthesis at 16 banks
+instead. Scan, spare cells, the clock tree and repair grow the synthesized
+standard cells by a factor of 1.31, the ratio of routed to synthesized cell
+area in the build of commit 09df935 (9,973 over 7,614 um2), so the core is
+sized for the cells as routed.
 
 .. list-table::
    :header-rows: 1
@@ -676,52 +691,54 @@ fixed by placement.
 
    * - quantity
      - plan estimate, 8 banks
-     - synthesis, 16 banks
+     - outline of record, 16 banks
    * - standard cells
      - 68,000 x 0.17 um2 = 11,560 um2
-     - 53,395 cells, 7,612 um2
+     - 7,614 um2 synthesized x 1.31 = 9,974 um2
    * - macros
      - 8 x 16.72 x 42 um = 5,618 um2
      - 16 x 16.72 x 42 um = 11,236 um2
    * - core area at 62% utilization
      - 17,178 / 0.62 = 27,706 um2
-     - 18,848 / 0.62 = 30,400 um2
+     - 21,210 / 0.62 = 34,210 um2
    * - core, 1.4 tall to 1 wide
      - sqrt(27,706 / 1.4) = 140.7 um wide, 196.9 um tall
-     - sqrt(30,400 / 1.4) = 147.4 um wide, 206.3 um tall
+     - sqrt(34,210 / 1.4) = 156.3 um wide, 218.8 um tall
 
-The core is snapped to 147.312 x 205.200 um (steps of 0.432 um across and
-2.16 um up), which gives 62.4% utilization and an aspect of 1.393. Margins of
-0.864 um east and west and 1.08 um north and south make the partition outline
-149.040 x 207.360 um. Both figures are measured on the placed partition and
-are the outline of its LEF view. After placement the utilization is 68.0%,
-because scan flip-flops, spare cells, tap cells and port buffers add to the
-synthesized area.
+The core is snapped to 156.384 x 218.160 um (steps of 0.432 um across and
+2.16 um up), an aspect of 1.395. Margins of 0.864 um east and west and 1.08 um
+north and south make the partition outline 158.112 x 220.320 um (34,835 um2,
+against the goal of 35,000 um2), which is the outline of its LEF view. As
+routed, the cells and SRAMs fill 62.1% of the core. The floorplan check reads
+the routed DEF and holds this figure to 60 to 64%. The earlier outline, sized
+from the synthesized area alone, filled 70.2% once routed.
 
-The top is sized around four partitions of that outline. Every figure in the
-next table is measured on the placed top.
+The die is drawn round four partitions of that outline and their channels,
+because a die of the summed areas has no room for the channels and the
+spine's shape. The figures of the next table are those of the routed top.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - top quantity
-     - placed value
+     - routed value
    * - die height
-     - 4.872 + 207.36 + 9.72 + 207.36 + 4.848 = 434.160 um (1,608 rows)
+     - 4.86 + 220.32 + 9.72 + 220.32 + 4.86 = 460.080 um (1,704 rows)
    * - die width, 1.1 tall to 1 wide
-     - 434.160 / 1.1 = 394.69 um, snapped to 394.740 um
+     - 460.080 / 1.1 = 418.25 um, snapped to 418.284 um
+   * - die area
+     - 192,443 um2, against the goal of 194,000 um2
    * - channels
-     - 4.86 um from each partition to the die edge (4.848 to 4.872 um),
-       9.72 um between the north and south partitions
+     - 4.86 um from each partition to the die edge, 9.72 um between the north
+       and south partitions
    * - spine width
-     - 84.672 um of rows (x 155.034 to 239.706 um), 1.134 um clear of the
+     - 90.072 um of rows (x 164.106 to 254.178 um), 1.134 um clear of the
        partitions on either side
    * - spine area
-     - 84.672 x 434.160 = 36,761 um2
+     - 90.072 x 460.080 = 41,440 um2
    * - top cells
-     - 29,195 at synthesis, 41,553 after placement with taps (6,375 um2),
-       18.4% of the spine's row area
+     - 6,936 um2 with taps and spares, 16.7% of the spine's area
    * - subscriber SRAMs
      - 4 x 8.36 x 42 um = 1,404 um2, in the spine
 
@@ -731,94 +748,102 @@ rows. Its low fill leaves room for the through-bus and link repeaters.
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
 
+Each partition stands 4.86 um in from the two die edges at its corner.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 14 22 34
+   :widths: 16 18 16 50
 
    * - instance
      - corner
      - orientation
-     - lower left (um)
      - core ports, link pins
    * - ``u_part0``
      - north-west
      - R0
-     - 4.860, 221.952
      - west edge, east edge south half
    * - ``u_part1``
      - north-east
      - MY
-     - 240.840, 221.952
      - east edge, west edge south half
    * - ``u_part2``
      - south-west
      - MX
-     - 4.860, 4.872
      - west edge, east edge north half
    * - ``u_part3``
      - south-east
      - R180
-     - 240.840, 4.872
      - east edge, west edge north half
 
-In its own R0 view a partition has its 608 core port pins on the west edge
-across the band free of banks (y 53.4 to 117.3 um, core 0 northmost), and its
-224 link, token return, clock, reset and scan pins on the east edge in the
-southern half of that band (y 45.3 to 103.6 um), all on M4. The four
-orientations put every partition's core ports on the die's west or east edge
-and its link pins on the edge that faces the spine, in the half nearer the
-die's centre. The top's core ports stand on the die edge straight across the
-channel from the partition pins that they feed.
+In its own R0 view a partition has its 608 core port pins on the west edge, in
+the band of about 130 um between the west column's two banks (core 0
+northmost), and its 224 link, token return, clock, reset and scan pins on the
+east edge, in the southern half of the band between the east column's banks,
+all on M4. The four orientations put every partition's core ports on the die's
+west or east edge and its link pins on the edge that faces the spine, in the
+half nearer the die's centre. The top's core ports stand on the die edge
+straight across the channel from the partition pins that they feed.
 
 Partition interior
 ~~~~~~~~~~~~~~~~~~
 
 A bank macro has its signal pins on one of its long edges (M4), with the clock,
 enable and address pins at one end. In the R0 view the 16 macros stand
-unturned in six columns of 3, 3, 3, 3, 2 and 2 banks from west to east (banks
-0 to 2 in the first column, 3 to 5 in the second, and so on to banks 14 and 15
-in the sixth). The columns form three pairs, and the pin edges of each pair
-face one channel of about 15.6 um between them. The second and third columns
-stand back to back, and so do the fourth and fifth. Every column stacks its
-banks from the north and south edges. A three-bank column puts two banks at
-the north edge and one at the south edge, and a two-bank column one at each
-edge, so a band 79.2 um tall and free of banks runs across the whole core. In
-the east pair it is 121.2 um tall. North macros are in R180 (pins east) or MX
-(pins west), and south macros in MY or R0.
+unturned in six columns of 2, 3, 3, 3, 3 and 2 banks from west to east (banks
+0 and 1 in the first column, 2 to 4 in the second, and so on to banks 14 and
+15 in the sixth). The columns form three pairs, each a third of the core wide,
+and the pin edges of each pair face one channel between them. The second and
+third columns stand back to back, and so do the fourth and fifth. Every column
+stacks its banks from the north and south edges. A three-bank column puts two
+banks at the north edge and one at the south edge, and a two-bank column one
+at each edge, so a band of about 90 um free of banks (218.16 - 3 x 42 -
+2.16 um) runs across the whole core. North macros are in R180 (pins east) or
+MX (pins west), and south macros in MY or R0.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - placed quantity
+   * - rule
      - value
-   * - column x (west edge)
-     - 0.864, 33.210, 50.004, 82.350, 99.090 and 131.436 um
-   * - north banks y (lower edge)
-     - 164.280 and 122.280 um in columns 1 to 4, 164.280 um in columns 5
-       and 6
-   * - south banks y (lower edge)
-     - 1.104 um, so that the pins lie on M4 tracks
-   * - channels
-     - 15.6 um wide, at x 17.6 to 33.2, 66.7 to 82.4 and 115.8 to 131.4 um
-   * - band free of banks
-     - y 43.1 to 122.3 um (79.2 um), up to 164.3 um in the east pair
-       (121.2 um)
+   * - width of a column pair
+     - 156.384 / 3 = 52.128 um
    * - keep-out around a macro
      - 1.08 um
+   * - stacked banks
+     - 2.16 um apart (two keep-outs)
+   * - back-to-back columns
+     - at least one keep-out apart
+   * - M5 straps inside a bank's pin edge
+     - none within 0.3 um
+   * - bank pins
+     - on M4 tracks, each bank moved inwards to reach them
    * - core port pins
-     - 4 x 152 = 608 on M4, one per track, y 53.4 to 117.3 um
+     - 4 x 152 = 608 on M4, one per track, between the west column's banks
    * - link, token return, clock, reset and scan pins
-     - 224 on M4, one per track, y 45.3 to 103.6 um on the east edge
+     - 224 on M4, one per track, between the east column's banks
+
+Each column slides by whole sites towards the channel that its pins face, until
+no M5 strap lies within 0.3 um inside its pin edge. A bank's M4 supply bars
+start 0.048 um inside its pin edge, so a strap within 0.3 um of that edge puts
+the M4 pad of a strap via 31 nm from the wire that enters the pin, where M4
+needs 40 nm. Stacked banks stand two keep-outs apart because the lower bank's
+first read pin lies 0.048 um under its own edge, and an abutting bank above it
+broke the M4 spacing of 0.072 um from wide metal. The columns of two banks
+stand at the core's west and east edges, where a short column's empty slot
+opens onto its own channel and the core edge. A short inner column left a
+pocket behind the next column's banks, which placement filled with their
+write-data logic, and the write data to bank 9 then missed by 56.3 ps after
+repair on global routes (run record Partition outline at 62% routed, and its
+layout rule faults).
 
 The band holds the core port registers and the port crossbar at its middle,
 and the pending table, the up-link queue and the down-link input buffer
 towards the east edge. The channels were meant for the bank controllers, but
-placement keeps most bank logic in the band beside the crossbar (the spare
-groups at the core-accept registers lie in x 46 to 100 um and y 58 to
-109 um), so the write data wires run from the band into the channels. The
-worst paths of the routed partition end at the write data pins of the far
-banks (Tight paths).
+placement keeps most bank logic in the band beside the crossbar, so the write
+data wires run from the band into the channels. In the routed partition the
+SRAM inputs keep at least +48.0 ps and the core-accept registers +59.5 ps,
+both at bank 6 (Tight paths).
 
 This arrangement was chosen over two others, whose trials are given in the
 run record Partition bank arrangement at 16 banks. Four columns of four banks
@@ -853,23 +878,23 @@ Spine and layers
      - partition pins, top core port pins
    * - M5
      - north-south
-     - partition power straps and supply pins, north-south bundles inside the
-       spine, top pins on the north and south edges
+     - partition power straps and supply pins, and inside the spine the top's
+       power straps, north-south bundles and north and south pins
    * - M6
      - east-west
      - top only, the eight update links from the partitions' pins into the
-       spine
+       spine, and supply pairs every 5.4 um over the whole die
    * - M7
      - north-south
      - top only, north-south bundles across the spine and over the partitions'
-       inner strips
+       inner strips, and power straps over the whole die
    * - M8, M9
      - east-west, north-south
      - top power grid over the whole die
 
 The inner strip of a partition is the 20 um along its spine edge. The top
 owns M6 and M7 there. Elsewhere over the partitions these layers carry only
-the via stacks of the top's power grid.
+the top's power grid.
 
 Just north of the centre about 1,170 nets (an estimate from the RTL) cross
 north to south: the through-bus
@@ -885,18 +910,21 @@ control.
    * - track supply just north of the centre
      - derivation
    * - M7 in the spine and inner strips
-     - (84.672 + 2 x 20) / 0.064 = 1,948 tracks
+     - (90.072 + 2 x 20) / 0.064 = 2,032 tracks
    * - M5 in the spine
-     - 84.672 / 0.048 = 1,764 tracks
+     - 90.072 / 0.048 = 1,876 tracks
    * - usable after power, taking 10% of each
-     - 0.9 x (1,948 + 1,764) = 3,341 tracks
+     - 0.9 x (2,032 + 1,876) = 3,517 tracks
    * - demand
-     - about 1,170 nets, 35% of the usable tracks
+     - about 1,170 nets, 33% of the usable tracks
 
-The top's pins on the north and south edges are on M5, 0.096 um apart. The 593
-through-bus pins at the north edge take 57 um and the about 720 at the south
-edge (through-bus out, credit in, ring, clocks, resets and scan) take 69 um,
-both within the spine's 84.672 um.
+The top's pins on the north and south edges are on M5, 0.096 um apart, and
+skip every place within 0.18 um of the centre of one of the spine's M5 straps.
+The router could not come down on M5 to a pin that stood over a strap's end,
+and its jogs on M4 left spacing markers (run record Top die round the larger
+partitions). The 593 through-bus pins at the north edge and the about 720 at
+the south edge (through-bus out, credit in, ring, clocks, resets and scan) fit
+within the spine's 90.072 um.
 
 In the trial route of the top the 892 link nets between the partition pins
 and the spine route on M5 and M6, and the 95 nets longer than 100 um north to
@@ -922,13 +950,23 @@ flat timing. The partition's ECO therefore repairs them against an arrival
 40 ps later than the budget (Partition port budgets). The ``ring_clk`` tree is small and serves the two ring stations
 and the ``ring_clk`` side of their synchronizers, near the south edge.
 
+The tree builder gives leaves of their own to spare flip-flops that stand apart
+from the logic. Each is then moved to the leaf of the nearest working register
+on its clock, and buffers left without load are removed. At the top a spare
+group takes a flip-flop only where a working register lies within 30 um of it at
+placement, so that the leaf it is moved to stays near. Hung on working leaves 35
+to 90 um away, 15 spare flip-flops of the top had a clock slew of 67.8 ps
+against the limit of 60 ps at TT in sign-off's clocks check of the build of
+commit 3e9b389.
+
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not eat into them. The port registers of each level must
-reach the clock within 40.7 ps (5% of the period) of that mean.
-In the trial routes the port registers lie within 7.0 ps of the mean arrival
-in the partition and within 6.3 ps in the top, and the top's partition clock
-pins within 7.5 ps of balance. The partition views used there still had an
-ideal clock, so the balance is checked again with the routed views.
+reach the clock within 40.7 ps (5% of the period) of that mean. Sign-off's
+clocks check passed at the partition in its whole runs, the latest on the
+build of commit b541f99. At the top the flow placed the port registers within
+10.2 ps of the mean on the build of commit dac0b45. On the build of commit
+08029b6 the top's clocks check passed its skew items and failed on the clock
+slew of 15 spare flip-flops.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -965,7 +1003,7 @@ The partition is therefore constrained with an input and output delay of
 588.8 ps on every link port (``up_*``, ``dn_*``, ``ret_*``), which leaves it
 200 ps. Its core ports take the top's core port budget (Port budgets in the
 integration notes) plus 25 ps for the edge channel and port buffer, that is
-350 ps in and out, which leaves 438.8 ps for the 74 um from the edge to the
+350 ps in and out, which leaves 438.8 ps for the 79 um from the edge to the
 centre registers. The core inputs also carry a minimum input delay of -35 ps,
 because inside the top the partition's registers take the clock up to about
 35 ps after the top's mean arrival, from which the top's core inputs are timed,
@@ -998,48 +1036,70 @@ of SS and FF.
      - worst setup slack
      - worst hold slack
      - SLVT share
-   * - partition, placed after timing repair, ideal clock
-     - +23.5 ps
-     - +17.5 ps
-     - 8.0%
-   * - partition, trial route, extracted wires
-     - +11.3 ps
-     - +10.2 ps
-     - 10.3%
-   * - top, placed, ideal clock
-     - +52.6 ps
+   * - partition, placed after timing repair, build of commit b541f99
+     - +32.6 ps
      -
-     - 4.2%
-   * - top, trial route, extracted wires
-     - +29.8 ps
-     - -12.9 ps (SS), -14.2 ps (FF)
+     -
+   * - partition, routed through make, same build
+     - +16.4 ps
+     - +10.1 ps (FF)
+     - 11.9%
+   * - partition, sign-off of that build
+     - +14.1 ps
+     - +9.5 ps
+     -
+   * - top, placed, first build of the redrawn die
+     - +88.6 ps
+     -
+     -
+   * - top, routed through make, spare groups trimmed
+     - +15.9 ps
+     - +8.2 ps (FF)
+     -
+   * - top, flat timing of both levels, same build
+     - +15.9 ps
+     - +7.9 ps (FF)
      -
 
-The worst paths of the partition run from the crossbar's store select and
-from the distribution register to the write data pins of the far banks, about
-100 um away, where wire and repeaters take about half the period. Registering
-the write data beside each bank takes that wire out of the SRAM's setup path,
-but it changes the bank arbitration and is not made in A0 (Open points). The
-worst paths of the top are logic at the die centre, the destination FIFO full
-flags and the sequencer's window occupancy. Every failing hold end of the top
-is a core port input at a partition pin (Open points).
+Paths to and from the SRAMs are timed with their typical-only view at every
+corner, so every figure in the table is an estimate. The worst paths of the
+partition once ran from the crossbar's store select and from the distribution
+register to the write data pins of the far banks, about 100 um away, where
+wire and repeaters take about half the period. On the current outline the
+level still needs repair on global routes, where its setup is -34.3 ps before
+repair and +8.8 ps after. Once routed, the SRAM inputs keep at least +48.0 ps
+and the core-accept registers +59.5 ps, both at bank 6. Registering the write
+data beside each bank would take that wire out of the SRAM's setup path, but
+it changes the bank arbitration and is not made in A0 (Open points). The
+worst paths of the top after placement are logic at the die centre, the
+destination FIFO full flags and the sequencer's window occupancy.
 
 Power
 -----
 
 The static drop limit is 3% per rail, shared between the levels because their
-drops add: 1% (6.3 mV) inside the partition and 2% (12.6 mV) in the top. Each
-256x64 macro is taken at 3 mW (4.8 mA) and each 256x32 macro at 2 mW (3.2 mA),
-so a partition's 16 macros draw 76.2 mA and the top's four 12.7 mA. Cell power
+drops add: 1% inside the partition and 2% in the top. Each 256x64 macro is
+taken at 3 mW (4.8 mA) and each 256x32 macro at 2 mW (3.2 mA), so a
+partition's 16 macros draw 76.2 mA and the top's four 12.7 mA. Cell power
 comes from the activity of the sustained workload run.
 
 The partition grid has M1 and M2 rails and M5 straps of 0.12 um over the
 whole core and the macros, VDD and VSS 0.384 um apart at a pitch of 3.072 um.
-The straps join M2 and every M4 supply bar of every bank, and are the
-partition's VDD and VSS pins. The top's grid has M1 and M2 rails and M5 straps in the spine
-and a mesh of M8 and M9 over the whole die, which reaches the partitions' M5
-straps through via stacks. It may take at most 10% of the M5 and M7 tracks in
-the spine, which the track count above assumes.
+The straps join M2 and every M4 supply bar of every bank. They are the
+partition's VDD and VSS pins, published as pieces 5.4 um long centred on each
+strap's middle, the two end pieces taking the remainder. The straps themselves
+run unbroken.
+
+The top's grid has M1 and M2 rails and M5 straps in the spine, M6 pairs every
+5.4 um over the spine and the channels, and M7, M8 and M9 straps every 10.8 um
+over the whole die, with its supply pins on M9. Over each partition the top
+has M6 pairs of its own (0.288 um wide, 0.096 um apart) at the same 5.4 um
+pitch, placed from the partition's view so that a VDD and a VSS strap cross
+the middle of every pin piece in each orientation. Every crossing there gets a
+full via. The spine's M6 stops at least 1.08 um short of the partitions,
+because where its ends and the partitions' M6 ends met one M7 strap the
+router found V6 cut spacing faults. The grid may take at most 10% of the M5
+and M7 tracks in the spine, which the track count above assumes.
 
 .. list-table::
    :header-rows: 1
@@ -1048,16 +1108,37 @@ the spine, which the track count above assumes.
    * - static drop
      - limit
      - result
-   * - partition after placement, slow corner, default activity, no clock
-       tree, fed at the M5 pins
+   * - partition, sign-off of the build of commit 09df935
      - 1%
-     - 0.43% VDD, 0.46% VSS (estimate)
-   * - top after placement, the spine's own cells
+     - 0.30% VDD, 0.33% VSS
+   * - partition, sign-off of the build of commit b541f99
+     - 1%
+     - pass
+   * - top, sign-off of the build of commit dac0b45, pins as whole straps
      - 2%
-     - 1.44% VDD, 1.27% VSS (estimate)
+     - 4.99% VDD, 4.44% VSS at the partitions' terminals, 0.82% at the
+       spine's own cells
+   * - top, routed layout of the earlier die with the new grid and pin
+       pieces, predicted
+     - 2%
+     - 0.21% VDD, 0.16% VSS at the partitions' terminals, 0.43% VDD, 0.36%
+       VSS at the top's own cells
+   * - top, sign-off of the new grid (build of commit 08029b6)
+     - 2%
+     - 0.72% on the worse rail (5.0 mV), passed
 
-The top's figure leaves out the partitions' current, which their views do not
-carry, so the drop of the whole block is not yet known.
+The drop analysis gives a hardened block one node for each supply pin, at the
+block's centre, ties it without resistance to the middle of each shape of the
+pin, and draws the block's whole current from it. With each strap published
+whole, every partition's 0.2 A entered the top's grid at the straps' middles,
+all on the partition's middle row, and crowded into the few M6 straps and M6
+to M7 vias there. In silicon the current enters the straps at every M6
+crossing along them, and the pin pieces spread the modelled current in the
+same way. The predicted figures come from OpenROAD's analysis, which sign-off
+runs, on DEF (run record Static drop of the top over the partitions). They put
+the drop of both levels together at 0.73% on VDD and 0.69% on VSS. The
+partition's own drop does not change with the pieces. Every drop figure rests
+on SRAM power from the SRAMs' typical-only model and is an estimate.
 
 Test
 ----
@@ -1110,10 +1191,10 @@ strip of free rows narrower than 4 um gets a region of its own, and a group in
 a fill-stage region of the spine joins that region, so that legalization keeps
 it in its square. At the top the partitions count as blocks, whose squares
 their own groups serve. The spare flip-flops sit on the clock net of the
-registers beside them, and a spare flip-flop that the tree builder leaves on a
-leaf of spares alone is moved to the nearest leaf with working registers. The
-chains take them in by location. Every spare input is tied low through the
-group's tie cell, and the tie nets are kept from repair.
+registers beside them, and the flow moves those that the tree builder leaves
+apart as given under Trees. The chains take them in by location. Every spare
+input is tied low through the group's tie cell, and the tie nets are kept from
+repair.
 
 Each level has a base mix of cells, and every group of a level holds that mix
 repeated the same whole number of times, at least once, chosen so that the
@@ -1129,36 +1210,39 @@ spare area comes nearest 3% of the cell area.
    * - gates
      - 4 NAND2, 4 NOR2, 2 each of NAND3, NOR3, AOI21, OAI21, AOI22, AO22,
        OA22, MAJ, OAI22, AND2, OR2 and XOR2, 4 INV, 2 BUF (38)
-     - 2 NAND2, 2 NOR2, one each of NAND3, NOR3, AOI21, OAI21, AOI22, OAI22,
-       AND2, OR2 and XOR2, 2 INV, one BUF (16)
+     - 2 NAND2, 2 NOR2, one each of AOI21, OAI21, AOI22, OAI22, AND2, OR2
+       and XOR2, 2 INV, one BUF (14)
    * - scan flip-flops (``SDFHx1``, LVT)
      - 4 in every group
-     - 1 in a square's group, 3 at the status register, 2 at the status
-       station
+     - 1 in a square's group with a register of the ungated clock within
+       30 um, 3 at the status register, 2 at the status station
    * - tie cell
      - ``TIELOx1``
      - ``TIELOx1``
+
+The top's groups hold no three-input gate. With them, the larger spine's
+squares and two copies of the mix brought the spares to 3.68% of the routed
+cells, outside the floorplan check's 2.5 to 3.5%.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - count
-     - partition, placed
-     - top, placed
+     - partition, routed
+     - top, routed
    * - 30 um squares with room
-     - all 5 x 7 = 35 squares over the core
-     - 3 x 15 = 45 over the spine
+     - every square over the core
+     - every square that the spine meets
    * - extra groups
      - 16, one beside each bank's core-accept register
      - 2, at the status register and at its ring station
    * - repeats of the base mix
      - 1
      - 2
-   * - spare cells and area
-     - 51 groups, 2,193 cells, 293.7 um2 (3.3%)
-     - 47 groups, 182.0 um2 (3.0% of the cell area before spares and repair,
-       2.9% after)
+   * - spare groups and share of the routed cells
+     - 57 groups, 3.34%
+     - 66 groups, 3.14%
 
 The top's placement puts the three flip-flops of the group at the status
 register on the status register's ``clk`` net and the two of the group at the
@@ -1176,8 +1260,10 @@ B0 stepping
 A0 tapes out without two changes, which B0 makes in metal only. Each change uses
 under 30 spare gates, adds or moves no cell, keeps the clock tree, and is a
 script on A0's routed database, proven equivalent to the changed RTL. The RTL
-change is a patch applied to a copy, and A0's RTL and scripts stay as they are.
-At every level B0's layers below M1 match A0's.
+and bench changes are patches applied to a copy, and A0's RTL and scripts stay
+as they are. At every level B0's layers below M1 match A0's. The scripts find
+every cell and net by name or connection, never by place, so they run on any
+routed A0 database of the same synthesis.
 
 Change a
 ~~~~~~~~
@@ -1190,27 +1276,50 @@ and a core's ``core_req_ready`` falls once both of its request slots hold such
 requests. Three or more writes is the third bit of the bank's thermometer
 occupancy register, and the scan flip-flop holding it already gives its
 inverted value. Each bank therefore takes one AND2 in front of its core-accept
-register, 16 gates at 16 banks. Using the register's present value rather than
-its next value keeps the new gate off the merge path.
+register, 16 gates at 16 banks, each from the spare group placed beside that
+register. Using the register's present value rather than its next value keeps
+the new gate off the merge path.
+
+Once the queue reaches three, the bank applies two writes before it takes a
+core access again. Forwarded writes that arrive as fast as the bank applies
+them keep the queue at three, and the bank's core accesses then wait for as
+long as the stream lasts. A stream of partial stores from one partition into
+one bank held that bank's loads for over 4,000 cycles in a bench trial. The
+rule has no bound of its own, unlike the hold-off of forwarded writes.
 
 Change b
 ~~~~~~~~
 
 In B0 status bit 24 is a sticky flag, set in every cycle in which the sequencer
-has a head waiting and the window is full, and cleared by writing 1 like the
-other sticky flags. The flag and its capture bit are two spare flip-flops on
-the status register's ``clk`` leaf. A status read also loads the capture bit
-into bit 24 of the station's command register, which returns it in the reply.
+has a head waiting while the window has no room for a stamp, and cleared by
+writing 1 like the other sticky flags. It reads 1 already in the cycle in which
+the stall first holds, and resets with ``rst_n``.
+
+A head waits while the entry count of its lookup unit is not 0, and the window
+has no room while the sequencer's register of room for the first stamp is 0.
+These registers lie on the top's tightest paths, so the stall is formed from
+the spare group nearest them, and each count is read where it has most setup
+slack, on its flip-flop or behind an inverter or buffer that the flip-flop
+drives. Only the stall runs on to the status register. The flag is a spare
+flip-flop on the status register's ``clk`` leaf. A0 keeps bit 24 of the capture
+register, which a read loads with 0, and a status read already returns that
+bit. B0 reuses it: an OR2 adds the load of the flag or the stall to the
+register's own hold gate.
+
 The clear needs the written bit 24 held stable on ``ring_clk`` while the
 request crosses. A0's status station keeps all 32 written bits in its command
 register, because a write reply returns them. Change b nevertheless keeps its
 own copy of the written bit in the spare scan flip-flop on the station's
-``ring_clk`` leaf, loaded when the station takes a command, so that the change
-does not rest on how synthesis shaped the command register.
+``ring_clk`` leaf, so that the change does not rest on how synthesis shaped the
+command register. A copy of the load gate of the station's held write bit, with
+the frame's bit 24 in place of bit 46, loads it when the station takes a
+command. The flag clears in the clear strobe while that copy is 1. The copy has
+no reset, like the other held bits, and a ring reset leaves it, while the
+station takes no new command until its ``clk`` side is idle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 32 10 44
+   :widths: 14 36 10 40
 
    * - change
      - spare cells used
@@ -1220,30 +1329,75 @@ does not rest on how synthesis shaped the command register.
      - one AND2 per bank, from the group beside its core-accept register
      - 16
      - the thermometer occupancy register of each forwarded queue and the
-       core-accept register, both kept by name through synthesis, the spare
-       group beside each core-accept register, and at least 40 ps of setup
-       slack at that register
-   * - b, flag and capture
-     - NAND2, AND2, AOI21, NOR2, AOI22 and three INV, and two flip-flops,
-       from the status register's group
+       core-accept register, both kept by name through synthesis, and the
+       spare group beside each core-accept register
+   * - b, stall
+     - four NAND2, two NOR2 and an OR2, from the group nearest the entry
+       counts, and a NAND2 from the next group
      - 8
-     - the window-full and head-waiting nets of the sequencer, the capture load
-       and clear strobes, the status register's reset, and the spare group
-       there
+     - the entry count registers of the four lookup units, the inverters and
+       buffers that they drive, and the sequencer's room register
+   * - b, flag and capture
+     - NOR2, two OR2 and two AOI21, and one flip-flop, from the status
+       register's group
+     - 5
+     - the capture load and clear strobes, the fabric reset register, and
+       capture bit 24 with its hold gate
    * - b, ring side
-     - two AOI22 and four INV, and one flip-flop, from the status station's
-       group
-     - 6
-     - the station's take strobe, ``ring_in`` bit 24, the read-data load of
-       bit 24 of the command register, and the spare group with its
-       ``ring_clk`` flip-flop
+     - OAI22 and one flip-flop, from the status station's group
+     - 1
+     - the load gate of the held write bit, bit 24 of station 0's frame
+       register, and the spare group with its ``ring_clk`` flip-flop
 
-Change b uses 14 gates and three flip-flops. On the B0 RTL the ring bench run
-reads the flag after a window stall and clears it, and the backpressure run
-fills a bank queue to three. Port traffic has filled the window to at most 41
-in the backpressure run, so the window stall is reached in a build of the bench
-with a smaller window limit. The equivalence proof of each B0 layout against
-its patched RTL closes the changes.
+Change b uses 14 gates and two flip-flops. The cells that each level used and
+those that stay spare are listed by the ECO in ``reports/b0_spares.rpt`` of the
+level's B0 build.
+
+Verification of B0
+~~~~~~~~~~~~~~~~~~
+
+The patches add a bench of their own, ``tb_b0_khulna_spm``, whose runs are
+these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``queue``
+     - Bursts of one to three full stores from partition 1 reach one bank of
+       partition 0, whose cores load that bank in every cycle. The queue's
+       level is followed from the ports, with each write arriving in cycle 10
+       of its store and applied in a cycle in which no load of the bank was
+       granted, as the load responses show. No core may be granted the bank in
+       a cycle after one that started with three or more writes, the queue must
+       reach three, and every access completes with legal data.
+   * - ``stall``
+     - The window stall reached from the ports, the flag read set, set again
+       by the stall in the cycle of a clear, still set once the window has
+       drained, left by writing 1 to every other bit, a read and a clear sent
+       back to back in both orders, and the flag cleared.
+   * - ``stall_resets``
+     - With the flag set, the through-bus and ring resets leave it, a clear
+       cut by a ring reset is carried out once or not at all, and a fabric
+       reset in the middle of the stall clears it, each with an access in the
+       first cycle after the reset.
+
+The stall traffic works as follows. Partition 1 stores to bank 0 of
+partition 0, every fourth store to bank 1, whose cores load and store in every
+cycle. A write to bank 1 waits out its hold-off, the pending store of core 0
+behind it cannot retire, and the writes to bank 0, newer than that store, wait
+for it under rule 2 of Ordering. The destination FIFO of partition 0 backs up
+while partitions 2 and 3 stamp stores to pages of their own, and the window
+reaches 64. Under change a, a queue that fills up drains at once, so traffic
+that only fills one queue no longer reaches the stall.
+
+Every run of this bench fails on A0's RTL. A0's bench passes on the B0 RTL but
+for ``message_cases`` and ``merge_cases``, which check that their traffic
+filled a destination FIFO, and change a keeps those FIFOs from filling. The
+equivalence proof of each B0 layout against its patched RTL closes the changes,
+and the same proof against A0's RTL finds the difference.
 
 Protocol verification
 ---------------------
@@ -1494,50 +1648,65 @@ Open points
 
 These points are open in A0 as it stands.
 
-* Ring reset during a subscriber write, fixed. A station used to count as busy
-  only while its request, its reply or its synchronized acknowledge was high,
-  so a ring reset that ended while the ``clk`` side still waited for the
-  lookups to drain let the station take the next command, which the old
-  write's acknowledge then completed. The station now also waits for the busy
-  flag of its ``clk`` side (Register ring). In a simulation of ``spm_ring``
-  alone, a read sent after a ring reset of four ``ring_clk`` cycles is refused
-  until the drain ends and then returns the right entry, where it returned the
-  entry of an earlier read before. The top-level testbench has no case that
-  holds the drain across a ring reset, because that needs a sequencer stall of
-  about 100 ``clk`` cycles.
-* Write data to the far banks. The routed partition meets setup by 12.1 ps in
-  the make flow, on a scan input path, and the far banks' write data by more
-  than 16 ps, only after repair on global and extracted wires. Those paths are
-  the store select and the distribution register's fan-out to the
-  write data and write enable pins of the far banks (Tight paths). Small
-  changes to the placement move them by tens of ps on global routes, so the
+* Write data to the far banks. The routed partition meets setup by 16.4 ps in
+  the make flow and by 14.1 ps in sign-off, but at global route it stands at
+  -34.3 ps before repair and +8.8 ps after, so it closes only after repair on
+  global and extracted wires (Tight paths). Small changes to the placement
+  move the write data to the far banks by tens of ps on global routes, so the
   repair there aims 30 ps above zero. Registering the write data beside each
   bank would make a bank busy in the cycle after every store and change the
   bank arbitration, so A0 is frozen without it.
 * Core port timing at the partition pins. The partition's core inputs carry
   35 ps of hold margin and are repaired 40 ps beyond their setup budget
   (Partition port budgets). With both, flat timing of the top meets setup by
-  20.0 ps at SS and hold by 7.8 ps at FF, where before the ECO it missed setup
-  by 3.3 ps at the core inputs and hold by 10.5 ps at the top's outputs.
-* Router markers in the partition. The routed partition keeps four M4 spacing
-  faults, one where each stacked north bank's first read pin lies 0.048 um
-  under the bank above, where M4 asks 0.072 um from wide metal. A gap between
-  the banks or a turned lower bank overflowed the middle channel or lost setup
-  on the far banks' write data.
+  15.9 ps at SS and hold by 7.9 ps at FF. Before the partition's ECO it missed
+  setup by 3.3 ps at the core inputs and hold by 10.5 ps at the top's outputs.
 * Core ports at the top. The top's core ports run across the edge channels,
   which hold no rows, straight to the partition pins, and each partition
   buffers its own core ports. Sign-off's port-buffer item counts the partition
   pins as logic at the top.
-* M4 spacing at the east banks' pins. Sign-off's layout rule check of the top
+* M4 spacing at the banks' pin edges. Sign-off's layout rule check of the top
   found M4 spaces of 31 nm, where 40 nm is needed, 24 to 55 nm inside the west
-  edge of banks 14 and 15 of each partition, where their M4 pins stand. The
-  partition's own check drew windows that hold none of them.
-* Static drop at the top. The top's grid drops 4.99% on VDD at the
-  partitions' centres, against the 2% budget, while the spine's cells see at
-  most 0.82%. The M6 and M7 straps over the partitions are as sparse as over
-  the spine.
-* Bank grants under mixed traffic. A core that loads a bank every cycle can be
-  granted it twice while another core's store to that bank waits, once the
-  store candidate has moved to a third core that stores elsewhere. The
-  round-robin rule (Requests that meet, in Khulna-SPM interface) does not say
-  whether such a store counts as waiting.
+  edge of banks 14 and 15 of each partition, where a strap via stood beside
+  the wire into a pin. The banks now stand clear of the straps (Partition
+  interior), and the partition's check of the build of commit b541f99 passed
+  on the 74 of its 368 windows that it drew. The check chooses its windows, so
+  the pin edges are covered only as far as its draws reach. The top's check on
+  the build of commit 08029b6 found no error in the 395 of its 1,974 windows
+  that it drew.
+* Static drop at the top. Sign-off found 4.99% on VDD at the partitions'
+  terminals against the 2% budget, from the way the analysis feeds a block
+  (Power). The pin pieces and the top's M6 pairs over the partitions are
+  predicted to bring it to 0.21%; sign-off of the new grid read 0.72% on the
+  worse rail, which passes.
+
+* Cores behind a held forwarded write. A bank takes no core access while the
+  head of its full queue waits for a pending store (rule 2), although that
+  write cannot use the bank either. With forwarded writes into banks that the
+  cores load in every cycle while the same partition stores, loads waited up
+  to 46 cycles in a trial of the simulator. Letting cores in while the head is
+  held brought that to 7 cycles in the same trial. No bound is worked out on
+  how long rule 2 can keep a bank's cores out, and the bank waits of the
+  interface specification leave this case out. A0 keeps the rule as written.
+* Window occupancy one cycle late. The sequencer counts the pops of the last
+  cycle one cycle late, so it already holds heads back while the occupancy
+  reads 61 to 63. In the window run no head could be stamped for want of room
+  in 1,071 cycles, against 987 cycles with the window at 64.
+* Bank waits from searches. The longest waits of the interface specification
+  (19, 16 and 115 cycles) come from exhaustive searches over cycle models of
+  one bank and of the store candidate's round robin, which are not in the
+  repository. The 115 cycles rest on the second search, which takes each
+  candidacy's bound from the first. The bench reached 7 and 3 cycles.
+* Mutant survivors. Survivors 3, 26 and 90 of the top and 3 and 9 of the
+  partition change a port only under token conditions that the fabric never
+  produces, and are argued with the margins that the bench reaches, not
+  proved. A proof would need the fabric's token rules (unique live tokens,
+  returns in store order, the two-cycle lead of the token return) as
+  invariants over the whole top. Survivor 29 of the partition is proved equal
+  at its ports by induction, whose base is argued.
+* Ring reset during a subscriber write. A station also waits for the busy
+  flag of its ``clk`` side (Register ring). A simulation of ``spm_ring`` alone
+  shows that a read sent after a ring reset of four ``ring_clk`` cycles is
+  refused until the drain ends and then returns the right entry. The
+  top-level testbench has no case that holds the drain across a ring reset,
+  because that needs a sequencer stall of about 100 ``clk`` cycles.

@@ -80,12 +80,12 @@ bench runs from X show the ring's valid as X on A0's netlists as well).
 B0 on the re-floorplanned A0
 ----------------------------
 
-``make b0`` ran again on A0's partition of commit 43f4348 and top of commit 336f25f. The top's ECO
+``make b0`` ran again on A0's partition of commit b541f99 and top of commit 08029b6. The top's ECO
 first stopped with no spare for the held bit: on this A0 the station's spare flip-flops share a
 ring_clk leaf with the station's frame registers but not with ``held_write[1]``, and the ECO now
-takes any leaf of the station's registers (commit 0284a50). It then stopped with no NAND3 left,
+takes any leaf of the station's registers (in the script as committed). It then stopped with no NAND3 left,
 since the top's spare groups lost their three-input gates, and the head-waiting term is now a
-tree of two-input gates (commit fb4e02f).
+tree of two-input gates (in the script as committed).
 
 ==========================================  ==================  ==================
 figure                                      partition           top

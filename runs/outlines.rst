@@ -8,7 +8,7 @@ The die is drawn round the partitions as built: two partitions tall in each colu
 floorplan's channels of 4.86 um to the die edges and 9.72 um between them, and as wide as the
 aspect ratio then allows. The spine between the two columns holds the top's logic.
 
-The figures below are from the builds of commit 4dbd606 (partition as of commit 79d64e8).
+The figures below are from the builds of commit 08029b6 (partition as of commit b541f99).
 
 =============================================  =====================
 figure                                         value

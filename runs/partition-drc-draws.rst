@@ -5,7 +5,7 @@ Sign-off's rule check of the partition runs the flow's deck on 74 of the die's 3
 about 10 um, which its seed chooses. 118 windows hold an edge of a bank (the pin edge, or the top
 or bottom edge). Which windows a draw took was read from the window layouts it left, each window
 placed by the middle of its V1 shapes, and set against the bank places in the floorplan report.
-Every draw ran on the partition's build of commit 43f4348.
+Every draw ran on the partition's build of commit b541f99.
 
 ==================================================  ======  =================  =========================
 command                                             result  bank-edge windows  bank-edge windows so far

@@ -20,7 +20,7 @@ in the top's sample, and the partition's own run did not draw their windows.
 Fixes
 -----
 
-All three are in the floorplan script, commit 79d64e8.
+All three are in the floorplan script, commit b541f99.
 
 * The core is sized from the synthesized standard cells times 1.31, the routed-to-synthesized
   ratio of the build of commit 09df935 (9,973 over 7,614 um2), plus the SRAMs, at 62% and 1.4
@@ -48,7 +48,7 @@ Both ran ``make LEVEL=spm_partition views gds`` on an otherwise quiet machine, 8
 
 ==================================  =================  ==================
 figure                              short inner         short edge
-                                    columns             columns (79d64e8)
+                                    columns             columns (b541f99)
 ==================================  =================  ==================
 setup WNS after placement           +36.0 ps            +32.6 ps
 setup WNS at global route, before   -83.3 / -56.3 ps    -34.3 / +8.8 ps
@@ -71,7 +71,7 @@ worst core-accept register and 70.2% utilization.
 Layout rule check
 -----------------
 
-``signoff run signoff/spm_partition.toml --only drc,lvs -j 4`` on the build of commit 79d64e8
+``signoff run signoff/spm_partition.toml --only drc,lvs -j 4`` on the build of commit b541f99
 drew 74 of the die's 368 windows of 10 um with the default seed and passed (3 of 3 items, 1,704 s),
 and LVS passed. Which windows each draw takes is the command's choice, so the windows that hold a
 bank's pin edge are covered only as far as the draws listed in the partition's sign-off record

@@ -329,3 +329,133 @@ stage was not reached.
      - -
      - -
      - signoff-top-second
+   * - partition outline from the routed area, short inner columns
+     - partition
+     - global route (stopped at the gate)
+     - -56.3
+     - -95.2
+     - +9.3
+     - 0
+     - -
+     - -
+     - partition-outline
+   * - short columns at the core edges, commit b541f99
+     - partition
+     - finish, GDS, views
+     - +16.4
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 21,187
+     - partition-outline
+   * - die redrawn round the new partitions
+     - top
+     - finish, GDS, views
+     - +32.0
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 13
+     - -
+     - top-outline
+   * - spine edge pins clear of the M5 straps
+     - top
+     - finish, GDS, views
+     - +33.2
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - -
+     - top-outline
+   * - spare groups without three-input gates
+     - top
+     - finish, GDS, views
+     - +15.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - -
+     - top-outline
+   * - flat timing of that build
+     - top
+     - flat, both levels
+     - +15.9
+     - 0
+     - +7.9 (FF)
+     - -
+     - -
+     - -
+     - top-outline
+   * - partition supply pins in 5.4 um pieces
+     - partition
+     - finish, GDS, views
+     - +16.4
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 21,187
+     - top-ir
+   * - top M6 pairs over the partitions, spare flip-flops near ungated registers, commit 08029b6
+     - top
+     - finish, GDS, views
+     - +26.0
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - -
+     - top-ir
+   * - flat timing of that build
+     - top
+     - flat, both levels
+     - +27.7
+     - 0
+     - +7.5 (FF)
+     - -
+     - -
+     - -
+     - top-ir
+   * - B0 ECO on the build of commit 09df935
+     - partition
+     - ECO, GDS, views
+     - +12.1
+     - 0
+     - +10.1 (FF)
+     - -
+     - 4
+     - -
+     - b0-eco
+   * - B0 ECO on the build of commit 3e9b389
+     - top
+     - ECO, GDS, views
+     - +10.8
+     - 0
+     - +7.1 (FF)
+     - -
+     - 0
+     - -
+     - b0-eco
+   * - top timing audit and static drop on a fresh build of commit 08029b6
+     - top
+     - sign-off, parts
+     - slack not judged in this run
+     - -
+     - -
+     - -
+     - not run
+     - 192,443 (die)
+     - signoff-top-fourth
+   * - partition whole sign-off on a fresh build of commit b541f99
+     - partition
+     - sign-off, whole
+     - +14.1
+     - 0
+     - +9.5 (FF)
+     - -
+     - 0 errors
+     - 34,835 (die)
+     - signoff-top-fourth

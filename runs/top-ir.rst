@@ -121,7 +121,7 @@ Not checked
 Sign-off of the new grid
 ------------------------
 
-Sign-off's ir check on the top of commit 336f25f, in the whole run of runs/signoff-top-third.rst,
+Sign-off's ir check on the top of commit 08029b6, in the whole run of runs/signoff-top-third.rst,
 read 0.58% on VDD and 0.72% on VSS, against 4.99% and 4.44% on the build of commit dac0b45. With
-the partition's own 0.25% (its whole run on the build of commit 43f4348) the levels add to 0.83%
+the partition's own 0.25% (its whole run on the build of commit b541f99) the levels add to 0.83%
 and 0.97%, under 3%.

@@ -6,7 +6,7 @@ from the floorplan script's rule: two partitions tall with 4.86 um channels to t
 um between them, 1.1 tall to wide. The die is 418.284 x 460.080 um (192,443 um2 against the goal
 of 194,000 um2) and the spine 90.072 um wide.
 
-The first route of the new die, with the partitions' views of commit 79d64e8, met timing (setup
+The first route of the new die, with the partitions' views of commit b541f99, met timing (setup
 +33.2 ps, hold +8.5 ps at FF) but left 13 router markers on the north edge::
 
     violation type: Metal Spacing
