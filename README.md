@@ -139,7 +139,8 @@ Open (signoff/pending lists each sign-off miss):
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
 inputs changes, and a rebuild from the same files gives the same layout. The last CI run on
 record took 45 minutes (2,716 s) on a clean checkout; every step passed but the bad inputs, which
-stopped on the XOR case, since CI builds no B0. That case now runs on a copy of A0's GDS.
+stopped on the XOR case, since CI builds no B0. That case now runs on a copy of the partition's A0 GDS; run alone here it failed as it should
+(223 differences) in 15 minutes, which CI adds to its last step.
 
 ## Tools
 
