@@ -99,6 +99,16 @@ proc report_clock_figures {stage balance interim_views} {
                 [expr {abs($offset) > $::port_register_window ? " outside_window" : ""}]]
         }
     }
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $report [format "clock_pin_slew worst %.1f at %s" $worst $worst_pin]
     foreach item $balance {
         lassign $item name net depth offset
         puts $report [format "tap %s net %s depth %d offset %+.1f" $name [$net getName] $depth $offset]

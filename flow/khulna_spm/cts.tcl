@@ -81,13 +81,28 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAMs on the register tree
-# Each SRAM clock pin is hung on the register leaf near it that brings it nearest the mean register
-# arrival. Upper nets are left alone, because a new branch there slows every register behind it.
+# Each SRAM clock pin takes a buffer of its own beside it, and the buffer's input is hung on the
+# register leaf near it that brings the SRAM nearest the mean register arrival. Upper nets are left
+# alone, because a new branch there slows every register behind it. Hung on a leaf directly, the
+# pin's 25 fF at the end of a 20 um wire gave the leaf 130 ps of slew at SS.
 set balance {}
 set leaves [leaf_nets [tree_nets clk]]
+set index 0
 foreach iterm $sram_pins {
     set name [[$iterm getInst] getName]
-    lappend balance [list $name {*}[hang_on_tree $iterm [get_pins $name/clk] $leaves slow $tap_tries]]
+    lassign [iterm_center $iterm] pin_x pin_y
+    set master [[ord::get_db] findMaster $sram_clock_buffer]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+    set row_pitch [dbu $row_height]
+    $buffer setLocation [expr {$pin_x - [dbu $macro_halo] - [$master getWidth]}] \
+        [expr {$row_pitch * ($pin_y / $row_pitch)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend balance [list $name {*}[hang_on_tree [$buffer findITerm A] [get_pins $name/clk] $leaves slow $tap_tries]]
+    incr index
 }
 
 # gated port registers beyond the window

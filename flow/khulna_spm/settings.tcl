@@ -78,6 +78,7 @@ set status_register_pattern {*u_status*}
 # clock tree
 set clock_rc_layer M5
 set clock_max_skew 30.0
+set sram_clock_buffer BUFx8_ASAP7_75t_R
 set tap_tries 10
 # Port registers, and the partitions' registers through their views' latency, must lie within
 # this window of the mean register arrival.
