@@ -15,15 +15,13 @@ B0_ABSTRACT_DIR := $(B0_LEVEL_DIR)/abstract
 .PHONY: b0 b0_sources b0_synth b0_eco b0_gds b0_views b0_handoff b0_bench b0_bench_a0 b0_equivalence b0_equivalence_a0 b0_xor b0_xor_case
 
 # patched sources and the design descriptions that name them
-# Two runs of A0's bench check that their traffic filled a destination FIFO, which B0's queue rule
-# keeps from filling, and A0's window run checks that status bit 24 stays 0, which B0's flag sets,
-# so the B0 descriptions leave them out. B0's own stall run fills the window in their place.
-B0_SKIPPED_RUNS := +test=message_cases +test=merge_cases +test=window
+# The patches also bring A0's bench runs to B0, where the queue rule keeps the destination FIFOs and
+# the token window from filling in some of them, and status bit 24 is no longer spare.
 B0_DESIGNS := $(B0_SOURCE_DIR)/designs/spm_partition.json $(B0_SOURCE_DIR)/designs/khulna_spm.json
 $(B0_SOURCE_DIR)/sources.stamp: $(B0_PATCHES) FORCE
 	@mkdir -p $(B0_SOURCE_DIR)
 	@scripts/stamp $@ $(B0_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*/*.v tb/*/*.sv) designs/spm_partition.json \
-	  designs/khulna_spm.json -- SKIPPED="$(B0_SKIPPED_RUNS)"
+	  designs/khulna_spm.json
 
 $(B0_SOURCE_DIR)/rtl/khulna_spm.sv $(B0_DESIGNS) &: $(B0_SOURCE_DIR)/sources.stamp scripts/b0_design
 	@echo "B0 sources in $(B0_SOURCE_DIR)"
@@ -32,7 +30,6 @@ $(B0_SOURCE_DIR)/rtl/khulna_spm.sv $(B0_DESIGNS) &: $(B0_SOURCE_DIR)/sources.sta
 	@$(foreach patch,$(B0_PATCHES),patch -s -p1 -d $(B0_SOURCE_DIR) < $(patch) &&) true
 	@mkdir -p $(B0_SOURCE_DIR)/designs
 	@$(foreach level,spm_partition khulna_spm,scripts/b0_design --source-dir $(B0_SOURCE_DIR) \
-	  $(foreach run,$(B0_SKIPPED_RUNS),--skip-run $(run)) \
 	  designs/$(level).json > $(B0_SOURCE_DIR)/designs/$(level).json &&) true
 
 b0_sources: $(B0_SOURCE_DIR)/rtl/khulna_spm.sv
@@ -117,8 +114,8 @@ B0_RUN_FILES := $(B0_TOP_RTL) $(B0_SOURCE_DIR)/tb/spm_ref_model.sv $(B0_SOURCE_D
 A0_RUN_FILES := $(B0_TOP_RTL) $(B0_SOURCE_DIR)/tb/spm_ref_model.sv $(B0_SOURCE_DIR)/tb/tb_khulna_spm.sv $(B0_MODELS)
 B0_ON_A0_FILES := $(call json_files,designs/khulna_spm.json) tb/spm_ref_model.sv \
   $(B0_SOURCE_DIR)/tb/tb_b0_khulna_spm.sv $(B0_MODELS)
-B0_A0_RUNS := $(patsubst +test=%,%,$(filter-out $(B0_SKIPPED_RUNS),\
-  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/khulna_spm.json)))
+B0_A0_RUNS := $(patsubst +test=%,%,\
+  $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/khulna_spm.json))
 
 # bench_run(folder, top, files, run, expected): a run passes on its last line BENCH PASS with no
 # error printed; expected is pass or fail
