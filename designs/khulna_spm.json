@@ -74,7 +74,8 @@
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases"
+      "+test=merge_cases",
+      "+test=age_chain"
     ]
   },
   "spec": "doc/spec.rst",

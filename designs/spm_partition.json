@@ -57,7 +57,8 @@
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases"
+      "+test=merge_cases",
+      "+test=age_chain"
     ],
     "instance": "dut.u_part0"
   },

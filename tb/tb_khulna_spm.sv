@@ -1792,6 +1792,80 @@ module tb_khulna_spm;
     settle_all("window, held writes");
   endtask
 
+  // Token age. Partition 1 queues a chain of pending stores, each behind three writes of partition 0
+  // to its own bank, which loads keep waiting, so that the stores retire one after the other and
+  // the oldest stays known while partitions 0, 2 and 3 stamp fillers. A store of partition 0 to
+  // bank 14, aimed at exactly 1,024 tokens after the last link, meets that link's store as the
+  // known pending head of partition 1. Tokens follow the count of accepted stores here, because every store is stamped in
+  // the order of issue, so the aim needs no look inside the fabric.
+  task automatic test_age_chain();
+    int links;
+    int aim;
+    int bank[14];
+    int base;
+    int remaining;
+    longint t;
+    logic [11:0] target;
+
+    links = 14;
+    aim = 13;
+    write_subscribers(8'h10, 4'b0011);
+    write_subscribers(8'h20, 4'b0010);
+    write_subscribers(8'h40, 4'b0010);
+    for (int p = 0; p < PARTS; p++)
+      write_subscribers(8'h30 + p, 4'b1 << p);
+    for (int i = 0; i < links; i++)
+      bank[i] = i;
+    wait_quiet();
+    base = stores_seen;
+
+    // chain links
+    t = cycle + 4;
+    for (int i = 0; i < links; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        store(0, word_at(8'h10, bank[i]), 8'hff, random_word(), t);
+        t += 1;
+      end
+      t += 3;
+      store(4, word_at(8'h20, bank[i]), 8'hff, random_word(), t);
+      for (int n = 0; n < 40; n++)
+        load(5 + i % 3, word_at(8'h40, bank[i]), t + (i == 0 ? 2 : 12));
+      t += 4;
+    end
+    store(4, word_at(8'h10, 14), 8'hff, random_word(), t);
+    while (!core_idle(0) || !core_idle(4))
+      @(posedge clk);
+    wait_cycles(10);
+
+    // fillers to pages of their own
+    target = 12'(base + 4 * aim + 3 + 1024);
+    info($sformatf("entry %0d has token %0d, aimed write at %0d", aim, 12'(base + 4 * aim + 3), target));
+    while (12'(target - stores_seen) > 12'd30 && 12'(target - stores_seen) < 12'd2048) begin
+      foreach (waiting[i]) begin
+        if ((i == 1 || i == 2 || i == 8 || i == 9 || i == 12 || i == 13) && waiting[i].size() < 3)
+          store(i, word_at(8'h30 + i / 4, i % 4 + 4 * (waiting[i].size() % 2)), 8'hff, random_word());
+      end
+      @(posedge clk);
+    end
+    foreach (waiting[i])
+      if (i == 1 || i == 2 || i == 8 || i == 9 || i == 12 || i == 13)
+        waiting[i].delete();
+    wait_cycles(10);
+
+    // The last fillers go out from three partitions at once, and then the aimed write, so that
+    // every filler is stamped ahead of it.
+    remaining = int'(12'(target - stores_seen));
+    for (int k = 0; k < remaining; k++)
+      case (k % 3)
+        0: store(1, word_at(8'h30, 4 + k % 2), 8'hff, random_word());
+        1: store(8, word_at(8'h32, k % 2), 8'hff, random_word());
+        default: store(12, word_at(8'h33, k % 2), 8'hff, random_word());
+      endcase
+    store(1, word_at(8'h10, 14), 8'hff, random_word());
+    wait_quiet();
+    settle_all("age chain");
+  endtask
+
   // message model counterexamples replayed at the ports
   task automatic test_message_cases();
     logic [31:0] status;
@@ -2112,6 +2186,7 @@ module tb_khulna_spm;
       "window": test_window();
       "message_cases": test_message_cases();
       "merge_cases": test_merge_cases();
+      "age_chain": test_age_chain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
