@@ -401,9 +401,18 @@ register, input buffer, distribution register and bank queue). Each of them
 waits at most 17 cycles at the head of its queue and takes at most two bank
 cycles, so the write is applied within about 12 x 19 = 228 cycles. In that
 time the sequencer stamps at most four tokens a cycle, which keeps a live token
-within about 64 + 4 x 228 = 976 of the next token. A pending entry retires
-within a few cycles of the writes older than it, so it adds little to that
-bound. This bound is not model-checked at full size.
+within about 64 + 4 x 228 = 976 of the next token. This bound is not
+model-checked at full size.
+
+The bound leaves out the pending table, and it does not hold there. Pending
+entries retire in store order, and each can wait for forwarded writes that in
+turn wait under rule 2 for the entry before it. The bench's ``age_chain`` run
+builds such a chain of 14 stores in partition 1, with loads holding the
+forwarded writes at their banks, and its known pending head was passed by
+1,025 tokens before it retired. A longer chain in a scratch run of the
+simulator reached 1,229 tokens, and a chain through all 16 entries is estimated
+at about 1,700. The largest age has not been derived. Ordering stays correct
+while it is under 2,048, and that margin rests on this estimate alone.
 
 Pending table
 ~~~~~~~~~~~~~
@@ -954,10 +963,19 @@ The tree builder gives leaves of their own to spare flip-flops that stand apart
 from the logic. Each is then moved to the leaf of the nearest working register
 on its clock, and buffers left without load are removed. At the top a spare
 group takes a flip-flop only where a working register lies within 30 um of it at
-placement, so that the leaf it is moved to stays near. Hung on working leaves 35
-to 90 um away, 15 spare flip-flops of the top had a clock slew of 67.8 ps
-against the limit of 60 ps at TT in sign-off's clocks check of the build of
-commit 3e9b389.
+placement, so that the leaf it is moved to stays near.
+
+The top's SRAMs (the subscriber SRAM replicas) leave the tree builder, which would
+clock them apart from the registers, and join the register tree once it
+stands. Each SRAM clock pin (25 fF) has a BUFx8 of its own beside it, whose
+input is hung on the register leaf near it that brings the SRAM nearest the mean
+register arrival. Hung on a leaf directly, the pin and its 20 um of wire gave
+that leaf up to 132 ps of slew at SS, and the clocks check failed on 15 pins of
+two such leaves (75.0 ps against 60 ps at TT, on the build of commit 08029b6).
+With the buffers the worst clock pin of the top has 33.1 ps at TT and 47.4 ps
+at SS with extracted wires (build of commit 6e735e5). Subscriber SRAM replicas 2
+and 3 then take the clock up to 69 ps after the mean at SS, and their read
+paths keep 23 ps of setup slack.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 insertion delay does not eat into them. The port registers of each level must
@@ -965,8 +983,7 @@ reach the clock within 40.7 ps (5% of the period) of that mean. Sign-off's
 clocks check passed at the partition in its whole runs, the latest on the
 build of commit b541f99. At the top the flow placed the port registers within
 10.2 ps of the mean on the build of commit dac0b45. On the build of commit
-08029b6 the top's clocks check passed its skew items and failed on the clock
-slew of 15 spare flip-flops.
+08029b6 the top's clocks check passed its skew items and failed on clock slew.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1393,9 +1410,12 @@ while partitions 2 and 3 stamp stores to pages of their own, and the window
 reaches 64. Under change a, a queue that fills up drains at once, so traffic
 that only fills one queue no longer reaches the stall.
 
-Every run of this bench fails on A0's RTL. A0's bench passes on the B0 RTL but
-for ``message_cases`` and ``merge_cases``, which check that their traffic
-filled a destination FIFO, and change a keeps those FIFOs from filling. The
+Every run of this bench fails on A0's RTL. A0's bench runs on the B0 RTL too,
+all twelve runs, with three checks turned into notes by B0's patches, because
+change a keeps their traffic from reaching the case: in ``message_cases`` and
+``merge_cases`` a destination FIFO need not fill, and in ``window`` the loads
+leave bank x once its queue is full, so the window stays below 64 (59 in the
+run on the B0 RTL). Status bit 24 is no longer a spare bit there. The
 equivalence proof of each B0 layout against its patched RTL closes the changes,
 and the same proof against A0's RTL finds the difference.
 

@@ -242,3 +242,157 @@ partition alone cannot close. At the top the induction also starts from states t
 never reaches, with colliding or unordered tokens. A proof would need the fabric's token rules
 (unique live tokens, returns in store order, the two-cycle lead of the token return) as invariants
 proved over the whole top, which was not attempted.
+
+Reachability of the five survivors' conditions
+----------------------------------------------
+
+The mutant netlists that sign-off draws for the two levels (``signoff run signoff/khulna_spm.toml
+--only mutants --out build/mutant_reach/signoff_top``, and the same for ``spm_partition``, each
+stopped once its netlist was written) locate the five changed cells exactly. Two of them differ from
+the table above. Top 90 changes only the known flag of the second head candidate, because the
+token select reads the returned flag through a select tree of its own, which is unchanged.
+Partition 9 sets bit 8 in the token of the third head candidate, which the head takes when two
+entries retire.
+
+Each condition below is the case in which the changed cell makes a register or a bank's wait take
+another value:
+
+=============  ========================================  =============================================
+survivor       changed cell                              condition
+=============  ========================================  =============================================
+top 3          ``u_part1.g_bank[14]``, bit 10 of the     the head is valid, the pending head is known,
+               distance stuck at 0 in the nonzero test   and head token minus pending token is 1,024
+               of the wait
+top 26         ``u_part3.g_bank[4]``, nonzero test of    the head is valid, the pending head is known,
+               the wait stuck at 1                       and the two tokens are equal
+partition 3    ``u_part0.g_bank[3]``, as top 26          as top 26
+top 90         ``u_part3.u_pending``, bit 3 of           one entry retires alone, a token return is
+               ``second`` inverted where the known flag  recorded for ``second`` or ``second ^ 8``, and
+               of the second candidate reads             ``second`` has no token. In the next cycle a
+               ``returned``                              valid head of a bank is newer than the pending
+                                                         head token
+partition 9    ``u_part0.u_pending``, bit 8 of the       two entries retire, the third learns its
+               returned token stuck at 1 in the third    token, and bit 8 of that token is 0. In the
+               candidate                                 next cycle a valid head lies 1 to 256 tokens
+                                                         after the pending token, or 2,048 to 2,303
+=============  ========================================  =============================================
+
+The conditions are the ``condition`` outputs of ``tests/mutants/reach_top3.sv`` and its siblings.
+From a common start, the mutant and the design as written take the same states up to the first
+cycle in which the condition holds. While the states are equal, the changed cell's output differs
+only in the case named, and it reaches a register only through the wait of its bank, which counts
+only while the head is valid, or through the head's known flag or token, which feed only the
+waits and are loaded again in every cycle from candidates that do not read them. If the condition
+never holds from reset, the mutant therefore equals the design at every port in every cycle.
+
+``make mutant_reach MUTANT=top26`` runs ``scripts/mutant_reach``, which builds the whole top in
+Yosys and checks that the condition never holds after a reset. The bank and subscriber macros keep
+only their pins, with free read data. The ring's hold into the lookups is a free input, because
+``ring_clk`` is asynchronous to ``clk``. Every register starts free, the fabric reset is held for
+the first eight cycles and is free after them, and all other inputs are free. ``REACH_ENGINE=pdr``
+(the default) asks ABC's ``pdr`` for a proof, and ``REACH_ENGINE=bmc:32`` searches the first 32
+cycles with ``bmc3``. The target passes only on a proof by ``pdr``, and a search that finds nothing
+still fails, with exit code 3. ``REACH_OUTPUT=occurs`` checks a condition that the fabric does
+produce instead, a distance of 1 for the bank survivors and the local event alone for top 90 and
+partition 9, and the target must then fail.
+
+Top 3 does occur, and a bench case catches it. The pending table retires in store order, and a
+pending store waits for the older forwarded writes at the head of its bank. A chain of pending
+stores of partition 1 in banks 0 to 13 was built, each behind three forwarded writes from partition
+0 that are newer than the store before it. These writes wait by rule 2 (Rules) until that store
+retires, and three cores then load their bank in every cycle, so that each is held for the
+hold-off. Each link took about 37 cycles, while partitions 0, 2 and 3 stamped three stores a cycle
+to pages of their own. A store from partition 0 to bank 14, stamped exactly 1,024 tokens after the
+fourteenth pending store, then waited at the head of bank 14 for the pending stores older than it,
+the last of which writes the same word. The mutant lets it go ahead while the fourteenth is the
+pending head, so that the later pending store masks all its bytes. The case ran in a scratch copy
+of the testbench under ``build/mutant_reach/chain/``, with the mutant applied by a parameter to
+bank 14 of ``u_part1`` alone, in Verilator. Its aim counts accepted stores, so the same case works
+without looking inside the design. On the design as written it passes::
+
+    INFO 1774.9 ns cycle 2180: partition 1 bank 14: forwarded head 1079, known pending head 55, distance 1024
+    INFO 1799.3 ns cycle 2210: largest known pending head age 1025, cycles at distance 1024: 22
+    BENCH PASS
+
+and on the mutant the forwarded write is dropped at partition 1::
+
+    ERROR 2037.8 ns cycle 2503: age chain: word 0x10e byte 0 differs between subscribers 0 (eb) and 1 (30)
+    BENCH FAIL
+
+The case is now the bench's thirteenth run, ``age_chain``, without the monitors of the scratch copy.
+In the simulator (``make LEVEL=khulna_spm bench_sim BENCH_TEST=age_chain``) it passes on the RTL
+as written, and on a copy with the mutant in bank 14 of ``u_part1`` alone it fails::
+
+    ERROR 2037.8 ns cycle 2503: age chain: word 0x10e byte 0 differs between subscribers 0 (59) and 1 (dd)
+    BENCH FAIL
+
+The case also shows that the bound in the specification (Bounds on token age) is too low. A known
+pending head reached 1,025 tokens above, and 1,229 with fifteen links, against the 976 given
+there, because the waits of the chained entries add up in series. Each link adds about 110
+tokens, so the sixteen entries of the pending table allow about 1,700 tokens with three stores a
+cycle. That figure is an estimate from this construction, not a bound, and it leaves little margin
+below the 2,047 that serial comparison needs. The specification's bound has to be derived again.
+
+The four other survivors were not reached. Top 26 and partition 3 need a forwarded write and a
+known pending store with the same token, which takes 4,096 tokens, or a pending store more than
+2,047 tokens old, which stops it retiring until the count wraps. Top 90 needs a forwarded head more
+than 2,048 tokens older than a token just returned, since a write stamped in or after the cycle of
+that token reaches a head two cycles after the return at the earliest (Store and load pipeline).
+Partition 9 needs a forwarded head 1,793 to 2,048 tokens older than a token just returned, which is
+the nearest to the estimate above.
+
+The runs below ran on the RTL of commit 9fba806, one thread each. The first runs cut the ring's
+hold with Yosys's ``expose``, which left the readers of other names of the same net connected, so
+they were repeated with cut points, and the table gives the repeated runs. Depth counts the frames
+that ``pdr`` opened or ``bmc3`` cleared, and for the bench case the cycle of the first hit. A
+search counts cycles from the start, the first eight of them in reset, and the searches of the
+conditions stopped at their limit in the frame after the last one cleared. The build of the bench
+took another five minutes. The condition of top 3 was not given to ``pdr``, since it first occurs
+about 1,900 cycles after the reset, far beyond what either engine reaches. ABC's ``dprove`` ran by
+hand, with its own time limits, on the AIG that the ``pdr`` run of the return order wrote.
+
+============  ===============================  ===========  ======  ========  ======================
+survivor      property                         engine       depth   time      verdict
+============  ===============================  ===========  ======  ========  ======================
+top 3         condition                        bench case   2,180   1 s       occurs, mutant caught
+top 26        condition                        ``pdr``      15      30 min    time-out, undecided
+top 26        condition                        ``bmc3``     31      25 min    none in 31 cycles
+partition 3   condition                        ``pdr``      15      30 min    time-out, undecided
+partition 3   condition                        ``bmc3``     31      25 min    none in 31 cycles
+top 90        condition                        ``pdr``      15      30 min    time-out, undecided
+top 90        condition                        ``bmc3``     30      25 min    none in 30 cycles
+top 90        no return to ``second ^ 8``      ``pdr``      25      50 min    time-out, undecided
+              while ``second`` has no token
+top 90        the same                         ``dprove``   25      84 s      undecided, own limits
+partition 9   condition                        ``pdr``      16      30 min    time-out, undecided
+partition 9   condition                        ``bmc3``     30      25 min    none in 30 cycles
+none          the sequencer stamps only a      ``pdr``      0       84 s      proved
+              valid lookup head
+none          only a live entry with its       ``pdr``      0       82 s      proved
+              token passes
+each of five  ``occurs``                       ``bmc3``     24-27   2-8 min   counterexample, as it
+                                                                              must
+top 90        ``occurs`` of the return order   ``bmc3``     23      14 s      counterexample, as it
+                                                                              must
+============  ===============================  ===========  ======  ========  ======================
+
+The whole top gives ``pdr`` about 17,600 latches and 289,000 AND gates. The invariant that would
+exclude the conditions is a bound on token age, which counts cycles across the chain of pending
+stores, the hold-off counters and the stamp rate, and ``pdr`` found none in 30 minutes.
+
+Half of the top 90 condition needs a token return to ``second ^ 8`` while ``second`` has no token,
+which returns in store order exclude without any token value. The other half, a return to
+``second`` itself, rests on the two-cycle lead of the token return and on the token age. The return
+order (``MUTANT=top90_order``) is checked on the top with the pending table's pass decision, the
+banks' grants to the cores and the sequencer's stamps cut to free inputs, which leaves 282 latches.
+Two of the cuts are constrained, and each constraint is proved on the whole top as written: a stamp
+only of a valid lookup head (``MUTANT=sequencer_stamp``) and a pass only of a live entry with its
+token (``MUTANT=pending_passed``). The order itself needs an invariant that ties every tag in the
+up-link queue, the lookup buffers and the return registers to the order of the pending table, and
+neither engine found it. No proof on reduced parameters was tried, because every condition turns on
+token distances near the full width.
+
+Proved are only the two constraints above. None of the five survivors is proved equal. Top 3 is
+caught by the bench's ``age_chain`` run. Top 26, partition 3, top 90 and
+partition 9 stay survivors, argued and not proved, and their arguments now rest on a bound on
+token age that is still to be derived, because the one in the specification does not hold.
