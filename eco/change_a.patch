@@ -1,4 +1,3 @@
-diff -ruN a/rtl/spm_bank.sv b/rtl/spm_bank.sv
 --- a/rtl/spm_bank.sv
 +++ b/rtl/spm_bank.sv
 @@ -181,12 +181,13 @@
@@ -16,10 +15,9 @@ diff -ruN a/rtl/spm_bank.sv b/rtl/spm_bank.sv
        rmw_q <= rmw_next;
      end
    end
-diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
---- a/tb/tb_b0_khulna_spm.sv
+--- /dev/null
 +++ b/tb/tb_b0_khulna_spm.sv
-@@ -0,0 +1,522 @@
+@@ -0,0 +1,557 @@
 +`timescale 1ns/1ps
 +
 +module tb_b0_khulna_spm;
@@ -29,6 +27,8 @@ diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
 +  localparam int RING_TIMEOUT = 600;
 +  localparam longint REQUEST_TIMEOUT = 4000;
 +  localparam int FORWARD_CYCLES = 10;
++  localparam int HELD_PARTIALS = 2;
++  localparam int HELD_OLDER_AT = 8;
 +  localparam int STALL_BIT = 24;
 +
 +  // ports
@@ -503,6 +503,39 @@ diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
 +    if (max_level < 3)
 +      fail("the forwarded queue never held three writes");
 +    settle_all("queue bursts");
++    held_path();
++  endtask
++
++  // pending store behind a held down-link path
++  // Partitions 1 and 2 send partial stores to bank 2 of partition 0, which applies one every two
++  // cycles, so its queue fills and the input buffer keeps the writes behind it. A full store of
++  // partition 1 to bank 3 then waits in that buffer, and a store of core 0 to the same word,
++  // stamped after it, must stay pending until the older write has been masked. Retired early,
++  // it lets the older write overwrite partition 0's copy alone.
++  task automatic held_path();
++    int word;
++    longint start;
++    program_pages(96, 4, 4'b0011);
++    program_pages(100, 4, 4'b0101);
++    word = word_at(96, 3);
++    store(4, word, 8'hff, random_word());
++    store(0, word, 8'hff, random_word());
++    settle_all("held path setup");
++
++    start = cycle + 8;
++    for (int k = 0; k < HELD_PARTIALS; k++)
++      for (int c = 0; c < 4; c++) begin
++        if (c != 0)
++          store(4 + c, word_at(96 + k, 2), 8'h0f, random_word(), start);
++        store(8 + c, word_at(100 + k, 2), 8'hf0, random_word(), start);
++      end
++    store(4, word, 8'hff, random_word(), start + HELD_OLDER_AT);
++    wait_until(start + HELD_OLDER_AT);
++    while (waiting[4].size() != 0 || presented[4])
++      @(posedge clk);
++    wait_cycles(2);
++    store(0, word, 8'hff, random_word());
++    settle_all("held path");
 +  endtask
 +
 +  task automatic program_pages(int first, int count, logic [3:0] mask);
@@ -555,7 +588,7 @@ diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
      stop_traffic();
      settle_all("window, held writes");
    endtask
-@@ -1855,11 +1856,13 @@
+@@ -1929,11 +1930,13 @@
      for (int bank = 1; bank < 5; bank++)
        store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
      wait_cycles(50);
@@ -571,7 +604,7 @@ diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
      stop_traffic();
      settle_all("subscriber added behind a waiting store");
  
-@@ -1944,7 +1947,7 @@
+@@ -2018,7 +2021,7 @@
      wait_cycles(200);
      read_status(status);
      if (!status[16])

@@ -1,4 +1,3 @@
-diff -ruN a/rtl/khulna_spm.sv b/rtl/khulna_spm.sv
 --- a/rtl/khulna_spm.sv
 +++ b/rtl/khulna_spm.sv
 @@ -251,6 +251,7 @@
@@ -47,7 +46,6 @@ diff -ruN a/rtl/khulna_spm.sv b/rtl/khulna_spm.sv
      .capture          (status_capture)
    );
  
-diff -ruN a/rtl/spm_ring.sv b/rtl/spm_ring.sv
 --- a/rtl/spm_ring.sv
 +++ b/rtl/spm_ring.sv
 @@ -23,6 +23,7 @@
@@ -95,7 +93,6 @@ diff -ruN a/rtl/spm_ring.sv b/rtl/spm_ring.sv
    assign ring_out_valid = frame_valid[STATIONS-1];
    assign ring_out_data = frame[STATIONS-1];
  
-diff -ruN a/rtl/spm_sequencer.sv b/rtl/spm_sequencer.sv
 --- a/rtl/spm_sequencer.sv
 +++ b/rtl/spm_sequencer.sv
 @@ -19,7 +19,8 @@
@@ -118,7 +115,6 @@ diff -ruN a/rtl/spm_sequencer.sv b/rtl/spm_sequencer.sv
    // window occupancy for the status register
    logic [PARTS-1:0][SPAN_W-1:0] span_q;
    logic [SPAN_W-1:0]            occupancy_next;
-diff -ruN a/rtl/spm_status.sv b/rtl/spm_status.sv
 --- a/rtl/spm_status.sv
 +++ b/rtl/spm_status.sv
 @@ -8,27 +8,34 @@
@@ -164,11 +160,23 @@ diff -ruN a/rtl/spm_status.sv b/rtl/spm_status.sv
    end
  
    // read capture
-diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
 --- a/tb/tb_b0_khulna_spm.sv
 +++ b/tb/tb_b0_khulna_spm.sv
-@@ -483,6 +483,201 @@
-     settle_all("queue bursts");
+@@ -10,6 +10,12 @@
+   localparam int HELD_PARTIALS = 2;
+   localparam int HELD_OLDER_AT = 8;
+   localparam int STALL_BIT = 24;
++  localparam int ONE_SOURCE_CYCLES = 240;
++  localparam int ONE_SOURCE_LOCAL = 15;
++  localparam int ONE_SOURCE_REMOTE = 60;
++  localparam int ONE_SOURCE_EARLY = 60;
++  localparam int ONE_SOURCE_LATE = 100;
++  localparam int ONE_SOURCE_LATE_COUNT = 20;
+ 
+   // ports
+   logic clk = 0;
+@@ -518,6 +524,239 @@
+     settle_all("held path");
    endtask
  
 +  // window stall
@@ -266,6 +274,44 @@ diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
 +    stop_traffic();
 +    settle_all("second stall");
 +    race_read_clear(0, 1);
++
++    stall_one_source();
++  endtask
++
++  // stall with one lookup waiting
++  // A short burst of the stall traffic from partition 1 and a few stores of core 0 leave writes
++  // held at partition 0 once all of them are stamped. Partition 2 stores to its own pages in every
++  // cycle, and partition 3 in two short bursts that end before the window is full, so that
++  // partition 2's stamps fill the window and only lookup 2 holds a head while it is full. The
++  // counts are tuned to the cycle: in the run, 13 cycles have lookup 2's head alone waiting on the
++  // full window and none has another head waiting, which the ports do not show.
++  task automatic stall_one_source();
++    logic [31:0] status;
++    longint start;
++    ring_write(1, 0, 32'b1 << STALL_BIT);
++    read_status(status, 1);
++    if (status[STALL_BIT])
++      fail($sformatf("status %08x: bit 24 not cleared before the one-source stall", status));
++
++    start = cycle + 8;
++    for (int t = 0; t < ONE_SOURCE_CYCLES; t++) begin
++      for (int c = 1; c < 4; c++)
++        load(c, word_at(16 + (t + c) % 8, 1));
++      if (t < ONE_SOURCE_REMOTE)
++        store(4, word_at(t % 4, t % 4 == 0 ? 1 : 0), 8'hff, random_word());
++      if (t < ONE_SOURCE_LOCAL)
++        store(0, word_at(16 + t % 8, 1), 8'hff, random_word());
++      if (t < ONE_SOURCE_EARLY || (t >= ONE_SOURCE_LATE && t < ONE_SOURCE_LATE + ONE_SOURCE_LATE_COUNT))
++        store(12 + t % 4, word_at(40 + t % 8, 2 + t % (NUM_BANKS - 2)), 8'hff, random_word(), start + t);
++      for (int c = 0; c < 4; c++)
++        store(8 + c, word_at(32 + (t + c) % 8, 2 + (4 * t + c) % (NUM_BANKS - 2)), 8'hff, random_word());
++    end
++    wait_quiet();
++    read_status(status, 1);
++    info($sformatf("one-source stall: status %08x", status));
++    if (!status[STALL_BIT])
++      fail($sformatf("status %08x: no stall reported with lookup 2 alone waiting", status));
++    settle_all("one-source stall");
 +  endtask
 +
 +  // resets
@@ -369,7 +415,7 @@ diff -ruN a/tb/tb_b0_khulna_spm.sv b/tb/tb_b0_khulna_spm.sv
    task automatic program_pages(int first, int count, logic [3:0] mask);
      for (int p = first; p < first + count; p++)
        write_subscribers(p, mask);
-@@ -508,6 +703,8 @@
+@@ -543,6 +782,8 @@
      info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
      case (test_name)
        "queue": test_queue();

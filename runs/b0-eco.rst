@@ -73,7 +73,10 @@ and ``make b0_bench`` judges them.
 A0's ``message_cases`` and ``merge_cases`` fail on the B0 RTL with ``status 00000000:
 destination FIFO 1 never reported full`` and ``status 00000001: destination FIFO 0 never reported
 full``. Their traffic relies on the hold-off to back a FIFO up, which the queue rule now drains
-first, so B0's design description leaves them out. Not run: a whole sign-off of either level,
+first, so B0's design description left them out. Without them B0's partition caught only 23 of 30
+mutants in its first whole sign-off, and since commit 9fba806 the patches turn those checks, and
+the window run's check that the window read full, into notes, so that A0's whole bench runs on
+the B0 RTL (runs/signoff-fifth.rst). Not run: a whole sign-off of either level,
 timing in sign-off's tools, DRC and LVS of the B0 GDS, gate-level simulation of B0 (the four-state
 bench runs from X show the ring's valid as X on A0's netlists as well).
 
@@ -104,3 +107,59 @@ XOR, one spare cell moved one site          223 differences     -
 Change a's gate takes 41 ps of the worst core-accept register's 59.5 ps, because the spare stands
 a few microns from the register and the register's input is rerouted. The whole sign-off of B0
 has not been run on this A0.
+
+Cases for the top's two open survivors
+--------------------------------------
+
+Sign-off's mutant check on the B0 top left two survivors that no argument covered. Survivor 6
+drops lookup 2's head from the stall term (``window_stall``) of change b. Survivor 0 drops the
+down-link path term from partition 0's retire rule, so that a pending store can retire while an
+older forwarded write is still between the down-link input register and its bank. The bench as it
+was printed BENCH PASS in every run on both mutants. A phase now ends the B0 run of each change and
+kills its survivor.
+
+Survivor 0 shows at the ports. In the last phase of ``queue``, partitions 1 and 2 send partial
+stores to bank 2 of partition 0, which applies one every two cycles, so its queue fills and the
+input buffer holds the writes behind it. A full store of partition 1 to bank 3 waits in that
+buffer, and core 0 of partition 0 stores to the same word a few cycles after that store was taken,
+so that its token is the newer. Under rule 1 of the specification (Ordering, Rules) the local entry
+stays until the older write has reached bank 3 and been masked. On the mutant the entry retires
+once the watermark has passed it, the older write then overwrites partition 0's copy alone, and
+the copies differ when the bench reads them back.
+
+Survivor 6 needs the window full while lookup 2 alone holds a head, with the flag cleared first.
+The last phase of ``stall`` clears the flag and reads it clear. A short burst of the stall traffic
+from partition 1 and a few stores of core 0 then leave writes held at partition 0, partition 3
+stores in two short bursts that end before the window is full, and partition 2 stores to its own
+pages in every cycle, so that its stamps fill the window. The counts are tuned to the cycle, which
+the ports cannot confirm. A probe of the sequencer in a copy of the bench, outside the patch,
+found 13 cycles with the window full and lookup 2's head alone, and none with another head, for
+seeds 1 to 3, and with seed 1 also for the neighbouring counts (partition 3's late burst 5 cycles
+earlier or later, 15 or 20 stores of core 0).
+
+Each mutation was made by hand in a copy of the patched RTL, survivor 6 in the sequencer's stall
+term and survivor 0 in renamed copies of the pending table and the partition that only partition 0
+uses, so that the other partitions keep the real logic. Each run was made in the simulator with the
+options of ``make b0_bench``::
+
+    survivor 0, queue: ERROR 5615.4 ns cycle 6898: held path: word 0x603 byte 0 differs between subscribers 0 (7f) and 1 (f3)
+    survivor 6, stall: ERROR 10633.3 ns cycle 13063: status 00010000: no stall reported with lookup 2 alone waiting
+
+Seeds 2 and 3 give the same lines, with other bytes for survivor 0. On survivor 0,
+``stall_resets`` fails with either bench, because the simulator reports the RTL's own assertion
+``retire_after_older_writes`` in partition 0, while the bench prints BENCH PASS. Sign-off
+simulates the mutated netlist, which keeps no assertion, so the mutant survived there.
+
+==============  ==========  ==========  ==================  ==================
+run             cycles      B0 RTL      survivor 0          survivor 6
+==============  ==========  ==========  ==================  ==================
+queue, before   4,883       pass        pass                pass
+queue, now      6,908       pass        fail (held path)    pass
+stall, before   11,500      pass        pass                pass
+stall, now      13,327      pass        pass                fail (one source)
+stall_resets    11,537      pass        fail (assertion)    pass
+==============  ==========  ==========  ==================  ==================
+
+With the new patches ``make b0_bench`` passes the three B0 runs and A0's 13 runs on the B0 RTL,
+and ``make b0_bench_a0`` fails each B0 run on A0's RTL, as it must. Sign-off's mutant check has
+not been run again with the new phases.
