@@ -20,9 +20,10 @@ the project's own checks, and leaves sign-off's layout checks to
 commit b541f99, passed every check except two items of bookkeeping. One was a
 listed miss that no longer failed, and the other the record of figures, which
 changed with the outline; a later whole run of the same layout passed. The top's
-checks passed in parts on its current build but clocks, which fails on the
-clock slew of 15 spare flip-flops (75.0 ps at TT against 60 ps), and the
-port-buffer item, which stays a tool row.
+whole sign-off on the build of commit 6e735e5, and that of its B0, passed every
+check but the port-buffer item, which stays a tool row. The clock slew that had
+failed the clocks check (75.0 ps at TT against 60 ps) came from the SRAM clock
+pins on register leaves, which now have buffers of their own.
 
 First review
 ------------
@@ -151,14 +152,10 @@ First review
      - Sign-off's clocks check passed at the partition in its whole runs,
        the latest on the build of commit b541f99. At the top the timing audit
        with patience 10 ended in 91 minutes on the build of commit 3e9b389
-       and passed sdc, constrained and exceptions. Its clocks check failed on
-       the clock slew of 15 spare flip-flops (67.8 ps against 60 ps at TT),
-       and spare groups now take a flip-flop only within 30 um of a working
-       register. The
-       flow placed the top's port registers within 10.2 ps of the mean on the
-       build of commit dac0b45 (Flat timing, the core inputs and the top's
-       clock balance). The top's clocks check on the current build is being
-       run.
+       and passed sdc, constrained and exceptions. On the build of commit
+       6e735e5 the top's clocks check passed in its whole run, with the port
+       registers within 14.3 ps of the mean and a clock-pin slew of 31.7 ps
+       at TT.
 
 Two budgets close with little margin and stay as risks for the designers: the
 bank merge and token stamping after the subscriber read. Both are checked in

@@ -1410,6 +1410,12 @@ while partitions 2 and 3 stamp stores to pages of their own, and the window
 reaches 64. Under change a, a queue that fills up drains at once, so traffic
 that only fills one queue no longer reaches the stall.
 
+The queue run ends with a forwarded write held in partition 0's input buffer
+behind a full bank queue while a newer local store to the same word is
+pending, which the store must not pass (rule 1 of Ordering). The stall run
+ends with the flag cleared and the window filled by partition 2's stamps
+alone, so that the flag must set with lookup 2 the only source waiting.
+
 Every run of this bench fails on A0's RTL. A0's bench runs on the B0 RTL too,
 all twelve runs, with three checks turned into notes by B0's patches, because
 change a keeps their traffic from reaching the case: in ``message_cases`` and

@@ -20,3 +20,37 @@ No draw found a marker beyond the stock rules (37,109 and 36,146 stock markers i
 third). The third draw's layouts placed 73 distinct windows, one window's V1 shapes lying across
 a window line. Each draw takes about 40 minutes on three cores, so the 79 bank-edge windows that
 no draw has taken would need about 20 further draws at this rate. They stay open.
+
+Draws on the build of this session
+----------------------------------
+
+The same layout (the partition's GDS did not change since commit b541f99) was drawn again on a
+build folder made from empty, by its whole run and by ``--only drc --seed N -j 3`` for seeds 2 to
+8. Seeds 2 and 3 counted the same stock markers as before (37,109 and 36,146), so they drew the
+same windows. The windows are now placed by ``scripts/drc_windows.py``, by the middle of their V4
+shapes, which the grid puts in every window, or else of their V1 shapes. Windows over a bank hold
+no V1 shapes, and the earlier count placed a few of them by their neighbours', which is why seeds
+2 and 3 count 28 and 38 here against 30 and 39 above. Every draw passed, with no marker beyond the
+stock rules.
+
+==========================================  ======  =================  =========================
+command                                     result  bank-edge windows  bank-edge windows so far
+==========================================  ======  =================  =========================
+whole run, default seed                     pass    16                 16 of 118
+``--seed 2``                                pass    19                 28 of 118
+``--seed 3``                                pass    16                 38 of 118
+``--seed 4``                                pass    9                  40 of 118
+``--seed 5``                                pass    21                 49 of 118
+``--seed 6``                                pass    16                 52 of 118
+``--seed 7``                                pass    16                 53 of 118
+``--seed 8``                                pass    18                 56 of 118
+==========================================  ======  =================  =========================
+
+Each draw took 15 to 19 minutes on three cores, two or three of them side by side.
+``scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt`` with the draws'
+``drc`` folders wrote the counts, and lists the 62 windows not drawn.
+
+The draws do not take windows evenly. Over the first six, the rows of windows at the middle of the
+die, where the logic lies, were drawn 13 to 16 times each, and the two rows at the die's top and
+bottom edges, which hold the outer edges of the banks, 2 to 4 times. The bank-edge windows left
+are mostly there, so that they would need tens of further draws at this rate. They stay open.

@@ -459,3 +459,23 @@ stage was not reached.
      - 0 errors
      - 34,835 (die)
      - signoff-top-fourth
+   * - top with a buffer on each SRAM clock pin, commit 6e735e5
+     - top
+     - finish, GDS, views
+     - +13.4
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 192,444 (die)
+     - signoff-fifth
+   * - whole sign-off of the partition, the top and both B0s on that build
+     - both
+     - sign-off, whole
+     - +14.1 / +19.6 (sign-off)
+     - 0
+     - +9.5 / +5.7 (FF)
+     - -
+     - 0 errors
+     - 34,835 / 192,444 (die)
+     - signoff-fifth

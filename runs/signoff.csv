@@ -1,18 +1,48 @@
 name,figure,value
 khulna_spm,bench_accesses_per_cycle,4
+khulna_spm,bench_bank_wait_load_cycles,7
+khulna_spm,bench_bank_wait_store_cycles,3
 khulna_spm,bench_cycles,6933
 khulna_spm,bench_forward_latency_cycles,11
 khulna_spm,bench_forwarded_in_per_cycle,1
 khulna_spm,bench_forwarded_out_per_cycle,1
-khulna_spm,cell_area_um2,6818.91
-khulna_spm,core_area_um2,36395.4
-khulna_spm,die_area_um2,171380
-khulna_spm,hold_slack_ns,0.005264
+khulna_spm,bench_window_held,64
+khulna_spm,bench_window_one_bank,54
+khulna_spm,cell_area_um2,6869
+khulna_spm,core_area_um2,41051.2
+khulna_spm,die_area_um2,192444
+khulna_spm,excepted_endpoints,476
+khulna_spm,exceptions,8
+khulna_spm,hold_slack_ns,0.005679
+khulna_spm,max_delays_ns,10.8138
 khulna_spm,period_ns,0.8138
-khulna_spm,power_mw,605.957
-khulna_spm,setup_slack_ns,0.026837
-khulna_spm,synth_cells,29592
-khulna_spm,wire_length_um,581848
+khulna_spm,power_mw,605.712
+khulna_spm,setup_slack_ns,0.019636
+khulna_spm,synth_cells,29405
+khulna_spm,timed_endpoints,46996
+khulna_spm,wire_length_um,597447
+khulna_spm_b0,bench_accesses_per_cycle,4
+khulna_spm_b0,bench_bank_wait_load_cycles,9
+khulna_spm_b0,bench_bank_wait_store_cycles,3
+khulna_spm_b0,bench_cycles,6933
+khulna_spm_b0,bench_forward_latency_cycles,11
+khulna_spm_b0,bench_forwarded_in_per_cycle,1
+khulna_spm_b0,bench_forwarded_out_per_cycle,1
+khulna_spm_b0,bench_window_held,59
+khulna_spm_b0,bench_window_one_bank,3
+khulna_spm_b0,cell_area_um2,6869
+khulna_spm_b0,core_area_um2,41051.2
+khulna_spm_b0,die_area_um2,192444
+khulna_spm_b0,excepted_endpoints,480
+khulna_spm_b0,exceptions,8
+khulna_spm_b0,hold_slack_ns,0.005701
+khulna_spm_b0,max_delays_ns,10.8138
+khulna_spm_b0,period_ns,0.8138
+khulna_spm_b0,power_mw,605.717
+khulna_spm_b0,setup_slack_ns,0.019634
+khulna_spm_b0,synth_cells,29608
+khulna_spm_b0,timed_endpoints,47000
+khulna_spm_b0,wire_length_um,598086
 spm_partition,bench_accesses_per_cycle,4
 spm_partition,bench_bank_wait_load_cycles,7
 spm_partition,bench_bank_wait_store_cycles,3
@@ -34,3 +64,24 @@ spm_partition,setup_slack_ns,0.014137
 spm_partition,synth_cells,53572
 spm_partition,timed_endpoints,47612
 spm_partition,wire_length_um,638354
+spm_partition_b0,bench_accesses_per_cycle,4
+spm_partition_b0,bench_bank_wait_load_cycles,9
+spm_partition_b0,bench_bank_wait_store_cycles,3
+spm_partition_b0,bench_cycles,6933
+spm_partition_b0,bench_forward_latency_cycles,11
+spm_partition_b0,bench_forwarded_in_per_cycle,1
+spm_partition_b0,bench_forwarded_out_per_cycle,1
+spm_partition_b0,bench_window_held,59
+spm_partition_b0,bench_window_one_bank,3
+spm_partition_b0,cell_area_um2,9819.16
+spm_partition_b0,core_area_um2,34116.7
+spm_partition_b0,die_area_um2,34835.2
+spm_partition_b0,excepted_endpoints,0
+spm_partition_b0,exceptions,2
+spm_partition_b0,hold_slack_ns,0.009455
+spm_partition_b0,period_ns,0.8138
+spm_partition_b0,power_mw,139.278
+spm_partition_b0,setup_slack_ns,0.014567
+spm_partition_b0,synth_cells,53440
+spm_partition_b0,timed_endpoints,47612
+spm_partition_b0,wire_length_um,638856

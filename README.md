@@ -20,82 +20,82 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 ## Targets
 
 A0 is the design of this commit as built by `make LEVEL=<level> views gds`: the partition's
-layout is that of its build at commit b541f99 and the top's that of commit 08029b6, which later
-commits leave as they are. Sign-off figures come from the whole runs of `signoff run` on those
-builds (runs/signoff-partition-third.rst, runs/signoff-top-third.rst), and from the runs of a
-fresh build of both on an empty build folder (runs/signoff-top-fourth.rst), flow figures from the
-stage reports, and B0's from `make b0` on them (runs/b0-eco.rst). Figures that rest on the SRAMs'
-typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
+layout is that of its build at commit b541f99 and the top's that of commit 6e735e5, which later
+commits leave as they are. B0 is built from them by `make b0` with the patches and scripts of
+commit 9fba806. Every figure below comes from one build folder made from empty on those commits,
+and the sign-off figures from the whole runs of `signoff run` on it (runs/signoff-fifth.rst),
+flow figures from the stage reports. The bench then gained the `age_chain` run and two B0 phases
+(commits 4234c4b and fc35925), and sign-off's bench, coverage, gate-level and mutant checks ran
+again on it at the partition, the top and B0's top, all passing. Figures that rest on the SRAMs' typical-only timing view, or
+on their own power figures, are estimates. Bold marks a miss.
 
 | target | limit | spm_partition | khulna_spm | from |
 |---|---|---|---|---|
-| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks | **not signed off**: every check passed in parts but clocks, which fails on the clock slew of 15 spare flip-flops (75.0 ps at TT against 60), and electrical's tool row; no whole run has ended (runs/signoff-top-third.rst, runs/signoff-top-fourth.rst) | whole run, parts |
+| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS, 28 checks | **SIGNOFF OPEN**: 28 checks passed, electrical open on its listed tool row alone (port buffers) | whole runs |
+| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS, 29 checks | **SIGNOFF OPEN**: 29 checks passed, electrical open on the same tool row | whole runs |
 | clock `clk` | 813.8 ps | 813.8 ps | 813.8 ps | constraints |
 | setup WNS after placement, SS | no worse than -40 ps | +32.6 ps | +88.6 ps | placement report |
-| setup WNS routed, SS, extracted | 0 ps | +14.1 ps (sign-off), +16.4 ps (flow) | slack check passed, 39 of 39 items (sign-off), +26.0 ps (flow) | sign-off slack, finish report |
-| hold WNS routed, FF, extracted | 0 ps | +9.5 ps (sign-off), +10.1 ps (flow) | slack check passed (sign-off), +7.5 ps (flow) | sign-off slack, finish report |
-| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +27.7 ps at SS, hold +7.5 ps at FF, 0 unconstrained | `make flat_timing` |
+| setup WNS routed, SS, extracted | 0 ps | +14.1 ps (sign-off), +16.4 ps (flow) | +19.6 ps (sign-off), +13.4 ps (flow) | sign-off slack, finish report |
+| hold WNS routed, FF, extracted | 0 ps | +9.5 ps (sign-off), +10.1 ps (flow) | +5.7 ps (sign-off), +7.0 ps (flow) | sign-off slack, finish report |
+| B0 setup / hold, sign-off | 0 ps | +14.6 / +9.5 ps | +19.6 / +5.7 ps | sign-off slack |
+| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +13.4 ps at SS, hold +7.0 ps at FF, 0 unconstrained | `make flat_timing` |
 | core-accept registers, setup at SS | 40 ps (for B0's change a) | +59.5 ps at the worst bank | | finish report `finish_banks.rpt` |
+| clock-pin slew at TT | 60 ps | passed | 31.7 ps | sign-off clocks |
+| port registers from the mean clock arrival | 40.7 ps | 10.0 ps | 14.3 ps | sign-off clocks |
 | router markers | 0 | 0 | 0 | sign-off routing |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows (18 of the 118 at bank edges) | no error, 395 of 1,974 windows (failed only on a pending row read at the run's start, since removed) | sign-off drc |
-| LVS | clean | passed | passed | sign-off lvs |
-| port registers from the mean clock arrival | 40.7 ps | 10.0 ps | 23.9 ps (flow report); sign-off's port-skew items passed, its clocks check failed only on slew | sign-off clocks |
-| static drop, each level | partition 1%, top 2%, sum 3% | 0.25% | 0.72% worst rail (5.0 mV), passed; with the partition 0.97% | sign-off ir |
-| power on the workload, TT | - | 139.3 mW (107.7 mW in the SRAMs' own figures) | check passed; the figure comes with the run's report | sign-off power |
-| SLVT share of cells | 25% | 11.9% | 7.1% | `make check` |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; eight draws took 56 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc |
+| LVS | clean | passed (A0, B0) | passed (A0, B0) | sign-off lvs |
+| static drop, each level | partition 1%, top 2%, sum 3% | 0.25% | 0.72% worst rail (5.0 mV); with the partition 0.97% | sign-off ir |
+| power on the workload, TT | - | 139.3 mW (107.7 mW in the SRAMs' own figures) | 605.7 mW with the four partitions (579.0 mW in blocks and SRAMs) | sign-off power |
+| SLVT share of cells | 25% | 11.9% | 5.4% | `make check` |
 | utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 62.1% | spine only | `make check` |
-| die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,443 um2 (418.3 x 460.1 um) | sign-off goals |
+| die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,444 um2 (418.3 x 460.1 um) | sign-off goals |
 | aspect, tall to wide | partition 1.4, die 1.1 | 1.395 | 1.0999 | `make check` |
 | channels | at most 10 um | - | 4.86 um to the edges, 9.72 um between partitions | `make check` |
-| spare cells | about 3% of cell area, a group in every 30 um square | 3.34%, 57 groups | 3.02%, 66 groups | `make spare_cells` |
+| spare cells | about 3% of cell area, a group in every 30 um square | 3.34%, 57 groups | 2.99%, 66 groups | `make spare_cells` |
 | accesses per partition and cycle | at least 4 | 4.000 | | bench `workload` |
 | forwarded writes out / in per partition and cycle | at least 1 | 1.000 / 1.000 | | bench `workload` |
 | forward latency, worst of full and partial stores | at most 11 cycles | 11 | | bench `latency` |
-| longest bank wait of a load / a store under mixed traffic | at most 19 / 115 cycles | 7 / 3 | | bench `races` |
-| token window filled from the ports | 64 | 64, with a head waiting | | bench `window` |
+| longest bank wait of a load / a store under mixed traffic | at most 19 / 115 cycles | 7 / 3 (B0: 9 / 3) | | bench `races` |
+| token window filled from the ports | 64 | 64, with a head waiting (B0: 59, and 64 in B0's stall run) | | bench `window` |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.6% | sign-off coverage |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 20 | 28 / 19 | sign-off mutants |
+| mutants caught of 30 all / of 20 control | 26 / 14 | 27 / 20 (B0: 27 / 20) | 29 / 19 (B0: 26 / 19) | sign-off mutants, bench of commit fc35925 |
 | scan shift through every chain | all chains | 2 of 2 | 11 of 11 | `make scan_shift` |
 | control outputs known after reset, four states | none unknown | 0 of 1,708 samples | 0 of 9,683 samples | `make reset_sim` |
 | B0: equivalence of the ECO netlist to the patched RTL / to A0's RTL | equal / not equal | equal / not equal | equal / not equal | `make b0` |
 | B0: XOR of the layers below M1 against A0 | 0 differences | 0 on 15 layers (a moved spare: 223) | 0 on 15 layers, partitions included | `make b0` |
-| B0: spare cells used | under 30 gates a change | 16 AND2 | 14 gates, 2 flip-flops | `reports/b0_spares.rpt` |
-| B0: sign-off verdict | SIGNOFF PASS | **not run whole** | **not run whole** | |
+| B0: spare cells used | under 30 gates a change | 16 AND2 | 16 gates, 2 flip-flops | `reports/b0_spares.rpt` |
 
 ## Status
 
-RTL freeze is declared at commit 35b3f49, the last commit that changed `rtl/`. No RTL change was
-needed since: the bench cases for the bank waits and the token window pass on it. Release 1.0 is
-not marked, because the top fails sign-off's clocks check and B0 has not had its whole
-sign-off.
+RTL freeze is declared at commit 35b3f49, the last commit that changed `rtl/`. Release 1.0 is
+not marked: every verdict above comes from the whole runs of this build, but not yet from one
+`make signoff` on a clean checkout, and the top of both revisions stays open on one tool row.
 
 Closed: the specification, interface tables and review table; the two protocol models; the RTL of
-both levels; the self-checking bench, which now also ends a failed run with a non-zero exit code,
-bounds every bank wait under mixed traffic and fills the token window to its stall from the
-ports; the partition's outline from its routed area (62.1%), with the banks clear of the strap
-vias and of each other, the die redrawn round it, and its whole sign-off (SIGNOFF PASS); the top's
-supply model through the partition's pin pieces (runs/top-ir.rst); the top's timing audit, which
-ends in 36 minutes with patience 10 (runs/signoff-top-fourth.rst); the top's static drop; both levels routed, streamed to GDS and written out as
-hand-off views (LEF, Liberty at SS, TT and FF, each corner in a session of its own, netlist, SPEF
-from the ordinary extraction, SDC) by make; flat timing, the scan shift simulation, the
-four-state reset simulation, the spare-cell listing, the floorplan, SLVT and port checks and the
-flow gate at both levels, each seen to fail on its bad inputs (`make bad_inputs`); B0's patches,
-ECO scripts, proofs, XOR and bench runs.
+both levels; the self-checking bench, which ends a failed run with a non-zero exit code, bounds
+every bank wait under mixed traffic and fills the token window to its stall from the ports; the
+partition's outline from its routed area (62.1%) and the die redrawn round it; the top's supply
+through the partition's pin pieces; the top's clock tree, whose SRAM clock pins now have buffers
+of their own, so that the clocks check passes (runs/signoff-fifth.rst); the whole sign-off of the
+partition (SIGNOFF PASS) and of the top (SIGNOFF OPEN on the tool row alone) in both revisions;
+both levels streamed to GDS and written out as hand-off views (LEF, Liberty at SS, TT and FF,
+each corner in a session of its own, netlist, SPEF from the ordinary extraction, SDC) by make;
+flat timing, the scan shift simulation, the four-state reset simulation, the spare-cell listing,
+the floorplan, SLVT and port checks and the flow gate, each seen to fail on its bad inputs (`make
+bad_inputs`); B0's patches, ECO scripts, proofs, XOR and bench runs, with A0's whole bench now
+run on the B0 RTL as well.
 
 Open (signoff/pending lists each sign-off miss):
 
-- The top is not signed off. Its timing audit now ends (36 minutes with patience 10, on an
-  otherwise idle machine) and passes sdc, constrained and exceptions, and its static drop passes
-  (0.72%), but the clocks check fails on the clock slew of 15 spare flip-flops, 75.0 ps at TT
-  against 60 ps, which hang on register leaves that the tree was not sized for
-  (runs/signoff-top-fourth.rst). The other checks passed in the third run on the same layout
-  (runs/signoff-top-third.rst); no whole run of the top has ended.
-- Sign-off's port-buffer item fails at the top on the 2,432 core ports that run across the edge
-  channel, which has no rows, straight to partition pins that the partition buffers inside. It
-  is a tool row, tried again on this build, and `make port_feedthrough` stands in for it.
-- The partition's rule check draws 74 of its 368 windows a run. Three draws, all passing, took 39
-  of the 118 windows that hold a bank edge; the other 79 have not been drawn
-  (runs/partition-drc-draws.rst).
+- Sign-off's port-buffer item fails at the top of both revisions on the 2,432 core ports that run
+  across the edge channel, which has no rows, straight to partition pins that the partition
+  buffers inside. It is a tool row, tried again on this build, and `make port_feedthrough` stands
+  in for it. Rows in the edge channels with a buffer on each core port would meet the item
+  without the row; that changes the core ports' budgets and was not tried.
+- The partition's rule check draws 74 of its 368 windows a run. Eight draws, all passing, took
+  56 of the 118 windows that hold a bank edge. The draws favour the windows over the logic, and
+  those left lie mostly along the die's top and bottom edges (runs/partition-drc-draws.rst).
 - The top's GDS lacks the SRAM layouts (the kit ships none for fakeram), and LVS and DRC take
   the SRAMs as their LEF pins.
 - A forwarded write that rule 2 holds at the head of a full bank queue keeps that bank's cores
@@ -103,15 +103,22 @@ Open (signoff/pending lists each sign-off miss):
   exclude that case. Under B0's queue rule a steady stream of forwarded writes into one bank
   holds that bank's core accesses for as long as it lasts (Open points and B0 stepping, in the
   Khulna-SPM specification).
-- Mutant survivors: at the top 3, 26 and 90, and at the partition 3 and 9, change a port only
-  under token conditions that the fabric never produces. They are argued with the margins that the
-  bench reaches, not proved (runs/mutants.rst). 29 is proved equal at the ports by `make
+- The specification's bound on token age does not hold. The bench's `age_chain` run ages a
+  known pending head to 1,025 tokens through a chain of pending stores, 1,229 were reached in a
+  longer scratch run, and about 1,700 are estimated for a chain through all 16 entries, against
+  the 976 given and the 2,048 that ordering needs. The largest age has not been derived (Bounds
+  on token age, in the Khulna-SPM specification; runs/mutants.rst).
+- Mutant survivors: A0 top 26 and 90, partition 3 and 9, and at B0's top also 0 and 3. Top 3 is
+  caught at A0 by `age_chain`, and B0's survivors 0 and 6 by new phases of B0's bench, but 0 and
+  3 still survived sign-off's draw at B0 (runs/b0-eco.rst). No proof that a survivor's condition
+  is unreachable closed (`make mutant_reach`: time-outs after 15 or 16 frames, no case in the
+  first 30 cycles), so they stay argued. Partition 29 is proved equal at the ports by `make
   mutant_proof`.
+- In B0, A0's bench checks that a destination FIFO filled and that the token window read full
+  are notes, since the queue rule keeps that traffic from reaching them; B0's own stall run
+  fills the window instead.
 - The bench sees a missing drain before a subscriber write only through the status flag. The
   scan shift simulation is no test of the capture paths, and there is no ATPG.
-- B0 is built by `make b0` on the A0 above, and its proofs, XOR and bench runs pass, but its
-  sign-off has been run only in parts, on the earlier A0 (runs/b0-eco.rst). `make signoff` now
-  runs B0's whole sign-off at both levels after A0's.
 
 ## Running it
 
@@ -134,13 +141,13 @@ Open (signoff/pending lists each sign-off miss):
 | `make outline` | the outlines that the utilization and aspect targets give from the routed areas |
 | `make LEVEL=<level> pictures` | the layout pictures and the congestion map in `doc/pictures/` |
 | `make -C model` | the two protocol models and their seven counterexample variants (outside CI, about 7 minutes) |
-| `signoff run signoff/<level>.toml` | sign-off of a level; the top's needs the partition's run in `build/signoff/spm_partition` |
+| `signoff run signoff/<level>.toml` | sign-off of a level; the top's needs the partition's whole run in `build/signoff/spm_partition` (B0: `spm_partition_b0`) |
+| `scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt <drc folders>` | the bank-edge windows that the partition's rule-check draws took |
 
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
 inputs changes, and a rebuild from the same files gives the same layout. The last CI run on
-record took 45 minutes (2,716 s) on a clean checkout; every step passed but the bad inputs, which
-stopped on the XOR case, since CI builds no B0. That case now runs on a copy of the partition's A0 GDS; run alone here it failed as it should
-(223 differences) in 15 minutes, which CI adds to its last step.
+record, of commit 008521d, passed in 35 minutes (2,129 s) on a clean checkout, the XOR case on a
+copy of the partition's A0 GDS included.
 
 ## Tools
 
