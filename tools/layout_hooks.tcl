@@ -36,11 +36,6 @@ proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
 
-# extraction that goes on past opens and shorts that routing left
-proc extract_past_faults {rules} {
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
-}
-
 # setup and hold repair on extracted wires, with the changed nets routed again
 proc repair_on_extracted_wires {hold_margin rules drc_report} {
     repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
