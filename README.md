@@ -26,8 +26,8 @@ commit 9fba806. Every figure below comes from one build folder made from empty o
 and the sign-off figures from the whole runs of `signoff run` on it (runs/signoff-fifth.rst),
 flow figures from the stage reports. The bench then gained the `age_chain` run and two B0 phases
 (commits 4234c4b and fc35925), and sign-off's bench, coverage, gate-level and mutant checks ran
-again on it at the partition, the top and B0's top, all passing. Figures that rest on the SRAMs' typical-only timing view, or
-on their own power figures, are estimates. Bold marks a miss.
+again on it at both levels of both revisions, all passing. Figures that rest on the SRAMs'
+typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
 
 | target | limit | spm_partition | khulna_spm | from |
 |---|---|---|---|---|
@@ -109,8 +109,9 @@ Open (signoff/pending lists each sign-off miss):
   the 976 given and the 2,048 that ordering needs. The largest age has not been derived (Bounds
   on token age, in the Khulna-SPM specification; runs/mutants.rst).
 - Mutant survivors: A0 top 26 and 90, partition 3 and 9, and at B0's top also 0 and 3. Top 3 is
-  caught at A0 by `age_chain`, and B0's survivors 0 and 6 by new phases of B0's bench, but 0 and
-  3 still survived sign-off's draw at B0 (runs/b0-eco.rst). No proof that a survivor's condition
+  caught at A0 by `age_chain`, and the B0 top's survivor 6 by a new phase of B0's bench. A
+  hand-made copy of the B0 top's survivor 0 fails B0's new queue phase, but sign-off's own mutant
+  still survived, as did 3 at B0 (runs/signoff-fifth.rst, runs/b0-eco.rst). No proof that a survivor's condition
   is unreachable closed (`make mutant_reach`: time-outs after 15 or 16 frames, no case in the
   first 30 cycles), so they stay argued. Partition 29 is proved equal at the ports by `make
   mutant_proof`.
@@ -138,6 +139,7 @@ Open (signoff/pending lists each sign-off miss):
 | `make b0` | B0 of both levels from A0's routed databases: the ECO, hand-off views and GDS, the equivalence proofs against the patched and A0's RTL, the XOR below M1 with its bad case, and the bench runs |
 | `make LEVEL=khulna_spm bench_sim BENCH_TEST=<run>` | one bench run in the simulator, on a copy of the RTL (`BENCH_EDIT` applies a sed script to it) |
 | `make mutant_proof` | the proof that the partition's surviving mutant 29 changes no port (about 30 minutes) |
+| `make mutant_reach MUTANT=<survivor>` | the search for a survivor's condition from reset in the whole top (`REACH_ENGINE=pdr` or `bmc:DEPTH`; `REACH_OUTPUT=occurs` must fail) |
 | `make outline` | the outlines that the utilization and aspect targets give from the routed areas |
 | `make LEVEL=<level> pictures` | the layout pictures and the congestion map in `doc/pictures/` |
 | `make -C model` | the two protocol models and their seven counterexample variants (outside CI, about 7 minutes) |
