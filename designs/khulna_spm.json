@@ -74,8 +74,7 @@
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases",
-      "+test=age_chain"
+      "+test=merge_cases"
     ]
   },
   "spec": "doc/spec.rst",

@@ -57,8 +57,7 @@
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases",
-      "+test=age_chain"
+      "+test=merge_cases"
     ],
     "instance": "dut.u_part0"
   },

@@ -406,7 +406,7 @@ model-checked at full size.
 
 The bound leaves out the pending table, and it does not hold there. Pending
 entries retire in store order, and each can wait for forwarded writes that in
-turn wait under rule 2 for the entry before it. The bench's ``age_chain`` run
+turn wait under rule 2 for the entry before it. The token-age phase at the end of the bench's ``merge_cases`` run
 builds such a chain of 14 stores in partition 1, with loads holding the
 forwarded writes at their banks, and its known pending head was passed by
 1,025 tokens before it retired. A longer chain in a scratch run of the

@@ -588,7 +588,7 @@
      stop_traffic();
      settle_all("window, held writes");
    endtask
-@@ -1929,11 +1930,13 @@
+@@ -1930,11 +1931,13 @@
      for (int bank = 1; bank < 5; bank++)
        store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
      wait_cycles(50);
@@ -604,7 +604,7 @@
      stop_traffic();
      settle_all("subscriber added behind a waiting store");
  
-@@ -2018,7 +2021,7 @@
+@@ -2019,7 +2022,7 @@
      wait_cycles(200);
      read_status(status);
      if (!status[16])

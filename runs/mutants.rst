@@ -319,11 +319,12 @@ and on the mutant the forwarded write is dropped at partition 1::
     ERROR 2037.8 ns cycle 2503: age chain: word 0x10e byte 0 differs between subscribers 0 (eb) and 1 (30)
     BENCH FAIL
 
-The case is now the bench's thirteenth run, ``age_chain``, without the monitors of the scratch copy.
-In the simulator (``make LEVEL=khulna_spm bench_sim BENCH_TEST=age_chain``) it passes on the RTL
+The case now ends the bench's ``merge_cases`` run, without the monitors of the scratch copy, since
+sign-off allows at most twelve runs. In the simulator (``make LEVEL=khulna_spm bench_sim
+BENCH_TEST=merge_cases``) it passes on the RTL
 as written, and on a copy with the mutant in bank 14 of ``u_part1`` alone it fails::
 
-    ERROR 2037.8 ns cycle 2503: age chain: word 0x10e byte 0 differs between subscribers 0 (59) and 1 (dd)
+    ERROR 41877.5 ns cycle 51446: age chain: word 0x10e byte 0 differs between subscribers 0 (9d) and 1 (e5)
     BENCH FAIL
 
 The case also shows that the bound in the specification (Bounds on token age) is too low. A known
@@ -393,6 +394,6 @@ neither engine found it. No proof on reduced parameters was tried, because every
 token distances near the full width.
 
 Proved are only the two constraints above. None of the five survivors is proved equal. Top 3 is
-caught by the bench's ``age_chain`` run. Top 26, partition 3, top 90 and
+caught by the token-age phase of ``merge_cases``. Top 26, partition 3, top 90 and
 partition 9 stay survivors, argued and not proved, and their arguments now rest on a bound on
 token age that is still to be derived, because the one in the specification does not hold.

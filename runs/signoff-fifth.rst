@@ -128,7 +128,8 @@ of change b; both were drawn at B0 only.
 The bench after the whole runs
 ------------------------------
 
-The bench then gained the ``age_chain`` run (commit 4234c4b), which catches the A0 top's survivor
+The bench then gained a token-age phase (commit 4234c4b as a run of its own, then at the end of
+``merge_cases``, since sign-off allows at most twelve runs), which catches the A0 top's survivor
 3, and B0's bench two phases for the B0 top's survivors 0 and 6 (commit fc35925). Sign-off's
 bench-based checks ran again on the same layouts:
 
@@ -151,7 +152,7 @@ Survivor 3 is caught at the A0 top, and survivor 6 at the B0 top. Survivors 0 an
 top still survive sign-off's draw, although a hand-made copy of survivor 0 (the path term held at
 0 for every pending entry of partition 0) fails the new queue phase in the simulator and in
 Verilator. Sign-off changes one cell of the netlist, which may reach fewer entries than the
-hand-made copy, and that was not followed up. At B0, ``age_chain`` runs under the queue rule,
+hand-made copy, and that was not followed up. At B0, the token-age phase runs under the queue rule,
 which changes the chain's timing, so its aimed write need not meet the pending head at exactly
 1,024 tokens there.
 

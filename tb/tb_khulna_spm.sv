@@ -1792,13 +1792,14 @@ module tb_khulna_spm;
     settle_all("window, held writes");
   endtask
 
-  // Token age. Partition 1 queues a chain of pending stores, each behind three writes of partition 0
+  // token age, at the end of merge_cases
+  // Partition 1 queues a chain of pending stores, each behind three writes of partition 0
   // to its own bank, which loads keep waiting, so that the stores retire one after the other and
   // the oldest stays known while partitions 0, 2 and 3 stamp fillers. A store of partition 0 to
   // bank 14, aimed at exactly 1,024 tokens after the last link, meets that link's store as the
-  // known pending head of partition 1. Tokens follow the count of accepted stores here, because every store is stamped in
-  // the order of issue, so the aim needs no look inside the fabric.
-  task automatic test_age_chain();
+  // known pending head of partition 1. Tokens follow the count of accepted stores here, because
+  // every store is stamped in the order of issue, so the aim needs no look inside the fabric.
+  task automatic age_chain_phase();
     int links;
     int aim;
     int bank[14];
@@ -1839,7 +1840,7 @@ module tb_khulna_spm;
 
     // fillers to pages of their own
     target = 12'(base + 4 * aim + 3 + 1024);
-    info($sformatf("entry %0d has token %0d, aimed write at %0d", aim, 12'(base + 4 * aim + 3), target));
+    info($sformatf("entry %0d has token %0d, aimed write at %0d", aim, target - 12'd1024, target));
     while (12'(target - stores_seen) > 12'd30 && 12'(target - stores_seen) < 12'd2048) begin
       foreach (waiting[i]) begin
         if ((i == 1 || i == 2 || i == 8 || i == 9 || i == 12 || i == 13) && waiting[i].size() < 3)
@@ -2034,6 +2035,7 @@ module tb_khulna_spm;
     settle_all("older write held for down-link credit");
 
     queue_phase(16);
+    age_chain_phase();
   endtask
 
   // forwarded writes held in a bank queue around local stores to one word
@@ -2186,7 +2188,6 @@ module tb_khulna_spm;
       "window": test_window();
       "message_cases": test_message_cases();
       "merge_cases": test_merge_cases();
-      "age_chain": test_age_chain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);

@@ -24,7 +24,7 @@ layout is that of its build at commit b541f99 and the top's that of commit 6e735
 commits leave as they are. B0 is built from them by `make b0` with the patches and scripts of
 commit 9fba806. Every figure below comes from one build folder made from empty on those commits,
 and the sign-off figures from the whole runs of `signoff run` on it (runs/signoff-fifth.rst),
-flow figures from the stage reports. The bench then gained the `age_chain` run and two B0 phases
+flow figures from the stage reports. The bench then gained the token-age phase at the end of `merge_cases` and two B0 phases
 (commits 4234c4b and fc35925), and sign-off's bench, coverage, gate-level and mutant checks ran
 again on it at both levels of both revisions, all passing. Figures that rest on the SRAMs'
 typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
@@ -103,13 +103,13 @@ Open (signoff/pending lists each sign-off miss):
   exclude that case. Under B0's queue rule a steady stream of forwarded writes into one bank
   holds that bank's core accesses for as long as it lasts (Open points and B0 stepping, in the
   Khulna-SPM specification).
-- The specification's bound on token age does not hold. The bench's `age_chain` run ages a
+- The specification's bound on token age does not hold. The token-age phase of the bench's `merge_cases` run ages a
   known pending head to 1,025 tokens through a chain of pending stores, 1,229 were reached in a
   longer scratch run, and about 1,700 are estimated for a chain through all 16 entries, against
   the 976 given and the 2,048 that ordering needs. The largest age has not been derived (Bounds
   on token age, in the Khulna-SPM specification; runs/mutants.rst).
 - Mutant survivors: A0 top 26 and 90, partition 3 and 9, and at B0's top also 0 and 3. Top 3 is
-  caught at A0 by `age_chain`, and the B0 top's survivor 6 by a new phase of B0's bench. A
+  caught at A0 by that phase, and the B0 top's survivor 6 by a new phase of B0's bench. A
   hand-made copy of the B0 top's survivor 0 fails B0's new queue phase, but sign-off's own mutant
   still survived, as did 3 at B0 (runs/signoff-fifth.rst, runs/b0-eco.rst). No proof that a survivor's condition
   is unreachable closed (`make mutant_reach`: time-outs after 15 or 16 frames, no case in the
