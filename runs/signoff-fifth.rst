@@ -148,6 +148,12 @@ mutants, all         90.0% (3, 9, 29)    96.7% (26)        90.0% (3, 9, 29)  86.
 mutants, control     100%                95.0% (90)        100%              95.0% (90)
 ===================  ==================  ================  ================  ================
 
+These four runs had the case as a thirteenth run. Sign-off's design check allows twelve, so the
+case was then moved to the end of ``merge_cases`` (commit 2c2d7fb), the design check passed at
+both levels of both revisions, and ``signoff run signoff/khulna_spm.toml --only
+bench,coverage,mutants -j 3`` gave the same result at the A0 top: bench 16 of 16 items, mutants
+96.7% with survivor 26 and 90 in control logic. The other three were not run again after the move.
+
 Survivor 3 is caught at the A0 top, and survivor 6 at the B0 top. Survivors 0 and 3 of the B0
 top still survive sign-off's draw, although a hand-made copy of survivor 0 (the path term held at
 0 for every pending entry of partition 0) fails the new queue phase in the simulator and in
