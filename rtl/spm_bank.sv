@@ -25,6 +25,7 @@ module spm_bank
   input  logic [STRB_W-1:0]  pending_strb,
   input  logic               pending_head_known,
   input  logic [TOKEN_W-1:0] pending_head_token,
+  input  logic               pending_head_here,
   output logic               queue_valid,
   output logic [TOKEN_W-1:0] queue_token
 );
@@ -175,11 +176,16 @@ module spm_bank
   end
 
   // core access decided one cycle ahead
+  // Cores also wait while the pending head in this bank waits for the forwarded head. Otherwise a
+  // chain of pending stores sits out the hold-off once for every queued write, and a known token
+  // can age past the range of the serial compare.
   assign core_partial = core_valid & core_write & !(&core_strb);
   assign rmw_next = !rmw_q & (core_partial | (forward_access & !merge_full));
   assign forward_priority = level_q[FWD_DEPTH-1]
                           | (level_q[FWD_DEPTH-2] & dist_valid)
-                          | (head_valid & !forward_apply & (wait_count_q >= 5'(HOLD_OFF_CYCLES - 1)));
+                          | (head_valid & !forward_apply & (wait_count_q >= 5'(HOLD_OFF_CYCLES - 1)))
+                          | (head_valid & !forward_apply & pending_head_known & pending_head_here
+                             & token_older(head_token, pending_head_token));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

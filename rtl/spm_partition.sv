@@ -84,6 +84,7 @@ module spm_partition
   logic [NUM_BANKS-1:0][STRB_W-1:0]     merge_strb;
   logic                                 pending_head_known;
   logic [TOKEN_W-1:0]                   pending_head_token;
+  logic [NUM_BANKS-1:0]                 pending_head_bank;
 
   // reset register
   always_ff @(posedge clk) begin
@@ -175,6 +176,7 @@ module spm_partition
       .pending_strb       (merge_strb[b]),
       .pending_head_known (pending_head_known),
       .pending_head_token (pending_head_token),
+      .pending_head_here  (pending_head_bank[b]),
       .queue_valid        (queue_valid[b]),
       .queue_token        (queue_token[b])
     );
@@ -203,7 +205,8 @@ module spm_partition
     .merge_row   (merge_row),
     .merge_strb  (merge_strb),
     .head_known  (pending_head_known),
-    .head_token  (pending_head_token)
+    .head_token  (pending_head_token),
+    .head_bank   (pending_head_bank)
   );
 
   // up-link

@@ -27,7 +27,8 @@ module spm_pending
   input  logic [NUM_BANKS-1:0][ROW_W-1:0]    merge_row,
   output logic [NUM_BANKS-1:0][STRB_W-1:0]   merge_strb,
   output logic                               head_known,
-  output logic [TOKEN_W-1:0]                 head_token
+  output logic [TOKEN_W-1:0]                 head_token,
+  output logic [NUM_BANKS-1:0]               head_bank
 );
 
   logic [PENDING_DEPTH-1:0]              valid_q;
@@ -54,6 +55,8 @@ module spm_pending
   logic [2:0][TOKEN_W-1:0]               candidate_token;
   logic                                  head_known_q;
   logic [TOKEN_W-1:0]                    head_token_q;
+  logic [NUM_BANKS-1:0]                  head_bank_q;
+  logic [BANK_W-1:0]                     head_bank_next;
   logic [TAG_W-1:0] second;
   logic             retire_one;
   logic             retire_two;
@@ -168,6 +171,16 @@ module spm_pending
     head_token_q <= retire_two ? candidate_token[2] : (retire_one ? candidate_token[1] : candidate_token[0]);
   end
 
+  // bank of the head entry, one bit a bank, registered with the head token, so that each bank reads
+  // one flip-flop; a bank gives a forwarded write that the head waits for priority over its cores
+  assign head_bank_next = retire_two ? bank_q[third] : (retire_one ? bank_q[second] : bank_q[head_q]);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      head_bank_q[b] <= head_bank_next == BANK_W'(b);
+    end
+  end
+
   assign push_tag = tail_q;
   // live entries are contiguous, so the table is full only when every entry is live
   assign full = &valid_q;
@@ -186,5 +199,6 @@ module spm_pending
 
   assign head_known = head_known_q;
   assign head_token = head_token_q;
+  assign head_bank = head_bank_q;
 
 endmodule
