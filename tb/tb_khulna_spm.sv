@@ -1715,15 +1715,9 @@ module tb_khulna_spm;
   endtask
 
   // status reads while the traffic runs: the largest window and how many reads found it full
-  task automatic window_reads(int cycles, output int largest, output int full_reads, output int reads);
+  task automatic window_reads(int count, inout int largest, inout int full_reads, inout int reads);
     logic [31:0] status;
-    longint stop_at;
-    largest = 0;
-    full_reads = 0;
-    reads = 0;
-    stop_at = cycle + cycles;
-    wait_cycles(100);
-    while (cycle < stop_at) begin
+    repeat (count) begin
       read_status(status);
       reads++;
       if (status[6:0] > largest)
@@ -1738,23 +1732,25 @@ module tb_khulna_spm;
     end
   endtask
 
-  // Token window filled from the ports. Partition 3's cores load bank x in every cycle, every store
-  // of partition 0 goes to bank x of partition 3, and partitions 1 and 2 store at full rate to pages
-  // of their own. The bank still takes a forwarded write every two or three cycles, because a full
-  // queue has priority over the loads, so FIFO 3 moves on and the window stays below 64.
-  // In the second part partition 3 also stores to its bank z, which its fourth core loads in every
-  // cycle, and one store of partition 0 in three goes to bank z. A forwarded write held there by
-  // the loads keeps partition 3's stores pending, rule 2 then holds the newer writes at the head of
-  // the full queue of bank x, the down-link to partition 3 runs out of credit, and the window fills.
+  // token window filled from the ports
+  // partition 3's cores load bank x in every cycle, every store of partition 0 goes to bank x of
+  // partition 3, and partitions 1 and 2 store at full rate to pages of their own. the bank still
+  // takes a forwarded write every two or three cycles, because a full queue has priority over the
+  // loads, so FIFO 3 moves on and the window stays below 64.
+  // in the second part partition 3 queues a pending store in every bank, each behind four partial
+  // writes of partitions 0 to 2 to that bank. rule 2 holds every later write until the store ahead
+  // of it retires, so the chain drains one link in about ten cycles. full writes stamped after the
+  // chain fill the first link's queue and the down-link path, FIFO 3 keeps its head until the chain
+  // has drained, and partitions 0 to 2 fill the window with stores to pages of their own. a link
+  // takes five cycles, so that its pending store is stamped alone, after its own writes and before
+  // those of the next link.
   task automatic test_window();
     int x;
-    int z;
     int largest;
     int full_reads;
     int reads;
 
     x = 5;
-    z = 7;
     for (int q = 0; q < PARTS; q++)
       write_subscribers(64 + q, 4'b1 << q);
     write_subscribers(68, 4'b1001);
@@ -1767,22 +1763,55 @@ module tb_khulna_spm;
       for (int q = 1; q < 3; q++)
         store(4 * q + k % 4, word_at(64 + q, (x + 3 + k % 11) % NUM_BANKS), 8'hff, random_word());
     end
-    window_reads(1600, largest, full_reads, reads);
+    largest = 0;
+    full_reads = 0;
+    reads = 0;
+    wait_cycles(100);
+    window_reads(8, largest, full_reads, reads);
     info($sformatf("loads and forwarded writes at one bank: largest window %0d, full in %0d of %0d reads",
                    largest, full_reads, reads));
     $display("FIGURE window_one_bank %0d", largest);
     stop_traffic();
     settle_all("window, one bank");
 
-    for (int k = 0; k < 3000; k++) begin
-      for (int c = 1; c < 4; c++)
-        load(12 + c, word_at(64 + $urandom_range(0, 4), c == 3 ? z : x));
-      store(12, word_at(67, z), 8'hff, random_word());
-      store(k % 4, word_at(68, k % 3 == 0 ? z : x), random_strobe(0), random_word());
-      for (int q = 1; q < 3; q++)
-        store(4 * q + k % 4, word_at(64 + q, (x + 3 + k % 11) % NUM_BANKS), 8'hff, random_word());
+    write_subscribers(69, 4'b1010);
+    write_subscribers(70, 4'b1100);
+    largest = 0;
+    full_reads = 0;
+    reads = 0;
+    for (int round = 0; round < 8; round++) begin
+      longint t;
+
+      // each round starts on a ring clock edge, so that its status read samples the window at the
+      // same point, about 60 cycles after the last link, halfway through the drain of the chain
+      @(posedge ring_clk);
+      @(posedge clk);
+      t = cycle + 12;
+
+      // chain links
+      for (int i = 0; i < NUM_BANKS; i++) begin
+        int bank;
+        bank = (x + 1 + i) % NUM_BANKS;
+        for (int q = 0; q < 3; q++)
+          store(4 * q, word_at(68 + q, bank), 8'h0f, random_word(), t);
+        store(0, word_at(68, bank), 8'h0f, random_word(), t + 2);
+        store(12, word_at(67, bank), 8'hff, random_word(), t + 4);
+        t += 5;
+      end
+
+      // held writes and fillers
+      for (int k = 0; k < 14; k++)
+        store(0, word_at(68, (x + 1) % NUM_BANKS), 8'hff, random_word(), t + k);
+      for (int k = 0; k < 14; k++)
+        for (int q = 0; q < 3; q++)
+          for (int c = 1; c < 4; c++)
+            store(4 * q + c, word_at(64 + q, (x + 3 + k % 11) % NUM_BANKS), 8'hff, random_word(),
+                  q == 0 ? t + 14 : t);
+
+      wait_until(t);
+      window_reads(1, largest, full_reads, reads);
+      wait_quiet();
     end
-    window_reads(2400, largest, full_reads, reads);
     info($sformatf("forwarded writes held by pending stores: largest window %0d, full in %0d of %0d reads",
                    largest, full_reads, reads));
     $display("FIGURE window_held %0d", largest);
@@ -1793,45 +1822,50 @@ module tb_khulna_spm;
   endtask
 
   // token age, at the end of merge_cases
-  // Partition 1 queues a chain of pending stores, each behind three writes of partition 0
-  // to its own bank, which loads keep waiting, so that the stores retire one after the other and
-  // the oldest stays known while partitions 0, 2 and 3 stamp fillers. A store of partition 0 to
-  // bank 14, aimed at exactly 1,024 tokens after the last link, meets that link's store as the
-  // known pending head of partition 1. Tokens follow the count of accepted stores here, because
-  // every store is stamped in the order of issue, so the aim needs no look inside the fabric.
+  // partition 1 queues a chain of 15 pending stores, each behind four partial writes of partition 0
+  // to its bank, while loads keep the banks busy and partitions 0, 2 and 3 stamp fillers. a write of
+  // partition 0 to word 0x10e, which partition 1's last store also wrote, is aimed 3,000 tokens
+  // after entry 13. the aim lies beyond the 2,047 tokens of serial comparison, so a chain that still
+  // holds a known store by then makes the write look older, partition 1 masks it, and the copies
+  // differ. tokens follow the count of accepted stores, because every store is stamped in the order
+  // of issue.
   task automatic age_chain_phase();
     int links;
+    int tail;
     int aim;
-    int bank[14];
+    int ahead;
+    int bank[15];
     int base;
+    int target;
     int remaining;
     longint t;
-    logic [11:0] target;
 
-    links = 14;
+    links = 15;
+    tail = 4;
     aim = 13;
+    ahead = 3000;
     write_subscribers(8'h10, 4'b0011);
     write_subscribers(8'h20, 4'b0010);
     write_subscribers(8'h40, 4'b0010);
     for (int p = 0; p < PARTS; p++)
       write_subscribers(8'h30 + p, 4'b1 << p);
     for (int i = 0; i < links; i++)
-      bank[i] = i;
+      bank[i] = i % 14;
     wait_quiet();
     base = stores_seen;
 
     // chain links
     t = cycle + 4;
     for (int i = 0; i < links; i++) begin
-      for (int j = 0; j < 3; j++) begin
-        store(0, word_at(8'h10, bank[i]), 8'hff, random_word(), t);
+      for (int j = 0; j < tail; j++) begin
+        store(0, word_at(8'h10, bank[i]), 8'h0f, random_word(), t);
         t += 1;
       end
       t += 3;
       store(4, word_at(8'h20, bank[i]), 8'hff, random_word(), t);
-      for (int n = 0; n < 40; n++)
+      for (int n = 0; n < 60; n++)
         load(5 + i % 3, word_at(8'h40, bank[i]), t + (i == 0 ? 2 : 12));
-      t += 4;
+      t += 1;
     end
     store(4, word_at(8'h10, 14), 8'hff, random_word(), t);
     while (!core_idle(0) || !core_idle(4))
@@ -1839,9 +1873,9 @@ module tb_khulna_spm;
     wait_cycles(10);
 
     // fillers to pages of their own
-    target = 12'(base + 4 * aim + 3 + 1024);
-    info($sformatf("entry %0d has token %0d, aimed write at %0d", aim, target - 12'd1024, target));
-    while (12'(target - stores_seen) > 12'd30 && 12'(target - stores_seen) < 12'd2048) begin
+    target = base + (tail + 1) * aim + tail + ahead;
+    info($sformatf("entry %0d has token %0d, aimed write at %0d", aim, (target - ahead) % 4096, target % 4096));
+    while (target - stores_seen > 30) begin
       foreach (waiting[i]) begin
         if ((i == 1 || i == 2 || i == 8 || i == 9 || i == 12 || i == 13) && waiting[i].size() < 3)
           store(i, word_at(8'h30 + i / 4, i % 4 + 4 * (waiting[i].size() % 2)), 8'hff, random_word());
@@ -1855,7 +1889,7 @@ module tb_khulna_spm;
 
     // The last fillers go out from three partitions at once, and then the aimed write, so that
     // every filler is stamped ahead of it.
-    remaining = int'(12'(target - stores_seen));
+    remaining = target - stores_seen;
     for (int k = 0; k < remaining; k++)
       case (k % 3)
         0: store(1, word_at(8'h30, 4 + k % 2), 8'hff, random_word());
