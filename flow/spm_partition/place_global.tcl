@@ -9,6 +9,48 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers
 
+# link port registers
+# The links take most of the period outside the partition, so their registers must stand at the
+# pins. Left to the placer, a third of the down-link's input register went 40 to 130 um west after
+# a small change elsewhere, and the input paths missed by 42 ps at global route. The legalizer
+# keeps other cells out of the strip.
+set block [ord::get_db_block]
+set link_registers {}
+set pin_low {}
+set pin_high {}
+foreach bterm [$block getBTerms] {
+    set matched 0
+    foreach pattern $link_register_ports {
+        if {[string match $pattern [$bterm getName]]} {
+            set matched 1
+        }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} continue
+    set box [$bterm getBBox]
+    lappend pin_low [$box yMin]
+    lappend pin_high [$box yMax]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] && [lsearch -exact $link_registers $inst] < 0} {
+            lappend link_registers $inst
+        }
+    }
+}
+set core [$block getCoreArea]
+set strip_right [$core xMax]
+set strip_left [expr {$strip_right - [dbu $link_register_strip]}]
+set strip_bottom [expr {max([$core yMin], [tcl::mathfunc::min {*}$pin_low] - [dbu $link_register_margin])}]
+set strip_top [expr {min([$core yMax], [tcl::mathfunc::max {*}$pin_high] + [dbu $link_register_margin])}]
+set region [odb::dbRegion_create $block link_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $strip_left $strip_bottom $strip_right $strip_top
+set group [odb::dbGroup_create $region link_registers]
+foreach inst $link_registers {
+    $group addInst $inst
+}
+puts [format "link registers: %d in a strip %.2f x %.2f um" [llength $link_registers] \
+    [microns [expr {$strip_right - $strip_left}]] [microns [expr {$strip_top - $strip_bottom}]]]
+
 global_placement -timing_driven -density $place_density
 
 # spare groups

@@ -48,6 +48,10 @@ set synchronizer_first_stage {*first_q*}
 
 # placement
 set place_density 0.68
+# strip beside the link pins that holds the link's port registers
+set link_register_ports {up_* dn_* ret_*}
+set link_register_strip 6.0
+set link_register_margin 2.0
 set spare_tile 30.0
 set spare_grid rows
 set spare_margin 1.0
