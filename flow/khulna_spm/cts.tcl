@@ -164,9 +164,11 @@ estimate_parasitics -placement
 # repair
 # Core port nets cross the edge channel straight to the partition pins, and no rows lie near them. A
 # repair buffer would stand in the spine and take such a net 150 um round, so they are left alone.
+# Hold is repaired once, on global routes. Repaired here on placement estimates, the through-bus
+# inputs took nine hold buffers each, 80 ps more than the routed top needed at FF, and missed setup
+# by 12.6 ps at SS.
 set_dont_touch [get_nets -of_objects [get_ports core_*]]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts_check.rpt]
 
