@@ -162,57 +162,79 @@
    // read capture
 --- a/tb/tb_b0_khulna_spm.sv
 +++ b/tb/tb_b0_khulna_spm.sv
-@@ -10,6 +10,12 @@
+@@ -10,6 +10,14 @@
    localparam int HELD_PARTIALS = 2;
    localparam int HELD_OLDER_AT = 8;
    localparam int STALL_BIT = 24;
-+  localparam int ONE_SOURCE_CYCLES = 240;
-+  localparam int ONE_SOURCE_LOCAL = 15;
-+  localparam int ONE_SOURCE_REMOTE = 60;
-+  localparam int ONE_SOURCE_EARLY = 60;
-+  localparam int ONE_SOURCE_LATE = 100;
-+  localparam int ONE_SOURCE_LATE_COUNT = 20;
++  localparam int STALL_BANK = 6;
++  localparam int LINK_CYCLES = 5;
++  localparam int HELD_WRITES = 14;
++  localparam int FILLER_STORES = 14;
++  localparam int STALL_MIDDLE = 55;
++  localparam int FILL_RESET_CYCLES = 36;
++  localparam int ONE_SOURCE_BURST = 7;
++  localparam int ONE_SOURCE_FILLERS = 30;
  
    // ports
    logic clk = 0;
-@@ -518,6 +524,239 @@
+@@ -529,6 +537,260 @@
      settle_all("held path");
    endtask
  
 +  // window stall
-+  // Partition 1 sends full stores to bank 0 of partition 0, every fourth to bank 1, whose cores
-+  // load and store in every cycle. A write to bank 1 then waits out its hold-off, the pending
-+  // store of core 0 behind it cannot retire, and the writes to bank 0, newer than that store, wait
-+  // for it. The destination FIFO of partition 0 backs up while partitions 2 and 3 stamp stores to
-+  // pages of their own, and the window fills.
++  // partition 3 queues a pending store in every bank, each behind four partial writes of partitions
++  // 0 to 2, and rule 2 holds each later write until the store ahead of it retires. full writes of
++  // partition 0 stamped after the chain fill the first link's queue and the down-link path, so FIFO 3
++  // keeps its head while the chain drains. the other cores of partitions 0 to 2 store to pages of
++  // their own, and the window is full from about 40 to 80 cycles after the last link.
 +  task automatic stall_setup();
-+    program_pages(0, 4, 4'b0011);
++    for (int q = 0; q < 3; q++)
++      write_subscribers(8 + q, 4'b1000 | 4'(1 << q));
 +    for (int p = 0; p < PARTS; p++)
 +      program_pages(16 + 8 * p, 8, 4'(1 << p));
 +  endtask
 +
-+  function automatic void stall_traffic(int length);
-+    for (int t = 0; t < length; t++) begin
-+      for (int c = 1; c < 4; c++)
-+        load(c, word_at(16 + (t + c) % 8, 1));
-+      store(0, word_at(16 + t % 8, 1), 8'hff, random_word());
-+      store(4, word_at(t % 4, t % 4 == 0 ? 1 : 0), 8'hff, random_word());
-+      for (int p = 2; p < PARTS; p++)
-+        for (int c = 0; c < 4; c++)
-+          store(4 * p + c, word_at(16 + 8 * p + (t + c) % 8, 2 + (4 * t + c) % (NUM_BANKS - 2)), 8'hff,
-+                random_word());
++  // a link every five cycles, so that its pending store is stamped alone
++  function automatic longint stall_chain(longint t);
++    for (int i = 0; i < NUM_BANKS; i++) begin
++      int bank;
++      bank = (STALL_BANK + i) % NUM_BANKS;
++      for (int q = 0; q < 3; q++)
++        store(4 * q, word_at(8 + q, bank), 8'h0f, random_word(), t);
++      store(0, word_at(8, bank), 8'h0f, random_word(), t + 2);
++      store(12, word_at(40, bank), 8'hff, random_word(), t + 4);
++      t += LINK_CYCLES;
 +    end
++    for (int k = 0; k < HELD_WRITES; k++)
++      store(0, word_at(8, STALL_BANK), 8'hff, random_word(), t + k);
++    return t;
 +  endfunction
 +
-+  // status reads under the stall traffic until bit 24 is seen
++  // one round, started on a ring clock edge and returning at its last link. a ring command sent
++  // then acts about 60 cycles later, in the middle of the stall.
++  task automatic stall_round();
++    longint t;
++    @(posedge ring_clk);
++    @(posedge clk);
++    t = stall_chain(cycle + 12);
++    for (int k = 0; k < FILLER_STORES; k++)
++      for (int q = 0; q < 3; q++)
++        for (int c = 1; c < 4; c++)
++          store(4 * q + c, word_at(16 + 8 * q + k % 8, (STALL_BANK + 2 + k % 11) % NUM_BANKS), 8'hff,
++                random_word(), q == 0 ? t + HELD_WRITES : t);
++    wait_until(t);
++  endtask
++
++  // a round for each status read until bit 24 is seen
 +  task automatic reach_stall(string label);
 +    logic [31:0] status;
 +    int reads;
-+    stall_traffic(1500);
 +    for (reads = 0; reads < 20; reads++) begin
++      stall_round();
 +      read_status(status);
 +      if (status[STALL_BIT])
 +        break;
++      wait_quiet();
 +    end
 +    info($sformatf("%s: status %08x after %0d reads", label, status, reads + 1));
 +    if (!status[STALL_BIT])
@@ -252,7 +274,9 @@
 +
 +    // set in the stall, and set again by a stall in the cycle of a clear
 +    reach_stall("stall");
++    stall_round();
 +    ring_write(1, 0, 32'b1 << STALL_BIT);
++    stall_round();
 +    read_status(status);
 +    if (status[7] && !status[STALL_BIT])
 +      fail($sformatf("status %08x: window full under the stall traffic, bit 24 clear", status));
@@ -279,33 +303,27 @@
 +  endtask
 +
 +  // stall with one lookup waiting
-+  // A short burst of the stall traffic from partition 1 and a few stores of core 0 leave writes
-+  // held at partition 0 once all of them are stamped. Partition 2 stores to its own pages in every
-+  // cycle, and partition 3 in two short bursts that end before the window is full, so that
-+  // partition 2's stamps fill the window and only lookup 2 holds a head while it is full. The
-+  // counts are tuned to the cycle: in the run, 13 cycles have lookup 2's head alone waiting on the
-+  // full window and none has another head waiting, which the ports do not show.
++  // the chain of the stall rounds, then a burst of partition 1 that is stamped before the window is
++  // full and stores of partition 2 in every cycle, so that only lookup 2 holds a head while the window
++  // is full. the burst and the link spacing are tuned to the cycle: in the run, 15 cycles have lookup
++  // 2's head alone waiting on the full window and none has another head waiting, which the ports do
++  // not show. bursts of up to 13 stores a core keep that, while links of four cycles leave one such
++  // cycle and links of six none.
 +  task automatic stall_one_source();
 +    logic [31:0] status;
-+    longint start;
++    longint t;
 +    ring_write(1, 0, 32'b1 << STALL_BIT);
 +    read_status(status, 1);
 +    if (status[STALL_BIT])
 +      fail($sformatf("status %08x: bit 24 not cleared before the one-source stall", status));
 +
-+    start = cycle + 8;
-+    for (int t = 0; t < ONE_SOURCE_CYCLES; t++) begin
++    t = stall_chain(cycle + 12);
++    for (int k = 0; k < ONE_SOURCE_BURST; k++)
 +      for (int c = 1; c < 4; c++)
-+        load(c, word_at(16 + (t + c) % 8, 1));
-+      if (t < ONE_SOURCE_REMOTE)
-+        store(4, word_at(t % 4, t % 4 == 0 ? 1 : 0), 8'hff, random_word());
-+      if (t < ONE_SOURCE_LOCAL)
-+        store(0, word_at(16 + t % 8, 1), 8'hff, random_word());
-+      if (t < ONE_SOURCE_EARLY || (t >= ONE_SOURCE_LATE && t < ONE_SOURCE_LATE + ONE_SOURCE_LATE_COUNT))
-+        store(12 + t % 4, word_at(40 + t % 8, 2 + t % (NUM_BANKS - 2)), 8'hff, random_word(), start + t);
++        store(4 + c, word_at(24 + k % 8, (STALL_BANK + 2 + k % 11) % NUM_BANKS), 8'hff, random_word(), t);
++    for (int k = 0; k < ONE_SOURCE_FILLERS; k++)
 +      for (int c = 0; c < 4; c++)
-+        store(8 + c, word_at(32 + (t + c) % 8, 2 + (4 * t + c) % (NUM_BANKS - 2)), 8'hff, random_word());
-+    end
++        store(8 + c, word_at(32 + k % 8, (STALL_BANK + 2 + k % 11) % NUM_BANKS), 8'hff, random_word(), t);
 +    wait_quiet();
 +    read_status(status, 1);
 +    info($sformatf("one-source stall: status %08x", status));
@@ -371,10 +389,13 @@
 +    program_pages(64, 4, 4'hf);
 +
 +    // the through-bus reset leaves the flag
++    // the reset starts in the stall and ends after it, so that the stall cannot set a lost flag again
 +    reach_stall("before the through-bus reset");
++    stall_round();
++    wait_cycles(STALL_MIDDLE);
 +    @(negedge clk);
 +    fill_rst_n = 0;
-+    wait_cycles(12);
++    wait_cycles(FILL_RESET_CYCLES);
 +    @(negedge clk);
 +    fill_rst_n = 1;
 +    read_status(status);
@@ -398,6 +419,8 @@
 +
 +    // the fabric reset clears the flag in the middle of the stall
 +    reach_stall("before the fabric reset");
++    stall_round();
++    wait_cycles(STALL_MIDDLE);
 +    fork
 +      fabric_reset_pulse(8);
 +      begin
@@ -415,7 +438,7 @@
    task automatic program_pages(int first, int count, logic [3:0] mask);
      for (int p = first; p < first + count; p++)
        write_subscribers(p, mask);
-@@ -543,6 +782,8 @@
+@@ -553,6 +815,8 @@
      info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
      case (test_name)
        "queue": test_queue();
@@ -426,7 +449,7 @@
      wait_cycles(10);
 --- a/tb/tb_khulna_spm.sv
 +++ b/tb/tb_khulna_spm.sv
-@@ -1732,8 +1732,7 @@
+@@ -1727,8 +1727,7 @@
          full_reads++;
        if (status[7] != (status[6:0] >= 7'd64))
          fail($sformatf("status %08x: window full flag disagrees with the occupancy", status));
