@@ -231,3 +231,35 @@ reply to a write echoes the written data. The spare flip-flop is kept so that
 change b does not depend on that. What remains to check is that the clock tree
 leaves the spare flip-flops on the leaves of the status station and the status
 register, which the listing of each level after routing shows.
+
+Found by the bench
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 15
+     - Partition 1 holds 15 pending stores, each behind four partial
+       forwarded writes to its bank that loads keep waiting. Rule 2 holds each
+       link's writes for the store before it, and then the hold-off keeps
+       them at the head one after the other, about 50 cycles a link, while
+       the other partitions stamp three tokens a cycle. A known pending token
+       aged to 2,996 tokens, and a forwarded write 3,000 tokens newer than one
+       of the stores compared as older and was merged under a pending store's
+       strobes, so the copies of the word differed.
+     - fatal
+     - A bank takes no core access while the pending head belongs to it and
+       waits for its forwarded head (Bank arbitration). The bound is derived
+       in Bounds on token age: 1,596 tokens for a pending entry and 1,902
+       for a forwarded write.
+     - bench run merge_cases (its token-age phase), the bench case that
+       removes the rule, ``make token_age_study``
+     - merge_cases passes, and fails without the rule; the largest
+       pending-head age is 32 with the rule and 2,996 without it

@@ -241,9 +241,11 @@ that core has a store at its head. No other core of the partition is granted a
 bank twice while a load or the candidate waits for it. While a store is not the
 candidate, other cores can be granted its bank any number of times.
 
-The longest waits hold while the pending table and the up-link queue have room
-and no forwarded write of the partition waits at the head of a bank queue for a
-pending store (rule 2 in Ordering of the specification).
+The longest waits hold while the pending table and the up-link queue have room,
+no forwarded write of the partition waits at the head of a bank queue for a
+pending store (rule 2 in Ordering of the specification), and the oldest pending
+store of the partition does not wait for a forwarded write in the request's
+bank.
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +273,12 @@ A forwarded write that rule 2 holds at the head of a full queue, or past its
 hold-off, keeps the bank's cores out until it is applied (Bank arbitration in
 the specification), so their wait then lasts as long as the pending store that
 holds the write.
+
+While the oldest pending store of the partition belongs to a bank and waits
+for an older forwarded write queued there, that bank takes no core access
+either, so that the store can retire. Each such write is applied within two
+cycles of reaching the head of the queue, and a queue holds four, so the wait
+this adds is short unless older writes keep arriving for the same bank.
 
 In B0 a request to a bank also waits while that bank's forwarded queue holds
 three or more writes. The bank takes no core access in a cycle that follows a

@@ -387,32 +387,79 @@ them. The bank then takes a forwarded write every two cycles, or every three
 for partial writes, and FIFO ``q`` moves on, so with two other sources
 stamping at full rate the window reached 54 in the window run. It fills when
 rule 2 holds the head of a full bank queue, so that the down-link to that
-partition runs out of credit. In the window run a forwarded write held at a
-second bank by its loads keeps the receiving partition's own stores pending,
-and these hold the newer writes at the first bank.
+partition runs out of credit. In the window run partition 3 keeps a pending
+store in each of its 16 banks, each behind four partial writes of the other
+partitions to that bank, and the stores retire one after the other, about one
+every ten cycles. Rule 2 meanwhile holds newer writes at the first bank, and the
+other partitions' stores fill the window (64 in 8 of 8 reads).
 
 Bounds on token age
 ~~~~~~~~~~~~~~~~~~~
 
-Serial comparison holds only while every live token is within 2047 of every
-other. The window bounds the tokens held in the top. A write popped into a
-down-link register has at most 12 writes ahead of it in its partition (input
-register, input buffer, distribution register and bank queue). Each of them
-waits at most 17 cycles at the head of its queue and takes at most two bank
-cycles, so the write is applied within about 12 x 19 = 228 cycles. In that
-time the sequencer stamps at most four tokens a cycle, which keeps a live token
-within about 64 + 4 x 228 = 976 of the next token. This bound is not
-model-checked at full size.
+Serial comparison holds only while every live token is within 2,047 of every
+other. A token is live while its forwarded write has not been applied or its
+pending entry has not retired. The bounds below are worked out by hand from the
+depths of the RTL and are not model-checked.
 
-The bound leaves out the pending table, and it does not hold there. Pending
-entries retire in store order, and each can wait for forwarded writes that in
-turn wait under rule 2 for the entry before it. The token-age phase at the end of the bench's ``merge_cases`` run
-builds such a chain of 14 stores in partition 1, with loads holding the
-forwarded writes at their banks, and its known pending head was passed by
-1,025 tokens before it retired. A longer chain in a scratch run of the
-simulator reached 1,229 tokens, and a chain through all 16 entries is estimated
-at about 1,700. The largest age has not been derived. Ordering stays correct
-while it is under 2,048, and that margin rests on this estimate alone.
+The window bounds the tokens held in the top. Once the next token is 64 ahead
+of a token, every write older than it has been sent, and the two registers of
+the watermark add at most 12 tokens. A token is therefore passed by the
+watermark of every partition by the time it is 76 tokens old.
+
+A pending entry waits for the older forwarded writes in the input path and in
+its own bank queue (rule 1). While it is the head, rule 2 holds none of these
+writes, because they are older than it, and its bank gives them priority over
+the cores (Bank arbitration). Once an entry has been passed, every forwarded
+write older than it is in the partition: at most 8 in the input path (input
+register, input buffer and distribution register) and 4 in each of the 16 bank
+queues, 72 in all. While the head waits, one of these writes leaves the input
+path or is applied at least every three cycles, because a queue that a write
+meets in the distribution register is either not full or takes no core
+access. The entries up to and including the passed one therefore retire within
+3 x 2 x 72 = 432 cycles, plus 4 registered cycles for each of at most 16
+retirements, 496 cycles in all. The other three partitions stamp at most 3
+tokens a cycle, one each, and the partition itself at most 32 (its 16 entries
+and 16 that refill them), so a known pending token stays within
+76 + 3 x 496 + 32 = 1,596 tokens of the next token.
+
+A forwarded write waits under rule 2 only for pending entries older than
+itself, which have all been passed when it is sent and retire within 496 cycles
+by the same count. It then waits for at most 8 writes ahead of it in the input
+path, 3 cycles each, and 3 in its queue, each held off at most 17 cycles and
+applied in 2, and takes 2 cycles itself, 102 cycles after the pending entries.
+A forwarded write thereby stays within 76 + 3 x (496 + 102) + 32 = 1,902
+tokens of the next token. Both bounds lie under 2,047.
+
+Without the bank's priority for the write that the pending head waits for, a
+chain of pending stores breaks the bound. Each entry then waits for up to four
+older writes in its bank, which rule 2 has held for the entry before it and
+which loads keep at the head for the full hold-off in turn, about 50 cycles a
+link. The token-age phase at the end of the bench's ``merge_cases`` run builds
+such a chain of 15 stores in partition 1, each behind four partial writes, and
+aims a write of partition 0 at a word of the chain 3,000 tokens after one of
+its stores. On the RTL without the rule the two copies of that word differ,
+because the write compares as older and is merged under a pending store's
+strobes.
+
+``make token_age_study`` runs the phase on the RTL with and without the rule and
+on B0's, and reads the largest age of a known pending head inside the design:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - RTL (``make token_age_study``, commit 86c0e80)
+     - bench
+     - largest age of a known pending head
+   * - A0
+     - passes
+     - 32
+   * - A0 without the bank rule
+     - fails
+     - 2,996
+   * - B0
+     - passes
+     - 29
 
 Pending table
 ~~~~~~~~~~~~~
@@ -467,9 +514,13 @@ Bank arbitration
 Cores of the partition share a bank by round robin. Cores have priority over
 forwarded writes, except that a bank takes no core access in a cycle that
 starts with its forwarded queue full, or after its queue head has spent 16
-cycles at the head, until that write has left the queue. The bank registers
-one cycle ahead whether it will take a core access, which keeps the merge out
-of the grant loop. With that register and the second cycle of a
+cycles at the head, until that write has left the queue. A bank also takes no
+core access while the head of the pending table has a known token, belongs to
+this bank and is newer than the bank's forwarded head, because the pending
+head waits for that write under rule 1. Without this rule a chain of pending
+stores could sit out the hold-off once for every queued write (Bounds on token
+age). The bank registers one cycle ahead whether it will take a core access,
+which keeps the merge out of the grant loop. With that register and the second cycle of a
 read-modify-write, a head waits at most 17 cycles. A store waits in its core port while the pending table or
 the up-link queue is full, and a partial access holds its bank for two cycles.
 In B0 a bank also takes no core access in a cycle that follows a cycle which

@@ -1,0 +1,87 @@
+Token age: a chain of pending stores, and the bank rule that ends it
+=====================================================================
+
+The specification gave 976 tokens as the largest age of a live token, but that count left out the
+pending table, and the bench's token-age phase had already aged a known pending head to 1,025
+tokens. This record covers the study that broke ordering from the ports, the RTL change that
+followed, and the layout run that closed it again.
+
+Cause
+-----
+
+Pending entries retire in store order, and each waits for the older forwarded writes in its own
+bank queue (rule 1). A forwarded write newer than the pending head waits under rule 2. In a chain,
+each entry's older writes are newer than the entry before it, so rule 2 holds them until that
+entry retires, and their hold-off runs out meanwhile. The first then goes at once, but the writes
+queued behind it each start a hold-off of their own, and loads at the bank every cycle keep each
+of them there for 17 cycles. With four partial writes a link that came to about 50 cycles a link,
+while the other three partitions stamped three tokens a cycle.
+
+``make token_age_study`` runs the bench's token-age phase with a monitor that reads the largest
+age of a known pending head against the sequencer's next token inside the design. Settings of the
+phase were first varied in a scratch copy of the bench. With the phase of commit 6f073d6 (14
+links, three full writes a link) the largest age was 1,121. Four partial writes a link, 15 links,
+60 loads a link and one cycle between links gave 2,996 tokens, and the bench then failed::
+
+    ERROR 3157.9 ns cycle 3879: age chain: word 0x10e byte 0 differs between subscribers 0 (60) and 1 (46)
+
+The write aimed 3,000 tokens after entry 13 compared as older than the pending store of the same
+word, which the merge then used to mask it, so partition 1 kept the older value. The same traffic
+on B0's RTL of that commit reached 1,379 tokens and passed, because the queue rule lets a queue of
+three or more writes drain without loads. Appending links to a running chain did not sustain it:
+a store to a bank whose forwarded head has run out its hold-off is not granted until that write
+leaves, so a new link joins only if its store is granted within 16 cycles of its writes' arrival.
+
+Fix
+---
+
+A bank now takes no core access while the pending head has a known token, belongs to this bank
+and is newer than the bank's forwarded head (commit 10aa2bd). The pending table registers the
+head's bank as one bit a bank, next to the head's token. The bound is derived in the
+specification (Bounds on token age): 1,596 tokens for a known pending token and 1,902 for a
+forwarded write, against 2,047.
+
+===================================  =================  ==================
+figure (``make token_age_study``)     without the rule   with the rule
+===================================  =================  ==================
+largest known pending-head age       2,996              32
+bench's token-age phase              fails              passes
+B0 (queue rule as well)              -                  29
+===================================  =================  ==================
+
+The bench's token-age phase now uses the settings that failed (commit 3df21cb), and the bench
+case ``tests/cases/bench_head_bank_rule_removed.sed`` shows it failing without the rule. The
+window run had filled the window through the same kind of hold, which the rule drained (49 of
+64); its second part now builds a chain of pending stores in all 16 banks of partition 3, each
+behind four partial writes, and read the window full in 8 of 8 reads. B0's stall runs had used the
+old traffic too and were rebuilt in the same way.
+
+Layout
+------
+
+The partition's flow on the changed RTL stopped at its gate on global routes (-41.9 ps, limit
+-40.7 ps). The worst paths ran from ``dn_data`` to the down-link input register::
+
+    dn_data[62] (in)                     924.16
+    hold18955/Y (BUFx2_ASAP7_75t_R)      967.06
+    rebuffer31/Y (BUFx2_ASAP7_75t_R)    1045.55   17.30 fF, 138.49 ps slew
+    u_dn_dist.in_data_q[62]/D           1059.84   slack -41.94
+
+A third of that register had gone 40 to 130 um west of its pins, against 24 um at most on the
+build before, although nothing in the down-link had changed. The link port registers (124 on
+``up_*``, ``dn_*`` and ``ret_*`` ports) now stand in a region of 6 x 43 um beside the link pins
+(commit 094b883).
+
+=====================================  ==================  ==================
+figure (flow)                          RTL change only     with the strip
+=====================================  ==================  ==================
+setup WNS after repair, global route   -41.9 ps            -1.1 ps
+setup WNS routed, SS                   -                   +15.3 ps
+hold WNS routed, FF                    -                   +10.1 ps
+core-accept slack, worst bank          -                   +41.1 ps
+port registers from the mean, SS       -                   7.8 ps
+top setup / hold, flat timing          -                   +18.5 / +8.0 ps
+=====================================  ==================  ==================
+
+Not done: the bound is worked out by hand and not model-checked, and the study's traffic is the
+bench's own phase, not a search over traffic.
