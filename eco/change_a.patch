@@ -583,7 +583,7 @@
 +endmodule
 --- a/tb/tb_khulna_spm.sv
 +++ b/tb/tb_khulna_spm.sv
-@@ -1443,8 +1443,9 @@
+@@ -1534,8 +1534,9 @@
        store(7, word_at(page, bank), 8'hff, random_word());
      wait_cycles(100);
      read_status(status);
@@ -594,7 +594,7 @@
      if (!status[20])
        fail($sformatf("status %08x: subscriber write under traffic did not report waiting for lookups", status));
      stop_traffic();
-@@ -1964,11 +1965,13 @@
+@@ -2055,11 +2056,13 @@
      for (int bank = 1; bank < 5; bank++)
        store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
      wait_cycles(50);
@@ -610,7 +610,7 @@
      stop_traffic();
      settle_all("subscriber added behind a waiting store");
  
-@@ -2053,7 +2056,7 @@
+@@ -2144,7 +2147,7 @@
      wait_cycles(200);
      read_status(status);
      if (!status[16])

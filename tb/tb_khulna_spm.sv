@@ -1297,6 +1297,97 @@ module tb_khulna_spm;
 
     shared_bank_phase();
     mixed_bank_phase();
+    bank_rule_phase();
+  endtask
+
+  // One core of partition q loads word x of bank b in every cycle. Partition r stores a full word
+  // to x, a core of q stores the low half a few cycles later, and r stores x again. The first write
+  // of r is older than the pending store, which waits for it, so the bank takes it ahead of the
+  // loads and merges only its high half. The second is newer and waits for the pending store under
+  // rule 2, and the bank must go on granting the loads while it waits.
+  task automatic bank_rule_phase();
+    int older_latest;
+    int newer_earliest;
+
+    for (int q = 0; q < PARTS; q++)
+      write_subscribers(8'h60 + q, 4'hf);
+    wait_quiet();
+
+    older_latest = 0;
+    newer_earliest = 1000;
+    for (int q = 0; q < PARTS; q++)
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        int r;
+        int gap;
+        int addr;
+        int older_id;
+        int local_id;
+        int newer_id;
+        int loads[$];
+        logic [63:0] older;
+        logic [63:0] newer;
+        longint start;
+        longint origin;
+        longint older_at;
+        longint newer_at;
+        int answered;
+
+        r = (q + 1 + b % 3) % PARTS;
+        gap = 1 + (b + q) % 3;
+        addr = word_at(8'h60 + q, b);
+        older = random_word();
+        newer = ~older;
+        start = cycle + 4;
+        loads.delete();
+        for (int t = 0; t < 72; t++)
+          loads.push_back(issue(4 * q + 1, 0, addr, '0, '0, start + t, TIMED));
+        older_id = issue(4 * r + 2, 1, addr, 8'hff, older, start + 4, TIMED);
+        local_id = issue(4 * q, 1, addr, 8'h0f, random_word(), start + 4 + gap, TIMED);
+        newer_id = issue(4 * r + 2, 1, addr, 8'hff, newer, start + 6 + gap, TIMED);
+        wait_quiet();
+
+        origin = hs_at[older_id];
+        older_at = -1;
+        newer_at = -1;
+        foreach (loads[k]) begin
+          if (older_at < 0 && rsp_data[loads[k]][63:32] === older[63:32])
+            older_at = rsp_at[loads[k]];
+          if (newer_at < 0 && rsp_data[loads[k]][63:32] === newer[63:32])
+            newer_at = rsp_at[loads[k]];
+        end
+        answered = 0;
+        foreach (loads[k])
+          if (older_at >= 0 && rsp_at[loads[k]] > older_at && rsp_at[loads[k]] <= older_at + 8
+              && rsp_data[loads[k]][63:32] !== newer[63:32])
+            answered++;
+        if (trace)
+          info($sformatf("bank rule at partition %0d bank %0d: local store %0d and newer store %0d cycles after the older one, older write seen in cycle %0d, newer in cycle %0d",
+                         q, b, hs_at[local_id] - origin, hs_at[newer_id] - origin, older_at - origin, newer_at - origin));
+        if (older_at - origin > older_latest)
+          older_latest = int'(older_at - origin);
+        if (newer_at - older_at < newer_earliest)
+          newer_earliest = int'(newer_at - older_at);
+
+        // Bound 21: the local store, at most 3 cycles behind, learns its token in cycle 11, the bank
+        // decides a cycle ahead and merges in cycles 13 and 14, and a load granted in 15 answers in 17.
+        // Loads alone would hold the write from cycle 10 for its 16-cycle hold-off, to cycle 30.
+        if (older_at < 0 || older_at - origin > 21)
+          fail($sformatf("partition %0d bank %0d: older write from partition %0d first read in cycle %0d, beyond 21, so loads kept it out of the bank that the pending store waited on",
+                         q, b, r, older_at < 0 ? -1 : older_at - origin));
+
+        // The newer write waits for the pending store and then for its hold-off, 16 cycles in all
+        // at least, so the loads must keep the bank for half of that.
+        if (answered != 8)
+          fail($sformatf("partition %0d bank %0d: %0d of 8 loads answered before the newer write showed, %0d cycles after the older one, so the bank held its cores off while the newer write waited on an older pending store",
+                         q, b, answered, newer_at - older_at));
+
+        if (rsp_data[loads[$]] !== newer)
+          fail($sformatf("partition %0d bank %0d: last load read %016x, not the newer write %016x, so it was stamped ahead of the local store and the trial missed its case",
+                         q, b, rsp_data[loads[$]], newer));
+      end
+    info($sformatf("bank rule: older write first read by cycle %0d, newer write at least %0d cycles after it",
+                   older_latest, newer_earliest));
+    settle_all("bank rule");
   endtask
 
   // full forwarded queue and token window
