@@ -768,10 +768,13 @@ sized for the cells as routed.
 The core is snapped to 156.384 x 218.160 um (steps of 0.432 um across and
 2.16 um up), an aspect of 1.395. Margins of 0.864 um east and west and 1.08 um
 north and south make the partition outline 158.112 x 220.320 um (34,835 um2,
-against the goal of 35,000 um2), which is the outline of its LEF view. As
-routed, the cells and SRAMs fill 62.1% of the core. The floorplan check reads
-the routed DEF and holds this figure to 60 to 64%. The earlier outline, sized
-from the synthesized area alone, filled 70.2% once routed.
+against the goal of 35,000 um2), which is the outline of its LEF view. Since
+the bank rule of Bank arbitration the synthesized netlist is larger, and an aim
+of 62% would take the next wider step (35,273 um2), so the floorplan aims at
+62.5% and keeps this outline. As routed (build of commit 31f1154), the cells
+and SRAMs fill 62.8% of the core. The floorplan check reads the routed DEF and
+holds this figure to 60 to 64%. The earlier outline, sized from the
+synthesized area alone, filled 70.2% once routed.
 
 The die is drawn round four partitions of that outline and their channels,
 because a die of the summed areas has no room for the channels and the
@@ -902,8 +905,14 @@ and the pending table, the up-link queue and the down-link input buffer
 towards the east edge. The channels were meant for the bank controllers, but
 placement keeps most bank logic in the band beside the crossbar, so the write
 data wires run from the band into the channels. In the routed partition the
-SRAM inputs keep at least +48.0 ps and the core-accept registers +59.5 ps,
-both at bank 6 (Tight paths).
+SRAM inputs keep at least +26.3 ps (bank 8) and the core-accept registers
++50.4 ps (bank 5), on the build of commit 31f1154 (Tight paths).
+
+The registers that the link input ports feed directly (124)
+stand in a region 6 um wide beside the link pins on the east edge, which keeps
+other cells out. Left to the placer, a third of the down-link input register
+once went 40 to 130 um from its pins, and its input paths missed by 42 ps on
+global routes.
 
 This arrangement was chosen over two others, whose trials are given in the
 run record Partition bank arrangement at 16 banks. Four columns of four banks
@@ -1452,27 +1461,34 @@ these:
        reset in the middle of the stall clears it, each with an access in the
        first cycle after the reset.
 
-The stall traffic works as follows. Partition 1 stores to bank 0 of
-partition 0, every fourth store to bank 1, whose cores load and store in every
-cycle. A write to bank 1 waits out its hold-off, the pending store of core 0
-behind it cannot retire, and the writes to bank 0, newer than that store, wait
-for it under rule 2 of Ordering. The destination FIFO of partition 0 backs up
-while partitions 2 and 3 stamp stores to pages of their own, and the window
-reaches 64. Under change a, a queue that fills up drains at once, so traffic
-that only fills one queue no longer reaches the stall.
+The stall traffic works as follows. Partition 3 queues a pending store in
+every bank, one link every five cycles, each behind four partial writes of
+partitions 0 to 2 to that bank. Rule 2 of Ordering holds each later write
+until the pending store ahead of it retires, so the chain drains one link in
+about ten cycles. Fourteen full writes of partition 0, stamped after the
+chain, fill the first link's queue and the down-link path, destination FIFO 3
+keeps its head, and the other cores of partitions 0 to 2 fill the window with
+stores to pages of their own. The window is full from about 38 to 79 cycles
+after the last link, and each round starts on a ring clock edge, so that a
+status read, a clear or a reset lands inside the stall. Under change a, a
+queue that fills up drains at once, so traffic that only fills one queue does
+not reach the stall.
 
 The queue run ends with a forwarded write held in partition 0's input buffer
 behind a full bank queue while a newer local store to the same word is
 pending, which the store must not pass (rule 1 of Ordering). The stall run
 ends with the flag cleared and the window filled by partition 2's stamps
-alone, so that the flag must set with lookup 2 the only source waiting.
+alone, so that the flag must set with lookup 2 the only source waiting. In the
+run 15 stall cycles have lookup 2's head alone waiting and none another head,
+which the ports do not show, so the counts of that phase are tuned to it.
 
 Every run of this bench fails on A0's RTL. A0's bench runs on the B0 RTL too,
-all twelve runs, with three checks turned into notes by B0's patches, because
-change a keeps their traffic from reaching the case: in ``message_cases`` and
-``merge_cases`` a destination FIFO need not fill, and in ``window`` the loads
-leave bank x once its queue is full, so the window stays below 64 (59 in the
-run on the B0 RTL). Status bit 24 is no longer a spare bit there. The
+all twelve runs, with four checks turned into notes by B0's patches, because
+change a keeps their traffic from reaching the case: in ``ring``,
+``message_cases`` and ``merge_cases`` a destination FIFO need not fill, and in
+``message_cases`` a subscriber write need not wait for lookups. The window run
+reads the window full on the B0 RTL as well, and keeps its check. Status bit
+24 is no longer a spare bit there. The
 equivalence proof of each B0 layout against its patched RTL closes the changes,
 and the same proof against A0's RTL finds the difference.
 

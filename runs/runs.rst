@@ -479,3 +479,53 @@ stage was not reached.
      - 0 errors
      - 34,835 / 192,444 (die)
      - signoff-fifth
+   * - partition with the bank rule, commit 10aa2bd
+     - partition
+     - global route (stopped by its gate)
+     - -41.9 (global route)
+     - -342.4
+     - +8.7
+     - 0
+     - -
+     - 35,273 (die)
+     - token-age
+   * - partition with the link registers beside their pins, commit 094b883
+     - partition
+     - finish, GDS, views
+     - +15.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 35,273 (die)
+     - token-age
+   * - partition aimed at 62.5%, commit 31f1154
+     - partition
+     - finish, GDS, views
+     - +3.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 34,835 (die)
+     - token-age
+   * - top on that partition, hold repaired at the tree and on global routes
+     - top
+     - finish, GDS, views
+     - -12.6
+     - -893.5
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 192,444 (die)
+     - token-age
+   * - top with hold repaired on global routes alone, commit 8e74948
+     - top
+     - finish, GDS, views
+     - +5.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 192,444 (die)
+     - token-age

@@ -28,9 +28,10 @@ links, three full writes a link) the largest age was 1,121. Four partial writes 
 The write aimed 3,000 tokens after entry 13 compared as older than the pending store of the same
 word, which the merge then used to mask it, so partition 1 kept the older value. The same traffic
 on B0's RTL of that commit reached 1,379 tokens and passed, because the queue rule lets a queue of
-three or more writes drain without loads. Appending links to a running chain did not sustain it:
-a store to a bank whose forwarded head has run out its hold-off is not granted until that write
-leaves, so a new link joins only if its store is granted within 16 cycles of its writes' arrival.
+three or more writes drain without loads. Appending links to a running chain did not sustain it in
+the trials. A store to a bank whose forwarded head has run out its hold-off is not granted until
+that write leaves, so a new link can join only if its store is granted within 16 cycles of its
+writes' arrival.
 
 Fix
 ---
@@ -68,8 +69,8 @@ The partition's flow on the changed RTL stopped at its gate on global routes (-4
     u_dn_dist.in_data_q[62]/D           1059.84   slack -41.94
 
 A third of that register had gone 40 to 130 um west of its pins, against 24 um at most on the
-build before, although nothing in the down-link had changed. The link port registers (124 on
-``up_*``, ``dn_*`` and ``ret_*`` ports) now stand in a region of 6 x 43 um beside the link pins
+build before, although nothing in the down-link had changed. The 124 registers that the link
+input ports feed directly now stand in a region of 6 x 43 um beside the link pins
 (commit 094b883).
 
 =====================================  ==================  ==================
@@ -82,6 +83,20 @@ core-accept slack, worst bank          -                   +41.1 ps
 port registers from the mean, SS       -                   7.8 ps
 top setup / hold, flat timing          -                   +18.5 / +8.0 ps
 =====================================  ==================  ==================
+
+The smaller netlist change left the partition's die one width step too wide (35,273 um2 at 61.9%
+against the outline goal of 35,000 um2), so the floorplan now aims at 62.5% and takes the step of
+34,835 um2 again (commit 31f1154): routed setup +3.8 ps at SS, hold +10.1 ps at FF, core-accept
+slack 50.4 ps or more, 62.8% of the core filled. The top on that partition missed setup by
+12.6 ps at SS on 287 endpoints, nearly all through-bus inputs. Each carried nine hold buffers that
+the repair at the tree had put in on placement estimates, and the routed top then kept 80 ps of
+hold slack at FF on them. With hold repaired on global routes alone (commit 8e74948) the top met
+setup by +5.3 ps and hold by +8.9 ps, and flat timing read +14.3 and +8.1 ps.
+
+The bench also gained a check of the rule at every bank (commit 986c01a): in the races run an
+older forwarded write must show in loads by cycle 21 while a newer local store waits for it, and
+the bank must keep granting loads while a newer write waits under rule 2. The partition's mutant
+check had let three mutants of the rule survive (25 of 30 caught); with the check it caught them.
 
 Not done: the bound is worked out by hand and not model-checked, and the study's traffic is the
 bench's own phase, not a search over traffic.
