@@ -397,3 +397,28 @@ Proved are only the two constraints above. None of the five survivors is proved 
 caught by the token-age phase of ``merge_cases``. Top 26, partition 3, top 90 and
 partition 9 stay survivors, argued and not proved, and their arguments now rest on a bound on
 token age that is still to be derived, because the one in the specification does not hold.
+
+Survivors after the bank rule
+-----------------------------
+
+The bank rule changed the RTL of the partition, so sign-off drew new mutants there. On the build of
+commit 986c01a the partition's first draw let five survive (25 of 30 caught, 83.3% against 85%).
+Three of them disabled or distorted the rule at one bank: its ``pending_head_known`` term stuck at
+0 at bank 12, its token compare inverted at bank 2, and its sign test stuck at bank 3, so that it
+also fired for an older pending head. The races run now checks the rule at all 64 banks from the
+ports, and each of the three sed cases ``tests/cases/bench_bank_rule_*.sed`` fails it. The draw of
+the whole run then caught 28 of 30, and 20 of 20 in control logic. Two survive:
+
+- Partition 10 sets bit 8 of a returned token where it feeds the pending head's register in the
+  cycle of the return. In that cycle the table already holds the true token, and the wrong head
+  token lasts one cycle. A write newer than the entry reaches a merge at the earliest two cycles
+  after its token return (Pipeline), so in that cycle the banks see only older writes, for which
+  the flipped bit changes a wait by one cycle but no data, unless the write were 1,792 tokens
+  older, which Bounds on token age excludes. A trial phase of 72 races at the earliest alignment,
+  with tokens whose bit 8 was clear, all passed with the mutant in a scratch run, and a monitor
+  showed newer writes reaching the distribution register two cycles after the return, never one.
+  The phase killed nothing and was not kept. Argued, not proved.
+- Partition 12 makes ``head_wait`` true also when the pending head's token equals the forwarded
+  head's. A forwarded write never carries a token of a store pending in its own partition, because
+  a store is not forwarded to its source, so the tokens are never equal. Argued as top 26 is, not
+  proved.
