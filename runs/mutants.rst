@@ -412,7 +412,7 @@ the whole run then caught 28 of 30, and 20 of 20 in control logic. Two survive:
 - Partition 10 sets bit 8 of a returned token where it feeds the pending head's register in the
   cycle of the return. In that cycle the table already holds the true token, and the wrong head
   token lasts one cycle. A write newer than the entry reaches a merge at the earliest two cycles
-  after its token return (Pipeline), so in that cycle the banks see only older writes, for which
+  after its token return (Store and load pipeline, in the specification), so in that cycle the banks see only older writes, for which
   the flipped bit changes a wait by one cycle but no data, unless the write were 1,792 tokens
   older, which Bounds on token age excludes. A trial phase of 72 races at the earliest alignment,
   with tokens whose bit 8 was clear, all passed with the mutant in a scratch run, and a monitor
