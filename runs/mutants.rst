@@ -411,13 +411,13 @@ the whole run then caught 28 of 30, and 20 of 20 in control logic. Two survive:
 
 - Partition 10 sets bit 8 of a returned token where it feeds the pending head's register in the
   cycle of the return. In that cycle the table already holds the true token, and the wrong head
-  token lasts one cycle. A write newer than the entry reaches a merge at the earliest two cycles
-  after its token return (Store and load pipeline, in the specification), so in that cycle the banks see only older writes, for which
-  the flipped bit changes a wait by one cycle but no data, unless the write were 1,792 tokens
-  older, which Bounds on token age excludes. A trial phase of 72 races at the earliest alignment,
-  with tokens whose bit 8 was clear, all passed with the mutant in a scratch run, and a monitor
-  showed newer writes reaching the distribution register two cycles after the return, never one.
-  The phase killed nothing and was not kept. Argued, not proved.
+  token lasts one cycle. A write newer than the entry reaches a merge two cycles after its token
+  return at the earliest (Store and load pipeline), so in that cycle the banks see only older
+  writes. For those the flipped bit changes a wait by one cycle but no data, unless the write were
+  1,792 tokens older, which Bounds on token age excludes. A trial phase of 72 races at the
+  earliest alignment, with tokens whose bit 8 was clear, all passed with the mutant in a scratch
+  run, and a monitor showed newer writes reaching the distribution register two cycles after the
+  return, never one. The phase killed nothing and was not kept. Argued, not proved.
 - Partition 12 makes ``head_wait`` true also when the pending head's token equals the forwarded
   head's. A forwarded write never carries a token of a store pending in its own partition, because
   a store is not forwarded to its source, so the tokens are never equal. Argued as top 26 is, not
