@@ -16,14 +16,10 @@ levels through detailed routing and fails on negative slack or router faults
 that the list of sign-off misses does not hold. It also runs the equivalence
 proof of each routed level, sign-off's early checks, the function checks and
 the project's own checks, and leaves sign-off's layout checks to
-``make signoff``. The partition's whole sign-off on its current outline, the build of
-commit b541f99, passed every check except two items of bookkeeping. One was a
-listed miss that no longer failed, and the other the record of figures, which
-changed with the outline; a later whole run of the same layout passed. The top's
-whole sign-off on the build of commit 6e735e5, and that of its B0, passed every
-check but the port-buffer item, which stays a tool row. The clock slew that had
-failed the clocks check (75.0 ps at TT against 60 ps) came from the SRAM clock
-pins on register leaves, which now have buffers of their own.
+``make signoff``. One ``make signoff`` on a clean checkout of commit 986c01a
+(release 1.0) gave SIGNOFF PASS at the partition in both revisions, and
+SIGNOFF OPEN at the top of both revisions on the port-buffer item alone, which
+stays a tool row.
 
 First review
 ------------

@@ -152,10 +152,10 @@ Views
 Both revisions, A0 and B0, are handed over. The partition's views are those
 with which the top is built and timed.
 
-The partition is signed off in both revisions (SIGNOFF PASS on the build of
-commit b541f99, and on B0 from it). The top of both revisions, on the build of
-commit 6e735e5, passed every check in its whole run but the port-buffer item,
-which stays a tool row, so its verdict is SIGNOFF OPEN.
+The partition is signed off in both revisions (SIGNOFF PASS in the release
+run of commit 986c01a). The top of both revisions passed every check in that
+run but the port-buffer item, which stays a tool row, so its verdict is
+SIGNOFF OPEN.
 
 .. list-table::
    :header-rows: 1
