@@ -422,3 +422,10 @@ the whole run then caught 28 of 30, and 20 of 20 in control logic. Two survive:
   head's. A forwarded write never carries a token of a store pending in its own partition, because
   a store is not forwarded to its source, so the tokens are never equal. Argued as top 26 is, not
   proved.
+
+In the release run (runs/signoff-sixth.rst) the draws were: partition 28 of 30 (survivors 10 and
+12, above), top 28 of 30 and 19 of 20 (survivors 3, 26 and 90, as before), B0 partition 27 of 30
+(10, 12 and 20) and B0 top 27 of 30 and 19 of 20 (3, 22, 26 and 90). Two are new draws of B0 and
+have neither a test nor an argument yet: partition 20 writes a bank queue entry of bank 9 in every
+cycle, not only on a push, and top 22 holds bit 0 of a bank's registered queue-head token at 0
+when the queue pops with two or more writes queued.

@@ -8,19 +8,19 @@ khulna_spm,bench_forwarded_in_per_cycle,1
 khulna_spm,bench_forwarded_out_per_cycle,1
 khulna_spm,bench_window_held,64
 khulna_spm,bench_window_one_bank,54
-khulna_spm,cell_area_um2,6869
+khulna_spm,cell_area_um2,7013.27
 khulna_spm,core_area_um2,41051.2
 khulna_spm,die_area_um2,192444
 khulna_spm,excepted_endpoints,476
 khulna_spm,exceptions,8
-khulna_spm,hold_slack_ns,0.005679
+khulna_spm,hold_slack_ns,0.0077
 khulna_spm,max_delays_ns,10.8138
 khulna_spm,period_ns,0.8138
-khulna_spm,power_mw,605.712
-khulna_spm,setup_slack_ns,0.019636
-khulna_spm,synth_cells,29405
-khulna_spm,timed_endpoints,46996
-khulna_spm,wire_length_um,597447
+khulna_spm,power_mw,609.332
+khulna_spm,setup_slack_ns,0.010342
+khulna_spm,synth_cells,29465
+khulna_spm,timed_endpoints,47000
+khulna_spm,wire_length_um,605815
 khulna_spm_b0,bench_accesses_per_cycle,4
 khulna_spm_b0,bench_bank_wait_load_cycles,9
 khulna_spm_b0,bench_bank_wait_store_cycles,3
@@ -28,21 +28,21 @@ khulna_spm_b0,bench_cycles,6933
 khulna_spm_b0,bench_forward_latency_cycles,11
 khulna_spm_b0,bench_forwarded_in_per_cycle,1
 khulna_spm_b0,bench_forwarded_out_per_cycle,1
-khulna_spm_b0,bench_window_held,59
+khulna_spm_b0,bench_window_held,64
 khulna_spm_b0,bench_window_one_bank,3
-khulna_spm_b0,cell_area_um2,6869
+khulna_spm_b0,cell_area_um2,7013.27
 khulna_spm_b0,core_area_um2,41051.2
 khulna_spm_b0,die_area_um2,192444
 khulna_spm_b0,excepted_endpoints,480
 khulna_spm_b0,exceptions,8
-khulna_spm_b0,hold_slack_ns,0.005701
+khulna_spm_b0,hold_slack_ns,0.007697
 khulna_spm_b0,max_delays_ns,10.8138
 khulna_spm_b0,period_ns,0.8138
-khulna_spm_b0,power_mw,605.717
-khulna_spm_b0,setup_slack_ns,0.019634
-khulna_spm_b0,synth_cells,29608
-khulna_spm_b0,timed_endpoints,47000
-khulna_spm_b0,wire_length_um,598086
+khulna_spm_b0,power_mw,609.338
+khulna_spm_b0,setup_slack_ns,0.010434
+khulna_spm_b0,synth_cells,30062
+khulna_spm_b0,timed_endpoints,47004
+khulna_spm_b0,wire_length_um,606283
 spm_partition,bench_accesses_per_cycle,4
 spm_partition,bench_bank_wait_load_cycles,7
 spm_partition,bench_bank_wait_store_cycles,3
@@ -52,18 +52,18 @@ spm_partition,bench_forwarded_in_per_cycle,1
 spm_partition,bench_forwarded_out_per_cycle,1
 spm_partition,bench_window_held,64
 spm_partition,bench_window_one_bank,54
-spm_partition,cell_area_um2,9819.16
+spm_partition,cell_area_um2,10048.6
 spm_partition,core_area_um2,34116.7
 spm_partition,die_area_um2,34835.2
 spm_partition,excepted_endpoints,0
 spm_partition,exceptions,2
-spm_partition,hold_slack_ns,0.009455
+spm_partition,hold_slack_ns,0.008863
 spm_partition,period_ns,0.8138
-spm_partition,power_mw,139.275
-spm_partition,setup_slack_ns,0.014137
-spm_partition,synth_cells,53572
-spm_partition,timed_endpoints,47612
-spm_partition,wire_length_um,638354
+spm_partition,power_mw,140.085
+spm_partition,setup_slack_ns,0.006482
+spm_partition,synth_cells,55092
+spm_partition,timed_endpoints,47676
+spm_partition,wire_length_um,658295
 spm_partition_b0,bench_accesses_per_cycle,4
 spm_partition_b0,bench_bank_wait_load_cycles,9
 spm_partition_b0,bench_bank_wait_store_cycles,3
@@ -71,17 +71,17 @@ spm_partition_b0,bench_cycles,6933
 spm_partition_b0,bench_forward_latency_cycles,11
 spm_partition_b0,bench_forwarded_in_per_cycle,1
 spm_partition_b0,bench_forwarded_out_per_cycle,1
-spm_partition_b0,bench_window_held,59
+spm_partition_b0,bench_window_held,64
 spm_partition_b0,bench_window_one_bank,3
-spm_partition_b0,cell_area_um2,9819.16
+spm_partition_b0,cell_area_um2,10048.6
 spm_partition_b0,core_area_um2,34116.7
 spm_partition_b0,die_area_um2,34835.2
 spm_partition_b0,excepted_endpoints,0
 spm_partition_b0,exceptions,2
-spm_partition_b0,hold_slack_ns,0.009455
+spm_partition_b0,hold_slack_ns,0.008698
 spm_partition_b0,period_ns,0.8138
-spm_partition_b0,power_mw,139.278
-spm_partition_b0,setup_slack_ns,0.014567
-spm_partition_b0,synth_cells,53440
-spm_partition_b0,timed_endpoints,47612
-spm_partition_b0,wire_length_um,638856
+spm_partition_b0,power_mw,140.087
+spm_partition_b0,setup_slack_ns,0.006825
+spm_partition_b0,synth_cells,55230
+spm_partition_b0,timed_endpoints,47676
+spm_partition_b0,wire_length_um,658548
