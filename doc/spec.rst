@@ -1137,6 +1137,27 @@ of SS and FF.
      - +15.9 ps
      - +7.9 ps (FF)
      -
+   * - partition with the bank rule, routed through make, build of commit
+       31f1154
+     - +3.8 ps
+     - +10.1 ps (FF)
+     - 12.2%
+   * - partition, release sign-off of that build (commit 986c01a)
+     - +6.5 ps
+     - +8.9 ps
+     -
+   * - top on that partition, routed through make, build of commit 8e74948
+     - +5.3 ps
+     - +8.9 ps (FF)
+     - 2.8%
+   * - top, flat timing of both levels, same build
+     - +14.3 ps
+     - +8.1 ps (FF)
+     -
+   * - top, release sign-off of that build
+     - +10.3 ps
+     - +7.7 ps
+     -
 
 Paths to and from the SRAMs are timed with their typical-only view at every
 corner, so every figure in the table is an estimate. The worst paths of the
@@ -1149,7 +1170,13 @@ and the core-accept registers +59.5 ps, both at bank 6. Registering the write
 data beside each bank would take that wire out of the SRAM's setup path, but
 it changes the bank arbitration and is not made in A0 (Open points). The
 worst paths of the top after placement are logic at the die centre, the
-destination FIFO full flags and the sequencer's window occupancy.
+destination FIFO full flags and the sequencer's window occupancy. The worst
+routed paths of the partition with the bank rule are the down-link inputs into
+their registers beside the pins, which carry hold buffers for the top's hold
+margin. The top repairs hold once, on global routes. Repaired at the tree on
+placement estimates as well, the through-bus inputs took nine hold buffers
+each, 80 ps more than the routed top needed at FF, and missed setup by
+12.6 ps.
 
 Power
 -----
