@@ -1171,9 +1171,8 @@ data beside each bank would take that wire out of the SRAM's setup path, but
 it changes the bank arbitration and is not made in A0 (Open points). The
 worst paths of the top after placement are logic at the die centre, the
 destination FIFO full flags and the sequencer's window occupancy. The worst
-routed paths of the partition with the bank rule are the down-link inputs into
-their registers beside the pins, which carry hold buffers for the top's hold
-margin. The top repairs hold once, on global routes. Repaired at the tree on
+routed paths of the partition with the bank rule run from the down-link input
+ports to their registers beside the pins, through up to four hold buffers. The top repairs hold once, on global routes. Repaired at the tree on
 placement estimates as well, the through-bus inputs took nine hold buffers
 each, 80 ps more than the routed top needed at FF, and missed setup by
 12.6 ps.
