@@ -17,7 +17,7 @@
    end
 --- /dev/null
 +++ b/tb/tb_b0_khulna_spm.sv
-@@ -0,0 +1,563 @@
+@@ -0,0 +1,659 @@
 +`timescale 1ns/1ps
 +
 +module tb_b0_khulna_spm;
@@ -30,6 +30,11 @@
 +  localparam int HELD_PARTIALS = 2;
 +  localparam int HELD_OLDER_AT = 8;
 +  localparam int STALL_BIT = 24;
++  localparam int SHARED_PAGE = 120;
++  localparam int SLOT_STORES = 48;
++  localparam int SLOT_TAIL = 16;
++  localparam int HEAD_TOKEN_AHEAD = 12;
++  localparam int HEAD_TOKEN_CYCLES = 48;
 +
 +  // ports
 +  logic clk = 0;
@@ -157,6 +162,9 @@
 +  bit fabric_resetting = 0;
 +  longint fabric_reset_at = -1;
 +
++  // tokens follow this count while every store is stamped in the order of its handshake
++  int stores_accepted = 0;
++
 +  // grants of one bank of partition 0, from its load responses, and the forwarded
 +  // writes sent to it, from the handshakes of remote full stores
 +  int watched_bank = -1;
@@ -203,6 +211,7 @@
 +    a.index = -1;
 +    if (a.write) begin
 +      a.index = model.add_store(i / 4, i % 4, now, a.addr, shown[i].strb, shown[i].data);
++      stores_accepted++;
 +      if (watched_bank >= 0 && i / 4 != 0 && bank_of(a.addr) == watched_bank && shown[i].strb == 8'hff &&
 +          model.sub_reach[page_of(a.addr)][0])
 +        watched_arrival[now + FORWARD_CYCLES] += 1;
@@ -514,7 +523,94 @@
 +    if (max_level < 3)
 +      fail("the forwarded queue never held three writes");
 +    settle_all("queue bursts");
++    queue_slots();
++    head_token();
 +    held_path();
++  endtask
++
++  // queue slots under mixed traffic
++  // Each core of partition 0 loads one bank of a group of four in every cycle, while the other
++  // partitions store a word a cycle, four in six cycles to one loaded bank in turn and the rest to the
++  // other twelve banks. Each queue of the group reaches three or four with the distribution register
++  // presenting writes to other banks. Every store has a word of its own until the group settles, and
++  // the stream ends with other banks only, so that a lost or replaced queued write is never covered.
++  task automatic queue_slots();
++    program_pages(SHARED_PAGE, 8, 4'hf);
++
++    for (int group = 0; group < NUM_BANKS / 4; group++) begin
++      longint start;
++      int written[NUM_BANKS];
++      int others;
++      start = cycle + 8;
++      written = '{default: 0};
++      others = 0;
++      for (int c = 0; c < 4; c++)
++        for (int t = 0; t < SLOT_STORES + 20; t++)
++          load(c, word_at(SHARED_PAGE + t % 8, 4 * group + c), start + t);
++      for (int k = 0; k < SLOT_STORES + SLOT_TAIL; k++) begin
++        int part;
++        int bank;
++        part = 1 + k % 3;
++        if (k < SLOT_STORES && k % 3 != 2) begin
++          bank = 4 * group + (k / 6) % 4;
++        end else begin
++          bank = (4 * group + 4 + others % 12) % NUM_BANKS;
++          others++;
++        end
++        store(4 * part + (k / 3) % 4, word_at(SHARED_PAGE + written[bank], bank), 8'hff, random_word(), start + 4 + k);
++        written[bank]++;
++      end
++      wait_until(start + SLOT_STORES + 40);
++      settle_all($sformatf("queue slots, banks %0d to %0d", 4 * group, 4 * group + 3));
++    end
++  endtask
++
++  // head token after a pop
++  // Partition part stores to a word of the bank, and a neighbour writes the word with the next
++  // token. That write queues behind an older full write, which rule 2 holds for a chain of two
++  // pending stores in the next two banks, each behind four partial writes. It becomes head by a pop
++  // while the local store is still pending, so it must wait. Its token is odd, so that a head token
++  // read one lower lets it pass under the local store's strobes and that copy keeps the local bytes.
++  task automatic head_token_trial(int part, int bank);
++    int source[3];
++    int word;
++    longint t;
++
++    for (int i = 0; i < 3; i++)
++      source[i] = (part + 1 + i) % PARTS;
++    word = word_at(SHARED_PAGE, bank);
++    wait_quiet();
++    t = cycle + 4;
++
++    // one store ahead when needed, so that the newer write's token is odd
++    if ((stores_accepted + HEAD_TOKEN_AHEAD) % 2 == 0) begin
++      store(4 * source[0] + 3, word_at(SHARED_PAGE + 7, (bank + 8) % NUM_BANKS), 8'hff, random_word(), t);
++      t++;
++    end
++
++    for (int link = 1; link <= 2; link++) begin
++      int link_bank;
++      link_bank = (bank + link) % NUM_BANKS;
++      for (int k = 0; k < 4; k++) begin
++        store(4 * source[k % 3] + k, word_at(SHARED_PAGE + 2 + k, link_bank), 8'h0f, random_word(), t);
++        t++;
++      end
++      store(4 * part + link - 1, word_at(SHARED_PAGE + 6, link_bank), 8'hf0, random_word(), t);
++      t++;
++    end
++
++    store(4 * source[1], word_at(SHARED_PAGE + 1, bank), 8'hff, random_word(), t);
++    store(4 * part + 2, word, 8'h3c, random_word(), t + 1);
++    store(4 * source[0], word, 8'hff, random_word(), t + 2);
++    wait_until(t + HEAD_TOKEN_CYCLES);
++  endtask
++
++  task automatic head_token();
++    for (int part = 0; part < PARTS; part++) begin
++      for (int bank = 0; bank < NUM_BANKS; bank++)
++        head_token_trial(part, bank);
++      settle_all($sformatf("head token, partition %0d", part));
++    end
 +  endtask
 +
 +  // pending store behind a held down-link path

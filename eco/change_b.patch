@@ -174,10 +174,10 @@
 +  localparam int FILL_RESET_CYCLES = 36;
 +  localparam int ONE_SOURCE_BURST = 7;
 +  localparam int ONE_SOURCE_FILLERS = 30;
- 
-   // ports
-   logic clk = 0;
-@@ -529,6 +537,260 @@
+   localparam int SHARED_PAGE = 120;
+   localparam int SLOT_STORES = 48;
+   localparam int SLOT_TAIL = 16;
+@@ -625,6 +633,260 @@
      settle_all("held path");
    endtask
  
@@ -438,7 +438,7 @@
    task automatic program_pages(int first, int count, logic [3:0] mask);
      for (int p = first; p < first + count; p++)
        write_subscribers(p, mask);
-@@ -553,6 +815,8 @@
+@@ -649,6 +911,8 @@
      info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
      case (test_name)
        "queue": test_queue();

@@ -12,6 +12,7 @@ B0_LOG_DIR := $(B0_LEVEL_DIR)/logs
 B0_ABSTRACT_DIR := $(B0_LEVEL_DIR)/abstract
 
 .PHONY: xor_case
+.PHONY: b0_bench_case
 .PHONY: b0 b0_sources b0_synth b0_eco b0_gds b0_views b0_handoff b0_bench b0_bench_a0 b0_equivalence b0_equivalence_a0 b0_xor b0_xor_case
 
 # patched sources and the design descriptions that name them
@@ -136,6 +137,26 @@ b0_bench: $(B0_SOURCE_DIR)/rtl/khulna_spm.sv
 b0_bench_a0: $(B0_SOURCE_DIR)/rtl/khulna_spm.sv
 	@mkdir -p $(B0_BENCH_DIR)/b0_on_a0
 	$(foreach run,$(B0_BENCH_RUNS),$(call bench_run,$(B0_BENCH_DIR)/b0_on_a0,tb_b0_khulna_spm,$(B0_ON_A0_FILES),$(run),fail))
+
+# B0's queue run on a copy of the B0 RTL that the sed script B0_BENCH_EDIT changes, for the bad inputs
+B0_CASE_DIR = $(B0_BENCH_DIR)/case_$(basename $(notdir $(B0_BENCH_EDIT)))
+B0_CASE_FILES = $(addprefix $(B0_CASE_DIR)/rtl/,$(notdir $(B0_TOP_RTL))) $(B0_SOURCE_DIR)/tb/spm_ref_model.sv \
+  $(B0_SOURCE_DIR)/tb/tb_b0_khulna_spm.sv $(B0_MODELS)
+
+b0_bench_case: $(B0_SOURCE_DIR)/rtl/khulna_spm.sv $(B0_BENCH_EDIT)
+	@[ -n "$(B0_BENCH_EDIT)" ] || { echo "B0_BENCH_EDIT names no sed script" >&2; exit 1; }
+	@rm -rf $(B0_CASE_DIR) && mkdir -p $(B0_CASE_DIR)/rtl
+	@changed=0; for source in $(B0_TOP_RTL); do \
+	  copy=$(B0_CASE_DIR)/rtl/$$(basename $$source); \
+	  sed -f $(B0_BENCH_EDIT) $$source > $$copy || exit 1; \
+	  cmp -s $$source $$copy || changed=1; \
+	done; \
+	[ $$changed -eq 1 ] || { echo "$(B0_BENCH_EDIT) changes nothing in the B0 RTL" >&2; exit 1; }
+	@scripts/timed $(B0_CASE_DIR)/queue $(SIM_RUN) $(call SIM_TOP,tb_b0_khulna_spm) $(B0_CASE_FILES) +test=queue \
+	  > /dev/null || true
+	@grep -m 2 '^ERROR' $(B0_CASE_DIR)/queue.out || true
+	@grep -m 1 '^FATAL' $(B0_CASE_DIR)/queue.out || true
+	@grep -q '^BENCH PASS$$' $(B0_CASE_DIR)/queue.out && ! grep -q '^ERROR\|^BENCH FAIL' $(B0_CASE_DIR)/queue.out
 
 # synthesis of the B0 RTL, the reference of sign-off's equivalence check and the hints of the proof
 B0_RTL_FILES := $(addprefix $(B0_SOURCE_DIR)/,$(RTL_FILES))
