@@ -1500,6 +1500,16 @@ status read, a clear or a reset lands inside the stall. Under change a, a
 queue that fills up drains at once, so traffic that only fills one queue does
 not reach the stall.
 
+The queue run then fills the queues of partition 0's banks to three and four,
+four banks at a time, while the distribution register presents writes to the
+other banks, each store to a word of its own, so that a queued write that is
+overwritten or lost shows in the settle check. A further phase gives each bank
+of each partition a local pending store with token T - 1 and a remote store to
+the same word with token T, which is odd. Two earlier pending stores hold the
+remote write behind another write in the queue, so that it becomes the queue
+head through a pop with two writes queued, and only its whole token keeps it
+waiting under rule 2 for the store with T - 1.
+
 The queue run ends with a forwarded write held in partition 0's input buffer
 behind a full bank queue while a newer local store to the same word is
 pending, which the store must not pass (rule 1 of Ordering). The stall run

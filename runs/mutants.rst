@@ -425,7 +425,11 @@ the whole run then caught 28 of 30, and 20 of 20 in control logic. Two survive:
 
 In the release run (runs/signoff-sixth.rst) the draws were: partition 28 of 30 (survivors 10 and
 12, above), top 28 of 30 and 19 of 20 (survivors 3, 26 and 90, as before), B0 partition 27 of 30
-(10, 12 and 20) and B0 top 27 of 30 and 19 of 20 (3, 22, 26 and 90). Two are new draws of B0 and
-have neither a test nor an argument yet: partition 20 writes a bank queue entry of bank 9 in every
-cycle, not only on a push, and top 22 holds bit 0 of a bank's registered queue-head token at 0
-when the queue pops with two or more writes queued.
+(10, 12 and 20) and B0 top 27 of 30 and 19 of 20 (3, 22, 26 and 90). Two are new draws of B0:
+partition 20 writes a bank queue entry of bank 9 in every cycle, not only on a push, and top 22
+holds bit 0 of a bank's registered queue-head token at 0 when the queue pops with two or more
+writes queued. B0's queue run has since gained a phase for each (Verification of B0, in the
+specification). Sed cases that make each change at every bank (one for each queue slot for
+partition 20) all fail the queue run (``tests/cases/b0_bench_*.sed``, run by ``make bad_inputs``),
+and in scratch runs each of the 64 single-instance mutants of each kind failed it too. Sign-off's
+mutant check has not run again on that bench.

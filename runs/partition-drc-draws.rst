@@ -54,3 +54,36 @@ The draws do not take windows evenly. Over the first six, the rows of windows at
 die, where the logic lies, were drawn 13 to 16 times each, and the two rows at the die's top and
 bottom edges, which hold the outer edges of the banks, 2 to 4 times. The bank-edge windows left
 are mostly there, so that they would need tens of further draws at this rate. They stay open.
+
+Draws on the layout of the bank rule
+------------------------------------
+
+The partition's layout changed with the bank rule and the link-register strip (build of commit
+31f1154, the layout of release 1.0), so the draws were made again on it: the release run's whole
+run with the default seed, and ``signoff run signoff/spm_partition.toml --only drc --seed N -j 3``
+for seeds 2 to 16, five side by side, each in 14 to 16 minutes. Every draw passed, with 35,000 to
+37,000 markers in the rules that stock blocks break too and none beyond them.
+
+==========================================  ======  =================  =========================
+command                                     result  bank-edge windows  bank-edge windows so far
+==========================================  ======  =================  =========================
+whole run, default seed (release run)       pass    17                 17 of 118
+``--seed 2``                                pass    19                 29 of 118
+``--seed 3``                                pass    14                 38 of 118
+``--seed 4``                                pass    9                  41 of 118
+``--seed 5``                                pass    19                 50 of 118
+``--seed 6``                                pass    17                 54 of 118
+``--seed 7``                                pass    17                 56 of 118
+``--seed 8``                                pass    17                 59 of 118
+``--seed 9``                                pass    15                 64 of 118
+``--seed 10``                               pass    19                 67 of 118
+``--seed 11``                               pass    16                 69 of 118
+``--seed 12``                               pass    14                 70 of 118
+``--seed 13``                               pass    21                 72 of 118
+``--seed 14``                               pass    18                 72 of 118
+``--seed 15``                               pass    14                 72 of 118
+``--seed 16``                               pass    17                 75 of 118
+==========================================  ======  =================  =========================
+
+The 43 bank-edge windows not drawn lie mostly in the bottom and top rows of windows (row 0 and
+row 22 in the listing of ``scripts/drc_windows.py``), as on the earlier layout. They stay open.
