@@ -529,3 +529,13 @@ stage was not reached.
      - 0
      - 192,444 (die)
      - token-age
+   * - release run: make signoff on a clean checkout of commit 986c01a
+     - both
+     - sign-off, whole, A0 and B0
+     - +6.5 / +10.3 (sign-off)
+     - 0
+     - +8.9 / +7.7 (FF)
+     - -
+     - 0 errors
+     - 34,835 / 192,444 (die)
+     - signoff-sixth
