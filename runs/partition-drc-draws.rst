@@ -61,7 +61,7 @@ Draws on the layout of the bank rule
 The partition's layout changed with the bank rule and the link-register strip (build of commit
 31f1154, the layout of release 1.0), so the draws were made again on it: the release run's whole
 run with the default seed, and ``signoff run signoff/spm_partition.toml --only drc --seed N -j 3``
-for seeds 2 to 16, five side by side, each in 14 to 16 minutes. Every draw passed, with 35,000 to
+for seeds 2 to 21, five side by side, each in 14 to 20 minutes. Every draw passed, with 35,000 to
 37,000 markers in the rules that stock blocks break too and none beyond them.
 
 ==========================================  ======  =================  =========================
@@ -83,7 +83,12 @@ whole run, default seed (release run)       pass    17                 17 of 118
 ``--seed 14``                               pass    18                 72 of 118
 ``--seed 15``                               pass    14                 72 of 118
 ``--seed 16``                               pass    17                 75 of 118
+``--seed 17``                               pass    15                 75 of 118
+``--seed 18``                               pass    24                 76 of 118
+``--seed 19``                               pass    17                 77 of 118
+``--seed 20``                               pass    20                 78 of 118
+``--seed 21``                               pass    16                 80 of 118
 ==========================================  ======  =================  =========================
 
-The 43 bank-edge windows not drawn lie mostly in the bottom and top rows of windows (row 0 and
+The 38 bank-edge windows not drawn lie mostly in the bottom and top rows of windows (row 0 and
 row 22 in the listing of ``scripts/drc_windows.py``), as on the earlier layout. They stay open.
