@@ -155,7 +155,8 @@ Open (signoff/pending lists each sign-off miss):
 
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
 inputs changes, and a rebuild from the same files gives the same layout. The last CI run on
-record, of commit fc63f23, passed in 26 minutes (1,551 s) on a clean checkout.
+record, of commit fc63f23, passed in 26 minutes (1,551 s) on a clean checkout, and the same
+command on a clean clone of commit b435f06 passed 11 of 11 steps in 32 minutes.
 
 ## Tools
 
