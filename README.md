@@ -28,6 +28,9 @@ off (runs/signoff-sixth.rst):
 | `spm_partition` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed (the frozen check as well) |
 | `khulna_spm` | SIGNOFF OPEN: 27 passed, electrical open on its listed tool row (port buffers) | SIGNOFF OPEN: 28 passed (the frozen check as well), electrical open on the same tool row |
 
+Later commits add two phases to B0's queue run and bring records and documents to the release;
+the RTL, the layouts and the patches' RTL of the release are unchanged.
+
 Every own check of that run passed, the B0 proofs and XOR included. The lock check had nothing to
 compare in that checkout, which had no copy of the locked limits beside it; it passes in the
 working tree and in CI. The run recorded its figures in runs/signoff.csv.
@@ -120,8 +123,8 @@ Open (signoff/pending lists each sign-off miss):
 - Mutant survivors, argued and not proved: partition 10 and 12; top 3, 26 and 90; at B0
   partition 10 and 12 and top 3, 26 and 90 again. The release run's B0 draws also let partition
   20 and top 22 survive; B0's queue run now catches both (its sed cases fail it), but sign-off's
-  mutant check has not run again on that bench (runs/mutants.rst). Partition 10 was also tried with 72 races at the earliest
-  alignment, which all passed with the mutant.
+  mutant check has not run again on that bench (runs/mutants.rst). Partition 10 was also tried
+  with 72 races at the earliest alignment, which all passed with the mutant.
 - In B0, four of A0's bench checks that a destination FIFO filled, or that a subscriber write
   waited, are notes, since the queue rule keeps that traffic from reaching them.
 - The bench sees a missing drain before a subscriber write only through the status flag. The
