@@ -432,4 +432,6 @@ writes queued. B0's queue run has since gained a phase for each (Verification of
 specification). Sed cases that make each change at every bank (one for each queue slot for
 partition 20) all fail the queue run (``tests/cases/b0_bench_*.sed``, run by ``make bad_inputs``),
 and in scratch runs each of the 64 single-instance mutants of each kind failed it too. Sign-off's
-mutant check has not run again on that bench.
+mutant check runs A0's bench on the B0 RTL, not B0's own bench, so on the build of commit b435f06
+it still let partition 20 survive (27 of 30, with 10 and 12) and top 22 (27 of 30 and 19 of 20,
+with 3, 26 and 90).

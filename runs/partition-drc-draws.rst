@@ -61,7 +61,7 @@ Draws on the layout of the bank rule
 The partition's layout changed with the bank rule and the link-register strip (build of commit
 31f1154, the layout of release 1.0), so the draws were made again on it: the release run's whole
 run with the default seed, and ``signoff run signoff/spm_partition.toml --only drc --seed N -j 3``
-for seeds 2 to 21, five side by side, each in 14 to 20 minutes. Every draw passed, with 35,000 to
+for seeds 2 to 26, five side by side, each in 14 to 20 minutes. Every draw passed, with 35,000 to
 37,000 markers in the rules that stock blocks break too and none beyond them.
 
 ==========================================  ======  =================  =========================
@@ -88,7 +88,12 @@ whole run, default seed (release run)       pass    17                 17 of 118
 ``--seed 19``                               pass    17                 77 of 118
 ``--seed 20``                               pass    20                 78 of 118
 ``--seed 21``                               pass    16                 80 of 118
+``--seed 22``                               pass    15                 81 of 118
+``--seed 23``                               pass    18                 82 of 118
+``--seed 24``                               pass    15                 83 of 118
+``--seed 25``                               pass    16                 83 of 118
+``--seed 26``                               pass    18                 84 of 118
 ==========================================  ======  =================  =========================
 
-The 38 bank-edge windows not drawn lie mostly in the bottom and top rows of windows (row 0 and
+The 34 bank-edge windows not drawn lie mostly in the bottom and top rows of windows (row 0 and
 row 22 in the listing of ``scripts/drc_windows.py``), as on the earlier layout. They stay open.

@@ -55,7 +55,7 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | clock-pin slew at TT | 60 ps | 28.7 ps | 35.7 ps | sign-off clocks |
 | port registers from the mean clock arrival | 40.7 ps | 9.5 ps | 23.1 ps | sign-off clocks |
 | router markers | 0 | 0 | 0 | sign-off routing |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; 21 draws took 80 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; 26 draws took 84 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc |
 | LVS | clean | passed (A0, B0) | passed (A0, B0) | sign-off lvs |
 | static drop, each level | partition 1%, top 2%, sum 3% | 0.24% | 0.72% worst rail (5.0 mV); with the partition 0.95% | sign-off ir |
 | power on the workload, TT | - | 140.1 mW | 609.3 mW with the four partitions | sign-off power |
@@ -106,7 +106,7 @@ Open (signoff/pending lists each sign-off miss):
   stands in for it. Rows in the edge channels with a buffer on each core port would meet the item
   without the row; that changes the core ports' budgets and was not tried.
 - The partition's rule check draws 74 of its 368 windows a run. On the layout of this release the
-  whole run and 20 further seeds took 80 of the 118 windows that hold a bank edge, all passing
+  whole run and 25 further seeds took 84 of the 118 windows that hold a bank edge, all passing
   (runs/partition-drc-draws.rst); the draws favour the windows over the logic, and those left lie
   mostly along the die's top and bottom edges.
 - The top's GDS lacks the SRAM layouts (the kit ships none for fakeram), and LVS and DRC take
@@ -122,8 +122,9 @@ Open (signoff/pending lists each sign-off miss):
   chain, not a search over traffic (runs/token-age.rst).
 - Mutant survivors, argued and not proved: partition 10 and 12; top 3, 26 and 90; at B0
   partition 10 and 12 and top 3, 26 and 90 again. The release run's B0 draws also let partition
-  20 and top 22 survive; B0's queue run now catches both (its sed cases fail it), but sign-off's
-  mutant check has not run again on that bench (runs/mutants.rst). Partition 10 was also tried
+  20 and top 22 survive. B0's own queue run (`make b0_bench`) now catches both, and its sed cases
+  fail it, but sign-off runs A0's bench on the B0 RTL and not B0's own, so its mutant check still
+  lets them survive (runs/mutants.rst). Partition 10 was also tried
   with 72 races at the earliest alignment, which all passed with the mutant.
 - In B0, four of A0's bench checks that a destination FIFO filled, or that a subscriber write
   waited, are notes, since the queue rule keeps that traffic from reaching them.
