@@ -252,7 +252,10 @@ write_def $::env(OUT_DEF)
 write_verilog -remove_cells $fill_cells [file join [file dirname $::env(OUT_DB)] final.v]
 
 # timing on extracted wires
+# The SDC is read again on them, so that the port budgets count from the register that is at the
+# mean arrival on the wires rather than on none.
 extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 set channel [open [report_file b0_timing.rpt] w]
 foreach corner {slow fast} {
     puts $channel [format "%s: setup WNS %.2f ps, TNS %.2f ps, hold WNS %.2f ps, TNS %.2f ps" $corner \

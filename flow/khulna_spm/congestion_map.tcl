@@ -15,13 +15,10 @@ global_route -allow_congestion -congestion_iterations 10 -verbose
 
 # the spine, with a margin that shows the partitions' inner edges
 set block [ord::get_db_block]
-set spine [[lindex [$block getRows] 0] getBBox]
-foreach row [$block getRows] {
-    $spine merge [$row getBBox]
-}
+source flow/khulna_spm/rows.tcl
+lassign [rows_box [spine_rows]] spine_left spine_bottom spine_right spine_top
 set margin 6.0
-set area [list [expr {[microns [$spine xMin]] - $margin}] 0 \
-    [expr {[microns [$spine xMax]] + $margin}] [microns [[$block getDieArea] yMax]]]
+set area [list [expr {$spine_left - $margin}] 0 [expr {$spine_right + $margin}] [microns [[$block getDieArea] yMax]]]
 
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {

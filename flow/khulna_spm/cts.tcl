@@ -162,12 +162,13 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # repair
-# Core port nets cross the edge channel straight to the partition pins, and no rows lie near them. A
-# repair buffer would stand in the spine and take such a net 150 um round, so they are left alone.
+# The nets on both sides of the core port buffers cross the edge channel to the partition pins. A
+# repair buffer on them could stand in the spine and take such a net 150 um round, so they are left
+# alone.
 # Hold is repaired once, on global routes. Repaired here on placement estimates, the through-bus
 # inputs took nine hold buffers each, 80 ps more than the routed top needed at FF, and missed setup
 # by 12.6 ps at SS.
-set_dont_touch [get_nets -of_objects [get_ports core_*]]
+set_dont_touch [get_nets -of_objects [get_pins core_port_buffer*/*]]
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts_check.rpt]

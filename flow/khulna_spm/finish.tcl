@@ -15,6 +15,21 @@ set folder [file dirname $::env(OUT_DB)]
 
 detailed_route -output_drc [report_file finish_route_drc.rpt] -verbose 1
 
+# repair on extracted wires
+# The last setup and hold misses are repaired on the routed wires, the changed nets routed again.
+# The SDC is read again on the extracted wires first, so that the port budgets count from the
+# register that is at the mean arrival on them. The repair aims repair_setup_margin above zero, on
+# a clk period shorter by that much, because sign-off reads setup a few ps apart from the flow.
+extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
+report_timing_figures finish_before_repair
+set clk_period [expr {[get_property [get_clocks clk] period] - $repair_setup_margin}]
+read_sdc $::env(SDC_FILE)
+puts [format "repair on a clk period of %.1f ps" [get_property [get_clocks clk] period]]
+repair_on_extracted_wires $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules [report_file finish_route_drc.rpt]
+unset clk_period
+read_sdc $::env(SDC_FILE)
+
 # M6 and M7 obstructions of the global route go, now that the wires keep to the inner strips
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} {
@@ -41,5 +56,7 @@ write_verilog -remove_cells $fill_cells [file join $folder final.v]
 
 # timing on extracted wires; the database is written first, since extraction drops the router's patches
 extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
+# the port budgets' reference register picked again on the extracted wires
+read_sdc $::env(SDC_FILE)
 report_timing_figures finish
 report_clock_figures finish {} $interim_views

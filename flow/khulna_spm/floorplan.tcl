@@ -23,7 +23,7 @@ set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
 
 # die and spine
 # The die height follows from the partitions and the channels, and its width from the aspect ratio.
-# The spine is the column left between the west and east pairs, and holds the only rows.
+# The spine is the column left between the west and east pairs, and holds the logic's rows.
 set die_height [snap [expr {2 * $partition_height + $middle_channel + 2 * $edge_channel}] $row_height]
 set die_width [snap [expr {$die_height / $die_aspect}] [expr {2 * $site_width}]]
 set spine_left [expr {$site_width * ceil(($edge_channel + $partition_width + $partition_halo) / $site_width)}]
@@ -32,8 +32,8 @@ set spine_bottom $spine_margin_y
 set spine_top [expr {$die_height - $spine_margin_y}]
 set spine_width [expr {$spine_right - $spine_left}]
 
-# The core spans the die, because the partitions must lie inside it, and the rows outside the spine
-# are removed again before any cell is placed.
+# The core spans the die, because the partitions must lie inside it, and its rows are drawn anew in
+# the spine and the edge channels before any cell is placed.
 initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -46,6 +46,22 @@ set row_count [expr {int(round(($spine_top - $spine_bottom) / $row_height))}]
 for {set index 0} {$index < $row_count} {incr index} {
     odb::dbRow_create $block ROW_$index $site [dbu $spine_left] [dbu [expr {$spine_bottom + $index * $row_height}]] \
         [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $site_count [$site getWidth]
+}
+
+# rows of the edge channels
+# Each edge channel gets rows for the core port buffers, with the spine's heights and flips, from the
+# die edge margin to the partitions' halo.
+set channel_sites [expr {int(floor(($edge_channel - $partition_halo - $channel_row_margin) / $site_width + 1e-6))}]
+set channel_left [expr {$site_width * ceil($channel_row_margin / $site_width - 1e-6)}]
+set channel_right [expr {$die_width - $channel_left - $channel_sites * $site_width}]
+if {$channel_sites < 20} {
+    error "edge channel rows of $channel_sites sites are too narrow for the port buffers"
+}
+foreach {side x} [list WEST $channel_left EAST $channel_right] {
+    for {set index 0} {$index < $row_count} {incr index} {
+        odb::dbRow_create $block CHANNEL_${side}_$index $site [dbu $x] [dbu [expr {$spine_bottom + $index * $row_height}]] \
+            [expr {$index % 2 ? "MX" : "R0"}] HORIZONTAL $channel_sites [$site getWidth]
+    }
 }
 
 # partitions in the corners
@@ -281,6 +297,8 @@ puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "aspect %.4f" [expr {$die_height / $die_width}]]
 puts $report [format "spine_um %.3f %.3f %.3f %.3f" $spine_left $spine_bottom $spine_right $spine_top]
 puts $report [format "spine_width_um %.3f" $spine_width]
+puts $report [format "channel_rows_um %.3f %.3f %.3f %.3f" $channel_left [expr {$channel_left + $channel_sites * $site_width}] \
+    $channel_right [expr {$channel_right + $channel_sites * $site_width}]]
 foreach inst [concat $partitions $macros] {
     set box [$inst getBBox]
     puts $report [format "macro %s %s %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \

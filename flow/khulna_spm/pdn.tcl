@@ -15,9 +15,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
-# Rails feed M5 straps in the spine alone, because the partitions own M1 to M5 below them. M7 to M9
-# run over the whole die and carry the partitions' current as well as the top's, and M6 runs over
-# the spine and channels. M8 and M9 carry no signals at this level, so their straps are wide. M5 and
+# Rails feed M5 straps in the spine and the edge channels, because the partitions own M1 to M5 below
+# them. M7 to M9 run over the whole die and carry the partitions' current as well as the top's, and M6
+# runs over the spine and channels. M8 and M9 carry no signals at this level, so their straps are wide. M5 and
 # M7 are pitched to hold the spine's own drop near 1.5%, within the top's 2% share.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -76,20 +76,35 @@ add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.4 -offs
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
-# M5 only inside the spine
-# Temporary M5 obstructions west and east of the spine keep the straps out of the channels.
+# M5 only inside the spine and the channel rows
+# Temporary M5 obstructions over the partitions and their halos keep the straps off them. Each edge
+# channel's rows must hold one whole VDD and VSS pair of the strap pattern, which feeds their rails.
+source flow/khulna_spm/rows.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set spine_left [$die xMax]
-set spine_right [$die xMin]
-foreach row [$block getRows] {
-    set spine_left [expr {min($spine_left, [[$row getBBox] xMin])}]
-    set spine_right [expr {max($spine_right, [[$row getBBox] xMax])}]
+set spine_left [lindex [rows_box [spine_rows]] 0]
+set spine_right [lindex [rows_box [spine_rows]] 2]
+lassign [list [lindex [rows_box [channel_rows west]] 0] [lindex [rows_box [channel_rows west]] 2]] west_left west_right
+lassign [list [lindex [rows_box [channel_rows east]] 0] [lindex [rows_box [channel_rows east]] 2]] east_left east_right
+proc strap_pairs_within {left right} {
+    set pair_width [expr {2 * $::spine_strap_width + $::spine_strap_spacing}]
+    set count 0
+    for {set x $::spine_strap_offset} {$x + $pair_width <= $right} {set x [expr {$x + $::spine_strap_pitch}]} {
+        if {$x >= $left} {
+            incr count
+        }
+    }
+    return $count
+}
+foreach {side left right} [list west $west_left $west_right east $east_left $east_right] {
+    if {[strap_pairs_within $left $right] != 1} {
+        error "the $side channel rows ($left to $right um) hold [strap_pairs_within $left $right] M5 strap pairs, not one"
+    }
 }
 set m5 [[ord::get_db_tech] findLayer M5]
 set fences [list \
-    [odb::dbObstruction_create $block $m5 [$die xMin] [$die yMin] $spine_left [$die yMax]] \
-    [odb::dbObstruction_create $block $m5 $spine_right [$die yMin] [$die xMax] [$die yMax]]]
+    [odb::dbObstruction_create $block $m5 [dbu $west_right] [$die yMin] [dbu $spine_left] [$die yMax]] \
+    [odb::dbObstruction_create $block $m5 [dbu $spine_right] [$die yMin] [dbu $east_left] [$die yMax]]]
 pdngen -failed_via_report [report_file pdn_failed_vias.rpt]
 foreach fence $fences {
     odb::dbObstruction_destroy $fence

@@ -32,23 +32,54 @@ report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} > [report_file place_paths.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file place_electrical.rpt]
 
-# utilization of the spine, the only rows
-set row_area 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+# utilization of the spine's rows, and of the channel rows apart
+source flow/khulna_spm/rows.tcl
+proc row_area {rows} {
+    set area 0.0
+    foreach row $rows {
+        set box [$row getBBox]
+        set area [expr {$area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+    return $area
 }
+proc cells_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    return $area
+}
+proc inside_rows {inst rows} {
+    lassign [$inst getLocation] x y
+    foreach row $rows {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+set channel [concat [channel_rows west] [channel_rows east]]
 set cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [continue] : $inst}}]
-set cell_area 0.0
+set spine_cells {}
+set channel_cells {}
 foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[inside_rows $inst $channel]} {
+        lappend channel_cells $inst
+    } else {
+        lappend spine_cells $inst
+    }
 }
 set report [open [report_file place_area.rpt] w]
 puts $report [format "cells %d" [llength $cells]]
-puts $report [format "cell_area_um2 %.1f" $cell_area]
-puts $report [format "row_area_um2 %.1f" $row_area]
-puts $report [format "spine_utilization %.4f" [expr {$cell_area / $row_area}]]
+puts $report [format "cell_area_um2 %.1f" [cells_area $spine_cells]]
+puts $report [format "row_area_um2 %.1f" [row_area [spine_rows]]]
+puts $report [format "spine_utilization %.4f" [expr {[cells_area $spine_cells] / [row_area [spine_rows]]}]]
+puts $report [format "channel_cells %d" [llength $channel_cells]]
+puts $report [format "channel_cell_area_um2 %.1f" [cells_area $channel_cells]]
+puts $report [format "channel_row_area_um2 %.1f" [row_area $channel]]
+puts $report [format "channel_utilization %.4f" [expr {[cells_area $channel_cells] / [row_area $channel]}]]
 close $report
 
 # static drop of the top's own cells

@@ -8,21 +8,57 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-global_placement -timing_driven -density $place_density
+source flow/khulna_spm/rows.tcl
 
 set block [ord::get_db_block]
-set spine_left inf
-set spine_bottom inf
-set spine_right -inf
-set spine_top -inf
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set spine_left [expr {min($spine_left, [microns [$box xMin]])}]
-    set spine_bottom [expr {min($spine_bottom, [microns [$box yMin]])}]
-    set spine_right [expr {max($spine_right, [microns [$box xMax]])}]
-    set spine_top [expr {max($spine_top, [microns [$box yMax]])}]
-}
+lassign [rows_box [spine_rows]] spine_left spine_bottom spine_right spine_top
 set spine [list $spine_left $spine_bottom $spine_right $spine_top]
+
+# core port buffers
+# Each core port gets a buffer in the rows of its edge channel, started at the port's height, so that
+# the port's net ends at a buffer and the partition pin hangs on the buffer's other side. The channel
+# rows form an exclusive region whose group holds the port buffers and the channel's spare groups, so
+# that the placer keeps them there and every other cell out.
+set channel_region [odb::dbRegion_create $block core_port_channels]
+$channel_region setRegionType EXCLUSIVE
+set channel_boxes {}
+foreach side {west east} {
+    set box [rows_box [channel_rows $side]]
+    dict set channel_boxes $side $box
+    lassign $box left bottom right top
+    odb::dbBox_create $channel_region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+}
+set channel_group [odb::dbGroup_create $channel_region core_port_channels]
+set die_middle [expr {[microns [[$block getDieArea] xMax]] / 2}]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match $core_port_pattern [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+        error "core port [$bterm getName] reaches no pin"
+    }
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    if {!$found} {
+        error "core port [$bterm getName] is not placed"
+    }
+    set buffer [$block findInst [[insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell \
+        -buffer_name core_port_buffer] getName]]
+    lassign [dict get $channel_boxes [expr {[microns $port_x] < $die_middle ? "west" : "east"}]] left bottom right top
+    set y [expr {min(max([microns $port_y], $bottom), $top - $row_height)}]
+    $buffer setLocation [dbu [expr {($left + $right) / 2}]] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [$buffer getName]
+    $channel_group addInst $buffer
+    lappend port_buffers $buffer
+}
+set report [open [report_file port_buffers.rpt] w]
+puts $report "core_port_buffers [llength $port_buffers] cell $port_buffer_cell"
+dict for {side box} $channel_boxes {
+    puts $report [format "channel_rows %s %.3f %.3f %.3f %.3f" $side {*}$box]
+}
+close $report
+
+global_placement -timing_driven -density $place_density
 
 # clock port that a register's clock pin traces back to, through buffers and clock gates
 proc clock_port {inst} {
@@ -88,7 +124,13 @@ proc register_within {x y reach} {
     }
     return 0
 }
-set points [lmap tile [spare_tiles $spare_grid $spare_tile [instance_boxes [instances_of $macro_master]] $macro_halo $spare_margin $spare_strip] {
+# The squares are the spine's: the channel rows, which get groups of their own below, are lifted
+# while they are found.
+with_spine_rows_only {
+    set tiles [spare_tiles $spare_grid $spare_tile [instance_boxes [instances_of $macro_master]] $macro_halo \
+        $spare_margin $spare_strip]
+}
+set points [lmap tile $tiles {
     lassign $tile kind index x y
     list ${kind}_$index $x $y [register_within $x $y $spare_flop_reach] [[$block findBTerm clk] getNet]
 }]
@@ -145,6 +187,26 @@ foreach point $points {
     lappend spares {*}$group
     # the tie net is kept as it is, so that no repair buffers the spare inputs
     set_dont_touch spare_${name}_zero
+}
+
+# channel spare groups
+# One small group stands in the channel rows of every 30 um square of the die, at the middle of the
+# rows that the square holds. Standing in the channel region, it joins the port buffers' group.
+set die_bottom [microns [[$block getDieArea] yMin]]
+set channel_spares {}
+dict for {side box} $channel_boxes {
+    lassign $box left bottom right top
+    set first [expr {int(floor(($bottom - $die_bottom) / $spare_tile))}]
+    for {set level $first} {$die_bottom + $level * $spare_tile < $top} {incr level} {
+        set low [expr {max($bottom, $die_bottom + $level * $spare_tile)}]
+        set high [expr {min($top, $die_bottom + ($level + 1) * $spare_tile)}]
+        set name channel_${side}_$level
+        set group [add_spare_group spare_$name [expr {($left + $right) / 2}] [expr {($low + $high) / 2}] \
+            $channel_spare_members $spare_tie [[$block findBTerm clk] getNet] $enable_net]
+        lappend channel_spares {*}$group
+        lappend spares {*}$group
+        set_dont_touch spare_${name}_zero
+    }
 }
 
 # scan chains by location
@@ -237,7 +299,7 @@ dict for {domain flops} $domains {
 close $report
 
 # port buffers on the spine's own ports
-# Core ports join partition pins straight across the edge channels and get none at this level.
+# The core ports got theirs in the edge channels before placement.
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match $core_port_pattern $name] || $name in {clk ring_clk} || [$bterm getSigType] in {POWER GROUND}} continue
@@ -252,6 +314,7 @@ global_connect
 
 set report [open [report_file spares.rpt] w]
 puts $report "groups [llength $points] copies $copies cells [llength $spares]"
+puts $report "channel_groups [llength [dict keys $channel_boxes]] sides, cells [llength $channel_spares]"
 puts $report [format "spare_area_um2 %.2f cell_area_um2 %.2f share %.4f" [instance_area $spares] $cell_area [expr {[instance_area $spares] / $cell_area}]]
 foreach point $points {
     puts $report [format "group %s %.2f %.2f flops %d clock %s" {*}[lrange $point 0 3] [[lindex $point 4] getName]]

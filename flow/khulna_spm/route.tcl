@@ -11,14 +11,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+source flow/khulna_spm/rows.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set spine_left inf
-set spine_right -inf
-foreach row [$block getRows] {
-    set spine_left [expr {min($spine_left, [[$row getBBox] xMin])}]
-    set spine_right [expr {max($spine_right, [[$row getBBox] xMax])}]
-}
+set spine_left [dbu [lindex [rows_box [spine_rows]] 0]]
+set spine_right [dbu [lindex [rows_box [spine_rows]] 2]]
 
 # M6 and M7 over the partitions
 # The top owns M6 and M7 over a partition only in its inner strip along the spine. The rest is
@@ -44,10 +41,18 @@ set clock_nets {}
 foreach item [tree_nets clk] {
     dict set clock_nets [[lindex $item 0] getName] 1
 }
+# The nets on either side of a core port buffer cross the edge channel on their own.
 set links {}
 set bundles {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [dict exists $clock_nets [$net getName]]} continue
+    set port_buffer_net 0
+    foreach iterm [$net getITerms] {
+        if {[string match core_port_buffer* [[$iterm getInst] getName]]} {
+            set port_buffer_net 1
+        }
+    }
+    if {$port_buffer_net} continue
     set partition_pins 0
     set others 0
     foreach iterm [$net getITerms] {
@@ -85,7 +90,12 @@ set_global_routing_layer_adjustment M4-M7 0.25
 global_route -congestion_report_file [report_file route_congestion.rpt] -allow_congestion
 
 # repair on global routes
-set_dont_touch [get_nets -of_objects [get_ports core_*]]
+# The SDC is read again once the global routes give the wires, because its port budgets count from
+# the register nearest the mean clock arrival, which it picks with the parasitics loaded when it is
+# read.
+set_dont_touch [get_nets -of_objects [get_pins core_port_buffer*/*]]
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 report_timing_figures route_before_repair
 repair_timing -setup

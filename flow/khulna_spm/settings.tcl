@@ -89,13 +89,28 @@ set gate_rounds 6
 set ideal_clock_pin_load 100.0
 set partition_clock_pin_load 5.0
 set hold_margin 10.0
+# setup slack that the repair on routed wires aims for
+set repair_setup_margin 10.0
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
+# core port buffers
+# Each core port gets a buffer in a band of rows along its edge channel, from this far off the die
+# edge to the partition's halo. Only the port buffers and the channel's spare groups stand there.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set channel_row_margin 0.216
+# A channel's square of 30 um holds about 100 um2 of rows and a small group.
+set channel_spare_members {
+    NAND2x1_ASAP7_75t_R 1
+    NOR2x1_ASAP7_75t_R 1
+    INVx2_ASAP7_75t_R 1
+    BUFx2_ASAP7_75t_R 1
+}
+
 # power grid
-# M5 straps of the spine, as VDD and VSS pairs
+# M5 straps of the spine and of each edge channel, as VDD and VSS pairs
 set spine_strap_width 0.12
 set spine_strap_spacing 0.072
 set spine_strap_pitch 5.4
