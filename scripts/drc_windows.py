@@ -33,11 +33,29 @@ def bank_edge_windows(report):
     return windows, (step_x, step_y)
 
 
+def saved_windows(path):
+    """windows.txt as --save wrote it: the count of window layouts, then one 'column,row' a line."""
+    with open(path) as file:
+        lines = file.read().split()
+    if not lines or not lines[0].startswith('layouts='):
+        sys.exit(f'drc_windows: {path} does not start with the count of window layouts')
+    windows = set()
+    for line in lines[1:]:
+        match = re.fullmatch(r'(\d+),(\d+)', line)
+        if not match:
+            sys.exit(f'drc_windows: {path}: cannot read {line!r}')
+        windows.add((int(match.group(1)), int(match.group(2))))
+    return windows, int(lines[0].split('=')[1])
+
+
 def drawn_windows(folder, steps):
     windows = set()
     files = sorted(glob.glob(os.path.join(folder, 'window*.gds')))
     if not files:
-        sys.exit(f'drc_windows: no window layouts in {folder}')
+        saved = os.path.join(folder, 'windows.txt')
+        if os.path.exists(saved):
+            return saved_windows(saved)
+        sys.exit(f'drc_windows: no window layouts and no windows.txt in {folder}')
     for path in files:
         layout = kdb.Layout()
         layout.read(path)
@@ -58,6 +76,8 @@ def drawn_windows(folder, steps):
 def main():
     parser = argparse.ArgumentParser(description='bank-edge windows that rule check draws took')
     parser.add_argument('--floorplan', required=True)
+    parser.add_argument('--save', action='store_true',
+                        help="write each folder's windows to its windows.txt, so that its layouts can go")
     parser.add_argument('drc_folders', nargs='+')
     args = parser.parse_args()
 
@@ -67,6 +87,9 @@ def main():
     covered = set()
     for folder in args.drc_folders:
         drawn, files = drawn_windows(folder, steps)
+        if args.save:
+            with open(os.path.join(folder, 'windows.txt'), 'w') as file:
+                file.write(f'layouts={files}\n' + ''.join(f'{column},{row}\n' for column, row in sorted(drawn)))
         hits = drawn & edges
         covered |= hits
         print(f'{folder}: {files} window layouts, {len(drawn)} windows, {len(hits)} at bank edges, '
