@@ -171,10 +171,21 @@ foreach pin {A B} net $none {
     }
 }
 set head_waiting [drive $gate stall_head_waiting]
-set gate [take_near NAND2x1_ASAP7_75t_R $at]
+# The gate that joins the room flag stands in the group nearest that register, because the wire of
+# a gate at the counts' centroid loaded the register's output so that a path through the room flag
+# missed setup by 2 ps in A0's layout with port buffers.
+set gate [take_near NAND2x1_ASAP7_75t_R [centre $room]]
 join_pin $gate A [pin_net $room QN] b
 join_pin $gate B $head_waiting b
 set no_stall [drive $gate stall_not]
+
+# The stall's complement runs from the sequencer to the status register's spare group, about 160 um.
+# Driven by the two-input gate alone, it broke the slew limit at the group's gates (0.40 ns at SS in
+# that layout), so a spare buffer from the group nearest the middle repeats it.
+set middle [lmap from [centre $gate] to [centre $flag] {expr {($from + $to) / 2}}]
+set repeater [take_near BUFx2_ASAP7_75t_R $middle]
+join_pin $repeater A $no_stall b
+set no_stall [drive $repeater stall_not_repeated]
 
 # sticky flag: set by the stall, cleared by a clear strobe whose written bit 24 is 1, and reset
 set at [centre $flag]
