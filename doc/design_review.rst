@@ -259,3 +259,29 @@ Found by the bench
        removes the rule, ``make token_age_study``
      - merge_cases passes, and fails without the rule; the largest
        pending-head age is 32 with the rule and 2,996 without it
+
+Found by sign-off
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 16
+     - The plan ran each core port across the edge channel straight to its
+       partition pin and kept the top's rows to the spine. Sign-off reads a
+       hardened block's pin as logic, so all 2,432 core ports met logic with
+       no buffer between, at the top of both revisions.
+     - serious
+     - A ``BUFx2`` on every core port, in rows of its edge channel, held there
+       by a placement region (Core port buffers in the specification).
+     - sign-off's electrical check of the top; the floorplan check, which
+       fails on a renamed port buffer
+     - electrical passes at the top in A0 and B0
+       (runs/top-port-buffers.rst)

@@ -7,8 +7,9 @@ instances inside. The block is a rectangle, 1.1 tall to 1 wide, with the core
 ports on its west and east edges, the fill bus entering at the north edge and
 leaving at the south edge through the central spine, and the ring, clocks,
 resets and scan ports on the south edge at the spine. As placed it measures
-418.284 x 460.080 um. The core ports are on M4, each straight across the
-4.86 um edge channel from the partition pin that it feeds. The north and south
+418.284 x 460.080 um. The core ports are on M4, each level with the
+partition pin that it feeds and buffered by one ``BUFx2`` in rows of the
+4.86 um edge channel. The north and south
 ports are on M5 within the spine (x 164.106 to 254.178 um), clear of the
 spine's M5 supply straps. The specification gives its function, sizes and
 timing, and the interface specification its ports and registers.

@@ -800,13 +800,41 @@ spine's shape. The figures of the next table are those of the routed top.
        partitions on either side
    * - spine area
      - 90.072 x 460.080 = 41,440 um2
-   * - top cells
-     - 6,936 um2 with taps and spares, 16.7% of the spine's area
+   * - top cells in the spine
+     - 7,224 um2 with taps and spares, 17.4% of the spine's area
+   * - edge channel rows
+     - 3.564 um wide, x 0.216 to 3.780 um and 414.504 to 418.068 um, 1,689
+       rows each side, 3,249 um2 in all
+   * - top cells in the channel rows
+     - 385 um2: 2,432 core port buffers (177 um2), 32 spare groups (160
+       cells) and taps, 11.9% of the rows' area
    * - subscriber SRAMs
      - 4 x 8.36 x 42 um = 1,404 um2, in the spine
 
-The channels are within the limit of 10 um. The spine holds the top's only
-rows. Its low fill leaves room for the through-bus and link repeaters.
+The channels are within the limit of 10 um. The spine holds the top's logic.
+Its low fill leaves room for the through-bus and link repeaters. Each edge
+channel holds a band of rows from 0.216 um off the die edge to the partitions'
+halo, for the core port buffers alone (Core port buffers).
+
+Core port buffers
+~~~~~~~~~~~~~~~~~
+
+Every core port meets one ``BUFx2`` in the rows of its edge channel, whose
+other side meets the partition pin, so that the top's ports are buffered at
+the top like its north and south ports. The partition buffers the pin again
+inside. A buffer starts at its port's height, and the channel rows form an
+exclusive placement region whose group holds the port buffers and the
+channel's spare groups, so that no other cell enters them; in the routed top
+every port buffer lies within 1.7 um along the edge of its port. Both nets of
+a port buffer are kept from repair, and neither is routed as a link. The
+plan of record made the spine the top's only placement region and ran each
+core port straight to its partition pin; sign-off counts a hardened block's
+pin as logic, so that every core port then missed its port-buffer item. The
+buffer and the channel's wire share the 25 ps that the partition's core
+budget leaves beyond the top's (Partition port budgets). One M5 strap pair
+of the spine's pattern falls in each channel's rows (centred at x 0.300 and
+0.492 um west, 416.100 and 416.292 um east) and feeds their rails; the floorplan
+stops with an error if the pattern puts any other number there.
 
 Partition placement
 ~~~~~~~~~~~~~~~~~~~
@@ -1084,7 +1112,7 @@ integration notes) plus 25 ps for the edge channel and port buffer, that is
 centre registers. The core inputs also carry a minimum input delay of -35 ps,
 because inside the top the partition's registers take the clock up to about
 35 ps after the top's mean arrival, from which the top's core inputs are timed,
-and the top has no rows beside those nets to mend hold. Hold repair before
+and the top keeps the nets on both sides of its core port buffers from repair. Hold repair before
 routing leaves buffers on the core inputs' setup paths, some on nets that feed
 many ends, where the routed paths keep far more hold slack than that margin
 needs. The partition's ECO stage times the core inputs 40 ps later than the
@@ -1193,7 +1221,8 @@ partition's VDD and VSS pins, published as pieces 5.4 um long centred on each
 strap's middle, the two end pieces taking the remainder. The straps themselves
 run unbroken.
 
-The top's grid has M1 and M2 rails and M5 straps in the spine, M6 pairs every
+The top's grid has M1 and M2 rails and M5 straps in the spine and one M5 pair in
+each edge channel's rows, M6 pairs every
 5.4 um over the spine and the channels, and M7, M8 and M9 straps every 10.8 um
 over the whole die, with its supply pins on M9. Over each partition the top
 has M6 pairs of its own (0.288 um wide, 0.096 um apart) at the same 5.4 um
@@ -1293,7 +1322,10 @@ die corner, and each group stands at least 1 um inside its square. A group on a
 strip of free rows narrower than 4 um gets a region of its own, and a group in
 a fill-stage region of the spine joins that region, so that legalization keeps
 it in its square. At the top the partitions count as blocks, whose squares
-their own groups serve. The spare flip-flops sit on the clock net of the
+their own groups serve, and the spine's squares are found with the channel
+rows left out. Each 30 um square of the top's channel rows gets a small group
+of its own (a NAND2, a NOR2, an INV, a BUF and the tie) at the middle of the
+rows that it holds, which joins the channels' placement region. The spare flip-flops sit on the clock net of the
 registers beside them, and the flow moves those that the tree builder leaves
 apart as given under Trees. The chains take them in by location. Every spare
 input is tied low through the group's tie cell, and the tie nets are kept from
@@ -1336,7 +1368,7 @@ cells, outside the floorplan check's 2.5 to 3.5%.
      - top, routed
    * - 30 um squares with room
      - every square over the core
-     - every square that the spine meets
+     - every square that the spine or the channel rows meet
    * - extra groups
      - 16, one beside each bank's core-accept register
      - 2, at the status register and at its ring station
@@ -1345,7 +1377,8 @@ cells, outside the floorplan check's 2.5 to 3.5%.
      - 2
    * - spare groups and share of the routed cells
      - 57 groups, 3.34%
-     - 66 groups, 3.14%
+     - 66 groups in the spine and 32 in the channel rows, 3.00% (build of
+       commit 65ea15b)
 
 The top's placement puts the three flip-flops of the group at the status
 register on the status register's ``clk`` net and the two of the group at the
@@ -1403,7 +1436,9 @@ has no room while the sequencer's register of room for the first stamp is 0.
 These registers lie on the top's tightest paths, so the stall is formed from
 the spare group nearest them, and each count is read where it has most setup
 slack, on its flip-flop or behind an inverter or buffer that the flip-flop
-drives. Only the stall runs on to the status register. The flag is a spare
+drives. The gate that reads the room register stands in the group nearest it,
+so that its wire loads the register's output little. Only the stall runs on to
+the status register, about 160 um, repeated on the way by a spare buffer. The flag is a spare
 flip-flop on the status register's ``clk`` leaf. A0 keeps bit 24 of the capture
 register, which a read loads with 0, and a status read already returns that
 bit. B0 reuses it: an OR2 adds the load of the flag or the stall to the
@@ -1435,9 +1470,11 @@ station takes no new command until its ``clk`` side is idle.
        core-accept register, both kept by name through synthesis, and the
        spare group beside each core-accept register
    * - b, stall
-     - four NAND2, two NOR2 and an OR2, from the group nearest the entry
-       counts, and a NAND2 from the next group
-     - 8
+     - four NAND2, two NOR2, an AND2 and two INV from the group nearest the
+       entry counts, the NAND2 that joins the room register from the group
+       nearest that register, and a BUF from the group nearest the middle of
+       the stall's way to the status register's group
+     - 11
      - the entry count registers of the four lookup units, the inverters and
        buffers that they drive, and the sequencer's room register
    * - b, flag and capture
@@ -1452,7 +1489,8 @@ station takes no new command until its ``clk`` side is idle.
      - the load gate of the held write bit, bit 24 of station 0's frame
        register, and the spare group with its ``ring_clk`` flip-flop
 
-Change b uses 14 gates and two flip-flops. The cells that each level used and
+Change b uses 17 gates and two flip-flops on the layout with core port
+buffers. The cells that each level used and
 those that stay spare are listed by the ECO in ``reports/b0_spares.rpt`` of the
 level's B0 build.
 
@@ -1790,10 +1828,10 @@ These points are open in A0 as it stands.
   (Partition port budgets). With both, flat timing of the top meets setup by
   15.9 ps at SS and hold by 7.9 ps at FF. Before the partition's ECO it missed
   setup by 3.3 ps at the core inputs and hold by 10.5 ps at the top's outputs.
-* Core ports at the top. The top's core ports run across the edge channels,
-  which hold no rows, straight to the partition pins, and each partition
-  buffers its own core ports. Sign-off's port-buffer item counts the partition
-  pins as logic at the top.
+* Core ports at the top. The top's core ports ran across the edge channels,
+  which held no rows, straight to the partition pins, and sign-off's
+  port-buffer item counted the partition pins as logic at the top. Each core
+  port now has a buffer in rows of its edge channel (Core port buffers).
 * M4 spacing at the banks' pin edges. Sign-off's layout rule check of the top
   found M4 spaces of 31 nm, where 40 nm is needed, 24 to 55 nm inside the west
   edge of banks 14 and 15 of each partition, where a strap via stood beside
