@@ -1112,9 +1112,9 @@ integration notes) plus 25 ps for the edge channel and port buffer, that is
 centre registers. The core inputs also carry a minimum input delay of -35 ps,
 because inside the top the partition's registers take the clock up to about
 35 ps after the top's mean arrival, from which the top's core inputs are timed,
-and the top keeps the nets on both sides of its core port buffers from repair. Hold repair before
-routing leaves buffers on the core inputs' setup paths, some on nets that feed
-many ends, where the routed paths keep far more hold slack than that margin
+and the top keeps the nets on both sides of its core port buffers from repair.
+Hold repair before routing leaves buffers on the core inputs' setup paths, some
+on nets that feed many ends, where the routed paths keep far more hold slack than that margin
 needs. The partition's ECO stage times the core inputs 40 ps later than the
 budget and takes out each hold buffer on a path that misses that arrival,
 where the hold slack through it, less its own delay at FF, stays at least

@@ -97,3 +97,41 @@ whole run, default seed (release run)       pass    17                 17 of 118
 
 The 34 bank-edge windows not drawn lie mostly in the bottom and top rows of windows (row 0 and
 row 22 in the listing of ``scripts/drc_windows.py``), as on the earlier layout. They stay open.
+
+Further draws, seeds 27 to 44
+-----------------------------
+
+Eighteen more draws on the same layout (the partition's GDS of the build of commit 31f1154, which
+no later commit changed), ``signoff run signoff/spm_partition.toml --only drc --seed N -j 3``,
+three side by side, each in about 14 minutes. Every draw passed, with 34,250 to 36,374
+markers in the rules that stock blocks break too and none beyond them. Each draw's windows were
+written to its folder's ``windows.txt`` by ``scripts/drc_windows.py --save`` and its window
+layouts then deleted, and the count below reads those lists.
+
+==========================================  ======  =================  =========================
+command                                     result  bank-edge windows  bank-edge windows so far
+==========================================  ======  =================  =========================
+``--seed 27``                               pass    22                 85 of 118
+``--seed 28``                               pass    18                 85 of 118
+``--seed 29``                               pass    22                 86 of 118
+``--seed 30``                               pass    18                 86 of 118
+``--seed 31``                               pass    17                 87 of 118
+``--seed 32``                               pass    17                 88 of 118
+``--seed 33``                               pass    15                 89 of 118
+``--seed 34``                               pass    18                 91 of 118
+``--seed 35``                               pass    19                 91 of 118
+``--seed 36``                               pass    11                 91 of 118
+``--seed 37``                               pass    17                 92 of 118
+``--seed 38``                               pass    19                 93 of 118
+``--seed 39``                               pass    18                 93 of 118
+``--seed 40``                               pass    22                 94 of 118
+``--seed 41``                               pass    16                 94 of 118
+``--seed 42``                               pass    22                 94 of 118
+``--seed 43``                               pass    17                 94 of 118
+``--seed 44``                               pass    18                 98 of 118
+==========================================  ======  =================  =========================
+
+The whole run and 43 further seeds have now taken 98 of the 118 bank-edge windows. The 20 not
+drawn lie mostly in the bottom and top rows of windows again (as column,row: 0,0 0,4 0,22 1,1
+1,4 3,0 4,0 4,18 4,22 5,0 5,18 8,1 8,22 11,18 11,22 14,1 14,20 14,21 15,18 15,22). They stay
+open.

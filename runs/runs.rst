@@ -539,3 +539,45 @@ stage was not reached.
      - 0 errors
      - 34,835 / 192,444 (die)
      - signoff-sixth
+   * - core port buffers in the edge channels, first build (the route stage took the spine from
+       all rows)
+     - top
+     - sign-off slack, clocks and electrical
+     - -14.2 (sign-off)
+     - -
+     - -5.5
+     - -
+     - 0
+     - 192,444 (die)
+     - top-port-buffers
+   * - core port buffers, spine from its own rows, SDC read again on the wires, repair on
+       extracted wires at a clk period 10 ps short (commit 65ea15b)
+     - top
+     - sign-off slack and electrical
+     - +5.1 (sign-off), +4.5 (flow)
+     - 0
+     - +11.8 (sign-off)
+     - -
+     - 0
+     - 192,444 (die)
+     - top-port-buffers
+   * - B0 on that layout, change b as before
+     - top, B0
+     - sign-off slack and electrical
+     - -2.0 (sign-off)
+     - -2.0
+     - +11.8
+     - -
+     - 0
+     - 192,444 (die)
+     - top-port-buffers
+   * - B0 with the room gate beside its register and the stall repeated (commit 411ee60)
+     - top, B0
+     - sign-off slack and electrical
+     - +5.5 (sign-off), +4.9 (flow)
+     - 0
+     - +11.8 (sign-off)
+     - -
+     - 0
+     - 192,444 (die)
+     - top-port-buffers
