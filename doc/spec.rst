@@ -1325,9 +1325,9 @@ it in its square. At the top the partitions count as blocks, whose squares
 their own groups serve, and the spine's squares are found with the channel
 rows left out. Each 30 um square of the top's channel rows gets a small group
 of its own (a NAND2, a NOR2, an INV, a BUF and the tie) at the middle of the
-rows that it holds, which joins the channels' placement region. The spare flip-flops sit on the clock net of the
-registers beside them, and the flow moves those that the tree builder leaves
-apart as given under Trees. The chains take them in by location. Every spare
+rows that it holds, which joins the channels' placement region. The spare
+flip-flops sit on the clock net of the registers beside them, and the flow
+moves those that the tree builder leaves apart as given under Trees. The chains take them in by location. Every spare
 input is tied low through the group's tie cell, and the tie nets are kept from
 repair.
 
