@@ -16,10 +16,8 @@ levels through detailed routing and fails on negative slack or router faults
 that the list of sign-off misses does not hold. It also runs the equivalence
 proof of each routed level, sign-off's early checks, the function checks and
 the project's own checks, and leaves sign-off's layout checks to
-``make signoff``. One ``make signoff`` on a clean checkout of commit 986c01a
-(release 1.0) gave SIGNOFF PASS at the partition in both revisions, and
-SIGNOFF OPEN at the top of both revisions on the port-buffer item alone, which
-stays a tool row.
+``make signoff``. One ``make signoff`` on a clean checkout of commit 4505289
+(release 1.1) gave SIGNOFF PASS at both levels in both revisions.
 
 First review
 ------------

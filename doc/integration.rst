@@ -153,10 +153,9 @@ Views
 Both revisions, A0 and B0, are handed over. The partition's views are those
 with which the top is built and timed.
 
-The partition is signed off in both revisions (SIGNOFF PASS in the release
-run of commit 986c01a). The top of both revisions passed every check in that
-run but the port-buffer item, which stays a tool row, so its verdict is
-SIGNOFF OPEN.
+Both levels are signed off in both revisions: SIGNOFF PASS for the
+partition and the top of A0 and of B0 in the release run of commit 4505289
+(release 1.1).
 
 .. list-table::
    :header-rows: 1

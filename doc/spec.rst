@@ -1186,15 +1186,29 @@ of SS and FF.
      - +10.3 ps
      - +7.7 ps
      -
+   * - top with the core port buffers, routed through make, build of commit
+       65ea15b
+     - +4.5 ps
+     - +12.5 ps (FF)
+     - 8.2%
+   * - top, flat timing of both levels, same build
+     - +2.7 ps
+     - +5.5 ps (FF)
+     -
+   * - top, release sign-off of that build (commit 4505289)
+     - +5.1 ps
+     - +11.8 ps
+     -
 
 Paths to and from the SRAMs are timed with their typical-only view at every
 corner, so every figure in the table is an estimate. The worst paths of the
 partition once ran from the crossbar's store select and from the distribution
 register to the write data pins of the far banks, about 100 um away, where
 wire and repeaters take about half the period. On the current outline the
-level still needs repair on global routes, where its setup is -34.3 ps before
-repair and +8.8 ps after. Once routed, the SRAM inputs keep at least +48.0 ps
-and the core-accept registers +59.5 ps, both at bank 6. Registering the write
+level still needs repair on global routes, where its setup is -49.8 ps before
+repair and +1.4 ps after (build of commit 31f1154). Once routed, the SRAM
+inputs keep at least +26.3 ps (bank 8) and the core-accept registers +50.4 ps
+(bank 5). Registering the write
 data beside each bank would take that wire out of the SRAM's setup path, but
 it changes the bank arbitration and is not made in A0 (Open points). The
 worst paths of the top after placement are logic at the die centre, the
@@ -1815,32 +1829,30 @@ Open points
 
 These points are open in A0 as it stands.
 
-* Write data to the far banks. The routed partition meets setup by 16.4 ps in
-  the make flow and by 14.1 ps in sign-off, but at global route it stands at
-  -34.3 ps before repair and +8.8 ps after, so it closes only after repair on
-  global and extracted wires (Tight paths). Small changes to the placement
+* Write data to the far banks. The routed partition meets setup by 3.8 ps in
+  the make flow and by 6.5 ps in sign-off (build of commit 31f1154), but at
+  global route it stands at -49.8 ps before repair and +1.4 ps after, so it
+  closes only after repair on global and extracted wires (Tight paths). Small changes to the placement
   move the write data to the far banks by tens of ps on global routes, so the
   repair there aims 30 ps above zero. Registering the write data beside each
   bank would make a bank busy in the cycle after every store and change the
   bank arbitration, so A0 is frozen without it.
 * Core port timing at the partition pins. The partition's core inputs carry
   35 ps of hold margin and are repaired 40 ps beyond their setup budget
-  (Partition port budgets). With both, flat timing of the top meets setup by
-  15.9 ps at SS and hold by 7.9 ps at FF. Before the partition's ECO it missed
-  setup by 3.3 ps at the core inputs and hold by 10.5 ps at the top's outputs.
-* Core ports at the top. The top's core ports ran across the edge channels,
-  which held no rows, straight to the partition pins, and sign-off's
-  port-buffer item counted the partition pins as logic at the top. Each core
-  port now has a buffer in rows of its edge channel (Core port buffers).
+  (Partition port budgets). With both, and with the top's core port buffers
+  (Core port buffers), flat timing of the top meets setup by 2.7 ps at SS and
+  hold by 5.5 ps at FF (build of commit 65ea15b). Before the partition's ECO
+  it missed setup by 3.3 ps at the core inputs and hold by 10.5 ps at the
+  top's outputs.
 * M4 spacing at the banks' pin edges. Sign-off's layout rule check of the top
   found M4 spaces of 31 nm, where 40 nm is needed, 24 to 55 nm inside the west
   edge of banks 14 and 15 of each partition, where a strap via stood beside
   the wire into a pin. The banks now stand clear of the straps (Partition
-  interior), and the partition's check of the build of commit b541f99 passed
-  on the 74 of its 368 windows that it drew. The check chooses its windows, so
-  the pin edges are covered only as far as its draws reach. The top's check on
-  the build of commit 08029b6 found no error in the 395 of its 1,974 windows
-  that it drew.
+  interior). The check draws 74 of the partition's 368 windows a run, and on
+  the layout of commit 31f1154 its draws have taken 98 of the 118 windows that
+  hold a bank edge, all passing, so the pin edges are covered only as far as
+  those draws reach. The top's check draws 395 of its 1,974 windows a run and
+  has found no error in them.
 * Static drop at the top. Sign-off found 4.99% on VDD at the partitions'
   terminals against the 2% budget, from the way the analysis feeds a block
   (Power). The pin pieces and the top's M6 pairs over the partitions are

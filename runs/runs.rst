@@ -581,3 +581,13 @@ stage was not reached.
      - 0
      - 192,444 (die)
      - top-port-buffers
+   * - release run: make signoff on a clean checkout of commit 4505289
+     - both
+     - sign-off, whole, A0 and B0
+     - +6.5 / +5.1 (sign-off)
+     - 0
+     - +8.9 / +11.8 (FF)
+     - -
+     - 0 errors
+     - 34,835 / 192,444 (die)
+     - signoff-seventh

@@ -8,19 +8,19 @@ khulna_spm,bench_forwarded_in_per_cycle,1
 khulna_spm,bench_forwarded_out_per_cycle,1
 khulna_spm,bench_window_held,64
 khulna_spm,bench_window_one_bank,54
-khulna_spm,cell_area_um2,7013.27
-khulna_spm,core_area_um2,41051.2
+khulna_spm,cell_area_um2,7244.47
+khulna_spm,core_area_um2,190440
 khulna_spm,die_area_um2,192444
 khulna_spm,excepted_endpoints,476
 khulna_spm,exceptions,8
-khulna_spm,hold_slack_ns,0.0077
+khulna_spm,hold_slack_ns,0.011754
 khulna_spm,max_delays_ns,10.8138
 khulna_spm,period_ns,0.8138
-khulna_spm,power_mw,609.332
-khulna_spm,setup_slack_ns,0.010342
+khulna_spm,power_mw,609.736
+khulna_spm,setup_slack_ns,0.005141
 khulna_spm,synth_cells,29465
 khulna_spm,timed_endpoints,47000
-khulna_spm,wire_length_um,605815
+khulna_spm,wire_length_um,599177
 khulna_spm_b0,bench_accesses_per_cycle,4
 khulna_spm_b0,bench_bank_wait_load_cycles,9
 khulna_spm_b0,bench_bank_wait_store_cycles,3
@@ -30,19 +30,19 @@ khulna_spm_b0,bench_forwarded_in_per_cycle,1
 khulna_spm_b0,bench_forwarded_out_per_cycle,1
 khulna_spm_b0,bench_window_held,64
 khulna_spm_b0,bench_window_one_bank,3
-khulna_spm_b0,cell_area_um2,7013.27
-khulna_spm_b0,core_area_um2,41051.2
+khulna_spm_b0,cell_area_um2,7244.47
+khulna_spm_b0,core_area_um2,190440
 khulna_spm_b0,die_area_um2,192444
 khulna_spm_b0,excepted_endpoints,480
 khulna_spm_b0,exceptions,8
-khulna_spm_b0,hold_slack_ns,0.007697
+khulna_spm_b0,hold_slack_ns,0.011754
 khulna_spm_b0,max_delays_ns,10.8138
 khulna_spm_b0,period_ns,0.8138
-khulna_spm_b0,power_mw,609.338
-khulna_spm_b0,setup_slack_ns,0.010434
+khulna_spm_b0,power_mw,609.742
+khulna_spm_b0,setup_slack_ns,0.005464
 khulna_spm_b0,synth_cells,30062
 khulna_spm_b0,timed_endpoints,47004
-khulna_spm_b0,wire_length_um,606283
+khulna_spm_b0,wire_length_um,599890
 spm_partition,bench_accesses_per_cycle,4
 spm_partition,bench_bank_wait_load_cycles,7
 spm_partition,bench_bank_wait_store_cycles,3

@@ -17,54 +17,55 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 986c01a, tagged `v1.0`. One `make signoff SIGNOFF_RECORD=1` on a clean
-checkout of that commit built both levels of A0 and B0 from the committed files and signed them
-off (runs/signoff-sixth.rst):
+Release 1.1 is commit 4505289, tagged `v1.1`. One `make signoff SIGNOFF_RECORD=1` on a clean
+checkout of that commit, with the locked limits beside it, built both levels of A0 and B0 from the
+committed files and signed them off in 1 h 41 min (runs/signoff-seventh.rst):
 
 | level | A0 | B0 |
 |---|---|---|
-| `spm_partition` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed (the frozen check as well) |
-| `khulna_spm` | SIGNOFF OPEN: 27 passed, electrical open on its listed tool row (port buffers) | SIGNOFF OPEN: 28 passed (the frozen check as well), electrical open on the same tool row |
+| `spm_partition` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed (the frozen check as well) |
+| `khulna_spm` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed (the frozen check as well) |
 
-Later commits add two phases to B0's queue run and bring records and documents to the release;
-the RTL, the layouts and the patches' RTL of the release are unchanged.
+Every own check of that run passed (flow gates, equivalence proofs, floorplan, SLVT, spare-cell,
+scan shift, reset and flat timing checks, and every check on its bad inputs), as did B0's proofs,
+XOR and bench runs. The run recorded its figures in runs/signoff.csv. signoff/pending is empty.
+Later commits hold records and documents only, unless the status below names a change.
 
-Every own check of that run passed, the B0 proofs and XOR included. The lock check had nothing to
-compare in that checkout, which had no copy of the locked limits beside it; it passes in the
-working tree and in CI. The run recorded its figures in runs/signoff.csv.
+Release 1.0 (commit 986c01a, tag `v1.0`, runs/signoff-sixth.rst) left the top of both revisions
+SIGNOFF OPEN on the port-buffer item, which the core port buffers of release 1.1 close.
 
 ## Targets
 
-A0 is the RTL and layout of commit 986c01a, B0 the ECO that `make b0` makes on A0's routed
-databases. Every figure below comes from the release run's build folder (sign-off reports, stage
+A0 is the RTL and layout of commit 4505289, B0 the ECO that `make b0` makes on A0's routed
+databases. Every figure below comes from the release run's build folder (release 1.1: sign-off reports, stage
 reports and the own checks), or from the bench as named. Figures that rest on the SRAMs'
 typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
 
 | target | limit | spm_partition | khulna_spm | from |
 |---|---|---|---|---|
-| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF OPEN** on the port-buffer tool row alone | release run |
-| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS | **SIGNOFF OPEN** on the same tool row | release run |
+| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
+| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
 | clock `clk` | 813.8 ps | 813.8 ps | 813.8 ps | constraints |
-| setup WNS routed, SS, extracted | 0 ps | +6.5 ps (sign-off), +3.8 ps (flow) | +10.3 ps (sign-off), +5.3 ps (flow) | sign-off slack, finish report |
-| hold WNS routed, FF, extracted | 0 ps | +8.9 ps (sign-off), +10.1 ps (flow) | +7.7 ps (sign-off), +8.9 ps (flow) | sign-off slack, finish report |
-| B0 setup / hold, sign-off | 0 ps | +6.8 / +8.7 ps | +10.4 / +7.7 ps | sign-off slack |
-| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +14.3 ps at SS, hold +8.1 ps at FF, 0 unconstrained | `make flat_timing` |
+| setup WNS routed, SS, extracted | 0 ps | +6.5 ps (sign-off), +3.8 ps (flow) | +5.1 ps (sign-off), +4.5 ps (flow) | sign-off slack, finish report |
+| hold WNS routed, FF, extracted | 0 ps | +8.9 ps (sign-off), +10.1 ps (flow) | +11.8 ps (sign-off), +12.5 ps (flow) | sign-off slack, finish report |
+| B0 setup / hold, sign-off | 0 ps | +6.8 / +8.7 ps | +5.5 / +11.8 ps | sign-off slack |
+| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +2.7 ps at SS, hold +5.5 ps at FF, 0 unconstrained | `make flat_timing` |
 | core-accept registers, setup at SS | 40 ps (for B0's change a) | +50.4 ps at the worst bank (A0), +7.0 ps after change a | | `finish_banks.rpt`, `b0_accept_paths.rpt` |
-| clock-pin slew at TT | 60 ps | 28.7 ps | 35.7 ps | sign-off clocks |
-| port registers from the mean clock arrival | 40.7 ps | 9.5 ps | 23.1 ps | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 28.7 ps | 31.8 ps | sign-off clocks |
+| port registers from the mean clock arrival | 40.7 ps | 9.5 ps | 12.9 ps | sign-off clocks |
 | router markers | 0 | 0 | 0 | sign-off routing |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; 26 draws took 84 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; the draws on this layout took 99 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc, runs/partition-drc-draws.rst |
 | LVS | clean | passed (A0, B0) | passed (A0, B0) | sign-off lvs |
-| static drop, each level | partition 1%, top 2%, sum 3% | 0.24% | 0.72% worst rail (5.0 mV); with the partition 0.95% | sign-off ir |
-| power on the workload, TT | - | 140.1 mW | 609.3 mW with the four partitions | sign-off power |
-| SLVT share of cells | 25% | 12.2% | 2.8% | `make check` |
+| static drop, each level | partition 1%, top 2%, sum 3% | 0.24% | 0.79% worst rail (5.5 mV); with the partition 1.03% | sign-off ir |
+| power on the workload, TT | - | 140.1 mW | 609.7 mW with the four partitions | sign-off power |
+| SLVT share of cells | 25% | 12.2% | 8.2% | `make check` |
 | utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 62.8% | spine only | `make check` |
 | die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,444 um2 (418.3 x 460.1 um) | sign-off goals |
 | aspect, tall to wide | partition 1.4, die 1.1 | 1.395 | 1.0999 | `make check` |
 | channels | at most 10 um | - | 4.86 um to the edges, 9.72 um between partitions | `make check` |
-| spare cells | about 3% of cell area, a group in every 30 um square | 3.27%, 57 groups | 2.94%, 66 groups | `make spare_cells` |
+| spare cells | about 3% of cell area, a group in every 30 um square | 3.27%, 57 groups | 3.00%, 98 groups (32 of them in the edge channels) | `make spare_cells` |
 | accesses per partition and cycle | at least 4 | 4.000 | | bench `workload` |
 | forwarded writes out / in per partition and cycle | at least 1 | 1.000 / 1.000 | | bench `workload` |
 | forward latency, worst of full and partial stores | at most 11 cycles | 11 | | bench `latency` |
@@ -77,12 +78,13 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | control outputs known after reset, four states | none unknown | 0 of 1,708 samples | 0 of 9,683 samples | `make reset_sim` |
 | B0: equivalence of the ECO netlist to the patched RTL / to A0's RTL | equal / not equal | equal / not equal | equal / not equal | `make b0` |
 | B0: XOR of the layers below M1 against A0 | 0 differences | 0 on 15 layers (a moved spare: 223) | 0 on 15 layers, partitions included | `make b0` |
-| B0: spare cells used | under 30 gates a change | 16 AND2 | 14 gates, 2 flip-flops | `reports/b0_spares.rpt` |
+| B0: spare cells used | under 30 gates a change | 16 AND2 | 17 gates, 2 flip-flops | `reports/b0_spares.rpt` |
 
 ## Status
 
 The RTL last changed at commit 10aa2bd, for the bank rule that ends chains of pending stores
-(runs/token-age.rst), and the layouts at commits 31f1154 (partition) and 8e74948 (top).
+(runs/token-age.rst), and the layouts at commits 31f1154 (partition) and 65ea15b (top, the core
+port buffers; runs/top-port-buffers.rst). B0's change b last changed at commit 411ee60.
 
 Closed: the specification, interface tables and review table; the two protocol models; the RTL of
 both levels; the self-checking bench, which ends a failed run with a non-zero exit code, bounds
@@ -90,25 +92,21 @@ every bank wait under mixed traffic, checks the bank rule at each of the 64 bank
 window to its stall from the ports, and breaks ordering without the bank rule in its token-age
 phase; the bound on token age, derived in the specification; the partition's outline from its
 routed area and the die round it; the top's supply through the partition's pin pieces; the top's
-clock tree; the whole sign-off of both levels in both revisions from one `make signoff` on a clean
-checkout (release 1.0); both levels streamed to GDS and written out as hand-off views (LEF,
+clock tree; the core port buffers in rows of the top's edge channels; the whole sign-off of both
+levels in both revisions, SIGNOFF PASS at each, from one `make signoff` on a clean checkout
+(release 1.1); both levels streamed to GDS and written out as hand-off views (LEF,
 Liberty at SS, TT and FF, each corner in a session of its own, netlist, SPEF from the ordinary
 extraction, SDC) by make; flat timing, the scan shift simulation, the four-state reset
-simulation, the spare-cell listing, the floorplan, SLVT and port checks and the flow gate, each
+simulation, the spare-cell listing, the floorplan and SLVT checks and the flow gate, each
 seen to fail on its bad inputs (`make bad_inputs`); B0's patches, ECO scripts, proofs, XOR and
 bench runs, with A0's whole bench run on the B0 RTL as well.
 
-Open (signoff/pending lists each sign-off miss):
+Open (signoff/pending is empty; these are the weaknesses that remain):
 
-- Sign-off's port-buffer item fails at the top of both revisions on the 2,432 core ports that run
-  across the edge channel, which has no rows, straight to partition pins that the partition
-  buffers inside. It is a tool row, tried again in the release run, and `make port_feedthrough`
-  stands in for it. Rows in the edge channels with a buffer on each core port would meet the item
-  without the row; that changes the core ports' budgets and was not tried.
-- The partition's rule check draws 74 of its 368 windows a run. On the layout of this release the
-  whole run and 25 further seeds took 84 of the 118 windows that hold a bank edge, all passing
-  (runs/partition-drc-draws.rst); the draws favour the windows over the logic, and those left lie
-  mostly along the die's top and bottom edges.
+- The partition's rule check draws 74 of its 368 windows a run. On the partition's layout of
+  this release the release run and further seeds took 99 of the 118 windows that hold a bank
+  edge, all passing (runs/partition-drc-draws.rst); the draws favour the windows over the logic,
+  and those left lie along the die's top and bottom edges.
 - The top's GDS lacks the SRAM layouts (the kit ships none for fakeram), and LVS and DRC take
   the SRAMs as their LEF pins.
 - A forwarded write that rule 2 holds at the head of a full bank queue keeps that bank's cores
@@ -121,11 +119,14 @@ Open (signoff/pending lists each sign-off miss):
   2,047) is worked out by hand and not model-checked, and the token-age study runs the bench's own
   chain, not a search over traffic (runs/token-age.rst).
 - Mutant survivors, argued and not proved: partition 10 and 12; top 3, 26 and 90; at B0
-  partition 10 and 12 and top 3, 26 and 90 again. The release run's B0 draws also let partition
-  20 and top 22 survive. B0's own queue run (`make b0_bench`) now catches both, and its sed cases
-  fail it, but sign-off runs A0's bench on the B0 RTL and not B0's own, so its mutant check still
-  lets them survive (runs/mutants.rst). Partition 10 was also tried
+  partition 10 and 12 and top 3, 26 and 90 again (runs/mutants.rst). Partition 10 was also tried
   with 72 races at the earliest alignment, which all passed with the mutant.
+- B0's draws also let partition 20 (one queue slot's token of bank 9 written in every cycle) and
+  top 22 (bit 0 of the queue-head token lost on a pop, at bank 7 of partition 2) survive in the
+  release run, although sign-off runs B0's own queue, stall and reset runs on the B0 RTL as well.
+  B0's queue run fails on the sed cases that make these changes at every bank
+  (`tests/cases/b0_bench_*.sed`), but not on sign-off's single-instance mutants. By the design's
+  bench alone, which is what binds at a release, B0's top caught 25 of 30 (83.3%, bar 85%).
 - In B0, four of A0's bench checks that a destination FIFO filled, or that a subscriber write
   waited, are notes, since the queue rule keeps that traffic from reaching them.
 - The bench sees a missing drain before a subscriber write only through the status flag. The
@@ -135,15 +136,14 @@ Open (signoff/pending lists each sign-off miss):
 
 | command | what it does |
 |---|---|
-| `scripts/ci` | the test command: sign-off's design, bench, coverage and mutant checks at both levels; the flow of both levels through detailed routing, views and GDS; the flow gate (negative slack or router faults that signoff/pending does not list), the floorplan, SLVT, spare-cell, scan shift, reset, port and flat timing checks; the equivalence proof of each routed netlist; sign-off's early checks on each placed DEF; and every own check on its bad inputs. Sign-off's layout checks are left to `make signoff` |
-| `make signoff` | every level of A0 and B0 from the committed files to GDS, the whole sign-off of each, and the own checks, independent steps side by side (outside CI; 1 h 46 min for release 1.0); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `scripts/ci` | the test command: sign-off's design, bench, coverage and mutant checks at both levels; the flow of both levels through detailed routing, views and GDS; the flow gate (negative slack or router faults that signoff/pending does not list), the floorplan, SLVT, spare-cell, scan shift, reset and flat timing checks; the equivalence proof of each routed netlist; sign-off's early checks on each placed DEF; and every own check on its bad inputs. Sign-off's layout checks are left to `make signoff` |
+| `make signoff` | every level of A0 and B0 from the committed files to GDS, the whole sign-off of each, and the own checks, independent steps side by side (outside CI; 1 h 41 min for release 1.1); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make LEVEL=<level> views gds` | a level from RTL through routing, its hand-off views and its GDS; the top needs the partition's views |
 | `make LEVEL=<level> flow_gate` | the gate on the routed level's slack and router faults |
 | `make LEVEL=<level> check` | the floorplan check on the routed DEF and the SLVT share |
 | `make LEVEL=<level> spare_cells` | the spare-cell listing of the routed level, in `reports/spare_cells.rpt` |
 | `make LEVEL=<level> scan_shift reset_sim` | the scan shift simulation through every chain and the four-state reset simulation of the routed netlist |
 | `make LEVEL=khulna_spm flat_timing` | flat timing of the top with the partitions' netlists and SPEFs, both modes, SS and FF |
-| `make LEVEL=khulna_spm port_feedthrough` | the check that each core port runs straight to one partition pin |
 | `make LEVEL=<level> equivalence FINAL_NETLIST=build/<level>/final.v` | the equivalence proof of the routed netlist |
 | `make bad_inputs` | every own check on its bad inputs from `tests/cases/` |
 | `make b0` | B0 of both levels from A0's routed databases: the ECO, hand-off views and GDS, the equivalence proofs against the patched and A0's RTL, the XOR below M1 with its bad case, and the bench runs |
@@ -155,7 +155,7 @@ Open (signoff/pending lists each sign-off miss):
 | `make LEVEL=<level> pictures` | the layout pictures and the congestion map in `doc/pictures/` |
 | `make -C model` | the two protocol models and their seven counterexample variants (outside CI, about 7 minutes) |
 | `signoff run signoff/<level>.toml` | sign-off of a level; the top's needs the partition's whole run in `build/signoff/spm_partition` (B0: `spm_partition_b0`) |
-| `scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt <drc folders>` | the bank-edge windows that the partition's rule-check draws took |
+| `scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt <drc folders>` | the bank-edge windows that the partition's rule-check draws took (`--save` keeps each draw's list in its `windows.txt`, which is read once the window layouts are gone) |
 
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
 inputs changes, and a rebuild from the same files gives the same layout. The last CI run on
@@ -179,7 +179,7 @@ protocol models. The ASAP7 kit is taken from the flow's platform folder and is n
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC by clock and interface, with a file for each mode |
 | `flow/` | the stage scripts of each level and the common procedures |
-| `scripts/` | own checks and scripts (floorplan, SLVT, spare cells, ports, flat timing, outlines, GDS merge, pictures, CI) |
+| `scripts/` | own checks and scripts (floorplan, SLVT, spare cells, flat timing, outlines, GDS merge, pictures, CI) |
 | `signoff/` | sign-off configurations, the locked limits and `signoff/pending` |
 | `designs/` | the design descriptions that sign-off reads |
 | `runs/` | the table of runs and the record of each run that decided something |
