@@ -1560,7 +1560,17 @@ of each partition a local pending store with token T - 1 and a remote store to
 the same word with token T, which is odd. Two earlier pending stores hold the
 remote write behind another write in the queue, so that it becomes the queue
 head through a pop with two writes queued, and only its whole token keeps it
-waiting under rule 2 for the store with T - 1.
+waiting under rule 2 for the store with T - 1. A store to another bank is
+stamped between the write ahead of it and the local store, so that the write
+ahead has an even token and stays held even where every load of the head
+token loses bit 0. A last phase gives each bank of each partition four trials
+in which a remote write to a word queues behind a held write, with none or
+one write between, then a local partial store to the same word, stamped after
+it, and a remote write to another bank, stamped after both, which passes the
+distribution register while the queued write waits. The queued write is the
+older, so the local bytes must stay; the four trials put it in each of the
+four queue slots, so that a slot whose token is overwritten while it waits
+shows in the settle check.
 
 The queue run ends with a forwarded write held in partition 0's input buffer
 behind a full bank queue while a newer local store to the same word is

@@ -17,7 +17,7 @@
    end
 --- /dev/null
 +++ b/tb/tb_b0_khulna_spm.sv
-@@ -0,0 +1,659 @@
+@@ -0,0 +1,720 @@
 +`timescale 1ns/1ps
 +
 +module tb_b0_khulna_spm;
@@ -33,8 +33,9 @@
 +  localparam int SHARED_PAGE = 120;
 +  localparam int SLOT_STORES = 48;
 +  localparam int SLOT_TAIL = 16;
-+  localparam int HEAD_TOKEN_AHEAD = 12;
++  localparam int HEAD_TOKEN_AHEAD = 13;  // with the parity store, makes the newer write's token odd
 +  localparam int HEAD_TOKEN_CYCLES = 48;
++  localparam int SLOT_TOKEN_ROWS[4] = '{0, 7, 3, 4};
 +
 +  // ports
 +  logic clk = 0;
@@ -525,6 +526,7 @@
 +    settle_all("queue bursts");
 +    queue_slots();
 +    head_token();
++    slot_token();
 +    held_path();
 +  endtask
 +
@@ -571,6 +573,9 @@
 +  // pending stores in the next two banks, each behind four partial writes. It becomes head by a pop
 +  // while the local store is still pending, so it must wait. Its token is odd, so that a head token
 +  // read one lower lets it pass under the local store's strobes and that copy keeps the local bytes.
++  // A neighbour store to another bank is stamped between the older write and the local store, so
++  // that the older write's token is even and a head token that loses bit 0 at every load, not only
++  // at a pop, still leaves the older write held.
 +  task automatic head_token_trial(int part, int bank);
 +    int source[3];
 +    int word;
@@ -600,8 +605,9 @@
 +    end
 +
 +    store(4 * source[1], word_at(SHARED_PAGE + 1, bank), 8'hff, random_word(), t);
-+    store(4 * part + 2, word, 8'h3c, random_word(), t + 1);
-+    store(4 * source[0], word, 8'hff, random_word(), t + 2);
++    store(4 * source[2] + 1, word_at(SHARED_PAGE + 7, (bank + 8) % NUM_BANKS), 8'hff, random_word(), t + 1);
++    store(4 * part + 2, word, 8'h3c, random_word(), t + 2);
++    store(4 * source[0], word, 8'hff, random_word(), t + 3);
 +    wait_until(t + HEAD_TOKEN_CYCLES);
 +  endtask
 +
@@ -610,6 +616,61 @@
 +      for (int bank = 0; bank < NUM_BANKS; bank++)
 +        head_token_trial(part, bank);
 +      settle_all($sformatf("head token, partition %0d", part));
++    end
++  endtask
++
++  // queue slot tokens
++  // As in the head-token trial, a neighbour's full write to the bank waits by rule 2 for a chain of
++  // two pending stores in the next two banks. Behind it queue none or one further neighbour write,
++  // then a neighbour's full write to a word, a partial store of partition part to the same word,
++  // stamped after it, and a neighbour's write to another bank of partition part, stamped after
++  // both, which passes the distribution register while the others wait. The queued write to the
++  // word is older than the local store, so that copy must keep the local bytes. Four trials a bank,
++  // with none, one, one and one further writes, put the queued write in each of the four queue
++  // slots. A slot whose token takes a newer token while it waits lets the queued write overwrite the
++  // local bytes of that copy alone.
++  task automatic slot_token_trial(int part, int bank, int trial);
++    int further;
++    int source[3];
++    int word;
++    longint t;
++
++    for (int i = 0; i < 3; i++)
++      source[i] = (part + 1 + i) % PARTS;
++    further = trial == 0 ? 0 : 1;
++    word = word_at(SHARED_PAGE + SLOT_TOKEN_ROWS[trial], bank);
++    wait_quiet();
++    t = cycle + 4;
++
++    for (int link = 1; link <= 2; link++) begin
++      int link_bank;
++      link_bank = (bank + link) % NUM_BANKS;
++      for (int k = 0; k < 4; k++) begin
++        store(4 * source[k % 3] + k, word_at(SHARED_PAGE + 2 + k, link_bank), 8'h0f, random_word(), t);
++        t++;
++      end
++      store(4 * part + link - 1, word_at(SHARED_PAGE + 6, link_bank), 8'hf0, random_word(), t);
++      t++;
++    end
++
++    store(4 * source[1], word_at(SHARED_PAGE + 1, bank), 8'hff, random_word(), t);
++    t++;
++    for (int f = 0; f < further; f++) begin
++      store(4 * source[2] + 1, word_at(SHARED_PAGE + 2 + f, bank), 8'hff, random_word(), t);
++      t++;
++    end
++    store(4 * source[0], word, 8'hff, random_word(), t);
++    store(4 * part + 2, word, 8'h3c, random_word(), t + 1);
++    store(4 * source[2] + 3, word_at(SHARED_PAGE + 5, (bank + 8) % NUM_BANKS), 8'hff, random_word(), t + 2);
++    wait_until(t + HEAD_TOKEN_CYCLES);
++  endtask
++
++  task automatic slot_token();
++    for (int part = 0; part < PARTS; part++) begin
++      for (int bank = 0; bank < NUM_BANKS; bank++)
++        for (int trial = 0; trial < 4; trial++)
++          slot_token_trial(part, bank, trial);
++      settle_all($sformatf("slot token, partition %0d", part));
 +    end
 +  endtask
 +

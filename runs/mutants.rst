@@ -435,3 +435,76 @@ and in scratch runs each of the 64 single-instance mutants of each kind failed i
 mutant check runs A0's bench on the B0 RTL, not B0's own bench, so on the build of commit b435f06
 it still let partition 20 survive (27 of 30, with 10 and 12) and top 22 (27 of 30 and 19 of 20,
 with 3, 26 and 90).
+
+B0's survivors 20 and 22 answered by the queue run
+--------------------------------------------------
+
+In the release run of commit 4505289 (runs/signoff-seventh.rst) B0's draws again let partition 20
+and top 22 survive, with B0's own queue, stall and reset runs counted. The queue run's phases for
+them had been checked only against sed cases that change every bank, and against hand-made copies
+that did not make sign-off's change. The logs that sign-off keeps (``mutants/runs/20.log`` and
+``22.log``) show the queue run passing on both.
+
+- Top 22, as sign-off draws it, clears bit 0 of the value that the queue-head token register
+  loads, on a load from the distribution register as well as on a pop, at bank 7 of partition 2.
+  A scratch copy of the RTL outside the repository, with that change at one bank, in Verilator with
+  sign-off's options, passed the queue run; with bit 0 lost only on a pop it failed. The trace of
+  that bank showed why: in the head-token trial the write ahead of the remote write had an odd
+  token one above the pending store that held it, so the changed head let it go early, and the
+  remote write then reached an empty queue and kept its true token.
+- Partition 20 loads the token of one slot of bank 9's queue in every cycle, and nothing else of
+  that slot. The queue-slot phase gives every store a word of its own, so a wrong token in a
+  queued write never changed a byte.
+
+The queue run was changed twice (eco/change_a.patch, which adds the bench):
+
+- In the head-token trial a store to another bank is now stamped between the held write and the
+  local store, so that the held write's token is even.
+- A new phase, ``slot token``, gives each bank of each partition four trials. A remote write to a
+  word queues behind a write that rule 2 holds for a chain of two pending stores, with none or
+  one further write between; a local partial store to the same word is stamped after it, and a
+  remote write to another bank after both, which passes the distribution register while the
+  queued write waits. The queued write is older than the local store, so that copy must keep the
+  local bytes. The four trials put the queued write in each of the four slots, and each uses a
+  word of its own, so that a later trial does not cover an earlier miss.
+
+The scratch copy selects a mutant at run time by instance path, so that one Verilator build served
+a sweep: each of the six changes (top 22 on a pop only, top 22 at every load, and partition 20 in
+each of the four slots) at each of the 64 banks, 384 runs of the queue run with sign-off's
+options. Every one failed the new queue run. Before the change, the queue run passed with top 22
+at every load at bank 7 of partition 2 (and failed with it on a pop only), and the queue run with
+the new head-token trial but without the new phase passed with partition 20 at bank 9 of
+partition 0 in each of the four slots.
+
+Two earlier forms of the new phase failed. With three cores of the partition loading the bank in
+every cycle to queue the writes, the queued write drained within four cycles, before a newer
+token reached the distribution register, and no slot was caught. With the held chain but one word
+for all four trials of a bank, the last trial's full write covered the earlier misses, and two of
+the four slots were caught.
+
+Two sed cases make these changes at every bank, ``tests/cases/b0_bench_queue_slot_tokens_written_every_cycle.sed``
+and ``b0_bench_queue_head_token_bit0_lost_at_every_load.sed``, and each fails the queue run in
+the simulator (``make LEVEL=khulna_spm b0_bench_case``), with 256 and 192 errors.
+
+Sign-off's function checks of B0 on the changed queue run, on the release build of commit 4505289
+with the new eco/change_a.patch::
+
+    signoff run signoff/khulna_spm_b0.toml --only bench,coverage,mutants -j 5 --out build/so_mut_b0top
+    signoff run signoff/spm_partition_b0.toml --only bench,coverage,mutants -j 4 --out build/so_mut_b0part
+
+Both passed, and drew the same mutants as the release run, whose RTL they share.
+
+=================================  ====================  ====================
+check                              release run           changed queue run
+=================================  ====================  ====================
+B0 partition, all (bar 26)         27, survivors 10,     28, survivors 10, 12
+                                   12, 20
+B0 partition, control (bar 14)     20                    20
+B0 top, all (bar 26)               27, survivors 3, 22,  28, survivors 3, 26
+                                   26
+B0 top, control (bar 14)           19, survivor 90       19, survivor 90
+=================================  ====================  ====================
+
+By the design's bench alone, which is what binds at a release, the B0 top still catches 25 of 30
+(83.3%, against 85%): B0's changes are caught only by B0's own bench, which sign-off counts only
+outside a release.

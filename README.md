@@ -31,7 +31,7 @@ committed files and signed them off in 1 h 41 min (runs/signoff-seventh.rst):
 Every own check of that run passed (flow gates, equivalence proofs, floorplan, SLVT, spare-cell,
 scan shift, reset and flat timing checks, and every check on its bad inputs), as did B0's proofs,
 XOR and bench runs. The run recorded its figures in runs/signoff.csv. signoff/pending is empty.
-Later commits hold records and documents only, unless the status below names a change.
+Later commits hold records and documents, and one change to B0's queue run that the status below names.
 
 Release 1.0 (commit 986c01a, tag `v1.0`, runs/signoff-sixth.rst) left the top of both revisions
 SIGNOFF OPEN on the port-buffer item, which the core port buffers of release 1.1 close.
@@ -73,7 +73,7 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | token window filled from the ports | 64 | 64 in 8 of 8 reads (B0: 64, and in B0's stall runs) | | bench `window` |
 | largest age of a known pending token | under 2,047 (derived bound 1,596) | 32 (without the bank rule 2,996, and the bench fails) | | `make token_age_study` |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.6% | sign-off coverage |
-| mutants caught of 30 all / of 20 control | 26 / 14 | 28 / 20 (B0: 27 / 20) | 28 / 19 (B0: 27 / 19) | sign-off mutants |
+| mutants caught of 30 all / of 20 control | 26 / 14 | 28 / 20 (B0: 27 / 20; 28 / 20 on the later queue run) | 28 / 19 (B0: 27 / 19; 28 / 19 on the later queue run) | sign-off mutants |
 | scan shift through every chain | all chains | 2 of 2 | 11 of 11 | `make scan_shift` |
 | control outputs known after reset, four states | none unknown | 0 of 1,708 samples | 0 of 9,683 samples | `make reset_sim` |
 | B0: equivalence of the ECO netlist to the patched RTL / to A0's RTL | equal / not equal | equal / not equal | equal / not equal | `make b0` |
@@ -121,12 +121,12 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 - Mutant survivors, argued and not proved: partition 10 and 12; top 3, 26 and 90; at B0
   partition 10 and 12 and top 3, 26 and 90 again (runs/mutants.rst). Partition 10 was also tried
   with 72 races at the earliest alignment, which all passed with the mutant.
-- B0's draws also let partition 20 (one queue slot's token of bank 9 written in every cycle) and
-  top 22 (bit 0 of the queue-head token lost on a pop, at bank 7 of partition 2) survive in the
-  release run, although sign-off runs B0's own queue, stall and reset runs on the B0 RTL as well.
-  B0's queue run fails on the sed cases that make these changes at every bank
-  (`tests/cases/b0_bench_*.sed`), but not on sign-off's single-instance mutants. By the design's
-  bench alone, which is what binds at a release, B0's top caught 25 of 30 (83.3%, bar 85%).
+- By the design's bench alone, which is what binds at a release, sign-off's mutant check of B0's
+  top catches 25 of 30 (83.3%, bar 85%); B0's own queue, stall and reset runs, which sign-off
+  counts outside a release, bring it to 28 of 30. The release run's B0 draws let partition 20 and
+  top 22 survive; the queue run has since gained a slot-token phase and a changed head-token
+  trial, and sign-off's function checks of B0 on it catch both (runs/mutants.rst). That bench
+  change came after the release commit, which is its only change to what was signed off.
 - In B0, four of A0's bench checks that a destination FIFO filled, or that a subscriber write
   waited, are notes, since the queue rule keeps that traffic from reaching them.
 - The bench sees a missing drain before a subscriber write only through the status flag. The
