@@ -1859,7 +1859,7 @@ These points are open in A0 as it stands.
   edge of banks 14 and 15 of each partition, where a strap via stood beside
   the wire into a pin. The banks now stand clear of the straps (Partition
   interior). The check draws 74 of the partition's 368 windows a run, and on
-  the layout of commit 31f1154 its draws have taken 98 of the 118 windows that
+  the layout of commit 31f1154 its draws have taken 102 of the 118 windows that
   hold a bank edge, all passing, so the pin edges are covered only as far as
   those draws reach. The top's check draws 395 of its 1,974 windows a run and
   has found no error in them.

@@ -135,3 +135,49 @@ The whole run and 43 further seeds have now taken 98 of the 118 bank-edge window
 drawn lie mostly in the bottom and top rows of windows again (as column,row: 0,0 0,4 0,22 1,1
 1,4 3,0 4,0 4,18 4,22 5,0 5,18 8,1 8,22 11,18 11,22 14,1 14,20 14,21 15,18 15,22). They stay
 open.
+
+Draws beside the release run of commit 4505289
+-----------------------------------------------
+
+The partition's GDS of the release run's clean build (runs/signoff-seventh.rst) comes from the same
+files as that of commit 31f1154, which no later commit changed for the partition. Twenty-five more
+draws ran on it, ``signoff run signoff/spm_partition.toml --only drc --seed N -j 3``, one to four
+side by side, each in 14 to 17 minutes, and ``scripts/drc_windows.py --save`` wrote each draw's
+windows to its ``windows.txt``. Every draw passed, with 34,253 to 37,368 markers in the rules that
+stock blocks break too and none beyond them. The count so far starts from the 98 windows of the
+draws above, and the last column names the windows that a draw took first.
+
+============================================  ======  =================  =========================  ==============
+command                                       result  bank-edge windows  bank-edge windows so far   new
+============================================  ======  =================  =========================  ==============
+``--seed 45``                                 pass    20                 98 of 118                  -
+``--seed 46``                                 pass    13                 98 of 118                  -
+``--seed 47``                                 pass    19                 99 of 118                  14,20
+``--seed 48``                                 pass    17                 99 of 118                  -
+``--seed 49``                                 pass    20                 99 of 118                  -
+``--seed 50``                                 pass    16                 99 of 118                  -
+``--seed 51``                                 pass    16                 99 of 118                  -
+``--seed 52``                                 pass    16                 99 of 118                  -
+``--seed 53``                                 pass    14                 99 of 118                  -
+``--seed 54``                                 pass    17                 99 of 118                  -
+``--seed 55``                                 pass    16                 100 of 118                 11,18
+``--seed 56``                                 pass    16                 101 of 118                 0,0
+``--seed 100``                                pass    14                 101 of 118                 -
+``--seed 101``                                pass    17                 101 of 118                 -
+``--seed 102``                                pass    15                 101 of 118                 -
+``--seed 103``                                pass    15                 101 of 118                 -
+``--seed 104``                                pass    18                 101 of 118                 -
+``--seed 105``                                pass    14                 101 of 118                 -
+``--seed 106``                                pass    15                 101 of 118                 -
+``--seed 200``                                pass    18                 101 of 118                 -
+``--seed 201``                                pass    21                 101 of 118                 -
+``--seed 202``                                pass    20                 101 of 118                 -
+``--seed 300``                                pass    13                 101 of 118                 -
+``--seed 301``                                pass    10                 101 of 118                 -
+``--seed 302``                                pass    26                 102 of 118                 11,22
+============================================  ======  =================  =========================  ==============
+
+A whole run with the default seed and 68 further seeds have now taken 102 of the 118 bank-edge windows; the last 25
+draws added four. The 16 not drawn lie in the bottom and top rows of windows and beside them (as
+column,row: 0,4 0,22 1,1 1,4 3,0 4,0 4,18 4,22 5,0 5,18 8,1 8,22 14,1 14,21 15,18 15,22). They stay
+open.

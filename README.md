@@ -56,7 +56,7 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | clock-pin slew at TT | 60 ps | 28.7 ps | 31.8 ps | sign-off clocks |
 | port registers from the mean clock arrival | 40.7 ps | 9.5 ps | 12.9 ps | sign-off clocks |
 | router markers | 0 | 0 | 0 | sign-off routing |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; the draws on this layout took 99 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc, runs/partition-drc-draws.rst |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; the draws on this layout took 102 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc, runs/partition-drc-draws.rst |
 | LVS | clean | passed (A0, B0) | passed (A0, B0) | sign-off lvs |
 | static drop, each level | partition 1%, top 2%, sum 3% | 0.24% | 0.79% worst rail (5.5 mV); with the partition 1.03% | sign-off ir |
 | power on the workload, TT | - | 140.1 mW | 609.7 mW with the four partitions | sign-off power |
@@ -104,7 +104,7 @@ bench runs, with A0's whole bench run on the B0 RTL as well.
 Open (signoff/pending is empty; these are the weaknesses that remain):
 
 - The partition's rule check draws 74 of its 368 windows a run. On the partition's layout of
-  this release the release run and further seeds took 99 of the 118 windows that hold a bank
+  this release a whole run and 68 further seeds took 102 of the 118 windows that hold a bank
   edge, all passing (runs/partition-drc-draws.rst); the draws favour the windows over the logic,
   and those left lie along the die's top and bottom edges.
 - The top's GDS lacks the SRAM layouts (the kit ships none for fakeram), and LVS and DRC take
@@ -158,9 +158,9 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 | `scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt <drc folders>` | the bank-edge windows that the partition's rule-check draws took (`--save` keeps each draw's list in its `windows.txt`, which is read once the window layouts are gone) |
 
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
-inputs changes, and a rebuild from the same files gives the same layout. The last CI run on
-record, of commit fc63f23, passed in 26 minutes (1,551 s) on a clean checkout, and the same
-command on a clean clone of commit b435f06 passed 11 of 11 steps in 32 minutes.
+inputs changes, and a rebuild from the same files gives the same layout. `.ci/run` on a
+clean clone of commit c5c7198 passed 11 of 11 steps in 27 min 43 s, with one rule-check draw
+of the partition (three cores) beside it for its first nine minutes.
 
 ## Tools
 
