@@ -8,6 +8,7 @@ ir_drop_pct = 2.0                  # the top's share of the 3% static drop per r
 
 [routing]
 top_layer = "M7"
+top_supply_layer = "M7"         # the requirements' layers of the top, M1 to M7, hold for supply too
 
 [power]
 macro_mw = { fakeram7_256x32 = 2.0 }

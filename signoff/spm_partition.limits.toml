@@ -8,6 +8,7 @@ ir_drop_pct = 1.0                  # the partition's share of the 3% static drop
 
 [routing]
 top_layer = "M5"
+top_supply_layer = "M5"         # the requirements' layers of a partition, M1 to M5, hold for supply too
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0 }
