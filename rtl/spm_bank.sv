@@ -23,6 +23,8 @@ module spm_bank
 
   output logic [ROW_W-1:0]   merge_row,
   input  logic [STRB_W-1:0]  pending_strb,
+  input  logic               oldest_known,
+  input  logic [TOKEN_W-1:0] oldest_token,
   input  logic               pending_head_known,
   input  logic [TOKEN_W-1:0] pending_head_token,
   input  logic               pending_head_here,
@@ -111,8 +113,9 @@ module spm_bank
   assign head_wdata = level_q[0] ? queue_head_wdata : dist_wdata;
 
   // merge against the pending table
+  // the write waits only for an older pending store of this bank, whose strobes would mask it
   assign merge_row = head_row;
-  assign head_wait = pending_head_known & token_older(pending_head_token, head_token);
+  assign head_wait = oldest_known & token_older(oldest_token, head_token);
   assign merge_strb = head_strb & ~pending_strb;
   assign merge_none = merge_strb == '0;
   assign merge_full = &merge_strb;

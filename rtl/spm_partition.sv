@@ -82,6 +82,8 @@ module spm_partition
   logic [NUM_BANKS-1:0][TOKEN_W-1:0]    queue_token;
   logic [NUM_BANKS-1:0][ROW_W-1:0]      merge_row;
   logic [NUM_BANKS-1:0][STRB_W-1:0]     merge_strb;
+  logic [NUM_BANKS-1:0]                 oldest_known;
+  logic [NUM_BANKS-1:0][TOKEN_W-1:0]    oldest_token;
   logic                                 pending_head_known;
   logic [TOKEN_W-1:0]                   pending_head_token;
   logic [NUM_BANKS-1:0]                 pending_head_bank;
@@ -174,6 +176,8 @@ module spm_partition
       .dist_room          (bank_room[b]),
       .merge_row          (merge_row[b]),
       .pending_strb       (merge_strb[b]),
+      .oldest_known       (oldest_known[b]),
+      .oldest_token       (oldest_token[b]),
       .pending_head_known (pending_head_known),
       .pending_head_token (pending_head_token),
       .pending_head_here  (pending_head_bank[b]),
@@ -204,6 +208,8 @@ module spm_partition
     .queue_token (queue_token),
     .merge_row   (merge_row),
     .merge_strb  (merge_strb),
+    .oldest_known (oldest_known),
+    .oldest_token (oldest_token),
     .head_known  (pending_head_known),
     .head_token  (pending_head_token),
     .head_bank   (pending_head_bank)

@@ -26,6 +26,8 @@ module spm_pending
 
   input  logic [NUM_BANKS-1:0][ROW_W-1:0]    merge_row,
   output logic [NUM_BANKS-1:0][STRB_W-1:0]   merge_strb,
+  output logic [NUM_BANKS-1:0]               oldest_known,
+  output logic [NUM_BANKS-1:0][TOKEN_W-1:0]  oldest_token,
   output logic                               head_known,
   output logic [TOKEN_W-1:0]                 head_token,
   output logic [NUM_BANKS-1:0]               head_bank
@@ -57,6 +59,12 @@ module spm_pending
   logic [TOKEN_W-1:0]                    head_token_q;
   logic [NUM_BANKS-1:0]                  head_bank_q;
   logic [BANK_W-1:0]                     head_bank_next;
+  logic [PENDING_DEPTH-1:0]              from_head;
+  logic [PENDING_DEPTH-1:0][TOKEN_W-1:0] token_next;
+  logic [NUM_BANKS-1:0]                  oldest_known_q;
+  logic [NUM_BANKS-1:0][TOKEN_W-1:0]     oldest_token_q;
+  logic [NUM_BANKS-1:0]                  oldest_known_next;
+  logic [NUM_BANKS-1:0][TOKEN_W-1:0]     oldest_token_next;
   logic [TAG_W-1:0] second;
   logic             retire_one;
   logic             retire_two;
@@ -180,6 +188,53 @@ module spm_pending
       head_bank_q[b] <= head_bank_next == BANK_W'(b);
     end
   end
+
+  // oldest live entry of each bank, for the bank's rule-2 compare
+  // The search runs on the table as it stands after this cycle's retirements and token return, so
+  // that the registered copy is exact. Entries from the head onwards come before those that wrap.
+  always_comb begin
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      from_head[e] = TAG_W'(e) >= head_q;
+      token_next[e] = returned[e] ? ret_token_q : token_q[e];
+    end
+  end
+
+  always_comb begin
+    logic [PENDING_DEPTH-1:0] in_bank;
+    logic [PENDING_DEPTH-1:0] upper;
+    logic [PENDING_DEPTH-1:0] oldest;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < PENDING_DEPTH; e++) begin
+        in_bank[e] = valid_q[e] & !retiring[e] & (bank_q[e] == BANK_W'(b));
+      end
+      upper = in_bank & from_head;
+      if (upper != '0) begin
+        oldest = upper & ~(upper - 1'b1);
+      end else begin
+        oldest = in_bank & ~(in_bank - 1'b1);
+      end
+      oldest_known_next[b] = |(oldest & known_next);
+      oldest_token_next[b] = '0;
+      for (int e = 0; e < PENDING_DEPTH; e++) begin
+        oldest_token_next[b] = oldest_token_next[b] | ({TOKEN_W{oldest[e]}} & token_next[e]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_known_q <= '0;
+    end else begin
+      oldest_known_q <= oldest_known_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_token_q <= oldest_token_next;
+  end
+
+  assign oldest_known = oldest_known_q;
+  assign oldest_token = oldest_token_q;
 
   assign push_tag = tail_q;
   // live entries are contiguous, so the table is full only when every entry is live
