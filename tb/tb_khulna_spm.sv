@@ -8,6 +8,7 @@ module tb_khulna_spm;
   localparam int READBACK = 1;
   localparam int PROBE = 2;
   localparam int TIMED = 3;
+  localparam int SLOT = 4;
   localparam int RING_TIMEOUT = 400;
   localparam longint REQUEST_TIMEOUT = 5000;
 
@@ -176,6 +177,11 @@ module tb_khulna_spm;
   longint window_out[PARTS];
   longint window_in[PARTS];
 
+  // slot requests, each shown in its own cycle only
+  bit slot_strict = 0;
+  longint slot_missed[PARTS];
+  longint slot_late[PARTS];
+
   function automatic int issue(int core, bit write, int addr, logic [7:0] strb, logic [63:0] data,
                                longint at = 0, int kind = NORMAL);
     request_t r;
@@ -229,7 +235,7 @@ module tb_khulna_spm;
       a.index = model.add_store(part, i % 4, now, a.addr, shown[i].strb, shown[i].data);
       stores_seen++;
     end
-    if (a.kind != NORMAL)
+    if (a.kind != NORMAL && a.kind != SLOT)
       hs_at[a.id] = now;
     accepted[i].push_back(a);
     if (trace)
@@ -284,7 +290,13 @@ module tb_khulna_spm;
       fail($sformatf("core %0d response in cycle %0d after its handshake, before cycle 3", i, now - a.hs));
     if (a.kind == PROBE && a.write && now != a.hs + 3)
       fail($sformatf("core %0d uncontended store answered in cycle %0d, not 3", i, now - a.hs));
-    if (a.kind != NORMAL) begin
+    if (a.kind == SLOT && now != a.hs + 3) begin
+      slot_late[i / 4]++;
+      if (slot_strict)
+        fail($sformatf("core %0d %s of cycle %0d answered in its cycle %0d, not 3", i, a.write ? "store" : "load",
+                       a.hs, now - a.hs));
+    end
+    if (a.kind != NORMAL && a.kind != SLOT) begin
       rsp_at[a.id] = now;
       rsp_data[a.id] = data;
     end
@@ -298,6 +310,12 @@ module tb_khulna_spm;
       if (a.kind == READBACK)
         model.readback[i / 4][a.addr] = data;
     end
+  endfunction
+
+  function automatic void slot_lost(int i, request_t r);
+    slot_missed[i / 4]++;
+    if (slot_strict)
+      fail($sformatf("core %0d %s of cycle %0d not accepted in its cycle", i, r.write ? "store" : "load", r.at));
   endfunction
 
   always @(posedge clk) begin
@@ -348,11 +366,21 @@ module tb_khulna_spm;
         presented[i] = 0;
       end
 
+      // a slot request that its cycle did not take is withdrawn, so that the core's later
+      // requests keep their cycles and banks
+      if (presented[i] && shown[i].kind == SLOT && now >= shown[i].at) begin
+        slot_lost(i, shown[i]);
+        presented[i] = 0;
+      end
+
       // a request not yet accepted may be taken back
       if (withdraw[i]) begin
         presented[i] = 0;
         withdraw[i] = 0;
       end
+
+      while (!presented[i] && waiting[i].size() != 0 && waiting[i][0].kind == SLOT && waiting[i][0].at < now + 1)
+        slot_lost(i, waiting[i].pop_front());
 
       if (!presented[i] && waiting[i].size() != 0 && waiting[i][0].at <= now + 1) begin
         shown[i] = waiting[i].pop_front();
@@ -748,6 +776,101 @@ module tb_khulna_spm;
   task automatic program_pages(int first, int count, logic [3:0] mask);
     for (int p = first; p < first + count; p++)
       write_subscribers(p, mask);
+  endtask
+
+  // shared banks
+  // Partition p stores to page 4p, whose subscribers are p and p+1. In cycle n core 0 stores to bank
+  // 2(n mod 7), and cores 1 to 3 load the odd banks 2((n+c) mod 8)+1 of the partition's two pages. The
+  // forwarded write that a partition takes, the store of its neighbour p-1 from nine cycles before,
+  // merges in cycle n+1 in bank 2((n+5) mod 7), which no core of the partition uses then, and the
+  // second cycles of partial writes also fall in banks of their own. The stores and the forwarded
+  // writes of a partition thereby share the even banks without ever meeting in one cycle.
+  task automatic program_shared_pages();
+    for (int p = 0; p < PARTS; p++)
+      program_pages(4 * p, 1, (4'b1 << p) | (4'b1 << ((p + 1) % PARTS)));
+  endtask
+
+  // Every request is shown in its own cycle only, so a refused one is withdrawn and costs one access
+  // without moving the rest of the pattern. The rates count the requests accepted from cycle warmup
+  // of the pattern on, and one forwarded write for each destination of an accepted store.
+  task automatic shared_bank_traffic(string label, int full_percent, int warmup, int length,
+                                     output real accesses, output real out_rate, output real in_rate);
+    longint start;
+    longint cycles;
+
+    start = cycle + 8;
+    for (int n = 0; n < length; n++)
+      for (int p = 0; p < PARTS; p++) begin
+        void'(issue(4 * p, 1, word_at(4 * p, 2 * (n % 7)), random_strobe(full_percent), random_word(), start + n,
+                    SLOT));
+        for (int c = 1; c < 4; c++)
+          void'(issue(4 * p + c, 0, word_at(4 * ((p + PARTS - $urandom_range(0, 1)) % PARTS), 2 * ((n + c) % 8) + 1),
+                      '0, '0, start + n, SLOT));
+      end
+
+    for (int q = 0; q < PARTS; q++) begin
+      window_access[q] = 0;
+      window_out[q] = 0;
+      window_in[q] = 0;
+      slot_missed[q] = 0;
+      slot_late[q] = 0;
+    end
+    window_start = start + warmup;
+    window_end = start + length;
+    wait_until(window_end);
+    settle_all(label);
+
+    cycles = length - warmup;
+    accesses = 0;
+    out_rate = 0;
+    in_rate = 0;
+    for (int q = 0; q < PARTS; q++) begin
+      accesses += window_access[q];
+      out_rate += window_out[q];
+      in_rate += window_in[q];
+      info($sformatf("%s, partition %0d: %0d accesses, %0d forwarded out, %0d forwarded in over %0d cycles, %0d requests refused, %0d answered late",
+                     label, q, window_access[q], window_out[q], window_in[q], cycles, slot_missed[q], slot_late[q]));
+    end
+    accesses = accesses / (PARTS * cycles);
+    out_rate = out_rate / (PARTS * cycles);
+    in_rate = in_rate / (PARTS * cycles);
+  endtask
+
+  // The run fails on any refused or late request, and on any phase below the rates of the
+  // Throughput section. Its own figures are the lowest over the phases.
+  task automatic test_shared_banks();
+    string names[3];
+    int full_percent[3];
+    real accesses;
+    real out_rate;
+    real in_rate;
+    real lowest[3];
+
+    names = '{"full", "partial", "mixed"};
+    full_percent = '{100, 0, 50};
+    lowest = '{4.0, 1.0, 1.0};
+    program_shared_pages();
+    slot_strict = 1;
+    for (int phase = 0; phase < 3; phase++) begin
+      shared_bank_traffic($sformatf("shared banks, %s stores", names[phase]), full_percent[phase], 32, 1500,
+                          accesses, out_rate, in_rate);
+      $display("FIGURE shared_%s_accesses_per_cycle %0.3f", names[phase], accesses);
+      $display("FIGURE shared_%s_forwarded_out_per_cycle %0.3f", names[phase], out_rate);
+      $display("FIGURE shared_%s_forwarded_in_per_cycle %0.3f", names[phase], in_rate);
+      if (accesses < 4.0 || out_rate < 1.0 || in_rate < 1.0)
+        fail($sformatf("shared banks, %s stores: %0.3f accesses, %0.3f forwarded out and %0.3f in per partition and cycle",
+                       names[phase], accesses, out_rate, in_rate));
+      if (accesses < lowest[0])
+        lowest[0] = accesses;
+      if (out_rate < lowest[1])
+        lowest[1] = out_rate;
+      if (in_rate < lowest[2])
+        lowest[2] = in_rate;
+    end
+    slot_strict = 0;
+    $display("FIGURE shared_accesses_per_cycle %0.3f", lowest[0]);
+    $display("FIGURE shared_forwarded_out_per_cycle %0.3f", lowest[1]);
+    $display("FIGURE shared_forwarded_in_per_cycle %0.3f", lowest[2]);
   endtask
 
   // workload
@@ -2302,6 +2425,7 @@ module tb_khulna_spm;
     info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
     case (test_name)
       "workload": test_workload();
+      "shared_banks": test_shared_banks();
       "latency": test_latency();
       "races": test_races();
       "backpressure": test_backpressure();
