@@ -874,12 +874,17 @@ module tb_khulna_spm;
   endtask
 
   // workload
+  // The figures are the lowest of two patterns, banks split between neighbouring partitions and
+  // the shared banks above with mixed stores.
   task automatic test_workload();
     int warmup;
     int length;
     real accesses;
     real out_rate;
     real in_rate;
+    real shared_accesses;
+    real shared_out_rate;
+    real shared_in_rate;
 
     // page group g (pages 4g..4g+3) is written by partition g and read by g and g+1
     for (int g = 0; g < PARTS; g++)
@@ -930,9 +935,20 @@ module tb_khulna_spm;
       info($sformatf("partition %0d: %0d accesses, %0d forwarded out, %0d forwarded in over %0d cycles",
                      q, window_access[q], window_out[q], window_in[q], length));
     end
-    $display("FIGURE accesses_per_cycle %0.3f", accesses / (PARTS * length));
-    $display("FIGURE forwarded_out_per_cycle %0.3f", out_rate / (PARTS * length));
-    $display("FIGURE forwarded_in_per_cycle %0.3f", in_rate / (PARTS * length));
+    accesses = accesses / (PARTS * length);
+    out_rate = out_rate / (PARTS * length);
+    in_rate = in_rate / (PARTS * length);
+    $display("FIGURE workload_split_accesses_per_cycle %0.3f", accesses);
+    $display("FIGURE workload_split_forwarded_out_per_cycle %0.3f", out_rate);
+    $display("FIGURE workload_split_forwarded_in_per_cycle %0.3f", in_rate);
+
+    shared_bank_traffic("workload, shared banks", 70, 32, 1500, shared_accesses, shared_out_rate, shared_in_rate);
+    $display("FIGURE workload_shared_accesses_per_cycle %0.3f", shared_accesses);
+    $display("FIGURE workload_shared_forwarded_out_per_cycle %0.3f", shared_out_rate);
+    $display("FIGURE workload_shared_forwarded_in_per_cycle %0.3f", shared_in_rate);
+    $display("FIGURE accesses_per_cycle %0.3f", shared_accesses < accesses ? shared_accesses : accesses);
+    $display("FIGURE forwarded_out_per_cycle %0.3f", shared_out_rate < out_rate ? shared_out_rate : out_rate);
+    $display("FIGURE forwarded_in_per_cycle %0.3f", shared_in_rate < in_rate ? shared_in_rate : in_rate);
 
     // a store in every cycle to one bank, a stride vector, while the other
     // cores load three other banks
