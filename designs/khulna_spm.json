@@ -69,8 +69,7 @@
       "+test=backpressure",
       "+test=ring",
       "+test=reset_fabric",
-      "+test=reset_ring",
-      "+test=reset_fill",
+      "+test=reset_ring_fill",
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",

@@ -118,7 +118,7 @@ First review
        owner leaked credits until it stopped.
      - serious
      - The through-bus is reset only by its owner's ``fill_rst_n``.
-     - bench runs reset_fabric and reset_fill, which check every fill beat and
+     - bench runs reset_fabric and reset_ring_fill, which check every fill beat and
        credit
      - both pass
    * - 9

@@ -2447,8 +2447,10 @@ module tb_khulna_spm;
       "backpressure": test_backpressure();
       "ring": test_ring();
       "reset_fabric": test_reset_fabric();
-      "reset_ring": test_reset_ring();
-      "reset_fill": test_reset_fill();
+      "reset_ring_fill": begin
+        test_reset_ring();
+        test_reset_fill();
+      end
       "long_stream": test_long_stream();
       "window": test_window();
       "message_cases": test_message_cases();
