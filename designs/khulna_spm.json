@@ -73,7 +73,8 @@
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases"
+      "+test=merge_cases",
+      "+test=shared_banks"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,7 +56,8 @@
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases"
+      "+test=merge_cases",
+      "+test=shared_banks"
     ],
     "instance": "dut.u_part0"
   },
