@@ -740,7 +740,7 @@
 +endmodule
 --- a/tb/tb_khulna_spm.sv
 +++ b/tb/tb_khulna_spm.sv
-@@ -1534,8 +1534,9 @@
+@@ -1673,8 +1673,9 @@
        store(7, word_at(page, bank), 8'hff, random_word());
      wait_cycles(100);
      read_status(status);
@@ -751,7 +751,7 @@
      if (!status[20])
        fail($sformatf("status %08x: subscriber write under traffic did not report waiting for lookups", status));
      stop_traffic();
-@@ -2055,11 +2056,13 @@
+@@ -2194,11 +2195,13 @@
      for (int bank = 1; bank < 5; bank++)
        store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
      wait_cycles(50);
@@ -767,7 +767,7 @@
      stop_traffic();
      settle_all("subscriber added behind a waiting store");
  
-@@ -2144,7 +2147,7 @@
+@@ -2283,7 +2286,7 @@
      wait_cycles(200);
      read_status(status);
      if (!status[16])
