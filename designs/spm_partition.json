@@ -52,12 +52,12 @@
       "+test=backpressure",
       "+test=ring",
       "+test=reset_fabric",
-      "+test=reset_ring",
-      "+test=reset_fill",
+      "+test=reset_ring_fill",
       "+test=long_stream",
       "+test=window",
       "+test=message_cases",
-      "+test=merge_cases"
+      "+test=merge_cases",
+      "+test=shared_banks"
     ],
     "instance": "dut.u_part0"
   },
