@@ -238,8 +238,10 @@ partition's store candidate. The candidate is chosen one cycle ahead by round
 robin over the cores whose head is a store, starting after the core whose store
 was granted last, so it also moves to a core earlier in that order as soon as
 that core has a store at its head. No other core of the partition is granted a
-bank twice while a load or the candidate waits for it. While a store is not the
-candidate, other cores can be granted its bank any number of times.
+bank twice while a load or the candidate waits for it, and a store counts as
+waiting only while it is the candidate and the pending table and the up-link
+queue have room. At other times, other cores can be granted its bank any
+number of times.
 
 The longest waits hold while the pending table and the up-link queue have room,
 no forwarded write of the partition waits at the head of a bank queue for a
@@ -261,11 +263,13 @@ bank.
      - 115 cycles
 
 A load waits for at most three grants to other cores, a partial store holding
-the bank for two cycles, and between them the bank takes forwarded writes while
-its queue is full or its head has reached the hold-off, a partial one for two
-cycles. The candidate waits in the same way behind loads only. A store that is
-not the candidate waits while the stores of other cores are candidates, and
-each other core's store is granted at most once before it. The figure for a
+the bank for two cycles. Between them the bank takes forwarded writes, a
+partial one for two cycles, in each cycle that follows one which started with
+its queue full or with three writes queued and a fourth in the distribution
+register, and while its head is past the hold-off. The candidate waits in the
+same way behind loads only. A store that is not the candidate waits while the
+stores of other cores are candidates, and each other core's store is granted at
+most once before it. The figure for a
 store allows every one of those candidacies its 16 cycles, including those cut
 short when a core earlier in the order gets a store.
 
@@ -517,16 +521,19 @@ Requests that meet
      - One is granted and the other waits in its port register. The order
        follows the bank's round robin, and a waiting core is granted before
        any other core of the partition is granted that bank twice. A store
-       counts as waiting only while it is its partition's store candidate
-       (Bank waits). Both are answered, each in its own core's order.
+       counts as waiting only while it is its partition's store candidate and
+       the pending table and the up-link queue have room (Bank waits). Both
+       are answered, each in its own core's order.
    * - two cores of one partition store to different banks in one cycle
      - One store is granted per cycle, the other in a later cycle. The order is
        free.
    * - a core access and a forwarded write to one bank in one cycle
-     - The core access goes first, unless the cycle starts with the forwarded
-       queue full or with its head past its hold-off (rule in Ordering, Bank
-       arbitration). In B0 the forwarded write also goes first in a cycle that
-       follows a cycle which started with three or more writes queued.
+     - The core access goes first, unless the cycle follows one which started
+       with the forwarded queue full, or with three writes queued and a fourth
+       in the distribution register for the bank, or the queue head is past
+       its hold-off (rule in Ordering, Bank arbitration). In B0 the forwarded
+       write also goes first in a cycle that follows a cycle which started
+       with three or more writes queued.
    * - a local store and a forwarded write to one word
      - Per byte, every copy ends with the write with the later token. A
        forwarded write older than the local store, or arriving before the

@@ -153,9 +153,10 @@ reset is sampled low (assertion) or high (release).
        delivered.
      - Clears the valid and credit stages only. The fabric and the ring go on.
 
-A request accepted in the 6 cycles before the fabric reset acts may get no
-response. Words written by stores that had not reached every subscriber when
-the reset acted may differ between the copies, and software must rewrite them.
+A request not yet answered when the fabric reset acts may get no response, and
+none is answered after the reset. Words written by stores that had not reached
+every subscriber when the reset acted may differ between the copies, and
+software must rewrite them.
 Beats and credits presented while ``fill_rst_n`` is low, or in the cycle after
 it rises, may be dropped. The owner of the bus resets its own end with the same
 signal, so it sends none then.
@@ -305,8 +306,10 @@ closing edge the word is written in a remote bank.
      - 11
 
 At the ports the figure is found with one probing load per trial, to the same
-word at a remote partition, with no other traffic. The last column is the
-handshake cycle of the first probe that returns the new value. A probe that
+word at a remote partition, with no other traffic. The column of the first
+returning probe gives the handshake cycle of the first probe that returns the
+new value, and the latency run column the bank write cycle that the run
+reports. A probe that
 handshakes one cycle earlier wins the bank, because cores have priority, and
 returns the old value. For a partial store the probe in cycle 10 is held off by
 the write cycle of the read-modify-write, so the bank write cycle is the probe
@@ -513,18 +516,20 @@ Bank arbitration
 
 Cores of the partition share a bank by round robin. Cores have priority over
 forwarded writes, except that a bank takes no core access in a cycle that
-starts with its forwarded queue full, or after its queue head has spent 16
-cycles at the head, until that write has left the queue. A bank also takes no
-core access while the head of the pending table has a known token, belongs to
-this bank and is newer than the bank's forwarded head, because the pending
-head waits for that write under rule 1. Without this rule a chain of pending
-stores could sit out the hold-off once for every queued write (Bounds on token
-age). The bank registers one cycle ahead whether it will take a core access,
-which keeps the merge out of the grant loop. With that register and the second cycle of a
-read-modify-write, a head waits at most 17 cycles. A store waits in its core port while the pending table or
-the up-link queue is full, and a partial access holds its bank for two cycles.
-In B0 a bank also takes no core access in a cycle that follows a cycle which
-started with three or more writes in its queue (Change a).
+follows one which started with its forwarded queue full, or with three writes
+queued and a fourth in the distribution register for the bank. Nor does it take
+one after its queue head has spent 16 cycles at the head, until that write has
+left the queue. A bank also takes no core access while the head of the pending
+table has a known token, belongs to this bank and is newer than the bank's
+forwarded head, because the pending head waits for that write under rule 1.
+Without this rule a chain of pending stores could sit out the hold-off once for
+every queued write (Bounds on token age). The bank registers one cycle ahead
+whether it will take a core access, which keeps the merge out of the grant loop.
+With that register and the second cycle of a read-modify-write, a head waits at
+most 17 cycles. A store waits in its core port while the pending table or the
+up-link queue is full, and a partial access holds its bank for two cycles. In B0
+a bank also takes no core access in a cycle that follows a cycle which started
+with three or more writes in its queue (Change a).
 
 Subscriber lists
 ----------------
