@@ -104,8 +104,9 @@ register stages each way, whose count the owner fixed. The bus has no ready,
 so the owner's credits are its only flow control. The block neither changes
 nor drops a beat or a credit, and a fabric reset does not touch the bus. The
 owner resets the stages with ``fill_rst_n`` and must present no beat or credit
-while it is low or in the cycle after it rises. The data stages are clock-gated
-by valid, so data is meaningful only where its valid is 1.
+in the cycle before it falls, while it is low, or in the cycle after it rises.
+The data stages are clock-gated by valid, so data is meaningful only where its
+valid is 1.
 
 Ring master
 -----------
@@ -116,9 +117,9 @@ The ring master sits outside the block on ``ring_clk``. Its duties are these:
   cycle.
 * Send every command that comes back with reply 1 and refused 1 again. It was
   not carried out.
-* Leave ``ring_in`` empty in at least one cycle of every two while a reply is
-  outstanding, because a station sends its reply only into an empty slot. A
-  master that sends in every cycle can hold replies off indefinitely.
+* Frames may be sent back to back. A reply waits for the first empty slot at
+  its station's input, so while a reply is outstanding the master must leave
+  ``ring_in`` empty from time to time.
 * Treat a command that comes back with reply 0 as addressed to a station that
   does not exist.
 * Allow longer than the idle-fabric reply time of the interface specification

@@ -212,8 +212,11 @@ A request is accepted at a ``clk`` edge where ``core_req_valid`` and
 ``core_req_ready`` are both 1, and that edge ends cycle 0 of the request. A core
 may change or withdraw a request that has not been accepted. ``core_req_ready``
 is a register output and does not depend on ``core_req_valid`` in the same
-cycle. Each port holds up to two requests, so a core can issue in every cycle
-while its requests are granted.
+cycle. Each port holds up to two requests, each from its handshake to its
+grant, so a core can issue in every cycle while its requests are granted.
+Outside a fabric reset, ``core_req_ready`` is 1 exactly while the port holds
+fewer than two requests. Once the reset has acted, it stays 0 until it rises at
+the reset's end (Reset of one domain alone in the specification).
 
 Every accepted request gets exactly one response, ``core_rsp_valid`` high for
 one cycle, in the order of acceptance per core. A load returns the word read
@@ -241,7 +244,8 @@ that core has a store at its head. No other core of the partition is granted a
 bank twice while a load or the candidate waits for it, and a store counts as
 waiting only while it is the candidate and the pending table and the up-link
 queue have room. At other times, other cores can be granted its bank any
-number of times.
+number of times. After a fabric reset the store candidate's round robin and
+each bank's start after core 0.
 
 The longest waits hold while the pending table and the up-link queue have room,
 no forwarded write of the partition waits at the head of a bank queue for a

@@ -119,7 +119,8 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycles are counted from the first edge of the domain's clock at which the
-reset is sampled low (assertion) or high (release).
+reset is sampled low (assertion) or high (release). That edge is edge 0, and
+cycle n starts at edge n.
 
 .. list-table::
    :header-rows: 1
@@ -130,36 +131,36 @@ reset is sampled low (assertion) or high (release).
      - ends
      - effect
    * - ``rst_n``
-     - Within 6 ``clk`` cycles every ``core_req_ready`` and ``core_rsp_valid``
-       is 0, and both stay 0 while ``rst_n`` is low.
-     - ``core_req_ready`` rises within 16 ``clk`` cycles. A request in the
+     - From cycle 5 on every ``core_req_ready`` and ``core_rsp_valid`` is 0,
+       and both stay 0 while ``rst_n`` is low.
+     - ``core_req_ready`` rises in cycle 15 at the latest. A request in the
        first cycle with ready high is served normally.
      - Clears the core ports, queues, pending tables, lookup pipelines,
        destination FIFOs, credits (back to their initial counts), the
        sequencer (next token 0) and the status register. The ring and the
        through-bus go on.
    * - ``ring_rst_n``
-     - Within 4 ``ring_clk`` cycles ``ring_out_valid`` is 0 and frames at
-       ``ring_in`` are dropped, for as long as ``ring_rst_n`` is low.
-     - Frames are handled normally from the 8th ``ring_clk`` edge on. Before
-       that they may be dropped. A station whose ``clk`` side is still
-       finishing a command refuses commands until it is done.
+     - From cycle 3 on ``ring_out_valid`` is 0 and frames at ``ring_in`` are
+       dropped, for as long as ``ring_rst_n`` is low.
+     - Frames at ``ring_in`` from cycle 7 on are handled normally, and earlier
+       ones may be dropped. A station whose ``clk`` side is still finishing a
+       command refuses commands until it is done.
      - Clears the ring stations and the ``ring_clk`` side of their
        handshakes. The fabric goes on with the subscriber lists as they are.
    * - ``fill_rst_n``
-     - From the second ``clk`` cycle after it is first low, ``fill_out_valid``
-       and ``fill_credit_out`` are 0 while it stays low.
-     - Beats and credits presented from the second cycle after it rises are
-       delivered.
+     - From cycle 1 on ``fill_out_valid`` and ``fill_credit_out`` are 0 while
+       it stays low.
+     - Beats and credits presented from cycle 1 on are delivered.
      - Clears the valid and credit stages only. The fabric and the ring go on.
 
 A request not yet answered when the fabric reset acts may get no response, and
 none is answered after the reset. Words written by stores that had not reached
 every subscriber when the reset acted may differ between the copies, and
-software must rewrite them.
-Beats and credits presented while ``fill_rst_n`` is low, or in the cycle after
-it rises, may be dropped. The owner of the bus resets its own end with the same
-signal, so it sends none then.
+software must rewrite them. Beats and credits presented while ``fill_rst_n`` is
+low, or in cycle 0 of its release, may be dropped. In cycle 0 of its assertion,
+the beat and credits presented three cycles earlier still leave, and those
+presented in the two cycles after them are dropped. The owner of the bus resets
+its own end with the same signal and sends none in these cycles.
 
 Ring commands across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
