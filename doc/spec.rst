@@ -70,6 +70,16 @@ banks apply their queues independently. Adding a partition to a page's
 subscriber list does not copy the page to it. Software fills the new copy after
 the reply to the subscriber write.
 
+Once stores stop, no copy changes later than 1,778 cycles after the response to
+the last store. A partition then has at most 129 forwarded writes to apply, 72
+in its own down-link path and 57 in the top (8 in its destination FIFO, one in
+its down-link register and up to 16 from each other partition's stores not yet
+stamped), so the count of Bounds on token age gives 3 x 2 x 129 + 4 x 16 = 838
+cycles until its last pending entry retires and 102 more until its last write
+is applied. Before that a store can wait up to 838 cycles to be stamped, while
+another partition drains its full destination FIFO by the same count. The bound
+is worked out by hand, like those on token age.
+
 Clocks, resets and modes
 ------------------------
 
