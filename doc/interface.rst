@@ -267,15 +267,14 @@ bank.
      - 115 cycles
 
 A load waits for at most three grants to other cores, a partial store holding
-the bank for two cycles. Between them the bank takes forwarded writes, a
-partial one for two cycles, in each cycle that follows one which started with
-its queue full or with three writes queued and a fourth in the distribution
-register, and while its head is past the hold-off. The candidate waits in the
-same way behind loads only. A store that is not the candidate waits while the
-stores of other cores are candidates, and each other core's store is granted at
-most once before it. The figure for a
-store allows every one of those candidacies its 16 cycles, including those cut
-short when a core earlier in the order gets a store.
+the bank for two cycles. Between them the bank takes forwarded writes, a partial
+one for two cycles, in each cycle that follows one which started with its queue
+full or with three writes queued and a fourth in the distribution register, and
+while its head is past the hold-off. The candidate waits in the same way behind
+loads only. A store that is not the candidate waits while the stores of other
+cores are candidates, and each other core's store is granted at most once before
+it. The figure for a store allows every one of those candidacies its 16 cycles,
+including those cut short when a core earlier in the order gets a store.
 
 A forwarded write that rule 2 holds at the head of a full queue, or past its
 hold-off, keeps the bank's cores out until it is applied (Bank arbitration in
