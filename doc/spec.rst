@@ -70,6 +70,16 @@ banks apply their queues independently. Adding a partition to a page's
 subscriber list does not copy the page to it. Software fills the new copy after
 the reply to the subscriber write.
 
+Once stores stop, no copy changes later than 1,778 cycles after the response to
+the last store. A partition then has at most 129 forwarded writes to apply, 72
+in its own down-link path and 57 in the top (8 in its destination FIFO, one in
+its down-link register and up to 16 from each other partition's stores not yet
+stamped), so the count of Bounds on token age gives 3 x 2 x 129 + 4 x 16 = 838
+cycles until its last pending entry retires and 102 more until its last write
+is applied. Before that a store can wait up to 838 cycles to be stamped, while
+another partition drains its full destination FIFO by the same count. The bound
+is worked out by hand, like those on token age.
+
 Clocks, resets and modes
 ------------------------
 
@@ -119,7 +129,8 @@ Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycles are counted from the first edge of the domain's clock at which the
-reset is sampled low (assertion) or high (release).
+reset is sampled low (assertion) or high (release). That edge is edge 0, and
+cycle n starts at edge n.
 
 .. list-table::
    :header-rows: 1
@@ -130,35 +141,36 @@ reset is sampled low (assertion) or high (release).
      - ends
      - effect
    * - ``rst_n``
-     - Within 6 ``clk`` cycles every ``core_req_ready`` and ``core_rsp_valid``
-       is 0, and both stay 0 while ``rst_n`` is low.
-     - ``core_req_ready`` rises within 16 ``clk`` cycles. A request in the
+     - From cycle 5 on every ``core_req_ready`` and ``core_rsp_valid`` is 0,
+       and both stay 0 while ``rst_n`` is low.
+     - ``core_req_ready`` rises in cycle 15 at the latest. A request in the
        first cycle with ready high is served normally.
      - Clears the core ports, queues, pending tables, lookup pipelines,
        destination FIFOs, credits (back to their initial counts), the
        sequencer (next token 0) and the status register. The ring and the
        through-bus go on.
    * - ``ring_rst_n``
-     - Within 4 ``ring_clk`` cycles ``ring_out_valid`` is 0 and frames at
-       ``ring_in`` are dropped, for as long as ``ring_rst_n`` is low.
-     - Frames are handled normally from the 8th ``ring_clk`` edge on. Before
-       that they may be dropped. A station whose ``clk`` side is still
-       finishing a command refuses commands until it is done.
+     - From cycle 3 on ``ring_out_valid`` is 0 and frames at ``ring_in`` are
+       dropped, for as long as ``ring_rst_n`` is low.
+     - Frames at ``ring_in`` from cycle 7 on are handled normally, and earlier
+       ones may be dropped. A station whose ``clk`` side is still finishing a
+       command refuses commands until it is done.
      - Clears the ring stations and the ``ring_clk`` side of their
        handshakes. The fabric goes on with the subscriber lists as they are.
    * - ``fill_rst_n``
-     - From the second ``clk`` cycle after it is first low, ``fill_out_valid``
-       and ``fill_credit_out`` are 0 while it stays low.
-     - Beats and credits presented from the second cycle after it rises are
-       delivered.
+     - From cycle 1 on ``fill_out_valid`` and ``fill_credit_out`` are 0 while
+       it stays low.
+     - Beats and credits presented from cycle 1 on are delivered.
      - Clears the valid and credit stages only. The fabric and the ring go on.
 
-A request accepted in the 6 cycles before the fabric reset acts may get no
-response. Words written by stores that had not reached every subscriber when
-the reset acted may differ between the copies, and software must rewrite them.
-Beats and credits presented while ``fill_rst_n`` is low, or in the cycle after
-it rises, may be dropped. The owner of the bus resets its own end with the same
-signal, so it sends none then.
+A request not yet answered when the fabric reset acts may get no response, and
+none is answered after the reset. Words written by stores that had not reached
+every subscriber when the reset acted may differ between the copies, and
+software must rewrite them. Beats and credits presented while ``fill_rst_n`` is
+low, or in cycle 0 of its release, may be dropped. In cycle 0 of its assertion,
+the beat and credits presented three cycles earlier still leave, and those
+presented in the two cycles after them are dropped. The owner of the bus resets
+its own end with the same signal and sends none in these cycles.
 
 Ring commands across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,8 +317,10 @@ closing edge the word is written in a remote bank.
      - 11
 
 At the ports the figure is found with one probing load per trial, to the same
-word at a remote partition, with no other traffic. The last column is the
-handshake cycle of the first probe that returns the new value. A probe that
+word at a remote partition, with no other traffic. The column of the first
+returning probe gives the handshake cycle of the first probe that returns the
+new value, and the latency run column the bank write cycle that the run
+reports. A probe that
 handshakes one cycle earlier wins the bank, because cores have priority, and
 returns the old value. For a partial store the probe in cycle 10 is held off by
 the write cycle of the read-modify-write, so the bank write cycle is the probe
@@ -513,18 +527,20 @@ Bank arbitration
 
 Cores of the partition share a bank by round robin. Cores have priority over
 forwarded writes, except that a bank takes no core access in a cycle that
-starts with its forwarded queue full, or after its queue head has spent 16
-cycles at the head, until that write has left the queue. A bank also takes no
-core access while the head of the pending table has a known token, belongs to
-this bank and is newer than the bank's forwarded head, because the pending
-head waits for that write under rule 1. Without this rule a chain of pending
-stores could sit out the hold-off once for every queued write (Bounds on token
-age). The bank registers one cycle ahead whether it will take a core access,
-which keeps the merge out of the grant loop. With that register and the second cycle of a
-read-modify-write, a head waits at most 17 cycles. A store waits in its core port while the pending table or
-the up-link queue is full, and a partial access holds its bank for two cycles.
-In B0 a bank also takes no core access in a cycle that follows a cycle which
-started with three or more writes in its queue (Change a).
+follows one which started with its forwarded queue full, or with three writes
+queued and a fourth in the distribution register for the bank. Nor does it take
+one after its queue head has spent 16 cycles at the head, until that write has
+left the queue. A bank also takes no core access while the head of the pending
+table has a known token, belongs to this bank and is newer than the bank's
+forwarded head, because the pending head waits for that write under rule 1.
+Without this rule a chain of pending stores could sit out the hold-off once for
+every queued write (Bounds on token age). The bank registers one cycle ahead
+whether it will take a core access, which keeps the merge out of the grant loop.
+With that register and the second cycle of a read-modify-write, a head waits at
+most 17 cycles. A store waits in its core port while the pending table or the
+up-link queue is full, and a partial access holds its bank for two cycles. In B0
+a bank also takes no core access in a cycle that follows a cycle which started
+with three or more writes in its queue (Change a).
 
 Subscriber lists
 ----------------
