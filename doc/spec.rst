@@ -338,15 +338,25 @@ at most one store per cycle, because the up-link carries one. In the sustained
 workload (three loads and one store per partition and cycle, every store
 forwarded to one other partition) a partition uses five of its banks per
 cycle, or seven when the store and the forwarded write are both partial. The
-rate holds while each page has two subscribers. A store to a page with four
-subscribers takes three destination FIFOs, so such stores are stamped at one a
-cycle for the whole block.
+rate holds while each page has two subscribers, also where a partition's own
+stores and the forwarded writes it takes share banks, because a forwarded write
+waits only for older pending stores of its own bank (rule 2). A store to a page
+with four subscribers takes three destination FIFOs, so such stores are stamped
+at one a cycle for the whole block.
+
+The workload run measures two patterns and reports the lower figure of each
+rate. In the first, neighbouring partitions use opposite halves of the banks,
+so no bank takes both stores and forwarded writes of one partition. In the
+second, every partition stores in the even banks in turn (bank 2 (n mod 7) in
+cycle n) and loads three odd banks, so its stores and the forwarded writes it
+takes share the even banks. The ``shared_banks`` run holds the second pattern
+with full, partial and mixed strobes and fails below the target in any of them.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - workload run, per partition and cycle
+   * - workload run, lower of both patterns, per partition and cycle
      - target
      - RTL
      - placed netlist
@@ -485,6 +495,15 @@ through ``ret_tag``. The store's data is held only in the up-link queue until
 the up-link takes it. A pending entry with no token yet counts as newer than
 any forwarded write, because its token will be newer than every token already
 stamped.
+
+For rule 2 the table keeps, for each bank, a registered copy of the known bit
+and token of that bank's oldest live entry. Only a retirement changes which
+entry is a bank's oldest, so the copy of the bank of each retiring entry is
+searched again on the table as it stands after the cycle. A token return loads
+the copy of its bank when that bank holds no known entry, because tokens
+return in store order (an assertion in the pending table checks this order).
+The registered token and bank of the table's head serve the bank priority of
+Bank arbitration.
 
 Rules
 ~~~~~

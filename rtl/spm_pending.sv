@@ -63,8 +63,10 @@ module spm_pending
   logic [PENDING_DEPTH-1:0][TOKEN_W-1:0] token_next;
   logic [NUM_BANKS-1:0]                  oldest_known_q;
   logic [NUM_BANKS-1:0][TOKEN_W-1:0]     oldest_token_q;
-  logic [NUM_BANKS-1:0]                  oldest_known_next;
-  logic [NUM_BANKS-1:0][TOKEN_W-1:0]     oldest_token_next;
+  logic [1:0][BANK_W-1:0]                search_bank;
+  logic [1:0]                            search_known;
+  logic [1:0][TOKEN_W-1:0]               search_token;
+  logic [BANK_W-1:0]                     return_bank;
   logic [TAG_W-1:0] second;
   logic             retire_one;
   logic             retire_two;
@@ -190,8 +192,13 @@ module spm_pending
   end
 
   // oldest live entry of each bank, for the bank's rule-2 compare
-  // The search runs on the table as it stands after this cycle's retirements and token return, so
-  // that the registered copy is exact. Entries from the head onwards come before those that wrap.
+  // Only a retirement changes which entry is a bank's oldest, so the search runs for the banks of the
+  // one or two retiring entries, on the table as it stands after this cycle's retirements and token
+  // return. Tokens return in store order, so a returned token is its bank's oldest exactly when the
+  // bank holds no known entry yet.
+  assign search_bank[0] = bank_q[head_q];
+  assign search_bank[1] = bank_q[second];
+
   always_comb begin
     for (int e = 0; e < PENDING_DEPTH; e++) begin
       from_head[e] = TAG_W'(e) >= head_q;
@@ -203,9 +210,9 @@ module spm_pending
     logic [PENDING_DEPTH-1:0] in_bank;
     logic [PENDING_DEPTH-1:0] upper;
     logic [PENDING_DEPTH-1:0] oldest;
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int k = 0; k < 2; k++) begin
       for (int e = 0; e < PENDING_DEPTH; e++) begin
-        in_bank[e] = valid_q[e] & !retiring[e] & (bank_q[e] == BANK_W'(b));
+        in_bank[e] = valid_q[e] & !retiring[e] & (bank_q[e] == search_bank[k]);
       end
       upper = in_bank & from_head;
       if (upper != '0) begin
@@ -213,24 +220,44 @@ module spm_pending
       end else begin
         oldest = in_bank & ~(in_bank - 1'b1);
       end
-      oldest_known_next[b] = |(oldest & known_next);
-      oldest_token_next[b] = '0;
+      search_known[k] = |(oldest & known_next);
+      search_token[k] = '0;
       for (int e = 0; e < PENDING_DEPTH; e++) begin
-        oldest_token_next[b] = oldest_token_next[b] | ({TOKEN_W{oldest[e]}} & token_next[e]);
+        search_token[k] = search_token[k] | ({TOKEN_W{oldest[e]}} & token_next[e]);
+      end
+    end
+  end
+
+  assign return_bank = bank_q[ret_tag_q];
+
+  // the bank copies rely on tokens returning in store order
+  return_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ret_valid_q -> (ret_tag_q == head_q) || known_q[ret_tag_q - 1'b1]);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (!rst_n) begin
+        oldest_known_q[b] <= 1'b0;
+      end else if (retire_two && search_bank[1] == BANK_W'(b)) begin
+        oldest_known_q[b] <= search_known[1];
+      end else if (retire_one && search_bank[0] == BANK_W'(b)) begin
+        oldest_known_q[b] <= search_known[0];
+      end else if (ret_valid_q && return_bank == BANK_W'(b)) begin
+        oldest_known_q[b] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      oldest_known_q <= '0;
-    end else begin
-      oldest_known_q <= oldest_known_next;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (retire_two && search_bank[1] == BANK_W'(b)) begin
+        oldest_token_q[b] <= search_token[1];
+      end else if (retire_one && search_bank[0] == BANK_W'(b)) begin
+        oldest_token_q[b] <= search_token[0];
+      end else if (ret_valid_q && return_bank == BANK_W'(b) && !oldest_known_q[b]) begin
+        oldest_token_q[b] <= ret_token_q;
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    oldest_token_q <= oldest_token_next;
   end
 
   assign oldest_known = oldest_known_q;

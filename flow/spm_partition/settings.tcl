@@ -1,9 +1,9 @@
 # floorplan
 # Routed standard-cell area over synthesized, 9,973 over 7,614 um2 in the routed build of
 # commit 09df935.
-# The width moves in steps of 0.432 um, so the aim of 62.5% takes the step that keeps the die
-# within its 35,000 um2; the next wider one reads 61.9% and 35,273 um2.
-set core_utilization 0.625
+# The width moves in steps of 0.432 um, so the aim of 63.2% takes the step that keeps the die
+# within its 35,000 um2; the next wider one reads 62.6% and 35,369 um2.
+set core_utilization 0.632
 set cell_growth 1.31
 set core_aspect 1.4
 set core_margin_x 0.864
