@@ -1829,12 +1829,13 @@ module tb_khulna_spm;
   // takes a forwarded write every two or three cycles, because a full queue has priority over the
   // loads, so FIFO 3 moves on and the window stays below 64.
   // in the second part partition 3 queues a pending store in every bank, each behind four partial
-  // writes of partitions 0 to 2 to that bank. rule 2 holds every later write until the store ahead
-  // of it retires, so the chain drains one link in about ten cycles. full writes stamped after the
-  // chain fill the first link's queue and the down-link path, FIFO 3 keeps its head until the chain
-  // has drained, and partitions 0 to 2 fill the window with stores to pages of their own. a link
-  // takes five cycles, so that its pending store is stamped alone, after its own writes and before
-  // those of the next link.
+  // writes of partitions 0 to 2 to that bank, and a second store to the next link's bank. rule 2
+  // holds the next link's writes behind that second store, which retires only after the link's own
+  // store, so the chain drains one link in about nine cycles. full writes stamped after the chain
+  // fill the last link's queue and the down-link path, FIFO 3 keeps its head until the chain has
+  // drained, and partitions 0 to 2 fill the window with stores to pages of their own. a link takes
+  // six cycles, so that its two stores are stamped alone, after its own writes and before those of
+  // the next link.
   task automatic test_window();
     int x;
     int largest;
@@ -1874,10 +1875,10 @@ module tb_khulna_spm;
       longint t;
 
       // each round starts on a ring clock edge, so that its status read samples the window at the
-      // same point, about 60 cycles after the last link, halfway through the drain of the chain
+      // same point, about 45 cycles after the last link, ten cycles before the chain has drained
       @(posedge ring_clk);
       @(posedge clk);
-      t = cycle + 12;
+      t = cycle + 10;
 
       // chain links
       for (int i = 0; i < NUM_BANKS; i++) begin
@@ -1887,12 +1888,14 @@ module tb_khulna_spm;
           store(4 * q, word_at(68 + q, bank), 8'h0f, random_word(), t);
         store(0, word_at(68, bank), 8'h0f, random_word(), t + 2);
         store(12, word_at(67, bank), 8'hff, random_word(), t + 4);
-        t += 5;
+        if (i < NUM_BANKS - 1)
+          store(13, word_at(67, (bank + 1) % NUM_BANKS), 8'hff, random_word(), t + 5);
+        t += 6;
       end
 
       // held writes and fillers
       for (int k = 0; k < 14; k++)
-        store(0, word_at(68, (x + 1) % NUM_BANKS), 8'hff, random_word(), t + k);
+        store(0, word_at(68, x), 8'hff, random_word(), t + k);
       for (int k = 0; k < 14; k++)
         for (int q = 0; q < 3; q++)
           for (int c = 1; c < 4; c++)
