@@ -167,26 +167,27 @@
    localparam int HELD_OLDER_AT = 8;
    localparam int STALL_BIT = 24;
 +  localparam int STALL_BANK = 6;
-+  localparam int LINK_CYCLES = 5;
++  localparam int LINK_CYCLES = 6;
 +  localparam int HELD_WRITES = 14;
 +  localparam int FILLER_STORES = 14;
-+  localparam int STALL_MIDDLE = 55;
++  localparam int STALL_MIDDLE = 44;
 +  localparam int FILL_RESET_CYCLES = 36;
-+  localparam int ONE_SOURCE_BURST = 7;
++  localparam int ONE_SOURCE_BURST = 11;
 +  localparam int ONE_SOURCE_FILLERS = 30;
    localparam int SHARED_PAGE = 120;
    localparam int SLOT_STORES = 48;
    localparam int SLOT_TAIL = 16;
-@@ -625,6 +633,260 @@
+@@ -686,6 +694,263 @@
      settle_all("held path");
    endtask
  
 +  // window stall
 +  // partition 3 queues a pending store in every bank, each behind four partial writes of partitions
-+  // 0 to 2, and rule 2 holds each later write until the store ahead of it retires. full writes of
-+  // partition 0 stamped after the chain fill the first link's queue and the down-link path, so FIFO 3
-+  // keeps its head while the chain drains. the other cores of partitions 0 to 2 store to pages of
-+  // their own, and the window is full from about 40 to 80 cycles after the last link.
++  // 0 to 2, and a second store to the next link's bank, behind which rule 2 holds the next link's
++  // writes until the link's own store retires. full writes of partition 0 stamped after the chain
++  // fill the last link's queue and the down-link path, so FIFO 3 keeps its head while the chain
++  // drains. the other cores of partitions 0 to 2 store to pages of their own, and the window is full
++  // from about 36 to 55 cycles after the last link.
 +  task automatic stall_setup();
 +    for (int q = 0; q < 3; q++)
 +      write_subscribers(8 + q, 4'b1000 | 4'(1 << q));
@@ -194,7 +195,7 @@
 +      program_pages(16 + 8 * p, 8, 4'(1 << p));
 +  endtask
 +
-+  // a link every five cycles, so that its pending store is stamped alone
++  // a link every six cycles, so that its two pending stores are stamped alone
 +  function automatic longint stall_chain(longint t);
 +    for (int i = 0; i < NUM_BANKS; i++) begin
 +      int bank;
@@ -203,20 +204,22 @@
 +        store(4 * q, word_at(8 + q, bank), 8'h0f, random_word(), t);
 +      store(0, word_at(8, bank), 8'h0f, random_word(), t + 2);
 +      store(12, word_at(40, bank), 8'hff, random_word(), t + 4);
++      if (i < NUM_BANKS - 1)
++        store(13, word_at(40, (bank + 1) % NUM_BANKS), 8'hff, random_word(), t + 5);
 +      t += LINK_CYCLES;
 +    end
 +    for (int k = 0; k < HELD_WRITES; k++)
-+      store(0, word_at(8, STALL_BANK), 8'hff, random_word(), t + k);
++      store(0, word_at(8, (STALL_BANK + NUM_BANKS - 1) % NUM_BANKS), 8'hff, random_word(), t + k);
 +    return t;
 +  endfunction
 +
 +  // one round, started on a ring clock edge and returning at its last link. a ring command sent
-+  // then acts about 60 cycles later, in the middle of the stall.
++  // then acts about 45 cycles later, in the middle of the stall.
 +  task automatic stall_round();
 +    longint t;
 +    @(posedge ring_clk);
 +    @(posedge clk);
-+    t = stall_chain(cycle + 12);
++    t = stall_chain(cycle + 10);
 +    for (int k = 0; k < FILLER_STORES; k++)
 +      for (int q = 0; q < 3; q++)
 +        for (int c = 1; c < 4; c++)
@@ -305,10 +308,10 @@
 +  // stall with one lookup waiting
 +  // the chain of the stall rounds, then a burst of partition 1 that is stamped before the window is
 +  // full and stores of partition 2 in every cycle, so that only lookup 2 holds a head while the window
-+  // is full. the burst and the link spacing are tuned to the cycle: in the run, 15 cycles have lookup
-+  // 2's head alone waiting on the full window and none has another head waiting, which the ports do
-+  // not show. bursts of up to 13 stores a core keep that, while links of four cycles leave one such
-+  // cycle and links of six none.
++  // is full. the burst is tuned to the cycle: in the run, 13 cycles have lookup 2's head alone
++  // waiting on the full window and none has another head waiting, which the ports do not show.
++  // bursts of 10 and 9 stores a core leave 10 and 7 such cycles, and bursts of 12 or more leave
++  // none, because lookup 1 still waits when the window fills.
 +  task automatic stall_one_source();
 +    logic [31:0] status;
 +    longint t;
@@ -438,7 +441,7 @@
    task automatic program_pages(int first, int count, logic [3:0] mask);
      for (int p = first; p < first + count; p++)
        write_subscribers(p, mask);
-@@ -649,6 +911,8 @@
+@@ -710,6 +975,8 @@
      info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
      case (test_name)
        "queue": test_queue();
