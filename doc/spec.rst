@@ -389,8 +389,11 @@ stamping at full rate the window reached 54 in the window run. It fills when
 rule 2 holds the head of a full bank queue, so that the down-link to that
 partition runs out of credit. In the window run partition 3 keeps a pending
 store in each of its 16 banks, each behind four partial writes of the other
-partitions to that bank, and the stores retire one after the other, about one
-every ten cycles. Rule 2 meanwhile holds newer writes at the first bank, and the
+partitions to that bank. Each link also stores to the next link's bank ahead of
+that link's writes, and rule 2 holds those writes until this second store has
+retired, which in table order follows the link's first store. The links
+therefore retire one after the other, one every nine cycles. Newer writes to
+the last bank of the chain wait behind its store, which retires last, and the
 other partitions' stores fill the window (64 in 8 of 8 reads).
 
 Bounds on token age
