@@ -44,3 +44,29 @@ on A0 as before, and A0's other runs pass on B0 (``make b0_bench``, which theref
 ``shared_banks``). Sign-off allows twelve bench runs, so ``reset_ring`` and ``reset_fill`` were
 joined into one run, ``reset_ring_fill``, which applies the two resets one after the other.
 Coverage, mutants and gate-level runs were not repeated on the changed bench.
+
+After the mend
+--------------
+
+The cause was rule 2, which held a forwarded write at its bank head while the partition's oldest
+pending store, in whatever bank, had an older token. Writes queued in the other banks then waited
+for each hand-off from a merge to the next table head, the pending table filled and the store
+candidate waited. Commits 3e6e18a and ec09a81 hold a write only behind the oldest pending store of
+its own bank, whose known bit and token the pending table keeps in a register per bank, searched
+again for the banks of the retiring entries. The same runs on the RTL of commit ce2b43b, in the
+simulator, A0 and B0 alike (``make b0_bench`` runs A0's bench on the B0 RTL):
+
+=====================================  ==================  ==================
+pattern                                A0                  B0
+=====================================  ==================  ==================
+shared banks, full stores              4.000 / 1.000       4.000 / 1.000
+shared banks, partial stores           4.000 / 1.000       4.000 / 1.000
+shared banks, mixed stores             4.000 / 1.000       4.000 / 1.000
+workload, split banks                  4.000 / 1.000       4.000 / 1.000
+workload, shared banks (70% full)      4.000 / 1.000       4.000 / 1.000
+=====================================  ==================  ==================
+
+Every run of both benches passes on both RTLs. The change moved three conditions that other runs
+had reached through the old rule: the token window run's chain, B0's stall runs and the token-age
+phase, each of which holds writes behind a chain of pending stores. The window and stall runs now
+give each link a second store in the next link's bank, so that rule 2 holds that link's writes.
