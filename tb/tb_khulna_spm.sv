@@ -2055,35 +2055,33 @@ module tb_khulna_spm;
   endtask
 
   // token age, at the end of merge_cases
-  // partition 1 queues a chain of 15 pending stores, each behind four partial writes of partition 0
-  // to its bank, while loads keep the banks busy and partitions 0, 2 and 3 stamp fillers. a write of
-  // partition 0 to word 0x10e, which partition 1's last store also wrote, is aimed 3,000 tokens
-  // after entry 13. the aim lies beyond the 2,047 tokens of serial comparison, so a chain that still
-  // holds a known store by then makes the write look older, partition 1 masks it, and the copies
-  // differ. tokens follow the count of accepted stores, because every store is stamped in the order
-  // of issue.
+  // partition 1 queues a chain of 8 pending stores, each behind four partial writes of partition 0
+  // to its bank, and a second store to the next link's bank. rule 2 holds the next link's writes
+  // behind that second store, which retires only after the link's own store, so the links retire
+  // one after the other. loads keep the banks busy, and partitions 0, 2 and 3 then stamp fillers.
+  // the chain and a last store of partition 1 to word 0x10e take all 16 entries of the pending
+  // table. a write of partition 0 to word 0x10e is aimed 2,100 tokens after that last store, beyond
+  // the 2,047 tokens of serial comparison, so a store still pending by then makes the write look
+  // older, partition 1 masks it, and the copies differ. tokens follow the count of accepted stores,
+  // because every store is stamped in the order of issue.
   task automatic age_chain_phase();
     int links;
     int tail;
-    int aim;
     int ahead;
-    int bank[15];
     int base;
     int target;
     int remaining;
     longint t;
 
-    links = 15;
+    links = 8;
     tail = 4;
-    aim = 13;
-    ahead = 3000;
+    ahead = 2100;
     write_subscribers(8'h10, 4'b0011);
     write_subscribers(8'h20, 4'b0010);
+    write_subscribers(8'h21, 4'b0010);
     write_subscribers(8'h40, 4'b0010);
     for (int p = 0; p < PARTS; p++)
       write_subscribers(8'h30 + p, 4'b1 << p);
-    for (int i = 0; i < links; i++)
-      bank[i] = i % 14;
     wait_quiet();
     base = stores_seen;
 
@@ -2091,14 +2089,16 @@ module tb_khulna_spm;
     t = cycle + 4;
     for (int i = 0; i < links; i++) begin
       for (int j = 0; j < tail; j++) begin
-        store(0, word_at(8'h10, bank[i]), 8'h0f, random_word(), t);
+        store(0, word_at(8'h10, i), 8'h0f, random_word(), t);
         t += 1;
       end
       t += 3;
-      store(4, word_at(8'h20, bank[i]), 8'hff, random_word(), t);
+      store(4, word_at(8'h20, i), 8'hff, random_word(), t);
+      if (i < links - 1)
+        store(4, word_at(8'h21, i + 1), 8'hff, random_word(), t + 1);
       for (int n = 0; n < 60; n++)
-        load(5 + i % 3, word_at(8'h40, bank[i]), t + (i == 0 ? 2 : 12));
-      t += 1;
+        load(5 + i % 3, word_at(8'h40, i), t + (i == 0 ? 2 : 12));
+      t += 3;
     end
     store(4, word_at(8'h10, 14), 8'hff, random_word(), t);
     while (!core_idle(0) || !core_idle(4))
@@ -2106,8 +2106,8 @@ module tb_khulna_spm;
     wait_cycles(10);
 
     // fillers to pages of their own
-    target = base + (tail + 1) * aim + tail + ahead;
-    info($sformatf("entry %0d has token %0d, aimed write at %0d", aim, (target - ahead) % 4096, target % 4096));
+    target = base + (tail + 2) * links - 1 + ahead;
+    info($sformatf("last store has token %0d, aimed write at %0d", (target - ahead) % 4096, target % 4096));
     while (target - stores_seen > 30) begin
       foreach (waiting[i]) begin
         if ((i == 1 || i == 2 || i == 8 || i == 9 || i == 12 || i == 13) && waiting[i].size() < 3)
