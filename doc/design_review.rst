@@ -253,10 +253,10 @@ Found by the bench
        waits for its forwarded head (Bank arbitration). The bound is derived
        in Bounds on token age: 1,596 tokens for a pending entry and 1,902
        for a forwarded write.
-     - bench run merge_cases (its token-age phase), the bench case that
-       removes the rule, ``make token_age_study``
-     - merge_cases passes, and fails without the rule; the largest
-       pending-head age is 32 with the rule and 2,996 without it
+     - bench runs races (its bank-rule phase) and merge_cases (its token-age
+       phase), the bench case that removes the rule, ``make token_age_study``
+     - races passes, and fails without the rule; with rule 2 per bank the
+       largest pending-head age is 8 with the rule and 1,043 without it
 
 Found by sign-off
 -----------------

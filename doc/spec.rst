@@ -457,16 +457,25 @@ applied in 2, and takes 2 cycles itself, 102 cycles after the pending entries.
 A forwarded write thereby stays within 76 + 3 x (496 + 102) + 32 = 1,902
 tokens of the next token. Both bounds lie under 2,047.
 
-Without the bank's priority for the write that the pending head waits for, a
-chain of pending stores breaks the bound. Each entry then waits for up to four
-older writes in its bank, which rule 2 has held for the entry before it and
-which loads keep at the head for the full hold-off in turn, about 50 cycles a
-link. The token-age phase at the end of the bench's ``merge_cases`` run builds
-such a chain of 15 stores in partition 1, each behind four partial writes, and
-aims a write of partition 0 at a word of the chain 3,000 tokens after one of
-its stores. On the RTL without the rule the two copies of that word differ,
-because the write compares as older and is merged under a pending store's
-strobes.
+Without the bank's priority for the write that the pending head waits for, each
+entry of a chain of pending stores waits for up to four older writes in its
+bank, which loads keep at the head for the full hold-off in turn. The first goes
+at once, because its hold-off has run out while rule 2 held it, and each of the
+others waits up to 17 cycles and takes 2, about 60 cycles a link. Rule 2 holds a
+write only for an older entry of its own bank, so a chain whose links retire one
+after the other needs two entries a link, the link's own store and a store to
+the next link's bank stamped ahead of that link's writes. The 16 entries hold at
+most 8 links, so a known pending token stays within about
+76 + 3 x 8 x 60 + 32 = 1,548 tokens of the next token even without the rule.
+
+The token-age phase at the end of the bench's ``merge_cases`` run builds such a
+chain of 8 links in partition 1, each behind four partial writes, with a last
+store to word 0x10e in the sixteenth entry, and aims a write of partition 0 at
+that word 2,100 tokens after that store. A store still pending by then would
+make the write compare as older, and the merge would mask it under that store's
+strobes, so the two copies of the word would differ. The phase passes on the
+RTL without the rule as well, and the rule itself is checked from the ports at
+every bank in the ``races`` run, which fails without it.
 
 ``make token_age_study`` runs the phase on the RTL with and without the rule and
 on B0's, and reads the largest age of a known pending head inside the design:
@@ -475,18 +484,18 @@ on B0's, and reads the largest age of a known pending head inside the design:
    :header-rows: 1
    :widths: 40 20 40
 
-   * - RTL (``make token_age_study``, commit 86c0e80)
+   * - RTL (``make token_age_study``, commit 98a7563)
      - bench
      - largest age of a known pending head
    * - A0
      - passes
-     - 32
+     - 8
    * - A0 without the bank rule
-     - fails
-     - 2,996
+     - passes
+     - 1,043
    * - B0
      - passes
-     - 29
+     - 7
 
 Pending table
 ~~~~~~~~~~~~~
@@ -1595,20 +1604,22 @@ four banks at a time, while the distribution register presents writes to the
 other banks, each store to a word of its own, so that a queued write that is
 overwritten or lost shows in the settle check. A further phase gives each bank
 of each partition a local pending store with token T - 1 and a remote store to
-the same word with token T, which is odd. Two earlier pending stores hold the
-remote write behind another write in the queue, so that it becomes the queue
+the same word with token T, which is odd. An earlier pending store of the
+partition in the same bank holds the write ahead of the remote write under
+rule 2, and it retires only after two pending stores in the next two banks,
+which retire one after the other. The remote write thereby becomes the queue
 head through a pop with two writes queued, and only its whole token keeps it
 waiting under rule 2 for the store with T - 1. A store to another bank is
 stamped between the write ahead of it and the local store, so that the write
-ahead has an even token and stays held even where every load of the head
-token loses bit 0. A last phase gives each bank of each partition four trials
-in which a remote write to a word queues behind a held write, with none or
-one write between, then a local partial store to the same word, stamped after
+ahead has an even token and stays held even where every load of the head token
+loses bit 0. A last phase gives each bank of each partition four trials in which
+a remote write to a word queues behind a write held in the same way, with none
+or one write between, then a local partial store to the same word, stamped after
 it, and a remote write to another bank, stamped after both, which passes the
 distribution register while the queued write waits. The queued write is the
-older, so the local bytes must stay; the four trials put it in each of the
-four queue slots, so that a slot whose token is overwritten while it waits
-shows in the settle check.
+older, so the local bytes must stay; the four trials put it in each of the four
+queue slots, so that a slot whose token is overwritten while it waits shows in
+the settle check.
 
 The queue run ends with a forwarded write held in partition 0's input buffer
 behind a full bank queue while a newer local store to the same word is

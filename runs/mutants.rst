@@ -508,3 +508,30 @@ B0 top, control (bar 14)           19, survivor 90       19, survivor 90
 By the design's bench alone, which is what binds at a release, the B0 top still catches 25 of 30
 (83.3%, against 85%): B0's changes are caught only by B0's own bench, which sign-off counts only
 outside a release.
+
+With rule 2 per bank (commit 3e6e18a) the two pending stores in the next two banks no longer held
+the write ahead of the remote write, which was applied at once, so the remote write reached an
+empty queue. The head-token case on a pop, the head-token case at every load and the slot-token
+case then passed the queue run. Both trials now stamp a pending store of the receiving partition
+in the trial's own bank just ahead of the held write, which rule 2 holds behind it, and a second
+store into the second link's bank ahead of that link's writes, so that the links retire one after
+the other and the held write stays until the remote write has queued (commit 1cb6f54). In the
+simulator every ``tests/cases/b0_bench_queue_*.sed`` case fails the queue run again:
+
+=====================================================  ======
+case                                                   errors
+=====================================================  ======
+``b0_bench_queue_head_token_bit0_lost``                64
+``b0_bench_queue_head_token_bit0_lost_at_every_load``  192
+``b0_bench_queue_slot0_written_every_cycle``           1,084
+``b0_bench_queue_slot1_written_every_cycle``           1,173
+``b0_bench_queue_slot2_written_every_cycle``           1,146
+``b0_bench_queue_slot3_written_every_cycle``           1,314
+``b0_bench_queue_slot_tokens_written_every_cycle``     256
+=====================================================  ======
+
+With the head-token case on a pop every one of the 16 head-token trials of each partition left a
+wrong word, and with the slot-token case every one of the 64 slot-token trials of each partition.
+``make b0_bench`` passed and ``make b0_bench_a0`` failed its three runs. Sign-off's mutant check was
+not run on the changed queue run, and the single-instance sweep of the scratch copy was not
+repeated.

@@ -98,5 +98,42 @@ older forwarded write must show in loads by cycle 21 while a newer local store w
 the bank must keep granting loads while a newer write waits under rule 2. The partition's mutant
 check had let three mutants of the rule survive (25 of 30 caught); with the check it caught them.
 
+Rule 2 per bank
+---------------
+
+Once a forwarded write waited only for an older pending store of its own bank (commit 3e6e18a),
+the phase no longer built its chain. A link's partial writes went to a bank with no older entry,
+so all 15 links drained side by side, and ``make token_age_study`` read 12 8 12 12 on A0,
+12 36 12 12 on A0 without the bank rule (bench passes) and 12 7 12 12 on B0. The bench case
+without the rule then passed ``merge_cases``.
+
+Each link except the last now also stores to the next link's bank just ahead of that link's
+writes, as the window run does, so that rule 2 holds those writes until the link's own store has
+retired (commit 98a7563). That takes two entries a link, so the 16 entries hold 8 links and the
+last store to word 0x10e. In scratch runs 9 links reached 1,175, with the last stores waiting in
+their core port for an entry, so that the chain held only while the first links drained in time,
+and 12 links reached 80, because the late stores were stamped after the writes that they were to
+hold. The aimed write now goes 2,100 tokens after the last store.
+
+==========================================  ==============  ==============
+figure (``make token_age_study``)            before          commit 98a7563
+==========================================  ==============  ==============
+A0, largest known pending-head age           8               8
+A0 without the bank rule                     36, passes      1,043, passes
+B0                                           7               7
+==========================================  ==============  ==============
+
+Without the rule a link lasts at most about 60 cycles, since its first write goes at once after
+its hold-off has run out and each of the other three waits 17 cycles and takes 2. Eight links
+give about 480 cycles, under 1,550 tokens with the window and the partition's own stamps, so no
+chain that the 16 entries can hold reaches 2,047 under rule 2 per bank, and the phase passes
+without the rule. The bench case without the rule now runs the ``races`` run in
+``make bad_inputs`` (commit 007dec5), whose bank-rule phase fails at all 64 banks (64 errors)::
+
+    ERROR 12221.8 ns cycle 15014: partition 0 bank 0: older write from partition 1 first read in cycle 30, beyond 21, so loads kept it out of the bank that the pending store waited on
+
+Not run: a chain fed while it drains, with fillers from the start, which could add the 80 cycles
+in which the chain is stamped but stays bound by the 16 entries.
+
 Not done: the bound is worked out by hand and not model-checked, and the study's traffic is the
 bench's own phase, not a search over traffic.

@@ -71,7 +71,7 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | forward latency, worst of full and partial stores | at most 11 cycles | 11 | | bench `latency` |
 | longest bank wait of a load / a store under mixed traffic | at most 19 / 115 cycles | 7 / 3 (B0: 10 / 3) | | bench `races` |
 | token window filled from the ports | 64 | 64 in 8 of 8 reads (B0: 64, and in B0's stall runs) | | bench `window` |
-| largest age of a known pending token | under 2,047 (derived bound 1,596) | 32 (without the bank rule 2,996, and the bench fails) | | `make token_age_study` |
+| largest age of a known pending token | under 2,047 (derived bound 1,596) | 8 (without the bank rule 1,043) | | `make token_age_study` |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.6% | sign-off coverage |
 | mutants caught of 30 all / of 20 control | 26 / 14 | 28 / 20 (B0: 27 / 20; 28 / 20 on the later queue run) | 28 / 19 (B0: 27 / 19; 28 / 19 on the later queue run) | sign-off mutants |
 | scan shift through every chain | all chains | 2 of 2 | 11 of 11 | `make scan_shift` |
@@ -89,7 +89,7 @@ port buffers; runs/top-port-buffers.rst). B0's change b last changed at commit 4
 Closed: the specification, interface tables and review table; the two protocol models; the RTL of
 both levels; the self-checking bench, which ends a failed run with a non-zero exit code, bounds
 every bank wait under mixed traffic, checks the bank rule at each of the 64 banks, fills the token
-window to its stall from the ports, and breaks ordering without the bank rule in its token-age
+window to its stall from the ports, and ages a chain of pending stores in its token-age
 phase; the bound on token age, derived in the specification; the partition's outline from its
 routed area and the die round it; the top's supply through the partition's pin pieces; the top's
 clock tree; the core port buffers in rows of the top's edge channels; the whole sign-off of both
