@@ -1,16 +1,16 @@
 -- stores 1..LOCAL come from this partition's cores, the rest from other partitions
 
 const
-  LOCAL: 3;
+  LOCAL: 2;
   REMOTE: 3;
-  IDS: 6;
+  IDS: 5;
 
   TOKEN_MOD: 16;
   TOKEN_HALF: 8;
   TOKEN_START: 14;
   WINDOW: 3;
 
-  PEND_DEPTH: 3;
+  PEND_DEPTH: 2;
   LOOKUP_CYCLES: 5;
   FIFO_DEPTH: 2;
   DN_CREDITS: 2;
@@ -19,12 +19,14 @@ const
   QUEUE_MAX: 2;
 
   RETIRE_RULE: 2;
+  WAIT_RULE: 2;
   RETURN_EXTRA: false;
   DOWN_EXTRA: false;
   WMARK_EARLY: false;
 
 type
-  Byte: 0..1;
+  Bank: 0..1;
+  Access: 0..2;
   StoreId: 0..IDS;
   Ordinal: 1..IDS+1;
   Token: 0..TOKEN_MOD-1;
@@ -45,9 +47,9 @@ type
   end;
 
 var
-  copy: array [Byte] of StoreId;
-  bank_busy: boolean;
-  core_take: boolean;
+  copy: array [Bank] of StoreId;
+  bank_busy: array [Bank] of boolean;
+  core_take: array [Bank] of boolean;
   local_count: 0..LOCAL;
   remote_count: 0..REMOTE;
 
@@ -70,15 +72,15 @@ var
   dn_in: StoreId;
   dn_in_wmark: Ordinal;
   buffer: Queue;
-  bank_queue: Queue;
-  head_age: 0..AGE_LIMIT+4;
+  bank_queue: array [Bank] of Queue;
+  head_age: array [Bank] of 0..AGE_LIMIT+4;
   credit_part: boolean;
   credit_top: boolean;
 
   -- ghost state
-  store_byte: array [1..IDS] of Byte;
+  store_bank: array [1..IDS] of Bank;
   stamped: array [1..IDS] of Ordinal;
-  latest: array [Byte] of StoreId;
+  latest: array [Bank] of StoreId;
 
 function token_of(ordinal: Ordinal): Token;
 begin
@@ -125,14 +127,29 @@ end;
 function masked(id: StoreId): boolean;
 begin
   for i := 0 to PEND_DEPTH - 1 do
-    if i < pending_count & store_byte[pending[i].id] = store_byte[id] then
+    if i < pending_count & store_bank[pending[i].id] = store_bank[id] then
       return true;
     end;
   end;
   return false;
 end;
 
--- retire rule 0 checks no forwarded write, 1 the bank queue, 2 the whole down-link path
+-- wait rule 0 never waits, 1 waits for the pending head, 2 for the oldest entry of the
+-- write's bank, 3 for the oldest entry of the other bank
+function waits(id: StoreId): boolean;
+begin
+  for i := 0 to PEND_DEPTH - 1 do
+    if i < pending_count
+       & (WAIT_RULE = 1
+          | (WAIT_RULE = 2 & store_bank[pending[i].id] = store_bank[id])
+          | (WAIT_RULE = 3 & store_bank[pending[i].id] != store_bank[id])) then
+      return pending[i].known & older(pending[i].id, id);
+    end;
+  end;
+  return false;
+end;
+
+-- retire rule 0 checks no forwarded write, 1 the entry's bank queue, 2 the whole down-link path
 function older_in_dn_path(id: StoreId): boolean;
 begin
   if RETIRE_RULE >= 2 & dn_in != 0 & older(dn_in, id) then
@@ -142,7 +159,7 @@ begin
     if RETIRE_RULE >= 2 & i < buffer.count & older(buffer.slot[i], id) then
       return true;
     end;
-    if RETIRE_RULE >= 1 & i < bank_queue.count & older(bank_queue.slot[i], id) then
+    if RETIRE_RULE >= 1 & i < bank_queue[store_bank[id]].count & older(bank_queue[store_bank[id]].slot[i], id) then
       return true;
     end;
   end;
@@ -177,8 +194,8 @@ function idle(): boolean;
 begin
   return local_count = LOCAL & remote_count = REMOTE
        & uplink_count = 0 & remote_head = 0 & ret_top = 0 & ret_in = 0 & ret_extra = 0
-       & fifo.count = 0 & dn_reg = 0 & dn_mid = 0 & dn_in = 0 & buffer.count = 0 & bank_queue.count = 0
-       & !bank_busy;
+       & fifo.count = 0 & dn_reg = 0 & dn_mid = 0 & dn_in = 0 & buffer.count = 0
+       & forall b: Bank do bank_queue[b].count = 0 & !bank_busy[b] end;
 end;
 
 startstate
@@ -188,15 +205,17 @@ begin
   undefine fifo;
   undefine buffer;
   undefine bank_queue;
-  undefine store_byte;
+  undefine store_bank;
   undefine stamped;
 
-  for b: Byte do
+  for b: Bank do
     copy[b] := 0;
     latest[b] := 0;
+    bank_busy[b] := false;
+    core_take[b] := true;
+    bank_queue[b].count := 0;
+    head_age[b] := 0;
   end;
-  bank_busy := false;
-  core_take := true;
   local_count := 0;
   remote_count := 0;
   pending_count := 0;
@@ -215,28 +234,34 @@ begin
   dn_in := 0;
   dn_in_wmark := 1;
   buffer.count := 0;
-  bank_queue.count := 0;
-  head_age := 0;
   credit_part := false;
   credit_top := false;
 end;
 
--- core: 0 none, 1 load, 2 store to byte 0, 3 store to byte 1
--- arrival: 0 none, 1 remote store to byte 0, 2 to byte 1, ready at the sequencer
+-- access per bank: 0 none, 1 load, 2 store, at most one store a cycle
+-- arrival: 0 none, 1 remote store to bank 0, 2 to bank 1, ready at the sequencer
 -- first: 1 when the remote head wins the rotating priority
 -- stall: 1 when another destination's FIFO holds the local head back
-ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
+ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..1 do
   rule "cycle"
-    (core = 0 | (core_take & !bank_busy))
-    & (core < 2 | (local_count < LOCAL & pending_count < PEND_DEPTH))
+    !(access0 = 2 & access1 = 2)
+    & (access0 = 0 | (core_take[0] & !bank_busy[0]))
+    & (access1 = 0 | (core_take[1] & !bank_busy[1]))
+    & ((access0 < 2 & access1 < 2) | (local_count < LOCAL & pending_count < PEND_DEPTH))
     & (arrival = 0 | (remote_count < REMOTE & remote_head = 0))
     & (stall = 0 | (uplink_count > 0 & uplink[0].wait = 0))
     & (first = 0 | (remote_head != 0 & uplink_count > 0 & uplink[0].wait = 0 & stall = 0))
   ==>
-  var candidate: StoreId;
-  var from_queue: boolean;
+  var access: array [Bank] of Access;
+  var source: StoreId;
   var from_buffer: boolean;
-  var applied: boolean;
+  var candidate: array [Bank] of StoreId;
+  var bypass: array [Bank] of boolean;
+  var go: array [Bank] of boolean;
+  var priority: array [Bank] of boolean;
+  var applied: array [Bank] of boolean;
+  var old_head: array [Bank] of StoreId;
+  var source_taken: boolean;
   var leaves_buffer: boolean;
   var id: StoreId;
   var old: StoreId;
@@ -247,64 +272,77 @@ ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
   var stamped_local: StoreId;
   var known_id: StoreId;
   var retire: 0..2;
-  var old_head: StoreId;
   var fifo_space: boolean;
   begin
+    access[0] := access0;
+    access[1] := access1;
     fifo_space := fifo.count < FIFO_DEPTH;
 
-    -- merge candidate, bank queue head or bypass
-    candidate := 0;
-    from_queue := false;
+    -- head of the input path
+    source := 0;
     from_buffer := false;
-    if bank_queue.count > 0 then
-      candidate := bank_queue.slot[0];
-      from_queue := true;
-    elsif buffer.count > 0 then
-      candidate := buffer.slot[0];
+    if buffer.count > 0 then
+      source := buffer.slot[0];
       from_buffer := true;
     elsif dn_in != 0 then
-      candidate := dn_in;
-    end;
-    if bank_queue.count > 0 then
-      old_head := bank_queue.slot[0];
-    else
-      old_head := 0;
+      source := dn_in;
     end;
 
-    -- bank
-    applied := false;
-    if bank_busy then
-      bank_busy := false;
-    elsif core != 0 then
-      if core >= 2 then
+    -- merge candidates, bank queue head or bypass
+    for b: Bank do
+      candidate[b] := 0;
+      bypass[b] := false;
+      old_head[b] := 0;
+      if bank_queue[b].count > 0 then
+        candidate[b] := bank_queue[b].slot[0];
+        old_head[b] := bank_queue[b].slot[0];
+      elsif source != 0 & store_bank[source] = b then
+        candidate[b] := source;
+        bypass[b] := true;
+      end;
+      go[b] := candidate[b] != 0 & !waits(candidate[b]);
+
+      -- cores held off while the pending head waits for this write
+      priority[b] := candidate[b] != 0
+                   & pending_count > 0 & pending[0].known & store_bank[pending[0].id] = b
+                   & older(candidate[b], pending[0].id);
+    end;
+
+    -- banks
+    for b: Bank do
+      applied[b] := false;
+      if bank_busy[b] then
+        bank_busy[b] := false;
+      elsif access[b] = 2 then
         local_count := local_count + 1;
         id := local_count;
-        store_byte[id] := core - 2;
-        copy[core - 2] := id;
+        store_bank[id] := b;
+        copy[b] := id;
         pending[pending_count].id := id;
         pending[pending_count].known := false;
         pending_count := pending_count + 1;
         uplink[uplink_count].id := id;
         uplink[uplink_count].wait := LOOKUP_CYCLES;
         uplink_count := uplink_count + 1;
-        bank_busy := true;
-      end;
-    elsif candidate != 0 then
-      if !(pending_count > 0 & pending[0].known & older(pending[0].id, candidate)) then
-        applied := true;
-        if !masked(candidate) then
-          old := copy[store_byte[candidate]];
+        bank_busy[b] := true;
+      elsif access[b] = 0 & go[b] then
+        applied[b] := true;
+        if !masked(candidate[b]) then
+          old := copy[b];
           if old != 0 then
             if isundefined(stamped[old]) then
               error "forwarded write overwrites an unstamped local store";
             end;
-            if stamped[old] > stamped[candidate] then
+            if stamped[old] > stamped[candidate[b]] then
               error "older write overwrites a newer one";
             end;
           end;
-          copy[store_byte[candidate]] := candidate;
-          bank_busy := true;
+          copy[b] := candidate[b];
+          bank_busy[b] := true;
         end;
+      end;
+      if applied[b] then
+        priority[b] := false;
       end;
     end;
 
@@ -350,36 +388,41 @@ ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
     end;
 
     -- down-link path in the partition
-    leaves_buffer := false;
-    if applied & from_queue then
-      pop(bank_queue);
-    elsif applied & from_buffer then
+    source_taken := false;
+    for b: Bank do
+      if applied[b] & bypass[b] then
+        source_taken := true;
+      elsif applied[b] then
+        pop(bank_queue[b]);
+      end;
+    end;
+    if source_taken & from_buffer then
+      pop(buffer);
+    end;
+    leaves_buffer := source_taken;
+    if !leaves_buffer & buffer.count > 0 & bank_queue[store_bank[buffer.slot[0]]].count < QUEUE_DEPTH then
+      push(bank_queue[store_bank[buffer.slot[0]]], QUEUE_DEPTH, buffer.slot[0]);
       pop(buffer);
       leaves_buffer := true;
-    elsif applied then
-      leaves_buffer := true;
     end;
-    if !leaves_buffer & buffer.count > 0 & bank_queue.count < QUEUE_DEPTH then
-      push(bank_queue, QUEUE_DEPTH, buffer.slot[0]);
-      pop(buffer);
-      leaves_buffer := true;
-    end;
-    if dn_in != 0 & !(applied & !from_queue & !from_buffer) then
+    if dn_in != 0 & !(source_taken & !from_buffer) then
       if buffer.count >= DN_CREDITS then
         error "down-link write arrives at a full input buffer";
       end;
       push(buffer, DN_CREDITS, dn_in);
     end;
 
-    -- forwarded queue age and the core decision for the next cycle
-    if bank_queue.count = 0 then
-      head_age := 0;
-    elsif bank_queue.slot[0] != old_head then
-      head_age := 0;
-    else
-      head_age := head_age + 1;
+    -- forwarded queue ages and the core decision for the next cycle
+    for b: Bank do
+      if bank_queue[b].count = 0 then
+        head_age[b] := 0;
+      elsif bank_queue[b].slot[0] != old_head[b] then
+        head_age[b] := 0;
+      else
+        head_age[b] := head_age[b] + 1;
+      end;
+      core_take[b] := !(bank_queue[b].count = QUEUE_DEPTH | head_age[b] >= AGE_LIMIT | priority[b]);
     end;
-    core_take := !(bank_queue.count = QUEUE_DEPTH | head_age >= AGE_LIMIT);
 
     -- down-link registers and credits
     if DOWN_EXTRA then
@@ -417,7 +460,7 @@ ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
     if first = 1 & remote_go & window() < WINDOW then
       stamped[remote_head] := next_token;
       next_token := next_token + 1;
-      latest[store_byte[remote_head]] := remote_head;
+      latest[store_bank[remote_head]] := remote_head;
       push(fifo, FIFO_DEPTH, remote_head);
       remote_head := 0;
     end;
@@ -425,7 +468,7 @@ ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
       stamped_local := uplink[0].id;
       stamped[stamped_local] := next_token;
       next_token := next_token + 1;
-      latest[store_byte[stamped_local]] := stamped_local;
+      latest[store_bank[stamped_local]] := stamped_local;
       for i := 0 to LOCAL - 2 do
         if i + 1 < uplink_count then
           uplink[i] := uplink[i + 1];
@@ -437,7 +480,7 @@ ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
     if first = 0 & remote_go & window() < WINDOW then
       stamped[remote_head] := next_token;
       next_token := next_token + 1;
-      latest[store_byte[remote_head]] := remote_head;
+      latest[store_bank[remote_head]] := remote_head;
       push(fifo, FIFO_DEPTH, remote_head);
       remote_head := 0;
     end;
@@ -460,17 +503,17 @@ ruleset core: 0..3; arrival: 0..2; first: 0..1; stall: 0..1 do
     if arrival != 0 then
       remote_count := remote_count + 1;
       id := LOCAL + remote_count;
-      store_byte[id] := arrival - 1;
+      store_bank[id] := arrival - 1;
       remote_head := id;
     end;
   end;
 end;
 
-invariant "copy holds the latest token per byte when idle"
-  idle() -> forall b: Byte do copy[b] = latest[b] end;
+invariant "copy holds the latest token per bank when idle"
+  idle() -> forall b: Bank do copy[b] = latest[b] end;
 
 invariant "forwarded head waits at most the age limit"
-  head_age <= AGE_LIMIT + 1;
+  forall b: Bank do head_age[b] <= AGE_LIMIT + 1 end;
 
 liveness "every store can complete"
   idle() & pending_count = 0;

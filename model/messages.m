@@ -16,6 +16,7 @@ const
   LOOKUP_DEPTH: 1;
   FIFO_DEPTH: 1;
   DN_DEPTH: 2;
+  BANK_DEPTH: 1;
   QUEUE_MAX: 2;
 
   RING_WRITES: 1;
@@ -25,11 +26,12 @@ const
   DRAIN_RULE: true;
   NEW_RETIRE: true;
   RETURN_AHEAD: true;
+  WAIT_RULE: 2;
 
 type
   Part: 0..PARTS-1;
   Source: 0..SOURCES-1;
-  Byte: 0..1;
+  Bank: 0..1;
   StoreId: 0..IDS;
   Ordinal: 1..IDS+1;
   Token: 0..TOKEN_MOD-1;
@@ -61,7 +63,7 @@ type
   end;
 
 var
-  copy: array [Part] of array [Byte] of StoreId;
+  copy: array [Part] of array [Bank] of StoreId;
   issued: array [Source] of 0..STORES;
   pending: array [Part] of PendTable;
   uplink: array [Source] of Queue;
@@ -74,14 +76,15 @@ var
   dest_fifo: array [Part] of Queue;
   returns: array [Part] of Queue;
   dn_path: array [Part] of Queue;
+  bank_queue: array [Part] of array [Bank] of Queue;
 
   -- ghost state: tokens are kept as their stamping ordinal, the
   -- hardware value is token_of() of it
-  store_byte: array [1..IDS] of Byte;
+  store_bank: array [1..IDS] of Bank;
   stamped: array [1..IDS] of Ordinal;
-  expected: array [Part] of array [Byte] of StoreId;
+  expected: array [Part] of array [Bank] of StoreId;
   always: array [Part] of boolean;
-  latest: array [Byte] of StoreId;
+  latest: array [Bank] of StoreId;
 
 function token_of(ordinal: Ordinal): Token;
 begin
@@ -147,6 +150,11 @@ begin
       if i < returns[p].count & stamped[returns[p].slot[i]] < oldest then
         oldest := stamped[returns[p].slot[i]];
       end;
+      for b: Bank do
+        if i < bank_queue[p][b].count & stamped[bank_queue[p][b].slot[i]] < oldest then
+          oldest := stamped[bank_queue[p][b].slot[i]];
+        end;
+      end;
     end;
     if pending[p].count > 0 & pending[p].slot[0].known & stamped[pending[p].slot[0].id] < oldest then
       oldest := stamped[pending[p].slot[0].id];
@@ -166,17 +174,36 @@ end;
 function masked(p: Part; id: StoreId): boolean;
 begin
   for i := 0 to PEND_DEPTH - 1 do
-    if i < pending[p].count & store_byte[pending[p].slot[i].id] = store_byte[id] then
+    if i < pending[p].count & store_bank[pending[p].slot[i].id] = store_bank[id] then
       return true;
     end;
   end;
   return false;
 end;
 
+-- wait rule 0 never waits, 1 waits for the pending head, 2 for the oldest entry of the
+-- write's bank, 3 for the oldest entry of the other bank
+function waits(p: Part; id: StoreId): boolean;
+begin
+  for i := 0 to PEND_DEPTH - 1 do
+    if i < pending[p].count
+       & (WAIT_RULE = 1
+          | (WAIT_RULE = 2 & store_bank[pending[p].slot[i].id] = store_bank[id])
+          | (WAIT_RULE = 3 & store_bank[pending[p].slot[i].id] != store_bank[id])) then
+      return pending[p].slot[i].known & older(pending[p].slot[i].id, id);
+    end;
+  end;
+  return false;
+end;
+
+-- the input path and the entry's own bank queue
 function older_in_dn_path(p: Part; id: StoreId): boolean;
 begin
   for i := 0 to QUEUE_MAX - 1 do
     if i < dn_path[p].count & older(dn_path[p].slot[i], id) then
+      return true;
+    end;
+    if i < bank_queue[p][store_bank[id]].count & older(bank_queue[p][store_bank[id]].slot[i], id) then
       return true;
     end;
   end;
@@ -204,6 +231,11 @@ begin
     if dest_fifo[p].count > 0 | dn_path[p].count > 0 | returns[p].count > 0 then
       return false;
     end;
+    for b: Bank do
+      if bank_queue[p][b].count > 0 then
+        return false;
+      end;
+    end;
   end;
   return true;
 end;
@@ -217,14 +249,16 @@ begin
   undefine dest_fifo;
   undefine returns;
   undefine dn_path;
-  undefine store_byte;
+  undefine bank_queue;
+  undefine store_bank;
   undefine stamped;
   undefine ring_part;
 
   for p: Part do
-    for b: Byte do
+    for b: Bank do
       copy[p][b] := 0;
       expected[p][b] := 0;
+      bank_queue[p][b].count := 0;
     end;
     pending[p].count := 0;
     dest_fifo[p].count := 0;
@@ -238,7 +272,7 @@ begin
     uplink[s].count := 0;
     lookup[s].count := 0;
   end;
-  for b: Byte do
+  for b: Bank do
     latest[b] := 0;
   end;
   ring_busy := false;
@@ -247,7 +281,7 @@ begin
 end;
 
 -- core store: local write at once, pending entry, up-link queue
-ruleset s: Source; b: Byte do
+ruleset s: Source; b: Bank do
   rule "store"
     issued[s] < STORES & pending[s].count < PEND_DEPTH & uplink[s].count < UPLINK_DEPTH
   ==>
@@ -255,7 +289,7 @@ ruleset s: Source; b: Byte do
   begin
     id := s * STORES + issued[s] + 1;
     issued[s] := issued[s] + 1;
-    store_byte[id] := b;
+    store_bank[id] := b;
     copy[s][b] := id;
     pending[s].slot[pending[s].count].id := id;
     pending[s].slot[pending[s].count].known := false;
@@ -298,13 +332,13 @@ ruleset s: Source do
         push(dest_fifo[p], FIFO_DEPTH, id);
       end;
       if subscribers[p] | p = s then
-        expected[p][store_byte[id]] := id;
+        expected[p][store_bank[id]] := id;
       end;
       if !subscribers[p] & p != s then
         always[p] := false;
       end;
     end;
-    latest[store_byte[id]] := id;
+    latest[store_bank[id]] := id;
     push(returns[s], PEND_DEPTH, id);
 
     for i := 0 to LOOKUP_DEPTH - 1 do
@@ -355,19 +389,31 @@ ruleset p: Part do
   end;
 end;
 
--- merge at the head of the bank queue
+-- input path into the bank queues, in order
 ruleset p: Part do
-  rule "merge"
+  rule "distribute"
     dn_path[p].count > 0
-    & !(pending[p].count > 0 & pending[p].slot[0].known & older(pending[p].slot[0].id, dn_path[p].slot[0]))
-    & !(RETURN_AHEAD & return_waiting(p, dn_path[p].slot[0]))
+    & bank_queue[p][store_bank[dn_path[p].slot[0]]].count < BANK_DEPTH
+  ==>
+  begin
+    push(bank_queue[p][store_bank[dn_path[p].slot[0]]], BANK_DEPTH, dn_path[p].slot[0]);
+    pop(dn_path[p]);
+  end;
+end;
+
+-- merge at the head of the bank queue
+ruleset p: Part; b: Bank do
+  rule "merge"
+    bank_queue[p][b].count > 0
+    & !waits(p, bank_queue[p][b].slot[0])
+    & !(RETURN_AHEAD & return_waiting(p, bank_queue[p][b].slot[0]))
   ==>
   var id: StoreId;
   var old: StoreId;
   begin
-    id := dn_path[p].slot[0];
+    id := bank_queue[p][b].slot[0];
     if !masked(p, id) then
-      old := copy[p][store_byte[id]];
+      old := copy[p][b];
       if old != 0 then
         if isundefined(stamped[old]) then
           error "forwarded write overwrites an unstamped local store";
@@ -376,9 +422,9 @@ ruleset p: Part do
           error "older write overwrites a newer one";
         end;
       end;
-      copy[p][store_byte[id]] := id;
+      copy[p][b] := id;
     end;
-    pop(dn_path[p]);
+    pop(bank_queue[p][b]);
   end;
 end;
 
@@ -435,10 +481,10 @@ begin
 end;
 
 invariant "each copy holds the latest write addressed to it"
-  quiet() -> forall p: Part do forall b: Byte do copy[p][b] = expected[p][b] end end;
+  quiet() -> forall p: Part do forall b: Bank do copy[p][b] = expected[p][b] end end;
 
 invariant "copies subscribed throughout agree on the latest token"
-  quiet() -> forall p: Part do forall b: Byte do !always[p] | copy[p][b] = latest[b] end end;
+  quiet() -> forall p: Part do forall b: Bank do !always[p] | copy[p][b] = latest[b] end end;
 
 invariant "token window"
   next_token - oldest_live() <= WINDOW;
