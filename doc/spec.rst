@@ -485,11 +485,12 @@ Rules
    entry's bank queue. Up to two entries retire a cycle, the second under the
    same conditions. Retiring needs no bank access.
 2. A forwarded write at the head of its bank queue (or in the bypass) waits
-   while the pending head has a known token older than its own. That entry
-   retires under rule 1 once the watermark has passed it and the older
-   forwarded writes ahead of it have been applied. Those writes are all older
-   than the waiting write, so none of them waits for the entry and the wait
-   ends.
+   while the oldest pending entry of its own bank has a known token older
+   than its own. That entry retires under rule 1 once it is the head of the
+   pending table, the watermark has passed it and the older forwarded writes
+   ahead of it have been applied. Entries ahead of it in the table are older
+   still, and the writes they wait for are older than they are, so none of
+   those writes waits for an entry either and the wait ends.
 3. The forwarded write is then applied with each byte strobe cleared where any
    pending entry of the same bank and row has that byte's strobe set. Every
    remaining entry is newer or not yet stamped, so no token compare is needed.
@@ -1597,7 +1598,8 @@ The ordering protocol is checked by two Murphi models in ``model/``, run by the
 Rumur model checker. ``make model`` generates the C
 checkers, compiles them with ``-O2 -mcx16``, runs them with a limit of 300 s
 each and fails on any error. It runs outside CI. Each model is also run in
-variants with one rule of the protocol removed or one timing changed, and each
+variants with one rule of the protocol changed or one timing changed. A
+variant listed as passing in Sizes and results must pass, and every other
 variant must report its counterexample. Idle queue slots and fields are left
 undefined, so that states that differ only in stale contents are not counted
 twice.
@@ -1606,24 +1608,25 @@ Message model
 ~~~~~~~~~~~~~
 
 ``messages.m`` holds the protocol at the smallest size at which requests
-collide. Partitions 0 and 1 each make two single-byte stores to either byte of
-one two-byte word, and partition 2 only receives. The page starts with
-partitions 0 and 1 subscribed, and one subscriber write may change the bit of
-any partition. The model contains the local write, the pending table, the
-up-link, the subscriber lookup, the sequencer, the destination FIFOs, the
-watermark, the down-link with its input path, the merge with its byte mask, the
-retire rule, the token return and the drain step of subscriber writes. Rules
-fire in any order, so every interleaving of the units is covered. A message
-that its receiver does not expect is an error: a token return without a waiting
-entry or for an entry that has its token, a store forwarded to its own
-partition, or a queue overflow.
+collide. One page has a word in each of two banks. Partitions 0 and 1 each make
+two single-byte stores, each to the same byte of either word, and partition 2
+only receives. The page starts with partitions 0 and 1 subscribed, and one
+subscriber write may change the bit of any partition. The model contains the
+local write, the pending table, the up-link, the subscriber lookup, the
+sequencer, the destination FIFOs, the watermark, the down-link with its input
+path, the distribution in token order into one queue per bank, the merge with
+its strobe mask and rule 2, the retire rule, the token return and the drain
+step of subscriber writes. Rules fire in any order, so every interleaving of
+the units is covered. A message that its receiver does not expect is an error:
+a token return without a waiting entry or for an entry that has its token, a
+store forwarded to its own partition, or a queue overflow.
 
 Tokens are 3 bits wide and start two below the wrap, so that every run crosses
 it. The model cannot count cycles, so its sequencer stalls when the span from
 the oldest token held anywhere to the next token reaches 3. The design's bound
 comes from the window and the hold-off instead (Bounds on token age).
 
-The model checks that at quiet every copy holds, per byte, the latest-token
+The model checks that at quiet every copy holds, per word, the latest-token
 store addressed to it, a store being addressed to exactly the partitions in the
 subscriber list when it is stamped. It also checks that no forwarded write
 overwrites a newer value, that serial comparison agrees with the stamping order
@@ -1632,21 +1635,30 @@ after the wrap, and that no state other than the finished one is stuck.
 Merge model
 ~~~~~~~~~~~
 
-``merge.m`` holds one bank of one partition, cycle by cycle. In each cycle the
-environment chooses a core request to the bank (none, a load or a single-byte
-store), a store from another partition arriving at the sequencer, the rotating
+``merge.m`` holds two banks of one partition, cycle by cycle, with one word in
+each bank. In each cycle the environment chooses a core access to each bank
+(none, a load or a single-byte store, with at most one store in all), a store
+from another partition to either bank arriving at the sequencer, the rotating
 priority when a local and a remote store are both ready, and whether another
 destination holds the local store back. The model contains the pending table,
 the up-link and lookup delay, the sequencer with its window, the destination
-FIFO, the down-link registers with credits, the watermark, the input buffer, the
-bank queue with its bypass, core priority with the hold-off, the token return
-registers and the timing of read-modify-write. Its timing is that of the store
-pipeline without the distribution register, and a variant adds that register.
+FIFO, the down-link registers with credits, the watermark, the input buffer
+and its distribution to the two banks, and the token return registers. Each
+bank has its own queue with its bypass, read-modify-write timing, hold-off age
+and registered core decision, and takes no core access while the pending head
+waits for its forwarded head (Bank arbitration). The model's timing is that
+of the store pipeline without the distribution register, and a variant adds
+that register.
 
 Besides the properties of the message model, it checks that the input buffer
-never overflows, that a bank queue head waits at most one cycle beyond the
-hold-off, and that from every state all stores can complete and the pending
-table can empty.
+never overflows, that the head of each bank queue waits at most one cycle
+beyond the hold-off, and that from every state all stores can complete and the
+pending table can empty.
+
+Both models take the scope of rule 2 as a parameter. With the pending head of
+any bank in place of the oldest entry of the write's bank, writes wait longer
+and both models pass. With only the other bank's entries, or with no wait, a
+newer write is lost under a pending store's strobes.
 
 Sizes and results
 ~~~~~~~~~~~~~~~~~
@@ -1662,7 +1674,15 @@ Sizes and results
    * - stores
      - unbounded
      - 2 + 2
-     - 3 local + 3 remote
+     - 2 local + 3 remote
+   * - banks
+     - 16 of 256 words
+     - 2 of one word
+     - 2 of one word
+   * - core accesses a cycle
+     - 4 to distinct banks, 1 of them a store
+     - no cycles
+     - 1 a bank, 1 of them a store
    * - token width
      - 12 bits
      - 3 bits
@@ -1674,18 +1694,18 @@ Sizes and results
    * - pending table
      - 16
      - 2
-     - 3
+     - 2
    * - destination FIFO
      - 8
      - 1
      - 2
    * - down-link credits
      - 6
-     - a path of 2
+     - an input path of 2
      - 2
    * - bank queue
      - 4
-     - in the path
+     - 1
      - 2
    * - hold-off
      - 16 cycles
@@ -1696,53 +1716,79 @@ Sizes and results
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - configuration
+   * - configuration (``make -C model``, commit 262d7af)
      - result
      - states
      - time
    * - message model
      - pass
-     - 1,121,863
-     - 9 s
+     - 4,988,603
+     - 81 s
+   * - message model, rule 2 on the pending head of any bank
+     - pass
+     - 4,611,215
+     - 65 s
    * - message model, retirement on the watermark only
      - counterexample
-     - 11,584
+     - 24,008
      - under 1 s
    * - message model, subscriber write without the drain step
      - counterexample
-     - 1,425
+     - 3,436
      - under 1 s
    * - message model, token return after the data
      - counterexample
-     - 40,106
-     - under 1 s
+     - 80,594
+     - 2 s
+   * - message model, rule 2 on the other bank's entries only
+     - counterexample
+     - 78,507
+     - 2 s
    * - merge model
      - pass
-     - 1,824,153
-     - 83 s
+     - 387,139
+     - 46 s
    * - merge model, with the distribution register
      - pass
-     - 3,024,867
-     - 150 s
+     - 528,983
+     - 75 s
+   * - merge model, rule 2 on the pending head of any bank
+     - pass
+     - 384,053
+     - 48 s
    * - merge model, retirement on the watermark only
      - counterexample
-     - 751,414
-     - 11 s
+     - 228,146
+     - 16 s
    * - merge model, retirement checks the bank queue only
      - counterexample
-     - 652,362
-     - 12 s
+     - 225,058
+     - 13 s
    * - merge model, one more token return register
      - counterexample
-     - 1,833,746
-     - 53 s
+     - 256,196
+     - 16 s
    * - merge model, watermark used one cycle early
      - counterexample
-     - 684,404
-     - 18 s
+     - 223,810
+     - 14 s
+   * - merge model without rule 2
+     - counterexample
+     - 185,383
+     - 11 s
+   * - merge model, rule 2 on the other bank's entries only
+     - counterexample
+     - 183,485
+     - 11 s
 
 Passing runs use four threads. Counterexample runs use one, so that the trace
 is a shortest one, and the state count is the number explored up to the error.
+Most of the time of a passing merge run goes to the liveness proof, which runs
+on one thread. With three local stores and a pending table of three, the merge
+model with two banks did not finish within the limit (run record Two-bank
+protocol models and the size of the merge model), so it has two of each. With
+two remote stores the early watermark gives no counterexample, so it keeps
+three.
 
 Rules that the counterexamples give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1751,6 +1797,11 @@ Rules that the counterexamples give
   partition's down-link path (rule 1). Checking the bank queue alone is not
   enough, because the older write can still be in the input register or the
   input buffer when the entry's token and the watermark arrive.
+* A forwarded write waits for the oldest pending entry of its own bank
+  (rule 2). A write newer than a pending store of its bank that is merged
+  before the store retires has its bytes cleared by that store's strobes
+  (rule 3), so the copy keeps the older value. The pending entries of other
+  banks say nothing about it.
 * The token return stays at least one cycle ahead of the data (Store and load
   pipeline). One more register on the token return lets a write stamped in the
   same cycle meet an entry without a token, which masks it although the write
@@ -1771,11 +1822,16 @@ open. Each is now part of this specification.
 * The watermark is computed from registers and registered twice, at the top
   and in the partition.
 * Merge, retirement and token return act on the state at the start of the
-  cycle.
-* The merge takes its write from the bank queue head, else the input buffer
-  head, else the input register. One write leaves the input buffer stage per
-  cycle, and exactly one credit is returned for it, registered in the
-  partition and again at the top before the counter counts it.
+  cycle. Rule 2 in each bank reads the oldest pending entry of that bank as it
+  stands at the start of the cycle.
+* A bank takes its write from its queue head, else from the head of the input
+  path (the input buffer head, else the input register) when that write is for
+  this bank. One write leaves the input buffer stage per cycle, and exactly one
+  credit is returned for it, registered in the partition and again at the top
+  before the counter counts it.
+* The input path hands its head only to that write's own bank, in token
+  order, so a write for a full queue holds the writes behind it for other
+  banks.
 * The core priority for the next cycle is registered, which with the second
   cycle of a read-modify-write lets a head wait one cycle beyond the hold-off.
 * Destination FIFO space for stamping is taken from the count at the start of
@@ -1787,14 +1843,18 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models leave out loads as data checks (a load only occupies the bank),
-full-word stores, more than one word, bank or page, the round robin among a
-partition's cores (the merge model offers at most one core request a cycle)
-and the subscriber SRAM read by the ring. The message model returns down-link
-credits at once and treats the up-link queue and the lookup input buffer as one
-queue. The merge model keeps the other destinations of a local store out of
-the token window. Neither model covers resets, the ring handshake or the
-through-bus, which the reset and ring bench runs cover. The token span of the
-full-size design is not model-checked and rests on Bounds on token age.
+full-word stores, and strobe masking between the bytes of one word, because
+each bank holds one word and every store writes the same byte of it. They also
+leave out more than two banks, rows or pages, the round robin among a
+partition's cores (the merge model offers at most one access to each bank a
+cycle) and the subscriber SRAM read by the ring. The merge model has as many
+local stores as pending entries, so a store never waits for a full pending
+table. The message model returns down-link credits at once and treats the
+up-link queue and the lookup input buffer as one queue. The merge model keeps
+the other destinations of a local store out of the token window. Neither model
+covers resets, the ring handshake or the through-bus, which the reset and ring
+bench runs cover. The token span of the full-size design is not model-checked
+and rests on Bounds on token age.
 
 Counterexamples as tests
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1814,6 +1874,12 @@ Counterexamples as tests
        and 4 must both return partition 0's byte. A variant has single loads
        in cycles 9 and 10 only.
      - races
+   * - rule 2 without a wait, or on the other bank's entries only
+     - A core of partition q loads a word in every cycle. A remote partition
+       stores the full word, a core of q stores its low half a few cycles
+       later, and the remote partition stores the word again, stamped after
+       the local store. The last load must return the second remote word.
+     - races (bank-rule phase)
    * - subscriber write without the drain step
      - A store waits at the sequencer behind a full destination FIFO while a
        ring write adds partition 2. A second store to the word, sent after the
