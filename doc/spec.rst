@@ -817,10 +817,11 @@ The core is snapped to 156.384 x 218.160 um (steps of 0.432 um across and
 2.16 um up), an aspect of 1.395. Margins of 0.864 um east and west and 1.08 um
 north and south make the partition outline 158.112 x 220.320 um (34,835 um2,
 against the goal of 35,000 um2), which is the outline of its LEF view. Since
-the bank rule of Bank arbitration the synthesized netlist is larger, and an aim
-of 62% would take the next wider step (35,273 um2), so the floorplan aims at
-62.5% and keeps this outline. As routed (build of commit 31f1154), the cells
-and SRAMs fill 62.8% of the core. The floorplan check reads the routed DEF and
+the bank rule of Bank arbitration and the per-bank copies of the pending table
+the synthesized netlist is larger, and an aim of 62% would take a wider step
+(35,369 um2 at 62.6%), so the floorplan aims at 63.2% and keeps this outline.
+As routed (build of commit 602b5f7), the cells and SRAMs fill 63.3% of the
+core. The floorplan check reads the routed DEF and
 holds this figure to 60 to 64%. The earlier outline, sized from the
 synthesized area alone, filled 70.2% once routed.
 
