@@ -65,6 +65,13 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[10]}]
 set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[10]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[10]}]
 
+# scan enable
+# scan_en reaches the enable pins of the chains of both clocks, so its delay is given against each.
+set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+
 # asynchronous resets
 # rst_n and ring_rst_n reach only the asynchronous pins of their reset synchronizers, which release
 # on their own clock, so each port path needs a bound of one clk period and no more

@@ -41,8 +41,17 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max $link_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# The scan enable reaches every flip-flop of the partition, so its tree gets four fifths of the
-# period and the top's spine one fifth.
-set enable_budget [expr {$clk_period / 5}]
+# The scan enable reaches every flip-flop of the partition. In shift mode the chip takes 40% of the
+# period up to the top's port and the top's spine a tenth, so the partition's tree gets the other
+# half, less the setup uncertainty. The flow also times the tree at the functional clock, with one
+# fifth of that period outside.
+if {![info exists shift_mode]} {
+    set shift_mode 0
+}
+if {$shift_mode} {
+    set enable_budget [expr {$clk_period / 2}]
+} else {
+    set enable_budget [expr {$clk_period / 5}]
+}
 set_input_delay {*}$outside -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]

@@ -1,7 +1,7 @@
 set clk_period 10000
+set shift_mode 1
 source constraints/spm_partition_clock.sdc
 
-# shift mode holds scan_en high, so only the chains and the held clock gates are timed
-set_case_analysis 1 [get_ports scan_en]
-
+# No case analysis holds scan_en in shift mode, so its tree to every SE pin and clock-gate test
+# enable is timed at the shift period against the budget on the port.
 source constraints/spm_partition_ports.sdc

@@ -45,10 +45,11 @@ modes = ["func"]
 input_ns = [0.0, 0.16276]
 driver = "BUFx2_ASAP7_75t_R"
 
+# in shift mode the chip and the top's spine take half the period before the partition's pin
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
