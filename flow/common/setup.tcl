@@ -53,3 +53,23 @@ proc instances_of {master_name} {
     }
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
+
+# Worst setup and hold slack of the paths from scan_en in shift mode at each loaded corner, as a
+# line of the report. The flow times the functional mode, so the shift SDC is read for this alone.
+proc report_shift_enable {file corners} {
+    read_sdc [file join [file dirname $::env(SDC_FILE)] $::env(LEVEL)_shift.sdc]
+    set enable [get_ports $::scan_enable_port]
+    set channel [open $file a]
+    foreach corner $corners {
+        set slacks {}
+        foreach side {max min} {
+            set paths [find_timing_paths -from $enable -path_delay $side -corner $corner -group_path_count 1]
+            if {![llength $paths]} {
+                error "no timed path from $::scan_enable_port in shift mode at the $corner corner"
+            }
+            lappend slacks [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+        }
+        puts $channel [format "shift %s %s: setup WNS %.2f ps, hold WNS %.2f ps" $::scan_enable_port $corner {*}$slacks]
+    }
+    close $channel
+}

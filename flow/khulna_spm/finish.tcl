@@ -60,3 +60,6 @@ extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 read_sdc $::env(SDC_FILE)
 report_timing_figures finish
 report_clock_figures finish {} $interim_views
+
+# scan enable in shift mode
+report_shift_enable [report_file finish_timing.rpt] {slow fast}

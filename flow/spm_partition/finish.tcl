@@ -78,3 +78,6 @@ dict for {corner arrivals} [::clock_arrival::sinks clk] {
     puts $channel [format "%s: mean %.1f ps, farthest port register %+.1f ps at %s" $corner $mean $worst $worst_pin]
 }
 close $channel
+
+# scan enable in shift mode
+report_shift_enable [report_file finish_timing.rpt] {slow fast}
