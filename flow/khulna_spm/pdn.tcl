@@ -4,9 +4,6 @@ source flow/khulna_spm/settings.tcl
 read_db $::env(IN_DB)
 load_libraries slow
 source $::env(PLATFORM_DIR)/setRC.tcl
-# the platform gives M8 and M9 no resistance, which stops any drop analysis of the grid
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -16,26 +13,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
 # Rails feed M5 straps in the spine and the edge channels, because the partitions own M1 to M5 below
-# them. M7 to M9 run over the whole die and carry the partitions' current as well as the top's, and M6
-# runs over the spine and channels. M8 and M9 carry no signals at this level, so their straps are wide. M5 and
-# M7 are pitched to hold the spine's own drop near 1.5%, within the top's 2% share.
-define_pdn_grid -name top -voltage_domains CORE -pins M9
+# them. M6 runs over the spine and channels. M7, the top's highest layer, runs over the whole die,
+# carries the partitions' current as well as the top's and holds the supply pins.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width $spine_strap_width -spacing $spine_strap_spacing \
     -pitch $spine_strap_pitch -offset $spine_strap_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# cuts from M6 up to M8 are spread to the deck's 45 nm spacing, which the default arrays break
+# cuts between M6 and M7 are spread to the deck's 45 nm spacing, which the default arrays break
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
-# cuts between M8 and M9 are spread too, or the merged layout fails on their wires
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # A partition brings its supply up as M5 straps and publishes each as pieces one M6 pitch long,

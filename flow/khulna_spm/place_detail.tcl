@@ -82,16 +82,20 @@ puts $report [format "channel_row_area_um2 %.1f" [row_area $channel]]
 puts $report [format "channel_utilization %.4f" [expr {[cells_area $channel_cells] / [row_area $channel]}]]
 close $report
 
-# static drop of the top's own cells
-# The partitions' views carry no power, so this is the spine's share alone, fed by the default bumps.
-# The platform gives M8 and M9 no resistance, which stops the analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# static drop, fed at the top's M7 supply pins
+# The partitions' views carry no power, so each partition draws the power of its sign-off and each
+# lookup SRAM the power that the specification takes for it. The spine's cells draw the timer's.
+foreach inst [instances_of $partition_master] {
+    set_pdnsim_inst_power -inst [$inst getName] -power $partition_power
+}
+foreach inst [instances_of $macro_master] {
+    set_pdnsim_inst_power -inst [$inst getName] -power $macro_power
+}
 set supply 0.63
 set report [open [report_file place_ir.rpt] w]
 foreach net {VDD VSS} {
     set voltages [report_file place_ir_$net.csv]
-    analyze_power_grid -net $net -voltage_file $voltages
+    analyze_drop_at_pins $net $voltages
     set file [open $voltages]
     gets $file
     set worst 0.0

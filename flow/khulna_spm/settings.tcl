@@ -18,6 +18,10 @@ set tap_distance 25
 # power grid
 # M6 pitch over the partitions, equal to the length of the partition's supply pin pieces
 set partition_m6_pitch 5.4
+# powers in W for the drop analysis: a partition's on the workload at TT in the release 1.1 sign-off,
+# and a 256x32 SRAM's as the specification takes it
+set partition_power 0.1401
+set macro_power 0.002
 
 # pins
 set core_port_pattern core_*
