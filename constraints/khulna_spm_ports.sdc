@@ -67,8 +67,9 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[10]}]
 
 # scan enable
 # scan_en reaches the enable pins of the chains of both clocks, so its delay is given against each.
-set_input_delay {*}$clk_outside -max $scan_budget [get_ports scan_en]
-set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+# Every line adds its delay, so that the SDC read again in a session keeps both clocks' delays.
+set_input_delay {*}$clk_outside -max $scan_budget -add_delay [get_ports scan_en]
+set_input_delay {*}$clk_outside -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -max $scan_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 

@@ -30,6 +30,18 @@ repair_on_extracted_wires $hold_margin $::env(PLATFORM_DIR)/rcx_patterns.rules [
 unset clk_period
 read_sdc $::env(SDC_FILE)
 
+# hold of scan_en in shift mode
+# The functional mode holds scan_en at 0, so the repair above never sees the enable pins next to the
+# port, whose registers take the clock well after the mean. They are repaired for hold in shift mode
+# without a margin, which leaves every other end as the functional repair left it. A session keeps
+# each mode's case analysis and periods through a later read_sdc, so they are taken off by hand.
+unset_case_analysis [get_ports $scan_enable_port]
+read_sdc [file join [file dirname $::env(SDC_FILE)] $::env(LEVEL)_shift.sdc]
+repair_on_extracted_wires 0 $::env(PLATFORM_DIR)/rcx_patterns.rules [report_file finish_route_drc.rpt]
+unset_case_analysis [get_ports {rst_n ring_rst_n}]
+unset clk_period ring_period shift_mode
+read_sdc $::env(SDC_FILE)
+
 # M6 and M7 obstructions of the global route go, now that the wires keep to the inner strips
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] in {M6 M7}} {
@@ -62,4 +74,5 @@ report_timing_figures finish
 report_clock_figures finish {} $interim_views
 
 # scan enable in shift mode
+unset_case_analysis [get_ports $scan_enable_port]
 report_shift_enable [report_file finish_timing.rpt] {slow fast}

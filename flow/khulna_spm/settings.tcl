@@ -101,9 +101,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # core port buffers
+# SLVT, because the core inputs into the partitions' valid pins are the top's tightest paths and the
+# nets on both sides of a port buffer are kept from repair
+set port_buffer_cell BUFx2_ASAP7_75t_SL
 # Each core port gets a buffer in a band of rows along its edge channel, from this far off the die
 # edge to the partition's halo. Only the port buffers and the channel's spare groups stand there.
-set port_buffer_cell BUFx2_ASAP7_75t_R
 set channel_row_margin 0.216
 # A channel's square of 30 um holds about 100 um2 of rows and a small group.
 set channel_spare_members {
