@@ -86,10 +86,15 @@ output. Every minimum delay is 0.
      - ``ring_clk``
      - 8 ns
      - 8 ns
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_in``, ``scan_out``
      - the chain's clock (``ring_clk`` for chain 10, else ``clk``)
      - 40% of the period
      - 40% of the period
+   * - ``scan_en``, timed in ``shift`` and held at 0 in ``func``
+     - ``clk`` and ``ring_clk``
+     - 40% of the period, after which the top's spine takes 10% and the
+       partitions' enable trees the other half, less the setup uncertainty
+     -
    * - ``rst_n``, ``ring_rst_n``
      - none
      - reach the synchronizers within one ``clk`` period
@@ -143,9 +148,10 @@ test. The chain lengths after placement are given in the specification
 Power
 -----
 
-The block takes VDD and VSS on its M8 and M9 mesh, with M9 as its top supply
-layer. Its static IR drop limit of 3% of the supply is used inside the block,
-from those pins down, so the chip grid's own drop is outside it.
+The block takes VDD and VSS on its M7 straps, 0.544 um wide every 10.8 um over
+the whole die, which are its supply pins, with M7 as its top supply layer. Its
+static IR drop limit of 3% of the supply is used inside the block, from those
+pins down, so the chip grid's own drop is outside it.
 
 Views
 -----
@@ -174,7 +180,8 @@ partition and the top of A0 and of B0 in the release run of commit 4505289
        418.284 x 460.080 um.
    * - Liberty
      - timing model of each level at the slow (SS), typical (TT) and fast
-       (FF) corners, each corner written in a session of its own
+       (FF) corners, each corner written in a session of its own, with
+       ``scan_en`` free so that its setup and hold arcs serve ``shift``
    * - netlist
      - routed Verilog netlist of each level, with the scan chains stitched
    * - SPEF

@@ -91,9 +91,11 @@ Clocks, resets and modes
      - asynchronous to ``clk`` in both modes
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks in both
-modes. In ``shift``, ``scan_en`` is 1 and ``rst_n``, ``ring_rst_n`` and
-``fill_rst_n`` are held inactive by case analysis. Capture between shifts runs
-at the shift frequency. The partitions see only ``clk``.
+modes. In ``func``, ``scan_en`` is held at 0 by case analysis. In ``shift``,
+``rst_n`` and ``ring_rst_n`` are held inactive by case analysis and ``scan_en``
+is left free, so that its paths to every scan flip-flop and clock-gate test
+enable are timed at the shift frequency. Capture between shifts runs at the
+shift frequency. The partitions see only ``clk``.
 
 Reset structure
 ~~~~~~~~~~~~~~~
@@ -819,7 +821,7 @@ halo, for the core port buffers alone (Core port buffers).
 Core port buffers
 ~~~~~~~~~~~~~~~~~
 
-Every core port meets one ``BUFx2`` in the rows of its edge channel, whose
+Every core port meets one SLVT ``BUFx2`` in the rows of its edge channel, whose
 other side meets the partition pin, so that the top's ports are buffered at
 the top like its north and south ports. The partition buffers the pin again
 inside. A buffer starts at its port's height, and the channel rows form an
@@ -984,10 +986,11 @@ Spine and layers
    * - M7
      - north-south
      - top only, north-south bundles across the spine and over the partitions'
-       inner strips, and power straps over the whole die
+       inner strips, and power straps over the whole die, which are the top's
+       supply pins
    * - M8, M9
      - east-west, north-south
-     - top power grid over the whole die
+     - not used by the block
 
 The inner strip of a partition is the 20 um along its spine edge. The top
 owns M6 and M7 there. Elsewhere over the partitions these layers carry only
@@ -1119,9 +1122,17 @@ needs. The partition's ECO stage times the core inputs 40 ps later than the
 budget and takes out each hold buffer on a path that misses that arrival,
 where the hold slack through it, less its own delay at FF, stays at least
 15 ps. ``rst_n``, ``scan_in``
-and ``scan_out`` are budgeted like the links. ``scan_en`` gets one fifth of the period outside the partition and
-leaves the rest to the partition's enable tree. The top is timed with the
-partition's timing model, and the project's flat timing script checks the
+and ``scan_out`` are budgeted like the links.
+
+``scan_en`` must settle at every flip-flop between the last shift edge and the
+capture edge, so it is timed in ``shift`` against the 10 ns period. The chip
+takes 40% of that period up to the top's port (Port budgets in the integration
+notes) and the top's spine 10% from there to the partition's pin, so the
+partition's input delay on ``scan_en`` is 5 ns and its enable tree has the
+remaining 4,975 ps after the setup uncertainty. The partition's flow times the
+tree at the functional clock as well, with one fifth of that period (162.8 ps)
+outside, so that its repair builds the tree with the other nets. The top is timed with
+the partition's timing model, and the project's flat timing script checks the
 paths across the boundary.
 
 Tight paths
@@ -1237,8 +1248,9 @@ run unbroken.
 
 The top's grid has M1 and M2 rails and M5 straps in the spine and one M5 pair in
 each edge channel's rows, M6 pairs every
-5.4 um over the spine and the channels, and M7, M8 and M9 straps every 10.8 um
-over the whole die, with its supply pins on M9. Over each partition the top
+5.4 um over the spine and the channels, and M7 straps of 0.544 um, VDD and VSS
+0.544 um apart, every 10.8 um over the whole die. The M7 straps are the top's
+supply pins, and no supply shape lies above M7. Over each partition the top
 has M6 pairs of its own (0.288 um wide, 0.096 um apart) at the same 5.4 um
 pitch, placed from the partition's view so that a VDD and a VSS strap cross
 the middle of every pin piece in each orientation. Every crossing there gets a
@@ -1272,6 +1284,11 @@ and M7 tracks in the spine, which the track count above assumes.
    * - top, sign-off of the new grid (build of commit 08029b6)
      - 2%
      - 0.72% on the worse rail (5.0 mV), passed
+   * - top, grid within M7 (build of commit 86c1ac7), the flow's analysis
+       fed at the M7 pins with each partition at 140.1 mW, cells at SS
+     - 2%
+     - 1.20% VDD, 1.14% VSS at the spine's cells, 0.34% VDD, 0.39% VSS at
+       the partitions' terminals
 
 The drop analysis gives a hardened block one node for each supply pin, at the
 block's centre, ties it without resistance to the middle of each shape of the
