@@ -591,3 +591,14 @@ stage was not reached.
      - 0 errors
      - 34,835 / 192,444 (die)
      - signoff-seventh
+   * - scan_en timed in shift mode, the top's grid within M7, SLVT core port buffers, shift
+       hold repair (commits 5124806 to 86c1ac7)
+     - both
+     - routed, flat timing, partition sign-off slack
+     - +3.8 / -2.9 (flow); flat +9.4
+     - 0 / -9.6
+     - +10.1 / +11.4 (FF)
+     - 6 at placement, 1 in routing
+     - 0
+     - 34,835 / 192,444 (die)
+     - scan-enable-and-top-grid
