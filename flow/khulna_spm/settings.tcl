@@ -18,6 +18,10 @@ set tap_distance 25
 # power grid
 # M6 pitch over the partitions, equal to the length of the partition's supply pin pieces
 set partition_m6_pitch 5.4
+# powers in W for the drop analysis: a partition's on the workload at TT in the release 1.1 sign-off,
+# and a 256x32 SRAM's as the specification takes it
+set partition_power 0.1401
+set macro_power 0.002
 
 # pins
 set core_port_pattern core_*
@@ -97,9 +101,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILL
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # core port buffers
+# SLVT, because the core inputs into the partitions' valid pins are the top's tightest paths and the
+# nets on both sides of a port buffer are kept from repair
+set port_buffer_cell BUFx2_ASAP7_75t_SL
 # Each core port gets a buffer in a band of rows along its edge channel, from this far off the die
 # edge to the partition's halo. Only the port buffers and the channel's spare groups stand there.
-set port_buffer_cell BUFx2_ASAP7_75t_R
 set channel_row_margin 0.216
 # A channel's square of 30 um holds about 100 um2 of rows and a small group.
 set channel_spare_members {
