@@ -283,3 +283,59 @@ Found by sign-off
        fails on a renamed port buffer
      - electrical passes at the top in A0 and B0
        (runs/top-port-buffers.rst)
+
+Found after release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 17
+     - Each partition stores in bank 2 (n mod 7) in cycle n, its page has two
+       subscribers, and its other cores load three odd banks. Rule 2 held a
+       forwarded write while the partition's oldest pending store, in any
+       bank, had an older token, so the writes of every bank waited for each
+       hand-off from a merge to the next table head. The pending table
+       filled and the rate fell to 3.71 accesses and 0.71 forwarded writes
+       per partition and cycle (B0 3.59).
+     - serious
+     - Rule 2 per bank. A forwarded write waits only for the oldest pending
+       store of its own bank, of which the pending table keeps a registered
+       copy per bank. Both protocol models take two banks and the rule.
+     - bench run shared_banks (full, partial and mixed strobes), the
+       workload run's shared-bank pattern, ``make model``
+     - 4.000 and 1.000 in every phase on A0 and B0; both models pass and
+       their counterexample variants fail (runs/bench-shared-banks.rst)
+   * - 18
+     - The workload run gave neighbouring partitions opposite halves of the
+       banks, so the throughput goals of sign-off never saw case 17.
+     - moderate
+     - The run measures a shared-bank pattern as well and reports the lower
+       figure of both.
+     - sign-off's goals on the workload run
+     - 4.000 and 1.000 in both patterns
+   * - 19
+     - Both modes held ``scan_en`` by case analysis, so its tree to every
+       scan flip-flop and clock-gate test enable, and the budgets of the
+       chip and the partition on it, were timed in no mode.
+     - moderate
+     - ``shift`` leaves ``scan_en`` free at both levels. The chip takes 40%
+       of the shift period, the spine 10%, the partition the rest.
+     - sign-off's slack in ``shift``, the finish reports, flat timing
+     - met at both levels and flat (runs/scan-enable-and-top-grid.rst)
+   * - 20
+     - The top's grid ran M8 and M9 straps with its supply pins on M9,
+       above the top's layers M1 to M7, and its floorplan check left supply
+       shapes out.
+     - moderate
+     - The grid ends on M7, whose straps are the supply pins. The check
+       counts supply shapes as the partition's does.
+     - sign-off's supply-layer limit, the floorplan check and its bad input
+     - met (runs/scan-enable-and-top-grid.rst)

@@ -120,3 +120,37 @@ than the mode's. B0 was not rebuilt on the new A0 layout of the top. Of ``make b
 the floorplan, flow gate and flat timing cases were run, and each failed its check. At the
 top each flow gate case also shows the listed setup miss, because a case is judged with no
 listed miss.
+
+Partition clock lag
+-------------------
+
+With the partition of the per-bank rule 2, whose clock tree is about 40 ps shorter (view
+latency 202 to 258 ps at SS, against 242 to 302 before), the top on the old grid missed the same
+ends by 12.4 ps (``u_part0/core_req_valid[0]``, 16 ends). A top-level report of that build
+showed the core outputs of the partitions at +85 ps and the links at +278 ps or more, with hold
+at the core inputs +32 ps at FF. The core inputs reach the partition pins 35 ps after their
+budget, through the edge channel and the port buffer, and the derates widen the gap between the
+top's mean arrival, which times them, and the partitions' registers. The tree builder balances
+each partition pin on its view's insertion delay only, so the clock stage now puts a
+``BUFx2_ASAP7_75t_SL`` in front of each partition's clock pin, which clocks the partition's
+registers about 20 ps later at SS (offsets from the top's mean after the tree +26.6 to +29.0 ps at
+SS, against +13.6 to +14.8 ps without it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - top, flow finish report
+     - without the lag (commit ce2b43b's partition, old grid)
+     - with the lag (grid within M7)
+   * - setup at SS
+     - -12.42 ps, 16 ends
+     - +11.55 ps
+   * - hold at FF
+     - +10.61 ps
+     - +11.30 ps
+   * - ``scan_en`` in ``shift``, setup SS / hold FF
+     - not timed
+     - +4342.99 / +28.21 ps
+
+The pending row of the miss was taken out.

@@ -157,6 +157,15 @@ for {set round 1} {$round <= $gate_rounds} {incr round} {
 }
 close $gate_report
 
+# partition clock lag
+# The builder balances each partition pin on its view's insertion delay, which leaves the partitions'
+# registers near the top's mean arrival.
+foreach inst [instances_of $partition_master] {
+    set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+    insert_buffer -buffer_cell $partition_clock_lag_cell -load_pins [get_pins [$inst getName]/clk] \
+        -buffer_name clkbuf_lag_${name} -net_name clknet_lag_${name}
+}
+
 # port budgets follow the tree
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement

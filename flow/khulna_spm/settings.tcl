@@ -90,6 +90,10 @@ set port_register_window 40.7
 # clock gates of port registers further than this from the mean are hung anew, up to gate_rounds
 set port_register_target 30.0
 set gate_rounds 6
+# The core inputs reach a partition's pins through the edge channel and the port buffer, 35 ps
+# more than their budget, while its core outputs keep about 85 ps at SS. This cell in front of each
+# partition's clock pin clocks the partition's registers about 20 ps later at SS.
+set partition_clock_lag_cell BUFx2_ASAP7_75t_SL
 set ideal_clock_pin_load 100.0
 set partition_clock_pin_load 5.0
 set hold_margin 10.0
