@@ -14,10 +14,10 @@ set core_budget 350
 set core_inputs [get_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb*}]
 set core_outputs [get_ports {core_req_ready* core_rsp_valid* core_rsp_rdata*}]
 set_input_delay {*}$outside -max $core_budget $core_inputs
-# Inside the top, the partition's registers take the clock up to about 30 ps after the top's mean
-# arrival, which the top's core inputs are timed from, and flat timing reads hold a few ps worse
-# than the block alone. The core inputs therefore keep 35 ps of hold margin here: the top has no
-# rows beside those nets to repair them in.
+# Inside the top, the partition's registers take the clock up to about 40 ps after the top's mean
+# arrival, which the top's core inputs are timed from, less the port buffer's delay in front of the
+# pin, and flat timing reads hold a few ps worse than the block alone. The core inputs therefore
+# keep 35 ps of hold margin here: the top has no rows beside those nets to repair them in.
 set core_hold_margin 35
 set_input_delay {*}$outside -min [expr {-$core_hold_margin}] $core_inputs
 set_output_delay {*}$outside -max $core_budget $core_outputs
