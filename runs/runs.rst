@@ -602,3 +602,43 @@ stage was not reached.
      - 0
      - 34,835 / 192,444 (die)
      - scan-enable-and-top-grid
+   * - rule 2 per bank, search of all sixteen banks' oldest entries (commit 3e6e18a)
+     - partition
+     - global route, stopped by the timing gate
+     - -55.4 (after repair)
+     - -281
+     - +8.1
+     - -
+     - -
+     - 36,000 outline from the larger synthesis (die)
+     - bench-shared-banks
+   * - rule 2 per bank, search for the retiring entries' banks only, aim 63.2% (commit ec09a81)
+     - partition
+     - routed, views and GDS
+     - +9.5 (flow); +8.9 (sign-off slack)
+     - 0
+     - +5.3 (flow, FF); +8.7 (sign-off)
+     - -
+     - 0
+     - 34,835 (die), 63.3% of the core
+     - bench-shared-banks
+   * - top on that partition, old grid, no clock lag
+     - top
+     - routed
+     - -12.4 (flow), 16 core_req_valid pins
+     - -111.7
+     - +10.6 (FF)
+     - -
+     - 0
+     - 192,444 (die)
+     - scan-enable-and-top-grid
+   * - top with a lag buffer at each partition clock pin, grid within M7 (commit aae69ae)
+     - top
+     - routed, views and GDS, flat timing
+     - +11.6 (flow); flat +9.3
+     - 0
+     - +11.3 (flow, FF); flat +10.0
+     - -
+     - 0
+     - 192,444 (die)
+     - scan-enable-and-top-grid
