@@ -1437,6 +1437,7 @@ module tb_khulna_spm;
     shared_bank_phase();
     mixed_bank_phase();
     bank_rule_phase();
+    retire_pair_phase();
   endtask
 
   // One core of partition q loads word x of bank b in every cycle. Partition r stores a full word
@@ -1527,6 +1528,122 @@ module tb_khulna_spm;
     info($sformatf("bank rule: older write first read by cycle %0d, newer write at least %0d cycles after it",
                    older_latest, newer_earliest));
     settle_all("bank rule");
+  endtask
+
+  // One trial of the retire pair phase. Partition r stores g to a word of bank a and, three cycles
+  // later, h to a word of bank c. Partition q stores e1 to the low half of the word of g a cycle
+  // after g, e2 to bank b and e3 to the low half of the word of h a cycle after h. One core of q
+  // loads the word of g and another the word of h in every cycle. With pair set, e2 is stamped
+  // between e1 and h, and otherwise five cycles ahead of g, so that it has long retired. A third
+  // partition stores the low half of the word of g just ahead of g, which keeps e1 waiting a few
+  // cycles longer, so that e3 knows its token well before e1 retires. The offsets from the
+  // handshake of g of the first loads that read the high halves of g and h are returned.
+  task automatic retire_pair_trial(int q, int r, int a, int b, int c, bit pair, output int g_seen, output int h_seen);
+    int page;
+    int g_id;
+    int h_id;
+    int g_loads[$];
+    int h_loads[$];
+    logic [63:0] g_data;
+    logic [63:0] h_data;
+    longint start;
+    longint origin;
+    int other;
+
+    page = 8'h68 + q;
+    other = (r + 1) % PARTS == q ? (r + 2) % PARTS : (r + 1) % PARTS;
+    g_data = random_word();
+    h_data = random_word();
+    start = cycle + 10;
+    for (int t = 0; t < 64; t++) begin
+      g_loads.push_back(issue(4 * q + 1, 0, word_at(page, a), '0, '0, start + t, TIMED));
+      h_loads.push_back(issue(4 * q + 2, 0, word_at(page, c), '0, '0, start + t, TIMED));
+    end
+    if (!pair)
+      store(4 * q + 3, word_at(page, b), 8'hff, random_word(), start - 1);
+    store(4 * other, word_at(page, a), 8'h0f, random_word(), start + 3);
+    g_id = issue(4 * r, 1, word_at(page, a), 8'hff, g_data, start + 4, TIMED);
+    store(4 * q, word_at(page, a), 8'h0f, random_word(), start + 5);
+    if (pair)
+      store(4 * q + 3, word_at(page, b), 8'hff, random_word(), start + 6);
+    h_id = issue(4 * r + 2, 1, word_at(page, c), 8'hff, h_data, start + 7, TIMED);
+    store(4 * q + 3, word_at(page, c), 8'h0f, random_word(), start + 8);
+    wait_quiet();
+
+    origin = hs_at[g_id];
+    g_seen = -1;
+    h_seen = -1;
+    foreach (g_loads[k])
+      if (g_seen < 0 && rsp_data[g_loads[k]][63:32] === g_data[63:32])
+        g_seen = int'(rsp_at[g_loads[k]] - origin);
+    foreach (h_loads[k])
+      if (h_seen < 0 && rsp_data[h_loads[k]][63:32] === h_data[63:32])
+        h_seen = int'(rsp_at[h_loads[k]] - origin);
+    if (trace)
+      info($sformatf("retire pair at partition %0d banks %0d %0d %0d, %s: h %0d cycles after g, g read in cycle %0d, h in cycle %0d",
+                     q, a, b, c, pair ? "pair" : "single", hs_at[h_id] - origin, g_seen, h_seen));
+  endtask
+
+  // Two pending stores that are ready together retire in one cycle (Rules, rule 1), and the next
+  // entry is then the head with its own token (Pending table). Here e1 waits for g, and e2, ready
+  // before it, must retire with it, so that e3 heads the table in the same cycle whether e2 is
+  // pending or not. e3 waits for h, which the loads would keep out of bank c for its hold-off, and
+  // the bank takes no core access once e3 heads the table (Bank arbitration), so the loads read h
+  // at the same offset from g with and without e2. One retirement a cycle, or a head token taken
+  // from e2, delays h by a cycle in the pair trial.
+  task automatic retire_pair_phase();
+    int worst_g;
+    int worst_h;
+    int unequal;
+
+    for (int q = 0; q < PARTS; q++)
+      write_subscribers(8'h68 + q, 4'hf);
+    wait_quiet();
+
+    worst_g = 0;
+    worst_h = 0;
+    unequal = 0;
+    for (int q = 0; q < PARTS; q++)
+      for (int trial = 0; trial < 4; trial++) begin
+        int r;
+        int a;
+        int b;
+        int c;
+        int g_seen[2];
+        int h_seen[2];
+
+        r = (q + 1 + trial % 3) % PARTS;
+        a = (4 * trial + q) % NUM_BANKS;
+        b = (a + 5) % NUM_BANKS;
+        c = (a + 9 + trial) % NUM_BANKS;
+        for (int pair = 0; pair < 2; pair++)
+          retire_pair_trial(q, r, a, b, c, pair, g_seen[pair], h_seen[pair]);
+        for (int pair = 0; pair < 2; pair++) begin
+          if (g_seen[pair] > worst_g)
+            worst_g = g_seen[pair];
+          if (h_seen[pair] > worst_h)
+            worst_h = h_seen[pair];
+        end
+
+        // Loads alone would keep the writes of bank a out until their hold-off ends in cycle 25,
+        // and h out of bank c until cycle 29, so later reads mean that the trial missed its case.
+        for (int pair = 0; pair < 2; pair++) begin
+          if (g_seen[pair] < 0 || g_seen[pair] > 21)
+            fail($sformatf("partition %0d bank %0d: older write first read in cycle %0d, beyond 21, so the trial missed its case",
+                           q, a, g_seen[pair]));
+          if (h_seen[pair] < 0 || h_seen[pair] > 30)
+            fail($sformatf("partition %0d bank %0d: write that the third pending store waits for first read in cycle %0d, beyond 30, so the trial missed its case",
+                           q, c, h_seen[pair]));
+        end
+        if (g_seen[1] != g_seen[0] || h_seen[1] != h_seen[0]) begin
+          unequal++;
+          fail($sformatf("partition %0d banks %0d %0d %0d: writes read in cycles %0d and %0d with two pending stores ready together, %0d and %0d with one, so the two did not retire in one cycle or the next head lost its token",
+                         q, a, b, c, g_seen[1], h_seen[1], g_seen[0], h_seen[0]));
+        end
+      end
+    info($sformatf("retire pair: older write read by cycle %0d, the third store's write by cycle %0d, %0d of 16 trials unequal",
+                   worst_g, worst_h, unequal));
+    settle_all("retire pair");
   endtask
 
   // full forwarded queue and token window
