@@ -535,3 +535,89 @@ wrong word, and with the slot-token case every one of the 64 slot-token trials o
 ``make b0_bench`` passed and ``make b0_bench_a0`` failed its three runs. Sign-off's mutant check was
 not run on the changed queue run, and the single-instance sweep of the scratch copy was not
 repeated.
+
+Pending-table survivors 24 and 21
+---------------------------------
+
+On commit b857ee9 sign-off's mutant check let a new survivor through at each level, both in the
+pending table:
+
+- Partition 24 holds ``ready_q[head_q]`` at 0 where ``retire_two`` reads it, so at most one entry
+  retires a cycle.
+- Top 21 holds ``retire_two`` at 0 in the select of ``head_token_q`` of ``u_part3``. After two
+  entries retire in one cycle, the registered head token is then the second retired entry's,
+  while the head's known flag and bank are right. For a cycle the banks compare a forwarded head
+  with an older token than the head's own.
+
+The sed cases ``tests/cases/bench_pending_retire_two_stuck.sed`` and
+``bench_pending_head_token_second.sed`` make these changes in every partition. With either of
+them all twelve runs of the bench as it was passed in the simulator, so no run had two entries
+retiring together whose retirement cycle decided the cycle of anything seen at a port.
+
+``races`` now ends with a retire-pair phase of 16 trial pairs, four for each partition ``q``.
+Partition ``r`` stores ``g`` to a word of bank ``a`` and, three cycles later, ``h`` to a word of
+bank ``c``. Partition ``q`` stores ``e1`` to the word of ``g`` and ``e3`` to the word of ``h``,
+each a cycle after the forwarded store, and one core of ``q`` loads each of the two words in
+every cycle. A partial store of a third partition just ahead of ``g`` keeps ``e1`` waiting a few
+cycles longer, so that ``e3`` knows its token before ``e1`` retires (three cycles before, in a
+trial traced inside the design). In the first trial of a pair a store ``e2`` to bank ``b`` is
+stamped five cycles ahead of ``g`` and has retired before ``e1`` can. In the second
+it is stamped between ``e1`` and ``h`` and is ready before ``e1``. Rule 1 (Rules) retires it in
+the same cycle as ``e1``, and the table's registered head then holds ``e3`` with its own token
+(Pending table), so bank ``c`` stops granting loads in the same cycle in both trials (Bank
+arbitration). The loads must therefore first read ``h`` at the same offset from the handshake of
+``g`` in both trials. They must read ``g`` by cycle 21 and ``h`` by cycle 30, before the hold-off
+of the writes would have let them in, or the trial missed its case.
+
+In the simulator, on the RTL as written, every pair read ``g`` in cycle 17 and ``h`` in cycle 21.
+With either mutant, ``h`` came in cycle 22 in every second trial::
+
+    ERROR 17527.5 ns cycle 21532: partition 0 banks 0 5 9: writes read in cycles 17 and 22 with two pending stores ready together, 17 and 21 with one, so the two did not retire in one cycle or the next head lost its token
+
+The single-instance forms were also run, in a scratch copy under ``build/`` that adds a parameter
+to the partition and sets it only at ``u_part0`` for partition 24 and at ``u_part3`` for top 21.
+Each failed the four trials of its own partition and no other.
+
+===========================================  ========================  =========
+RTL of ``races`` (simulator)                 pairs unequal             errors
+===========================================  ========================  =========
+as written                                   0 of 16                   0
+partition 24 in every partition              16 of 16                  16
+top 21 in every partition                    16 of 16                  16
+partition 24 at ``u_part0`` only             4 of 16, partition 0      4
+top 21 at ``u_part3`` only                   4 of 16, partition 3      4
+===========================================  ========================  =========
+
+``races`` grew from 20,601 to 24,281 cycles and ran in 1.7 s in sign-off's Verilator build. The
+twelve runs pass on the RTL as written, and the bench's bad inputs of ``scripts/bad_inputs`` all
+fail ``ring`` or ``races`` as before, with the two new cases added there. B0's patches still apply
+to the changed bench.
+
+Sign-off's function checks then ran on commit 41be56c, one after the other::
+
+    signoff run signoff/spm_partition.toml --only bench,coverage,mutants -j 2 --out build/so/part_mut
+    signoff run signoff/khulna_spm.toml --only bench,coverage,mutants -j 2 --out build/so/top_mut
+
+Both passed. The RTL did not change, so the draws held the same mutants 24 and 21 as before.
+
+==============================  =====================================  ===========================
+check                           ``spm_partition``                      ``khulna_spm``
+==============================  =====================================  ===========================
+bench                           15 of 15 items                         16 of 16 items
+coverage, lines                 100%, 376 of 376                       99.7%, 762 of 764
+coverage, branches              100%, 160 of 160                       99.7%, 289 of 290
+mutants, all (bar 85%)          28 of 30, 93.3%                        28 of 30, 93.3%
+mutants, control (bar 70%)      20 of 20                               20 of 20
+new survivor caught by          ``races`` (24)                         ``races`` (21)
+survivors left                  10, 12                                 3, 26
+==============================  =====================================  ===========================
+
+The partition's survivors 10 and 12 and the top's 26 are those argued above (Survivors after the
+bank rule, and Reachability of the five survivors' conditions). Top 3 survives, as in the release
+run. It needs a forwarded head 1,024 tokens newer than the known pending head, and with the bank
+rule the specification gives a largest pending-head age of 8 in the token-age phase of
+``merge_cases`` (Bounds on token age), so that phase no longer reaches it. It stays open, and no
+new test for it was tried here. The
+lines that the top's coverage misses are ``rtl/spm_ring.sv`` 245 and 246. ``make LEVEL=khulna_spm
+b0_bench`` also passed, with A0's ``races`` on the B0 RTL reading the same cycles as on A0. B0's
+own sign-off was not run.
