@@ -822,7 +822,7 @@ against the goal of 35,000 um2), which is the outline of its LEF view. Since
 the bank rule of Bank arbitration and the per-bank copies of the pending table
 the synthesized netlist is larger, and an aim of 62% would take a wider step
 (35,369 um2 at 62.6%), so the floorplan aims at 63.2% and keeps this outline.
-As routed (build of commit 602b5f7), the cells and SRAMs fill 63.3% of the
+As routed (build of commit b857ee9), the cells and SRAMs fill 63.3% of the
 core. The floorplan check reads the routed DEF and
 holds this figure to 60 to 64%. The earlier outline, sized from the
 synthesized area alone, filled 70.2% once routed.
@@ -1259,16 +1259,38 @@ of SS and FF.
      - +5.1 ps
      - +11.8 ps
      -
+   * - partition with rule 2 per bank, routed through make, build of commit
+       b857ee9
+     - +9.5 ps
+     - +5.3 ps (FF)
+     - 14.4%
+   * - partition, release sign-off of that build
+     - +8.9 ps
+     - +8.7 ps
+     -
+   * - top with a clock lag buffer at each partition, routed through make,
+       same build
+     - +11.6 ps
+     - +11.3 ps (FF)
+     - 8.3%
+   * - top, flat timing of both levels, same build
+     - +9.3 ps
+     - +10.0 ps (FF)
+     -
+   * - top, release sign-off of that build (commit b857ee9)
+     - +5.8 ps
+     - +10.5 ps
+     -
 
 Paths to and from the SRAMs are timed with their typical-only view at every
 corner, so every figure in the table is an estimate. The worst paths of the
 partition once ran from the crossbar's store select and from the distribution
 register to the write data pins of the far banks, about 100 um away, where
 wire and repeaters take about half the period. On the current outline the
-level still needs repair on global routes, where its setup is -49.8 ps before
-repair and +1.4 ps after (build of commit 31f1154). Once routed, the SRAM
-inputs keep at least +26.3 ps (bank 8) and the core-accept registers +50.4 ps
-(bank 5). Registering the write
+level still needs repair on global routes, where its setup is -125.1 ps before
+repair and -19.0 ps after (build of commit b857ee9). Once routed, the SRAM
+inputs keep at least +29.1 ps (bank 6) and the core-accept registers +38.3 ps
+(bank 3). Registering the write
 data beside each bank would take that wire out of the SRAM's setup path, but
 it changes the bank arbitration and is not made in A0 (Open points). The
 worst paths of the top after placement are logic at the die centre, the

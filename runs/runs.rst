@@ -642,3 +642,13 @@ stage was not reached.
      - 0
      - 192,444 (die)
      - scan-enable-and-top-grid
+   * - release run: make signoff on a clean checkout of commit b857ee9
+     - both
+     - sign-off, whole, A0 and B0
+     - +8.9 / +5.8 (sign-off)
+     - 0
+     - +8.7 / +10.5 (FF)
+     - -
+     - 0 errors
+     - 34,835 / 192,444 (die)
+     - signoff-eighth

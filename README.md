@@ -17,11 +17,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 4505289, tagged `v1.1`. One `make signoff SIGNOFF_RECORD=1` on a clean
+Release 1.2 is commit b857ee9, tagged `v1.2`. One `make signoff SIGNOFF_RECORD=1` on a clean
 checkout of that commit, with the locked limits beside it, built both levels of A0 and B0 from the
-committed files and signed them off in 1 h 41 min (runs/signoff-seventh.rst):
+committed files and signed them off in 4 h 25 min (runs/signoff-eighth.rst):
 
 | level | A0 | B0 |
 |---|---|---|
@@ -31,15 +31,18 @@ committed files and signed them off in 1 h 41 min (runs/signoff-seventh.rst):
 Every own check of that run passed (flow gates, equivalence proofs, floorplan, SLVT, spare-cell,
 scan shift, reset and flat timing checks, and every check on its bad inputs), as did B0's proofs,
 XOR and bench runs. The run recorded its figures in runs/signoff.csv. signoff/pending is empty.
-Later commits hold records and documents, and one change to B0's queue run that the status below names.
+Against release 1.1 it holds rule 2 per bank, which sustains the update rate with shared banks,
+a workload run that measures shared banks, `scan_en` timed in `shift` at both levels, the top's
+grid within M1 to M7, and a clock lag buffer in front of each partition in the top. Later commits
+hold records, documents and one bench change that the status below names.
 
-Release 1.0 (commit 986c01a, tag `v1.0`, runs/signoff-sixth.rst) left the top of both revisions
-SIGNOFF OPEN on the port-buffer item, which the core port buffers of release 1.1 close.
+Release 1.1 (commit 4505289, tag `v1.1`, runs/signoff-seventh.rst) and release 1.0 (commit
+986c01a, tag `v1.0`, runs/signoff-sixth.rst) came before.
 
 ## Targets
 
-A0 is the RTL and layout of commit 4505289, B0 the ECO that `make b0` makes on A0's routed
-databases. Every figure below comes from the release run's build folder (release 1.1: sign-off reports, stage
+A0 is the RTL and layout of commit b857ee9, B0 the ECO that `make b0` makes on A0's routed
+databases. Every figure below comes from the release run's build folder (release 1.2: sign-off reports, stage
 reports and the own checks), or from the bench as named. Figures that rest on the SRAMs'
 typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
 
@@ -48,32 +51,34 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
 | sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
 | clock `clk` | 813.8 ps | 813.8 ps | 813.8 ps | constraints |
-| setup WNS routed, SS, extracted | 0 ps | +6.5 ps (sign-off), +3.8 ps (flow) | +5.1 ps (sign-off), +4.5 ps (flow) | sign-off slack, finish report |
-| hold WNS routed, FF, extracted | 0 ps | +8.9 ps (sign-off), +10.1 ps (flow) | +11.8 ps (sign-off), +12.5 ps (flow) | sign-off slack, finish report |
-| B0 setup / hold, sign-off | 0 ps | +6.8 / +8.7 ps | +5.5 / +11.8 ps | sign-off slack |
-| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +2.7 ps at SS, hold +5.5 ps at FF, 0 unconstrained | `make flat_timing` |
-| core-accept registers, setup at SS | 40 ps (for B0's change a) | +50.4 ps at the worst bank (A0), +7.0 ps after change a | | `finish_banks.rpt`, `b0_accept_paths.rpt` |
-| clock-pin slew at TT | 60 ps | 28.7 ps | 31.8 ps | sign-off clocks |
-| port registers from the mean clock arrival | 40.7 ps | 9.5 ps | 12.9 ps | sign-off clocks |
+| setup WNS routed, SS, extracted | 0 ps | +8.9 ps (sign-off), +9.5 ps (flow) | +5.8 ps (sign-off), +11.6 ps (flow) | sign-off slack, finish report |
+| hold WNS routed, FF, extracted | 0 ps | +8.7 ps (sign-off), +5.3 ps (flow) | +10.5 ps (sign-off), +11.3 ps (flow) | sign-off slack, finish report |
+| B0 setup / hold, sign-off | 0 ps | +9.0 / +9.1 ps | +5.8 / +10.5 ps | sign-off slack |
+| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +9.3 ps at SS, hold +10.0 ps at FF, 0 unconstrained | `make flat_timing` |
+| `scan_en` in `shift` at 100 MHz: chip 40%, spine 10%, partition the rest | 0 ps | setup +4,528 ps at SS, hold +37.7 ps at FF (flow) | setup +4,343 ps, hold +28.2 ps (flow); flat +4,343 / +10.0 ps (mode's worst hold) | finish report, `make flat_timing`, sign-off slack in `shift` |
+| core-accept registers, setup at SS | 40 ps (for B0's change a) | **+38.3 ps** at the worst bank (A0), +6.8 ps after change a | | `finish_banks.rpt`, `b0_accept_paths.rpt` |
+| clock-pin slew at TT | 60 ps | 29.9 ps | 28.2 ps | sign-off clocks |
+| port registers from the mean clock arrival | 40.7 ps | 13.5 ps | 30.5 ps | sign-off clocks |
 | router markers | 0 | 0 | 0 | sign-off routing |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw; the draws on this layout took 102 of the 118 windows at bank edges | passed, 395 of 1,974 windows (A0 and B0) | sign-off drc, runs/partition-drc-draws.rst |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw (A0 and B0) | passed, 395 of 1,974 windows a draw | sign-off drc |
 | LVS | clean | passed (A0, B0) | passed (A0, B0) | sign-off lvs |
-| static drop, each level | partition 1%, top 2%, sum 3% | 0.24% | 0.79% worst rail (5.5 mV); with the partition 1.03% | sign-off ir |
-| power on the workload, TT | - | 140.1 mW | 609.7 mW with the four partitions | sign-off power |
-| SLVT share of cells | 25% | 12.2% | 8.2% | `make check` |
-| utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 62.8% | spine only | `make check` |
+| static drop, each level | partition 1%, top 2%, sum 3% | 0.27% | 0.63% worst rail (4.4 mV), fed at its M7 pins; with the partition 0.90% | sign-off ir |
+| supply layers | partition M1 to M5, top M1 to M7 | M1, M2, M5 (pins on M5) | M1, M2, M5 to M7 (pins on M7) | sign-off routing (`top_supply_layer`), `make check` |
+| power on the workload, TT | - | 141.9 mW | 618.8 mW with the four partitions | sign-off power |
+| SLVT share of cells | 25% | 14.4% | 8.3% | `make check` |
+| utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 63.3% | spine only | `make check` |
 | die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,444 um2 (418.3 x 460.1 um) | sign-off goals |
 | aspect, tall to wide | partition 1.4, die 1.1 | 1.395 | 1.0999 | `make check` |
 | channels | at most 10 um | - | 4.86 um to the edges, 9.72 um between partitions | `make check` |
-| spare cells | about 3% of cell area, a group in every 30 um square | 3.27%, 57 groups | 3.00%, 98 groups (32 of them in the edge channels) | `make spare_cells` |
-| accesses per partition and cycle | at least 4 | 4.000 | | bench `workload` |
-| forwarded writes out / in per partition and cycle | at least 1 | 1.000 / 1.000 | | bench `workload` |
+| spare cells | about 3% of cell area, a group in every 30 um square | 3.21%, 57 groups | 3.01%, 98 groups (32 of them in the edge channels) | `make spare_cells` |
+| accesses per partition and cycle, lower of split and shared banks | at least 4 | 4.000 (B0 4.000) | | bench `workload`, `shared_banks` |
+| forwarded writes out / in per partition and cycle, lower of both | at least 1 | 1.000 / 1.000 (B0 the same) | | bench `workload`, `shared_banks` |
 | forward latency, worst of full and partial stores | at most 11 cycles | 11 | | bench `latency` |
 | longest bank wait of a load / a store under mixed traffic | at most 19 / 115 cycles | 7 / 3 (B0: 10 / 3) | | bench `races` |
 | token window filled from the ports | 64 | 64 in 8 of 8 reads (B0: 64, and in B0's stall runs) | | bench `window` |
 | largest age of a known pending token | under 2,047 (derived bound 1,596) | 8 (without the bank rule 1,043) | | `make token_age_study` |
-| RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.6% | sign-off coverage |
-| mutants caught of 30 all / of 20 control | 26 / 14 | 28 / 20 (B0: 27 / 20; 28 / 20 on the later queue run) | 28 / 19 (B0: 27 / 19; 28 / 19 on the later queue run) | sign-off mutants |
+| RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.7% | sign-off coverage |
+| mutants caught of 30 all / of 20 control | 26 / 14 | 27 / 20 (B0: 27 / 20); 28 / 20 on the later bench | 27 / 20 (B0: 27 / 20); 28 / 20 on the later bench | sign-off mutants |
 | scan shift through every chain | all chains | 2 of 2 | 11 of 11 | `make scan_shift` |
 | control outputs known after reset, four states | none unknown | 0 of 1,708 samples | 0 of 9,683 samples | `make reset_sim` |
 | B0: equivalence of the ECO netlist to the patched RTL / to A0's RTL | equal / not equal | equal / not equal | equal / not equal | `make b0` |
@@ -82,9 +87,10 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 
 ## Status
 
-The RTL last changed at commit 10aa2bd, for the bank rule that ends chains of pending stores
-(runs/token-age.rst), and the layouts at commits 31f1154 (partition) and 65ea15b (top, the core
-port buffers; runs/top-port-buffers.rst). B0's change b last changed at commit 411ee60.
+The RTL last changed at commit ec09a81, for rule 2 per bank (runs/bench-shared-banks.rst), and
+the layouts at commits ec09a81 (partition, its floorplan aim) and aae69ae (top, the grid within M7
+and the clock lag; runs/scan-enable-and-top-grid.rst). B0's changes last changed at commit 411ee60
+(change b) and their patches' bench parts at commit 1cb6f54.
 
 Closed: the specification, interface tables and review table; the two protocol models; the RTL of
 both levels; the self-checking bench, which ends a failed run with a non-zero exit code, bounds
@@ -94,7 +100,9 @@ phase; the bound on token age, derived in the specification; the partition's out
 routed area and the die round it; the top's supply through the partition's pin pieces; the top's
 clock tree; the core port buffers in rows of the top's edge channels; the whole sign-off of both
 levels in both revisions, SIGNOFF PASS at each, from one `make signoff` on a clean checkout
-(release 1.1); both levels streamed to GDS and written out as hand-off views (LEF,
+(release 1.2); the update rate of the Throughput section with shared banks, measured by the
+workload run that feeds sign-off's goals; `scan_en` timed in `shift` at both levels and across
+the boundary; the top's grid within its layers; both levels streamed to GDS and written out as hand-off views (LEF,
 Liberty at SS, TT and FF, each corner in a session of its own, netlist, SPEF from the ordinary
 extraction, SDC) by make; flat timing, the scan shift simulation, the four-state reset
 simulation, the spare-cell listing, the floorplan and SLVT checks and the flow gate, each
@@ -103,10 +111,10 @@ bench runs, with A0's whole bench run on the B0 RTL as well.
 
 Open (signoff/pending is empty; these are the weaknesses that remain):
 
-- The partition's rule check draws 74 of its 368 windows a run. On the partition's layout of
-  this release a whole run and 68 further seeds took 102 of the 118 windows that hold a bank
-  edge, all passing (runs/partition-drc-draws.rst); the draws favour the windows over the logic,
-  and those left lie along the die's top and bottom edges.
+- The partition's rule check draws 74 of its 368 windows a run. The draws on the layout of
+  release 1.1 took 102 of the 118 windows that hold a bank edge (runs/partition-drc-draws.rst);
+  that study has not been repeated on this release's partition, whose banks stand where they
+  stood.
 - The top's GDS lacks the SRAM layouts (the kit ships none for fakeram), and LVS and DRC take
   the SRAMs as their LEF pins.
 - A forwarded write that rule 2 holds at the head of a full bank queue keeps that bank's cores
@@ -118,15 +126,21 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 - The bound on token age (1,596 tokens for a pending entry, 1,902 for a forwarded write, against
   2,047) is worked out by hand and not model-checked, and the token-age study runs the bench's own
   chain, not a search over traffic (runs/token-age.rst).
-- Mutant survivors, argued and not proved: partition 10 and 12; top 3, 26 and 90; at B0
-  partition 10 and 12 and top 3, 26 and 90 again (runs/mutants.rst). Partition 10 was also tried
-  with 72 races at the earliest alignment, which all passed with the mutant.
-- By the design's bench alone, which is what binds at a release, sign-off's mutant check of B0's
-  top catches 25 of 30 (83.3%, bar 85%); B0's own queue, stall and reset runs, which sign-off
-  counts outside a release, bring it to 28 of 30. The release run's B0 draws let partition 20 and
-  top 22 survive; the queue run has since gained a slot-token phase and a changed head-token
-  trial, and sign-off's function checks of B0 on it catch both (runs/mutants.rst). That bench
-  change came after the release commit, which is its only change to what was signed off.
+- Mutant survivors, argued and not proved: partition 10 and 12; top 3 and 26 (runs/mutants.rst).
+  The release run's draws also let partition 24 and top 21 survive (at most one retirement a
+  cycle, and a stale head token after two retirements). The races run has since gained a
+  retire-pair phase that catches both, and sign-off's function checks on that bench catch 28 of
+  30 at each level. That bench change came after the release commit, which is its only change
+  to what was signed off.
+- With rule 2 per bank, no chain of pending stores that the table can hold ages a token past
+  the serial-compare range, so the token-age phase no longer breaks ordering without the bank
+  rule (largest age 1,043 then), and the case without the bank rule is caught by the races run's
+  bank-rule phase instead (runs/token-age.rst).
+- The core-accept registers of A0 keep 38.3 ps of setup at the worst bank, under the 40 ps that
+  the plan held for B0's change a, which still closes at +6.8 ps.
+- B0's own queue, stall and reset runs count in sign-off's mutant check of B0 (27 of 30 at each
+  level in the release run). By the design's bench alone, as `signoff run --release` counts,
+  B0's top caught 25 of 30 in release 1.1 (bar 85%); that count was not repeated for this release.
 - In B0, four of A0's bench checks that a destination FIFO filled, or that a subscriber write
   waited, are notes, since the queue rule keeps that traffic from reaching them.
 - The bench sees a missing drain before a subscriber write only through the status flag. The
@@ -137,7 +151,7 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 | command | what it does |
 |---|---|
 | `scripts/ci` | the test command: sign-off's design, bench, coverage and mutant checks at both levels; the flow of both levels through detailed routing, views and GDS; the flow gate (negative slack or router faults that signoff/pending does not list), the floorplan, SLVT, spare-cell, scan shift, reset and flat timing checks; the equivalence proof of each routed netlist; sign-off's early checks on each placed DEF; and every own check on its bad inputs. Sign-off's layout checks are left to `make signoff` |
-| `make signoff` | every level of A0 and B0 from the committed files to GDS, the whole sign-off of each, and the own checks, independent steps side by side (outside CI; 1 h 41 min for release 1.1); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff` | every level of A0 and B0 from the committed files to GDS, the whole sign-off of each, and the own checks, independent steps side by side (outside CI; 4 h 25 min for release 1.2 on a loaded machine, 1 h 41 min for release 1.1); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make LEVEL=<level> views gds` | a level from RTL through routing, its hand-off views and its GDS; the top needs the partition's views |
 | `make LEVEL=<level> flow_gate` | the gate on the routed level's slack and router faults |
 | `make LEVEL=<level> check` | the floorplan check on the routed DEF and the SLVT share |
@@ -158,9 +172,10 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 | `scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt <drc folders>` | the bank-edge windows that the partition's rule-check draws took (`--save` keeps each draw's list in its `windows.txt`, which is read once the window layouts are gone) |
 
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
-inputs changes, and a rebuild from the same files gives the same layout. `.ci/run` on a
-clean clone of commit c5c7198 passed 11 of 11 steps in 27 min 43 s, with one rule-check draw
-of the partition (three cores) beside it for its first nine minutes.
+inputs changes, and a rebuild from the same files gives the same layout. `.ci/run` on a clean
+clone of commit c5c7198 passed 11 of 11 steps in 27 min 43 s. A run on a clean clone of commit
+4a129fd was stopped after 15 minutes, in the partition's flow, to give the release run the cores,
+so no complete local CI run of this release is on record.
 
 ## Tools
 
