@@ -755,7 +755,7 @@
 +endmodule
 --- a/tb/tb_khulna_spm.sv
 +++ b/tb/tb_khulna_spm.sv
-@@ -1673,8 +1673,9 @@
+@@ -1898,8 +1898,9 @@
        store(7, word_at(page, bank), 8'hff, random_word());
      wait_cycles(100);
      read_status(status);
@@ -766,7 +766,7 @@
      if (!status[20])
        fail($sformatf("status %08x: subscriber write under traffic did not report waiting for lookups", status));
      stop_traffic();
-@@ -2194,11 +2195,13 @@
+@@ -2422,11 +2423,13 @@
      for (int bank = 1; bank < 5; bank++)
        store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
      wait_cycles(50);
@@ -782,7 +782,7 @@
      stop_traffic();
      settle_all("subscriber added behind a waiting store");
  
-@@ -2283,7 +2286,7 @@
+@@ -2511,7 +2514,7 @@
      wait_cycles(200);
      read_status(status);
      if (!status[16])

@@ -779,34 +779,95 @@ module tb_khulna_spm;
   endtask
 
   // shared banks
-  // Partition p stores to page 4p, whose subscribers are p and p+1. In cycle n core 0 stores to bank
-  // 2(n mod 7), and cores 1 to 3 load the odd banks 2((n+c) mod 8)+1 of the partition's two pages. The
-  // forwarded write that a partition takes, the store of its neighbour p-1 from nine cycles before,
-  // merges in cycle n+1 in bank 2((n+5) mod 7), which no core of the partition uses then, and the
-  // second cycles of partial writes also fall in banks of their own. The stores and the forwarded
-  // writes of a partition thereby share the even banks without ever meeting in one cycle.
+  // partition p stores to page 4p, whose subscribers are p and p+1, and its cores load words of the
+  // partition's two pages. the forwarded write that a partition takes, the store of p-1 from nine
+  // cycles before, merges in the cycle after the handshake. each pattern keeps the four requests of
+  // a cycle, that forwarded write and the second cycles of partial writes in distinct banks, while
+  // the partition's stores and the forwarded writes it takes share banks.
+  // stepped: core 0 stores to bank 2(n mod 7) and cores 1 to 3 load banks 2((n+c) mod 8)+1, so the
+  // forwarded write falls in bank 2((n+5) mod 7).
+  // paired: as stepped, but the store goes to bank 2((n/2) mod 7), so each even bank takes the
+  // stores of two cycles, and the forwarded write falls four or five even banks away.
+  // random: four random banks clear of the forwarded write and of both second cycles, with the
+  // store from a random core.
+  localparam int STEPPED = 0;
+  localparam int PAIRED = 1;
+  localparam int RANDOM = 2;
+
   task automatic program_shared_pages();
     for (int p = 0; p < PARTS; p++)
       program_pages(4 * p, 1, (4'b1 << p) | (4'b1 << ((p + 1) % PARTS)));
   endtask
 
+  function automatic void shared_bank_requests(int pattern, int full_percent, longint start, int length);
+    int store_bank[PARTS][];
+    bit store_partial[PARTS][];
+
+    for (int p = 0; p < PARTS; p++) begin
+      store_bank[p] = new[length];
+      store_partial[p] = new[length];
+    end
+    for (int n = 0; n < length; n++)
+      for (int p = 0; p < PARTS; p++) begin
+        int banks[$];
+        int store_core;
+        logic [7:0] strb;
+
+        strb = random_strobe(full_percent);
+        store_core = 0;
+        case (pattern)
+          STEPPED: banks = {2 * (n % 7), 2 * ((n + 1) % 8) + 1, 2 * ((n + 2) % 8) + 1, 2 * ((n + 3) % 8) + 1};
+          PAIRED: banks = {2 * ((n / 2) % 7), 2 * ((n + 1) % 8) + 1, 2 * ((n + 2) % 8) + 1, 2 * ((n + 3) % 8) + 1};
+          default: begin
+            int upstream;
+            bit [NUM_BANKS-1:0] busy;
+            int free[$];
+            int pick;
+
+            upstream = (p + PARTS - 1) % PARTS;
+            busy = '0;
+            if (n >= 9)
+              busy[store_bank[upstream][n - 9]] = 1;
+            if (n >= 10 && store_partial[upstream][n - 10])
+              busy[store_bank[upstream][n - 10]] = 1;
+            if (n >= 1 && store_partial[p][n - 1])
+              busy[store_bank[p][n - 1]] = 1;
+            for (int b = 0; b < NUM_BANKS; b++)
+              if (!busy[b])
+                free.push_back(b);
+            free.shuffle();
+
+            // a partial store holds its bank into the next cycle, where the next forwarded write
+            // merges, so it takes a bank clear of that one too
+            pick = 0;
+            if (strb != 8'hff && n >= 8 && free[0] == store_bank[upstream][n - 8])
+              pick = 1;
+            banks.push_back(free[pick]);
+            free.delete(pick);
+            banks = {banks, free[0:2]};
+            store_core = $urandom_range(0, 3);
+          end
+        endcase
+
+        store_bank[p][n] = banks[0];
+        store_partial[p][n] = strb != 8'hff;
+        void'(issue(4 * p + store_core, 1, word_at(4 * p, banks[0]), strb, random_word(), start + n, SLOT));
+        for (int c = 1; c < 4; c++)
+          void'(issue(4 * p + (store_core + c) % 4, 0, word_at(4 * ((p + PARTS - $urandom_range(0, 1)) % PARTS), banks[c]),
+                      '0, '0, start + n, SLOT));
+      end
+  endfunction
+
   // Every request is shown in its own cycle only, so a refused one is withdrawn and costs one access
   // without moving the rest of the pattern. The rates count the requests accepted from cycle warmup
   // of the pattern on, and one forwarded write for each destination of an accepted store.
-  task automatic shared_bank_traffic(string label, int full_percent, int warmup, int length,
+  task automatic shared_bank_traffic(string label, int pattern, int full_percent, int warmup, int length,
                                      output real accesses, output real out_rate, output real in_rate);
     longint start;
     longint cycles;
 
     start = cycle + 8;
-    for (int n = 0; n < length; n++)
-      for (int p = 0; p < PARTS; p++) begin
-        void'(issue(4 * p, 1, word_at(4 * p, 2 * (n % 7)), random_strobe(full_percent), random_word(), start + n,
-                    SLOT));
-        for (int c = 1; c < 4; c++)
-          void'(issue(4 * p + c, 0, word_at(4 * ((p + PARTS - $urandom_range(0, 1)) % PARTS), 2 * ((n + c) % 8) + 1),
-                      '0, '0, start + n, SLOT));
-      end
+    shared_bank_requests(pattern, full_percent, start, length);
 
     for (int q = 0; q < PARTS; q++) begin
       window_access[q] = 0;
@@ -834,57 +895,90 @@ module tb_khulna_spm;
     accesses = accesses / (PARTS * cycles);
     out_rate = out_rate / (PARTS * cycles);
     in_rate = in_rate / (PARTS * cycles);
+    info($sformatf("%s: %0.3f accesses, %0.3f forwarded out and %0.3f in per partition and cycle",
+                   label, accesses, out_rate, in_rate));
   endtask
 
   // The run fails on any refused or late request, and on any phase below the rates of the
-  // Throughput section. Its own figures are the lowest over the phases.
+  // Throughput section. Each pattern's figures are the lowest over its phases, and the run's the
+  // lowest over all. Each random phase reseeds, so that its traffic does not follow from the phases
+  // before it.
   task automatic test_shared_banks();
-    string names[3];
-    int full_percent[3];
+    string names[$];
+    string labels[$];
+    int patterns[$];
+    int full_percent[$];
+    int seeds[$];
+    real lowest[string][3];
     real accesses;
     real out_rate;
     real in_rate;
-    real lowest[3];
+    real rates[3];
 
-    names = '{"full", "partial", "mixed"};
-    full_percent = '{100, 0, 50};
-    lowest = '{4.0, 1.0, 1.0};
+    // phases
+    names = {"full", "partial", "mixed", "paired"};
+    labels = {"full stores", "partial stores", "mixed stores", "stores paired in each bank"};
+    patterns = {STEPPED, STEPPED, STEPPED, PAIRED};
+    full_percent = {100, 0, 50, 100};
+    seeds = {0, 0, 0, 0};
+    for (int s = 1; s <= 3; s++) begin
+      names = {names, "random_full", "random_partial", "random_mixed"};
+      labels = {labels, "random banks, full stores", "random banks, partial stores", "random banks, mixed stores"};
+      patterns = {patterns, RANDOM, RANDOM, RANDOM};
+      full_percent = {full_percent, 100, 0, 50};
+      seeds = {seeds, 100 * seed + s, 100 * seed + s, 100 * seed + s};
+    end
+
     program_shared_pages();
     slot_strict = 1;
-    for (int phase = 0; phase < 3; phase++) begin
-      shared_bank_traffic($sformatf("shared banks, %s stores", names[phase]), full_percent[phase], 32, 1500,
-                          accesses, out_rate, in_rate);
-      $display("FIGURE shared_%s_accesses_per_cycle %0.3f", names[phase], accesses);
-      $display("FIGURE shared_%s_forwarded_out_per_cycle %0.3f", names[phase], out_rate);
-      $display("FIGURE shared_%s_forwarded_in_per_cycle %0.3f", names[phase], in_rate);
+    foreach (names[phase]) begin
+      string label;
+      label = $sformatf("shared banks, %s", labels[phase]);
+      if (seeds[phase] != 0) begin
+        label = $sformatf("%s, seed %0d", label, seeds[phase]);
+        void'($urandom(seeds[phase]));
+      end
+      shared_bank_traffic(label, patterns[phase], full_percent[phase], 32, 1500, accesses, out_rate, in_rate);
+      rates = '{accesses, out_rate, in_rate};
       if (accesses < 4.0 || out_rate < 1.0 || in_rate < 1.0)
-        fail($sformatf("shared banks, %s stores: %0.3f accesses, %0.3f forwarded out and %0.3f in per partition and cycle",
-                       names[phase], accesses, out_rate, in_rate));
-      if (accesses < lowest[0])
-        lowest[0] = accesses;
-      if (out_rate < lowest[1])
-        lowest[1] = out_rate;
-      if (in_rate < lowest[2])
-        lowest[2] = in_rate;
+        fail($sformatf("%s: %0.3f accesses, %0.3f forwarded out and %0.3f in per partition and cycle",
+                       label, accesses, out_rate, in_rate));
+      if (!lowest.exists(names[phase]))
+        lowest[names[phase]] = rates;
+      if (!lowest.exists("all"))
+        lowest["all"] = rates;
+      foreach (rates[r]) begin
+        if (rates[r] < lowest[names[phase]][r])
+          lowest[names[phase]][r] = rates[r];
+        if (rates[r] < lowest["all"][r])
+          lowest["all"][r] = rates[r];
+      end
     end
     slot_strict = 0;
-    $display("FIGURE shared_accesses_per_cycle %0.3f", lowest[0]);
-    $display("FIGURE shared_forwarded_out_per_cycle %0.3f", lowest[1]);
-    $display("FIGURE shared_forwarded_in_per_cycle %0.3f", lowest[2]);
+
+    foreach (lowest[name]) begin
+      string prefix;
+      prefix = name == "all" ? "shared" : {"shared_", name};
+      $display("FIGURE %s_accesses_per_cycle %0.3f", prefix, lowest[name][0]);
+      $display("FIGURE %s_forwarded_out_per_cycle %0.3f", prefix, lowest[name][1]);
+      $display("FIGURE %s_forwarded_in_per_cycle %0.3f", prefix, lowest[name][2]);
+    end
   endtask
 
   // workload
-  // The figures are the lowest of two patterns, banks split between neighbouring partitions and
-  // the shared banks above with mixed stores.
+  // The figures are the lowest of four patterns, banks split between neighbouring partitions and
+  // the three shared-bank patterns above, with 70% full stores and the paired pattern's all full.
   task automatic test_workload();
     int warmup;
     int length;
     real accesses;
     real out_rate;
     real in_rate;
-    real shared_accesses;
-    real shared_out_rate;
-    real shared_in_rate;
+    real lowest[3];
+    string names[3];
+    string labels[3];
+    int patterns[3];
+    int full_percent[3];
 
     // page group g (pages 4g..4g+3) is written by partition g and read by g and g+1
     for (int g = 0; g < PARTS; g++)
@@ -942,13 +1036,27 @@ module tb_khulna_spm;
     $display("FIGURE workload_split_forwarded_out_per_cycle %0.3f", out_rate);
     $display("FIGURE workload_split_forwarded_in_per_cycle %0.3f", in_rate);
 
-    shared_bank_traffic("workload, shared banks", 70, 32, 1500, shared_accesses, shared_out_rate, shared_in_rate);
-    $display("FIGURE workload_shared_accesses_per_cycle %0.3f", shared_accesses);
-    $display("FIGURE workload_shared_forwarded_out_per_cycle %0.3f", shared_out_rate);
-    $display("FIGURE workload_shared_forwarded_in_per_cycle %0.3f", shared_in_rate);
-    $display("FIGURE accesses_per_cycle %0.3f", shared_accesses < accesses ? shared_accesses : accesses);
-    $display("FIGURE forwarded_out_per_cycle %0.3f", shared_out_rate < out_rate ? shared_out_rate : out_rate);
-    $display("FIGURE forwarded_in_per_cycle %0.3f", shared_in_rate < in_rate ? shared_in_rate : in_rate);
+    lowest = '{accesses, out_rate, in_rate};
+
+    names = '{"shared", "paired", "random"};
+    labels = '{"workload, shared banks", "workload, stores paired in each bank", "workload, random banks"};
+    patterns = '{STEPPED, PAIRED, RANDOM};
+    full_percent = '{70, 100, 70};
+    foreach (names[k]) begin
+      shared_bank_traffic(labels[k], patterns[k], full_percent[k], 32, 1500, accesses, out_rate, in_rate);
+      $display("FIGURE workload_%s_accesses_per_cycle %0.3f", names[k], accesses);
+      $display("FIGURE workload_%s_forwarded_out_per_cycle %0.3f", names[k], out_rate);
+      $display("FIGURE workload_%s_forwarded_in_per_cycle %0.3f", names[k], in_rate);
+      if (accesses < lowest[0])
+        lowest[0] = accesses;
+      if (out_rate < lowest[1])
+        lowest[1] = out_rate;
+      if (in_rate < lowest[2])
+        lowest[2] = in_rate;
+    end
+    $display("FIGURE accesses_per_cycle %0.3f", lowest[0]);
+    $display("FIGURE forwarded_out_per_cycle %0.3f", lowest[1]);
+    $display("FIGURE forwarded_in_per_cycle %0.3f", lowest[2]);
 
     // a store in every cycle to one bank, a stride vector, while the other
     // cores load three other banks
