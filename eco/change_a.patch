@@ -1,8 +1,8 @@
 --- a/rtl/spm_bank.sv
 +++ b/rtl/spm_bank.sv
-@@ -187,12 +187,13 @@
+@@ -220,12 +220,13 @@
                            | (head_valid & !forward_apply & pending_head_known & pending_head_here
-                              & token_older(head_token, pending_head_token));
+                              & head_before_pending);
  
 +  // no core access in a cycle after one that started with three or more forwarded writes queued
    always_ff @(posedge clk) begin

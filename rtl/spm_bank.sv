@@ -23,8 +23,10 @@ module spm_bank
 
   output logic [ROW_W-1:0]   merge_row,
   input  logic [STRB_W-1:0]  pending_strb,
-  input  logic               oldest_known,
-  input  logic [TOKEN_W-1:0] oldest_token,
+  input  logic [PENDING_COUNT_W-1:0] dist_older,
+  input  logic [1:0]         retire_count,
+  output logic [PENDING_COUNT_W-1:0] queue_older,
+  input  logic               merge_wait,
   input  logic               pending_head_known,
   input  logic [TOKEN_W-1:0] pending_head_token,
   input  logic               pending_head_here,
@@ -36,6 +38,7 @@ module spm_bank
   logic [FWD_DEPTH-1:0][ROW_W-1:0]   queue_row_q;
   logic [FWD_DEPTH-1:0][STRB_W-1:0]  queue_strb_q;
   logic [FWD_DEPTH-1:0][WORD_W-1:0]  queue_wdata_q;
+  logic [FWD_DEPTH-1:0][PENDING_COUNT_W-1:0] queue_older_q;
   logic [FWD_DEPTH-1:0]              read_select_q;
   logic [FWD_DEPTH-1:0]              write_select_q;
   logic [FWD_DEPTH-1:0]              level_q;
@@ -53,11 +56,13 @@ module spm_bank
   logic [STRB_W-1:0]  queue_head_strb;
   logic [WORD_W-1:0]  queue_head_wdata;
   logic               head_valid;
-  logic [TOKEN_W-1:0] head_token;
   logic [ROW_W-1:0]   head_row;
   logic [STRB_W-1:0]  head_strb;
   logic [WORD_W-1:0]  head_wdata;
   logic               head_wait;
+  logic               queue_before_pending;
+  logic               dist_before_pending;
+  logic               head_before_pending;
   logic [STRB_W-1:0]  merge_strb;
   logic               merge_none;
   logic               merge_full;
@@ -107,15 +112,14 @@ module spm_bank
   end
 
   assign head_valid = level_q[0] | dist_valid;
-  assign head_token = level_q[0] ? queue_head_token_q : dist_token;
   assign head_row = level_q[0] ? queue_head_row_q : dist_row;
   assign head_strb = level_q[0] ? queue_head_strb : dist_strb;
   assign head_wdata = level_q[0] ? queue_head_wdata : dist_wdata;
 
   // merge against the pending table
-  // the write waits only for an older pending store of this bank, whose strobes would mask it
+  // the write waits only for an older pending store of this bank and row, whose strobes would mask it
   assign merge_row = head_row;
-  assign head_wait = oldest_known & token_older(oldest_token, head_token);
+  assign head_wait = merge_wait;
   assign merge_strb = head_strb & ~pending_strb;
   assign merge_none = merge_strb == '0;
   assign merge_full = &merge_strb;
@@ -161,6 +165,26 @@ module spm_bank
     end
   end
 
+  // pending entries older than each queued write, less those retired since
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < FWD_DEPTH; e++) begin
+      if (queue_push && write_select_q[e]) begin
+        queue_older_q[e] <= dist_older;
+      end else if (queue_older_q[e] > PENDING_COUNT_W'(retire_count)) begin
+        queue_older_q[e] <= queue_older_q[e] - PENDING_COUNT_W'(retire_count);
+      end else begin
+        queue_older_q[e] <= '0;
+      end
+    end
+  end
+
+  always_comb begin
+    queue_older = '0;
+    for (int e = 0; e < FWD_DEPTH; e++) begin
+      queue_older = queue_older | ({PENDING_COUNT_W{read_select_q[e]}} & queue_older_q[e]);
+    end
+  end
+
   // the distributor sends only when the queue can take the write
   assign dist_room = !level_q[FWD_DEPTH-1] & !(level_q[FWD_DEPTH-2] & dist_valid);
 
@@ -184,11 +208,17 @@ module spm_bank
   // can age past the range of the serial compare.
   assign core_partial = core_valid & core_write & !(&core_strb);
   assign rmw_next = !rmw_q & (core_partial | (forward_access & !merge_full));
+  // both compares start from flip-flops and the head select follows them, which keeps the select's
+  // fanout out of the serial compare on the way to the core-accept register
+  assign queue_before_pending = token_older(queue_head_token_q, pending_head_token);
+  assign dist_before_pending = token_older(dist_token, pending_head_token);
+  assign head_before_pending = level_q[0] ? queue_before_pending : dist_before_pending;
+
   assign forward_priority = level_q[FWD_DEPTH-1]
                           | (level_q[FWD_DEPTH-2] & dist_valid)
                           | (head_valid & !forward_apply & (wait_count_q >= 5'(HOLD_OFF_CYCLES - 1)))
                           | (head_valid & !forward_apply & pending_head_known & pending_head_here
-                             & token_older(head_token, pending_head_token));
+                             & head_before_pending);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

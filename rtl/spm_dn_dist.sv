@@ -20,6 +20,8 @@ module spm_dn_dist
   output logic [ROW_W-1:0]     dist_row,
   output logic [STRB_W-1:0]    dist_strb,
   output logic [WORD_W-1:0]    dist_wdata,
+  output logic                 load_valid,
+  output logic [TOKEN_W-1:0]   load_token,
 
   output logic [TOKEN_W-1:0]   wmark,
   output logic                 path_valid,
@@ -135,6 +137,10 @@ module spm_dn_dist
   assign dist_strb = dist_strb_q;
   assign dist_wdata = dist_wdata_q;
   assign dn_credit = credit_q;
+
+  // write entering the distribution register, for the pending table's rule-2 mark
+  assign load_valid = take;
+  assign load_token = source_data[DN_W-1 -: TOKEN_W];
 
   // oldest write still on the way to a bank queue
   assign wmark = wmark_q;

@@ -82,8 +82,12 @@ module spm_partition
   logic [NUM_BANKS-1:0][TOKEN_W-1:0]    queue_token;
   logic [NUM_BANKS-1:0][ROW_W-1:0]      merge_row;
   logic [NUM_BANKS-1:0][STRB_W-1:0]     merge_strb;
-  logic [NUM_BANKS-1:0]                 oldest_known;
-  logic [NUM_BANKS-1:0][TOKEN_W-1:0]    oldest_token;
+  logic                                 load_valid;
+  logic [TOKEN_W-1:0]                   load_token;
+  logic [PENDING_COUNT_W-1:0]           dist_older;
+  logic [1:0]                           retire_count;
+  logic [NUM_BANKS-1:0][PENDING_COUNT_W-1:0] queue_older;
+  logic [NUM_BANKS-1:0]                 merge_wait;
   logic                                 pending_head_known;
   logic [TOKEN_W-1:0]                   pending_head_token;
   logic [NUM_BANKS-1:0]                 pending_head_bank;
@@ -176,8 +180,10 @@ module spm_partition
       .dist_room          (bank_room[b]),
       .merge_row          (merge_row[b]),
       .pending_strb       (merge_strb[b]),
-      .oldest_known       (oldest_known[b]),
-      .oldest_token       (oldest_token[b]),
+      .dist_older         (dist_older),
+      .retire_count       (retire_count),
+      .queue_older        (queue_older[b]),
+      .merge_wait         (merge_wait[b]),
       .pending_head_known (pending_head_known),
       .pending_head_token (pending_head_token),
       .pending_head_here  (pending_head_bank[b]),
@@ -208,8 +214,13 @@ module spm_partition
     .queue_token (queue_token),
     .merge_row   (merge_row),
     .merge_strb  (merge_strb),
-    .oldest_known (oldest_known),
-    .oldest_token (oldest_token),
+    .load_valid  (load_valid),
+    .load_token  (load_token),
+    .dist_valid  (|dist_valid),
+    .dist_older  (dist_older),
+    .retire_count (retire_count),
+    .queue_older (queue_older),
+    .merge_wait  (merge_wait),
     .head_known  (pending_head_known),
     .head_token  (pending_head_token),
     .head_bank   (pending_head_bank)
@@ -245,6 +256,8 @@ module spm_partition
     .dist_row   (dist_row),
     .dist_strb  (dist_strb),
     .dist_wdata (dist_wdata),
+    .load_valid (load_valid),
+    .load_token (load_token),
     .wmark      (wmark),
     .path_valid (path_valid),
     .path_token (path_token)

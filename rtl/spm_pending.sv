@@ -26,8 +26,13 @@ module spm_pending
 
   input  logic [NUM_BANKS-1:0][ROW_W-1:0]    merge_row,
   output logic [NUM_BANKS-1:0][STRB_W-1:0]   merge_strb,
-  output logic [NUM_BANKS-1:0]               oldest_known,
-  output logic [NUM_BANKS-1:0][TOKEN_W-1:0]  oldest_token,
+  input  logic                               load_valid,
+  input  logic [TOKEN_W-1:0]                 load_token,
+  input  logic                               dist_valid,
+  output logic [PENDING_COUNT_W-1:0]         dist_older,
+  output logic [1:0]                         retire_count,
+  input  logic [NUM_BANKS-1:0][PENDING_COUNT_W-1:0] queue_older,
+  output logic [NUM_BANKS-1:0]               merge_wait,
   output logic                               head_known,
   output logic [TOKEN_W-1:0]                 head_token,
   output logic [NUM_BANKS-1:0]               head_bank
@@ -59,18 +64,16 @@ module spm_pending
   logic [TOKEN_W-1:0]                    head_token_q;
   logic [NUM_BANKS-1:0]                  head_bank_q;
   logic [BANK_W-1:0]                     head_bank_next;
-  logic [PENDING_DEPTH-1:0]              from_head;
   logic [PENDING_DEPTH-1:0][TOKEN_W-1:0] token_next;
-  logic [NUM_BANKS-1:0]                  oldest_known_q;
-  logic [NUM_BANKS-1:0][TOKEN_W-1:0]     oldest_token_q;
-  logic [1:0][BANK_W-1:0]                search_bank;
-  logic [1:0]                            search_known;
-  logic [1:0][TOKEN_W-1:0]               search_token;
-  logic [BANK_W-1:0]                     return_bank;
+  logic [PENDING_DEPTH-1:0]              older_next;
+  logic [PENDING_DEPTH-1:0]              older_dist_q;
+  logic [PENDING_DEPTH-1:0][TAG_W-1:0]   rank;
+  logic [NUM_BANKS-1:0][PENDING_DEPTH-1:0] older_exact;
+  logic [NUM_BANKS-1:0][PENDING_DEPTH-1:0] older_kept;
+  logic [NUM_BANKS-1:0]                  older_match;
   logic [TAG_W-1:0] second;
   logic             retire_one;
   logic             retire_two;
-  logic [1:0]       retire_count;
 
   // token return input register
   always_ff @(posedge clk) begin
@@ -191,91 +194,94 @@ module spm_pending
     end
   end
 
-  // oldest live entry of each bank, for the bank's rule-2 compare
-  // Only a retirement changes which entry is a bank's oldest, so the search runs for the banks of the
-  // one or two retiring entries, on the table as it stands after this cycle's retirements and token
-  // return. Tokens return in store order, so a returned token is its bank's oldest exactly when the
-  // bank holds no known entry yet.
-  assign search_bank[0] = bank_q[head_q];
-  assign search_bank[1] = bank_q[second];
-
   always_comb begin
     for (int e = 0; e < PENDING_DEPTH; e++) begin
-      from_head[e] = TAG_W'(e) >= head_q;
       token_next[e] = returned[e] ? ret_token_q : token_q[e];
     end
   end
 
+  // rule-2 mark of the write entering the distribution register
+  // The mark holds the entries with a known token older than the write, on the table as it stands
+  // after this cycle's retirements and token return. Tokens return in store order, so these entries
+  // lead the table, and a queued write only needs their count, which falls as they retire.
   always_comb begin
-    logic [PENDING_DEPTH-1:0] in_bank;
-    logic [PENDING_DEPTH-1:0] upper;
-    logic [PENDING_DEPTH-1:0] oldest;
-    for (int k = 0; k < 2; k++) begin
-      for (int e = 0; e < PENDING_DEPTH; e++) begin
-        in_bank[e] = valid_q[e] & !retiring[e] & (bank_q[e] == search_bank[k]);
-      end
-      upper = in_bank & from_head;
-      if (upper != '0) begin
-        oldest = upper & ~(upper - 1'b1);
-      end else begin
-        oldest = in_bank & ~(in_bank - 1'b1);
-      end
-      search_known[k] = |(oldest & known_next);
-      search_token[k] = '0;
-      for (int e = 0; e < PENDING_DEPTH; e++) begin
-        search_token[k] = search_token[k] | ({TOKEN_W{oldest[e]}} & token_next[e]);
-      end
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      older_next[e] = valid_q[e] & !retiring[e] & known_next[e] & token_older(token_next[e], load_token);
     end
   end
 
-  assign return_bank = bank_q[ret_tag_q];
+  always_ff @(posedge clk) begin
+    if (load_valid) begin
+      older_dist_q <= older_next;
+    end
+  end
 
-  // the bank copies rely on tokens returning in store order
+  always_comb begin
+    dist_older = '0;
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      dist_older = dist_older + PENDING_COUNT_W'(older_dist_q[e] & !retiring[e]);
+    end
+  end
+
+  // the marks and counts rely on tokens returning in store order, and ahead of any newer write
   return_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ret_valid_q -> (ret_tag_q == head_q) || known_q[ret_tag_q - 1'b1]);
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      if (!rst_n) begin
-        oldest_known_q[b] <= 1'b0;
-      end else if (retire_two && search_bank[1] == BANK_W'(b)) begin
-        oldest_known_q[b] <= search_known[1];
-      end else if (retire_one && search_bank[0] == BANK_W'(b)) begin
-        oldest_known_q[b] <= search_known[0];
-      end else if (ret_valid_q && return_bank == BANK_W'(b)) begin
-        oldest_known_q[b] <= 1'b1;
-      end
-    end
-  end
+  return_before_newer_writes: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ret_valid_q -> !(dist_valid && token_older(ret_token_q, path_token))
+                && !(|(queue_valid & older_than_queue(ret_token_q))));
 
-  always_ff @(posedge clk) begin
+  function automatic logic [NUM_BANKS-1:0] older_than_queue(input logic [TOKEN_W-1:0] token);
     for (int b = 0; b < NUM_BANKS; b++) begin
-      if (retire_two && search_bank[1] == BANK_W'(b)) begin
-        oldest_token_q[b] <= search_token[1];
-      end else if (retire_one && search_bank[0] == BANK_W'(b)) begin
-        oldest_token_q[b] <= search_token[0];
-      end else if (ret_valid_q && return_bank == BANK_W'(b) && !oldest_known_q[b]) begin
-        oldest_token_q[b] <= ret_token_q;
-      end
+      older_than_queue[b] = token_older(token, queue_token[b]);
     end
-  end
-
-  assign oldest_known = oldest_known_q;
-  assign oldest_token = oldest_token_q;
+  endfunction
 
   assign push_tag = tail_q;
   // live entries are contiguous, so the table is full only when every entry is live
   assign full = &valid_q;
 
-  // byte strobes of pending stores per bank and row
+  // byte strobes of pending stores per bank and row, and the rule-2 wait
+  // a queued head counts its older entries from the table head, a bypass write uses its mark
   always_comb begin
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      rank[e] = TAG_W'(e) - head_q;
+    end
+  end
+
+  always_comb begin
+    logic older;
     for (int b = 0; b < NUM_BANKS; b++) begin
       merge_strb[b] = '0;
+      merge_wait[b] = 1'b0;
       for (int e = 0; e < PENDING_DEPTH; e++) begin
+        older = queue_valid[b] ? (PENDING_COUNT_W'(rank[e]) < queue_older[b]) : older_dist_q[e];
         if (valid_q[e] && bank_q[e] == BANK_W'(b) && row_q[e] == merge_row[b]) begin
           merge_strb[b] = merge_strb[b] | strb_q[e];
+          merge_wait[b] = merge_wait[b] | older;
         end
       end
+    end
+  end
+
+  // the count and the mark select exactly the entries with a known token older than the head
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int e = 0; e < PENDING_DEPTH; e++) begin
+        older_exact[b][e] = valid_q[e] & known_q[e]
+                          & token_older(token_q[e], queue_valid[b] ? queue_token[b] : path_token);
+        older_kept[b][e] = valid_q[e] & (queue_valid[b] ? (PENDING_COUNT_W'(rank[e]) < queue_older[b])
+                                                        : older_dist_q[e]);
+      end
+    end
+  end
+
+  older_marks_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((queue_valid | {NUM_BANKS{dist_valid}}) & ~older_match) == '0);
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      older_match[b] = older_exact[b] == older_kept[b];
     end
   end
 

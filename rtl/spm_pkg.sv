@@ -16,6 +16,7 @@ package spm_pkg;
   localparam int PARTS = 4;
 
   localparam int PENDING_DEPTH = 16;
+  localparam int PENDING_COUNT_W = $clog2(PENDING_DEPTH + 1);
   localparam int UPLINK_DEPTH = 8;
   localparam int FWD_DEPTH = 4;
   localparam int DEST_DEPTH = 8;
