@@ -342,7 +342,7 @@ forwarded to one other partition) a partition uses five of its banks per
 cycle, or seven when the store and the forwarded write are both partial. The
 rate holds while each page has two subscribers, also where a partition's own
 stores and the forwarded writes it takes share banks, because a forwarded write
-waits only for older pending stores of its own bank (rule 2). A store to a page
+waits only for older pending stores of its own bank and row (rule 2). A store to a page
 with four subscribers takes three destination FIFOs, so such stores are stamped
 at one a cycle for the whole block.
 
@@ -464,9 +464,9 @@ entry of a chain of pending stores waits for up to four older writes in its
 bank, which loads keep at the head for the full hold-off in turn. The first goes
 at once, because its hold-off has run out while rule 2 held it, and each of the
 others waits up to 17 cycles and takes 2, about 60 cycles a link. Rule 2 holds a
-write only for an older entry of its own bank, so a chain whose links retire one
-after the other needs two entries a link, the link's own store and a store to
-the next link's bank stamped ahead of that link's writes. The 16 entries hold at
+write only for an older entry of its own bank and row, so a chain whose links
+retire one after the other needs two entries a link, the link's own store and a
+store to the next link's bank and row stamped ahead of that link's writes. The 16 entries hold at
 most 8 links, so a known pending token stays within about
 76 + 3 x 8 x 60 + 32 = 1,548 tokens of the next token even without the rule.
 
@@ -510,12 +510,16 @@ the up-link takes it. A pending entry with no token yet counts as newer than
 any forwarded write, because its token will be newer than every token already
 stamped.
 
-For rule 2 the table keeps, for each bank, a registered copy of the known bit
-and token of that bank's oldest live entry. Only a retirement changes which
-entry is a bank's oldest, so the copy of the bank of each retiring entry is
-searched again on the table as it stands after the cycle. A token return loads
-the copy of its bank when that bank holds no known entry, because tokens
-return in store order (an assertion in the pending table checks this order).
+For rule 2 the table marks, as a forwarded write enters the distribution
+register, the entries with a known token older than the write's, on the table
+as it stands after that cycle. Tokens return in store order, so the marked
+entries lead the table, and a write that goes into its bank queue keeps only
+their number, less one for each entry that retires while it waits. A write in
+the bypass uses the mark itself. The token return stays ahead of the data
+(Store and load pipeline), so no entry learns a token older than a write that
+is already in the partition. Assertions in the pending table check both
+orders, and that the count and the mark select exactly the entries with a
+known token older than the bank's forwarded head.
 The registered token and bank of the table's head serve the bank priority of
 Bank arbitration.
 
@@ -532,8 +536,8 @@ Rules
    entry's bank queue. Up to two entries retire a cycle, the second under the
    same conditions. Retiring needs no bank access.
 2. A forwarded write at the head of its bank queue (or in the bypass) waits
-   while the oldest pending entry of its own bank has a known token older
-   than its own. That entry retires under rule 1 once it is the head of the
+   while a pending entry of its own bank and row has a known token older than
+   its own. That entry retires under rule 1 once it is the head of the
    pending table, the watermark has passed it and the older forwarded writes
    ahead of it have been applied. Entries ahead of it in the table are older
    still, and the writes they wait for are older than they are, so none of
