@@ -177,20 +177,19 @@
    localparam int SHARED_PAGE = 120;
    localparam int SLOT_STORES = 48;
    localparam int SLOT_TAIL = 16;
-@@ -701,6 +709,263 @@
+@@ -701,6 +709,262 @@
      settle_all("held path");
    endtask
  
 +  // window stall
 +  // partition 3 queues a pending store in every bank, each behind four partial writes of partitions
-+  // 0 to 2, and a second store to the next link's bank, behind which rule 2 holds the next link's
-+  // writes until the link's own store retires. full writes of partition 0 stamped after the chain
-+  // fill the last link's queue and the down-link path, so FIFO 3 keeps its head while the chain
-+  // drains. the other cores of partitions 0 to 2 store to pages of their own, and the window is full
-+  // from about 36 to 55 cycles after the last link.
++  // 0 to 2 to one word of that bank in page 41, and a second store to the word of the next link's
++  // writes, behind which rule 2 holds those writes until the link's own store has retired. full
++  // writes of partition 0 to the word of the last link's own store, stamped after the chain, fill
++  // its queue and the down-link path, so FIFO 3 keeps its head while the chain drains. the other
++  // cores of partitions 0 to 2 store to pages of their own, and the window is full from 42 to 61
++  // cycles after the last link.
 +  task automatic stall_setup();
-+    for (int q = 0; q < 3; q++)
-+      write_subscribers(8 + q, 4'b1000 | 4'(1 << q));
 +    for (int p = 0; p < PARTS; p++)
 +      program_pages(16 + 8 * p, 8, 4'(1 << p));
 +  endtask
@@ -201,15 +200,15 @@
 +      int bank;
 +      bank = (STALL_BANK + i) % NUM_BANKS;
 +      for (int q = 0; q < 3; q++)
-+        store(4 * q, word_at(8 + q, bank), 8'h0f, random_word(), t);
-+      store(0, word_at(8, bank), 8'h0f, random_word(), t + 2);
++        store(4 * q, word_at(41, bank), 8'h0f, random_word(), t);
++      store(0, word_at(41, bank), 8'h0f, random_word(), t + 2);
 +      store(12, word_at(40, bank), 8'hff, random_word(), t + 4);
 +      if (i < NUM_BANKS - 1)
-+        store(13, word_at(40, (bank + 1) % NUM_BANKS), 8'hff, random_word(), t + 5);
++        store(13, word_at(41, (bank + 1) % NUM_BANKS), 8'hff, random_word(), t + 5);
 +      t += LINK_CYCLES;
 +    end
 +    for (int k = 0; k < HELD_WRITES; k++)
-+      store(0, word_at(8, (STALL_BANK + NUM_BANKS - 1) % NUM_BANKS), 8'hff, random_word(), t + k);
++      store(0, word_at(40, (STALL_BANK + NUM_BANKS - 1) % NUM_BANKS), 8'hff, random_word(), t + k);
 +    return t;
 +  endfunction
 +
@@ -308,10 +307,10 @@
 +  // stall with one lookup waiting
 +  // the chain of the stall rounds, then a burst of partition 1 that is stamped before the window is
 +  // full and stores of partition 2 in every cycle, so that only lookup 2 holds a head while the window
-+  // is full. the burst is tuned to the cycle: in the run, 13 cycles have lookup 2's head alone
++  // is full. the burst is tuned to the cycle: in the run, 12 cycles have lookup 2's head alone
 +  // waiting on the full window and none has another head waiting, which the ports do not show.
-+  // bursts of 10 and 9 stores a core leave 10 and 7 such cycles, and bursts of 12 or more leave
-+  // none, because lookup 1 still waits when the window fills.
++  // bursts of 10 and 9 stores a core leave 9 and 6 such cycles, and bursts of 12 or more leave at
++  // most one, because lookup 1 still waits when the window fills.
 +  task automatic stall_one_source();
 +    logic [31:0] status;
 +    longint t;
@@ -441,7 +440,7 @@
    task automatic program_pages(int first, int count, logic [3:0] mask);
      for (int p = first; p < first + count; p++)
        write_subscribers(p, mask);
-@@ -725,6 +990,8 @@
+@@ -725,6 +989,8 @@
      info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
      case (test_name)
        "queue": test_queue();

@@ -2193,13 +2193,14 @@ module tb_khulna_spm;
   // takes a forwarded write every two or three cycles, because a full queue has priority over the
   // loads, so FIFO 3 moves on and the window stays below 64.
   // in the second part partition 3 queues a pending store in every bank, each behind four partial
-  // writes of partitions 0 to 2 to that bank, and a second store to the next link's bank. rule 2
-  // holds the next link's writes behind that second store, which retires only after the link's own
-  // store, so the chain drains one link in about nine cycles. full writes stamped after the chain
-  // fill the last link's queue and the down-link path, FIFO 3 keeps its head until the chain has
-  // drained, and partitions 0 to 2 fill the window with stores to pages of their own. a link takes
-  // six cycles, so that its two stores are stamped alone, after its own writes and before those of
-  // the next link.
+  // writes of partitions 0 to 2 to one word of that bank in page 71, and a second store to the word
+  // of the next link's writes. rule 2 holds the next link's writes behind that second store, which
+  // retires only after the link's own store, so the links retire one every nine cycles. full writes
+  // to the word of the last link's own store fill its queue and the down-link path, FIFO 3 keeps its
+  // head until the chain has drained, and partitions 0 to 2 fill the window with stores to pages of
+  // their own. a link takes six cycles, so that its two stores are stamped alone, after its own
+  // writes and before those of the next link. rule 2 holds a write only for a store to its own bank
+  // and row, so every write of a link and the store that holds it share a word.
   task automatic test_window();
     int x;
     int largest;
@@ -2230,8 +2231,7 @@ module tb_khulna_spm;
     stop_traffic();
     settle_all("window, one bank");
 
-    write_subscribers(69, 4'b1010);
-    write_subscribers(70, 4'b1100);
+    write_subscribers(71, 4'b1000);
     largest = 0;
     full_reads = 0;
     reads = 0;
@@ -2249,17 +2249,17 @@ module tb_khulna_spm;
         int bank;
         bank = (x + 1 + i) % NUM_BANKS;
         for (int q = 0; q < 3; q++)
-          store(4 * q, word_at(68 + q, bank), 8'h0f, random_word(), t);
-        store(0, word_at(68, bank), 8'h0f, random_word(), t + 2);
+          store(4 * q, word_at(71, bank), 8'h0f, random_word(), t);
+        store(0, word_at(71, bank), 8'h0f, random_word(), t + 2);
         store(12, word_at(67, bank), 8'hff, random_word(), t + 4);
         if (i < NUM_BANKS - 1)
-          store(13, word_at(67, (bank + 1) % NUM_BANKS), 8'hff, random_word(), t + 5);
+          store(13, word_at(71, (bank + 1) % NUM_BANKS), 8'hff, random_word(), t + 5);
         t += 6;
       end
 
       // held writes and fillers
       for (int k = 0; k < 14; k++)
-        store(0, word_at(68, x), 8'hff, random_word(), t + k);
+        store(0, word_at(67, x), 8'hff, random_word(), t + k);
       for (int k = 0; k < 14; k++)
         for (int q = 0; q < 3; q++)
           for (int c = 1; c < 4; c++)
