@@ -17,7 +17,7 @@
    end
 --- /dev/null
 +++ b/tb/tb_b0_khulna_spm.sv
-@@ -0,0 +1,735 @@
+@@ -0,0 +1,738 @@
 +`timescale 1ns/1ps
 +
 +module tb_b0_khulna_spm;
@@ -36,6 +36,7 @@
 +  localparam int HEAD_TOKEN_AHEAD = 15;  // with the parity store, makes the newer write's token odd
 +  localparam int HEAD_TOKEN_CYCLES = 48;
 +  localparam int SLOT_TOKEN_ROWS[4] = '{0, 7, 3, 4};
++  localparam int SLOT_LOADS = 40;
 +
 +  // ports
 +  logic clk = 0;
@@ -570,14 +571,13 @@
 +  // head token after a pop
 +  // Partition part stores to a word of the bank, and a neighbour writes the word with the next
 +  // token. That write queues behind an older full write, which rule 2 holds for an earlier pending
-+  // store of partition part in the same bank. That store retires only after a chain of two pending
-+  // stores in the next two banks, each behind four partial writes, where a second store to the
-+  // second link's bank holds that link's writes until the first link's store retires. The newer
-+  // write becomes head by a pop while the local store is still pending, so it must wait. Its token
-+  // is odd, so that a head token read one lower lets it pass under the local store's strobes and
-+  // that copy keeps the local bytes. A neighbour store to another bank is stamped between the older
-+  // write and the local store, so that the older write's token is even and a head token that loses
-+  // bit 0 at every load, not only at a pop, still leaves the older write held.
++  // store of partition part to the older write's word. That store retires only after a chain of two
++  // pending stores in the next two banks, each behind four partial writes, where a second store to
++  // the word of the second link's first write holds that link's writes until the first link's store
++  // retires. The newer write becomes head by a pop while the local store is still pending, so it
++  // must wait for it. The newer write's token is odd and the older write's even. Rule 2 counts the
++  // older entries, and for the retire rule and the bank priority a head token one lower gives the
++  // same answer, so a head token that loses bit 0 does not show at the ports.
 +  task automatic head_token_trial(int part, int bank);
 +    int source[3];
 +    int word;
@@ -605,11 +605,11 @@
 +      store(4 * part + link - 1, word_at(SHARED_PAGE + 6, link_bank), 8'hf0, random_word(), t);
 +      t++;
 +      if (link == 1) begin
-+        store(4 * part + 3, word_at(SHARED_PAGE + 7, (bank + 2) % NUM_BANKS), 8'hf0, random_word(), t);
++        store(4 * part + 3, word_at(SHARED_PAGE + 2, (bank + 2) % NUM_BANKS), 8'hf0, random_word(), t);
 +        t++;
 +      end
 +    end
-+    store(4 * part + 3, word_at(SHARED_PAGE + 6, bank), 8'hf0, random_word(), t);
++    store(4 * part + 3, word_at(SHARED_PAGE + 1, bank), 8'hf0, random_word(), t);
 +    t++;
 +
 +    store(4 * source[1], word_at(SHARED_PAGE + 1, bank), 8'hff, random_word(), t);
@@ -629,15 +629,16 @@
 +
 +  // queue slot tokens
 +  // As in the head-token trial, a neighbour's full write to the bank waits by rule 2 for a pending
-+  // store of partition part in the same bank, behind the chain of two pending stores in the next
-+  // two banks. Behind it queue none or one further neighbour write, then a neighbour's full write
-+  // to a word, a partial store of partition part to the same word, stamped after it, and a
-+  // neighbour's write to another bank of partition part, stamped after both, which passes the
-+  // distribution register while the others wait. The queued write to the word is older than the
-+  // local store, so that copy must keep the local bytes. Four trials a bank, with none, one, one
-+  // and one further writes, put the queued write in each of the four queue slots. A slot whose
-+  // token takes a newer token while it waits lets the queued write overwrite the local bytes of
-+  // that copy alone.
++  // store of partition part to its word, behind the chain of two pending stores in the next two
++  // banks. Behind it queue none or one further neighbour write, then a neighbour's full write to a
++  // word, a partial store of partition part to the same word, stamped after it, and a neighbour's
++  // write to another bank of partition part, stamped after both, which passes the distribution
++  // register while the others wait. A core of partition part loads the bank in every cycle. The
++  // queued write to the word is older than the local store, so that copy must keep the local bytes.
++  // Four trials a bank, with none, one, one and one further writes, put the queued write in each of
++  // the four queue slots. A slot whose token takes a newer token while it waits loses the bank's
++  // priority for the pending head's write, so the loads keep it at the head while the local store
++  // retires, and it then overwrites the local bytes of that copy alone.
 +  task automatic slot_token_trial(int part, int bank, int trial);
 +    int further;
 +    int source[3];
@@ -661,13 +662,15 @@
 +      store(4 * part + link - 1, word_at(SHARED_PAGE + 6, link_bank), 8'hf0, random_word(), t);
 +      t++;
 +      if (link == 1) begin
-+        store(4 * part + 3, word_at(SHARED_PAGE + 7, (bank + 2) % NUM_BANKS), 8'hf0, random_word(), t);
++        store(4 * part + 3, word_at(SHARED_PAGE + 2, (bank + 2) % NUM_BANKS), 8'hf0, random_word(), t);
 +        t++;
 +      end
 +    end
-+    store(4 * part + 3, word_at(SHARED_PAGE + 6, bank), 8'hf0, random_word(), t);
++    store(4 * part + 3, word_at(SHARED_PAGE + 1, bank), 8'hf0, random_word(), t);
 +    t++;
 +
++    for (int k = 0; k < SLOT_LOADS; k++)
++      load(4 * part + 1, word_at(SHARED_PAGE + 6, bank), t + k);
 +    store(4 * source[1], word_at(SHARED_PAGE + 1, bank), 8'hff, random_word(), t);
 +    t++;
 +    for (int f = 0; f < further; f++) begin

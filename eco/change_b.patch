@@ -177,7 +177,7 @@
    localparam int SHARED_PAGE = 120;
    localparam int SLOT_STORES = 48;
    localparam int SLOT_TAIL = 16;
-@@ -701,6 +709,262 @@
+@@ -704,6 +712,262 @@
      settle_all("held path");
    endtask
  
@@ -440,7 +440,7 @@
    task automatic program_pages(int first, int count, logic [3:0] mask);
      for (int p = first; p < first + count; p++)
        write_subscribers(p, mask);
-@@ -725,6 +989,8 @@
+@@ -728,6 +992,8 @@
      info($sformatf("test %s, seed %0d, clk period %0.4f ns", test_name, seed, period_ns));
      case (test_name)
        "queue": test_queue();
