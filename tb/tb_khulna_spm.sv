@@ -2314,7 +2314,7 @@ module tb_khulna_spm;
     t = cycle + 4;
     for (int i = 0; i < links; i++) begin
       for (int j = 0; j < tail; j++) begin
-        store(0, word_at(8'h10, i), 8'h0f, random_word(), t);
+        store(0, word_at(8'h21, i), 8'h0f, random_word(), t);
         t += 1;
       end
       t += 3;
