@@ -346,19 +346,35 @@ waits only for older pending stores of its own bank and row (rule 2). A store to
 with four subscribers takes three destination FIFOs, so such stores are stamped
 at one a cycle for the whole block.
 
-The workload run measures two patterns and reports the lower figure of each
+The workload run measures four patterns and reports the lowest figure of each
 rate. In the first, neighbouring partitions use opposite halves of the banks,
 so no bank takes both stores and forwarded writes of one partition. In the
-second, every partition stores in the even banks in turn (bank 2 (n mod 7) in
-cycle n) and loads three odd banks, so its stores and the forwarded writes it
-takes share the even banks. The ``shared_banks`` run holds the second pattern
-with full, partial and mixed strobes and fails below the target in any of them.
+other three, partition p stores to a page whose subscribers are p and p+1 and
+loads three other banks, so its stores and the forwarded writes it takes share
+banks. A request whose handshake completes in cycle n uses its bank in cycle
+n+1, where the forwarded write of partition p-1's store from cycle n-9 merges.
+
+* Stepped: the store goes to bank 2 (n mod 7) and the loads to three odd banks.
+* Paired: the store goes to bank 2 ((n/2) mod 7), so each even bank takes the
+  stores of two consecutive cycles, and the forwarded write merges four or five
+  even banks away.
+* Random: four random distinct banks a cycle, one store from a random core and
+  three loads, clear of the bank of that cycle's forwarded write and of the
+  second cycles of partial writes. A partial store's own second cycle is also
+  kept clear of the next forwarded write.
+
+The workload run takes 70% full stores in the stepped and random patterns and
+full stores in the paired one. The ``shared_banks`` run holds the stepped
+pattern with full, partial and mixed strobes, the paired pattern with full
+strobes, and the random pattern with each kind of strobe for three seeds. It
+fails on a request that is refused or answered outside its cycle 3 and on any
+phase below the target.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 16 16 16
 
-   * - workload run, lower of both patterns, per partition and cycle
+   * - workload run, lowest of its four patterns, per partition and cycle
      - target
      - RTL
      - placed netlist
@@ -414,13 +430,16 @@ for partial writes, and FIFO ``q`` moves on, so with two other sources
 stamping at full rate the window reached 54 in the window run. It fills when
 rule 2 holds the head of a full bank queue, so that the down-link to that
 partition runs out of credit. In the window run partition 3 keeps a pending
-store in each of its 16 banks, each behind four partial writes of the other
-partitions to that bank. Each link also stores to the next link's bank ahead of
-that link's writes, and rule 2 holds those writes until this second store has
-retired, which in table order follows the link's first store. The links
-therefore retire one after the other, one every nine cycles. Newer writes to
-the last bank of the chain wait behind its store, which retires last, and the
-other partitions' stores fill the window (64 in 8 of 8 reads).
+store in each of its 16 banks, one link every six cycles, each behind four
+partial writes of the other partitions to one word of that bank. Rule 2 holds a
+write only for a store to its own bank and row, so each link also stores to the
+word of the next link's writes ahead of them. That second store retires after
+the link's own store, which is ahead of it in the table, so the links retire one
+after the other, one every nine cycles. Newer writes to the word of the last
+link's store wait behind it, and the other partitions' stores fill the window.
+It is full from 42 to 61 cycles after the last link in each of the run's eight
+rounds and read 64 in 8 of 8 reads (window run, with the retirements and the
+full cycles read inside the design by a probe in a copy of the bench).
 
 Bounds on token age
 ~~~~~~~~~~~~~~~~~~~
@@ -1631,48 +1650,56 @@ these:
        reset in the middle of the stall clears it, each with an access in the
        first cycle after the reset.
 
-The stall traffic works as follows. Partition 3 queues a pending store in
-every bank, one link every five cycles, each behind four partial writes of
-partitions 0 to 2 to that bank. Rule 2 of Ordering holds each later write
-until the pending store ahead of it retires, so the chain drains one link in
-about ten cycles. Fourteen full writes of partition 0, stamped after the
-chain, fill the first link's queue and the down-link path, destination FIFO 3
-keeps its head, and the other cores of partitions 0 to 2 fill the window with
-stores to pages of their own. The window is full from about 38 to 79 cycles
-after the last link, and each round starts on a ring clock edge, so that a
-status read, a clear or a reset lands inside the stall. Under change a, a
-queue that fills up drains at once, so traffic that only fills one queue does
-not reach the stall.
+The stall traffic is the chain of A0's window run (Ordering, Tokens).
+Partition 3 queues a pending store in every bank, one link every six cycles,
+each behind four partial writes of partitions 0 to 2 to one word of that bank.
+Each link also stores to the word of the next link's writes ahead of them, so
+that rule 2 holds those writes until the link's own store has retired, and the
+links retire one every nine cycles. Fourteen full writes of partition 0 to the
+word of the last link's store, stamped after the chain, fill that bank's queue
+and the down-link path, destination FIFO 3 keeps its head, and the other cores
+of partitions 0 to 2 fill the window with stores to pages of their own. In the
+stall run the window is full from 42 to 61 cycles after the last link of each
+round, as a probe in a copy of the bench read it. Each round starts on a ring
+clock edge, so that a status read, a clear or a reset lands inside the stall.
+Under change a, a queue that fills up drains at once, so traffic that only
+fills one queue does not reach the stall.
 
 The queue run then fills the queues of partition 0's banks to three and four,
 four banks at a time, while the distribution register presents writes to the
 other banks, each store to a word of its own, so that a queued write that is
 overwritten or lost shows in the settle check. A further phase gives each bank
 of each partition a local pending store with token T - 1 and a remote store to
-the same word with token T, which is odd. An earlier pending store of the
-partition in the same bank holds the write ahead of the remote write under
-rule 2, and it retires only after two pending stores in the next two banks,
-which retire one after the other. The remote write thereby becomes the queue
-head through a pop with two writes queued, and only its whole token keeps it
-waiting under rule 2 for the store with T - 1. A store to another bank is
-stamped between the write ahead of it and the local store, so that the write
-ahead has an even token and stays held even where every load of the head token
-loses bit 0. A last phase gives each bank of each partition four trials in which
-a remote write to a word queues behind a write held in the same way, with none
-or one write between, then a local partial store to the same word, stamped after
-it, and a remote write to another bank, stamped after both, which passes the
-distribution register while the queued write waits. The queued write is the
-older, so the local bytes must stay; the four trials put it in each of the four
-queue slots, so that a slot whose token is overwritten while it waits shows in
-the settle check.
+the same word with token T. An earlier pending store of the partition to the
+word of the write ahead of the remote write holds that write under rule 2, and
+it retires only after two pending stores in the next two banks, which retire
+one after the other. The remote write thereby becomes the queue head through a
+pop with two writes queued, and it must still wait under rule 2 for the store
+with T - 1. Its token is odd and the token of the write ahead is even. A head
+token that loses bit 0 nevertheless does not show at the ports, because rule 2
+counts the older entries, and the retire rule and the bank priority give the
+same answer for a token one lower. Only the pending table's assertion
+``older_marks_exact`` sees it.
+
+A last phase gives each bank of each partition four trials in which a remote
+write to a word queues behind a write held in the same way, with none or one
+write between, then a local partial store to the same word, stamped after it,
+and a remote write to another bank, stamped after both, which passes the
+distribution register while the queued write waits. A core of the partition
+loads the bank in every cycle. The queued write is the older, so the local
+bytes must stay. The four trials put it in each of the four queue slots. A slot
+whose token is overwritten by a newer one while it waits loses the bank's
+priority for the pending head's write, so the loads keep that write at the head
+while the local store retires, and the copies differ in the settle check.
 
 The queue run ends with a forwarded write held in partition 0's input buffer
 behind a full bank queue while a newer local store to the same word is
 pending, which the store must not pass (rule 1 of Ordering). The stall run
 ends with the flag cleared and the window filled by partition 2's stamps
 alone, so that the flag must set with lookup 2 the only source waiting. In the
-run 15 stall cycles have lookup 2's head alone waiting and none another head,
-which the ports do not show, so the counts of that phase are tuned to it.
+run 12 stall cycles have lookup 2's head alone waiting and none another head,
+as the probe read it. The ports do not show this, so the counts of that phase
+are tuned to it.
 
 Every run of this bench fails on A0's RTL. A0's bench runs on the B0 RTL too,
 all twelve runs, with four checks turned into notes by B0's patches, because
