@@ -1546,6 +1546,7 @@ module tb_khulna_spm;
     mixed_bank_phase();
     bank_rule_phase();
     retire_pair_phase();
+    queued_wait_phase();
   endtask
 
   // One core of partition q loads word x of bank b in every cycle. Partition r stores a full word
@@ -1752,6 +1753,62 @@ module tb_khulna_spm;
     info($sformatf("retire pair: older write read by cycle %0d, the third store's write by cycle %0d, %0d of 16 trials unequal",
                    worst_g, worst_h, unequal));
     settle_all("retire pair");
+  endtask
+
+  // One trial of the queued-wait phase. Partition q stores to word x of bank b, and a neighbour
+  // writes x with a newer token. That write queues behind an older full write to the bank, which
+  // rule 2 holds for an earlier pending store of q to the older write's word. That store retires
+  // only after a chain of two pending stores of q in the next two banks, each behind four partial
+  // writes, where a second store of q to the word of the second link's first write holds that
+  // link's writes until the first link's store retires. The newer write becomes the queue head by
+  // a pop while the local store is still pending, so it must wait for it by the count of older
+  // entries that it took into the queue. Applied at once, it would be masked by the local store's
+  // strobes in q's copy alone.
+  task automatic queued_wait_trial(int q, int b);
+    int source[3];
+    int page;
+    longint t;
+
+    for (int i = 0; i < 3; i++)
+      source[i] = (q + 1 + i) % PARTS;
+    page = 8'h78;
+    wait_quiet();
+    t = cycle + 4;
+
+    // chain links
+    for (int link = 1; link <= 2; link++) begin
+      int link_bank;
+      link_bank = (b + link) % NUM_BANKS;
+      for (int k = 0; k < 4; k++) begin
+        store(4 * source[k % 3] + k, word_at(page + 2 + k, link_bank), 8'h0f, random_word(), t);
+        t++;
+      end
+      store(4 * q + link - 1, word_at(page + 6, link_bank), 8'hf0, random_word(), t);
+      t++;
+      if (link == 1) begin
+        store(4 * q + 3, word_at(page + 2, (b + 2) % NUM_BANKS), 8'hf0, random_word(), t);
+        t++;
+      end
+    end
+
+    // held write, local store and newer write
+    store(4 * q + 3, word_at(page + 1, b), 8'hf0, random_word(), t);
+    t++;
+    store(4 * source[1], word_at(page + 1, b), 8'hff, random_word(), t);
+    store(4 * source[2] + 1, word_at(page + 7, (b + 8) % NUM_BANKS), 8'hff, random_word(), t + 1);
+    store(4 * q + 2, word_at(page, b), 8'h3c, random_word(), t + 2);
+    store(4 * source[0], word_at(page, b), 8'hff, random_word(), t + 3);
+    wait_until(t + 48);
+  endtask
+
+  task automatic queued_wait_phase();
+    for (int p = 0; p < 8; p++)
+      write_subscribers(8'h78 + p, 4'hf);
+    for (int q = 0; q < PARTS; q++) begin
+      for (int b = 0; b < NUM_BANKS; b++)
+        queued_wait_trial(q, b);
+      settle_all($sformatf("queued wait, partition %0d", q));
+    end
   endtask
 
   // full forwarded queue and token window
