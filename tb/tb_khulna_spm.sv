@@ -1756,17 +1756,18 @@ module tb_khulna_spm;
   endtask
 
   // One trial of the queued-wait phase. Partition q stores to word x of bank b, and a neighbour
-  // writes x with a newer token. That write queues behind an older full write to the bank, which
-  // rule 2 holds for an earlier pending store of q to the older write's word. That store retires
-  // only after a chain of two pending stores of q in the next two banks, each behind four partial
-  // writes, where a second store of q to the word of the second link's first write holds that
-  // link's writes until the first link's store retires. The newer write becomes the queue head by
-  // a pop while the local store is still pending, so it must wait for it by the count of older
-  // entries that it took into the queue. Applied at once, it would be masked by the local store's
-  // strobes in q's copy alone.
-  task automatic queued_wait_trial(int q, int b);
+  // writes x with a newer token. The local store waits behind a chain of two pending stores of q in
+  // the next two banks, each behind four partial writes, where a second store of q to the word of
+  // the second link's first write holds that link's writes until the first link's store retires.
+  // With held set, the newer write queues behind an older full write to the bank, which rule 2
+  // holds for an earlier pending store of q to the older write's word, and it becomes the queue
+  // head by a pop while the local store is still pending. Otherwise it meets an empty queue and
+  // waits from the bypass. Either way it must wait for the local store, and applied at once it
+  // would be masked by the local store's strobes in q's copy alone.
+  task automatic queued_wait_trial(int q, int b, bit held);
     int source[3];
     int page;
+    int word;
     longint t;
 
     for (int i = 0; i < 3; i++)
@@ -1791,22 +1792,26 @@ module tb_khulna_spm;
       end
     end
 
-    // held write, local store and newer write
-    store(4 * q + 3, word_at(page + 1, b), 8'hf0, random_word(), t);
+    // held write, local store and newer write, in rows of their own for each variant, so that a
+    // trial's wrong bytes are never covered before the settle check
+    word = held ? word_at(page, b) : word_at(page + 8, b);
+    store(4 * q + 3, word + NUM_BANKS, 8'hf0, random_word(), t);
     t++;
-    store(4 * source[1], word_at(page + 1, b), 8'hff, random_word(), t);
+    if (held)
+      store(4 * source[1], word + NUM_BANKS, 8'hff, random_word(), t);
     store(4 * source[2] + 1, word_at(page + 7, (b + 8) % NUM_BANKS), 8'hff, random_word(), t + 1);
-    store(4 * q + 2, word_at(page, b), 8'h3c, random_word(), t + 2);
-    store(4 * source[0], word_at(page, b), 8'hff, random_word(), t + 3);
+    store(4 * q + 2, word, 8'h3c, random_word(), t + 2);
+    store(4 * source[0], word, 8'hff, random_word(), t + 3);
     wait_until(t + 48);
   endtask
 
   task automatic queued_wait_phase();
-    for (int p = 0; p < 8; p++)
+    for (int p = 0; p < 10; p++)
       write_subscribers(8'h78 + p, 4'hf);
     for (int q = 0; q < PARTS; q++) begin
       for (int b = 0; b < NUM_BANKS; b++)
-        queued_wait_trial(q, b);
+        for (int held = 1; held >= 0; held--)
+          queued_wait_trial(q, b, held);
       settle_all($sformatf("queued wait, partition %0d", q));
     end
   endtask
@@ -1880,6 +1885,29 @@ module tb_khulna_spm;
     read_status(status, 1);
     if (status[19:16] != 0)
       fail($sformatf("status %08x: FIFO-full flags not cleared by writing 1", status));
+
+    queue_fill_phase();
+  endtask
+
+  // every bank queue filled by a burst
+  // Three partitions store partial writes to one bank in every cycle, each to a word of its own, to
+  // pages that all partitions share, so every partition takes 16 or 24 writes to that bank at one a
+  // cycle. A bank applies a partial write every two cycles, so its queue fills while the
+  // distribution register presents further writes for it, and a write that the distributor sends
+  // without room is lost or overwrites a queued one.
+  task automatic queue_fill_phase();
+    for (int p = 0; p < 24; p++)
+      write_subscribers(8'h90 + p, 4'hf);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      longint start;
+      start = cycle + 4;
+      for (int k = 0; k < 8; k++)
+        for (int s = 0; s < 3; s++)
+          store(4 * ((b + s) % PARTS) + k % 4, word_at(8'h90 + 8 * s + k, b), random_strobe(0), random_word(),
+                start + k);
+      wait_until(start + 80);
+    end
+    settle_all("bank queues filled");
   endtask
 
   // ring run
