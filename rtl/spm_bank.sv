@@ -23,9 +23,9 @@ module spm_bank
 
   output logic [ROW_W-1:0]   merge_row,
   input  logic [STRB_W-1:0]  pending_strb,
-  input  logic [PENDING_COUNT_W-1:0] dist_older,
-  input  logic [1:0]         retire_count,
-  output logic [PENDING_COUNT_W-1:0] queue_older,
+  output logic               queue_push,
+  output logic               queue_pop,
+  output logic [QUEUE_COUNT_W-1:0] queue_count_next,
   input  logic               merge_wait,
   input  logic               pending_head_known,
   input  logic [TOKEN_W-1:0] pending_head_token,
@@ -38,7 +38,6 @@ module spm_bank
   logic [FWD_DEPTH-1:0][ROW_W-1:0]   queue_row_q;
   logic [FWD_DEPTH-1:0][STRB_W-1:0]  queue_strb_q;
   logic [FWD_DEPTH-1:0][WORD_W-1:0]  queue_wdata_q;
-  logic [FWD_DEPTH-1:0][PENDING_COUNT_W-1:0] queue_older_q;
   logic [FWD_DEPTH-1:0]              read_select_q;
   logic [FWD_DEPTH-1:0]              write_select_q;
   logic [FWD_DEPTH-1:0]              level_q;
@@ -69,8 +68,7 @@ module spm_bank
   logic               bank_free;
   logic               forward_apply;
   logic               forward_access;
-  logic               queue_pop;
-  logic               queue_push;
+  logic [FWD_DEPTH-1:0] level_next;
   logic               core_partial;
   logic               rmw_next;
   logic               forward_priority;
@@ -134,6 +132,22 @@ module spm_bank
   assign queue_push = dist_valid & (level_q[0] | !forward_apply);
 
   // forwarded queue
+  always_comb begin
+    level_next = level_q;
+    if (queue_push && !queue_pop) begin
+      level_next = {level_q[FWD_DEPTH-2:0], 1'b1};
+    end else if (queue_pop && !queue_push) begin
+      level_next = {1'b0, level_q[FWD_DEPTH-1:1]};
+    end
+  end
+
+  always_comb begin
+    queue_count_next = '0;
+    for (int e = 0; e < FWD_DEPTH; e++) begin
+      queue_count_next = queue_count_next + QUEUE_COUNT_W'(level_next[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select_q <= FWD_DEPTH'(1);
@@ -146,11 +160,7 @@ module spm_bank
       if (queue_push) begin
         write_select_q <= {write_select_q[FWD_DEPTH-2:0], write_select_q[FWD_DEPTH-1]};
       end
-      if (queue_push && !queue_pop) begin
-        level_q <= {level_q[FWD_DEPTH-2:0], 1'b1};
-      end else if (queue_pop && !queue_push) begin
-        level_q <= {1'b0, level_q[FWD_DEPTH-1:1]};
-      end
+      level_q <= level_next;
     end
   end
 
@@ -162,26 +172,6 @@ module spm_bank
         queue_strb_q[e] <= dist_strb;
         queue_wdata_q[e] <= dist_wdata;
       end
-    end
-  end
-
-  // pending entries older than each queued write, less those retired since
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < FWD_DEPTH; e++) begin
-      if (queue_push && write_select_q[e]) begin
-        queue_older_q[e] <= dist_older;
-      end else if (queue_older_q[e] > PENDING_COUNT_W'(retire_count)) begin
-        queue_older_q[e] <= queue_older_q[e] - PENDING_COUNT_W'(retire_count);
-      end else begin
-        queue_older_q[e] <= '0;
-      end
-    end
-  end
-
-  always_comb begin
-    queue_older = '0;
-    for (int e = 0; e < FWD_DEPTH; e++) begin
-      queue_older = queue_older | ({PENDING_COUNT_W{read_select_q[e]}} & queue_older_q[e]);
     end
   end
 

@@ -84,9 +84,9 @@ module spm_partition
   logic [NUM_BANKS-1:0][STRB_W-1:0]     merge_strb;
   logic                                 load_valid;
   logic [TOKEN_W-1:0]                   load_token;
-  logic [PENDING_COUNT_W-1:0]           dist_older;
-  logic [1:0]                           retire_count;
-  logic [NUM_BANKS-1:0][PENDING_COUNT_W-1:0] queue_older;
+  logic [NUM_BANKS-1:0]                 queue_push;
+  logic [NUM_BANKS-1:0]                 queue_pop;
+  logic [NUM_BANKS-1:0][QUEUE_COUNT_W-1:0] queue_count_next;
   logic [NUM_BANKS-1:0]                 merge_wait;
   logic                                 pending_head_known;
   logic [TOKEN_W-1:0]                   pending_head_token;
@@ -180,9 +180,9 @@ module spm_partition
       .dist_room          (bank_room[b]),
       .merge_row          (merge_row[b]),
       .pending_strb       (merge_strb[b]),
-      .dist_older         (dist_older),
-      .retire_count       (retire_count),
-      .queue_older        (queue_older[b]),
+      .queue_push         (queue_push[b]),
+      .queue_pop          (queue_pop[b]),
+      .queue_count_next   (queue_count_next[b]),
       .merge_wait         (merge_wait[b]),
       .pending_head_known (pending_head_known),
       .pending_head_token (pending_head_token),
@@ -217,9 +217,9 @@ module spm_partition
     .load_valid  (load_valid),
     .load_token  (load_token),
     .dist_valid  (|dist_valid),
-    .dist_older  (dist_older),
-    .retire_count (retire_count),
-    .queue_older (queue_older),
+    .queue_push  (queue_push),
+    .queue_pop   (queue_pop),
+    .queue_count_next (queue_count_next),
     .merge_wait  (merge_wait),
     .head_known  (pending_head_known),
     .head_token  (pending_head_token),

@@ -29,9 +29,9 @@ module spm_pending
   input  logic                               load_valid,
   input  logic [TOKEN_W-1:0]                 load_token,
   input  logic                               dist_valid,
-  output logic [PENDING_COUNT_W-1:0]         dist_older,
-  output logic [1:0]                         retire_count,
-  input  logic [NUM_BANKS-1:0][PENDING_COUNT_W-1:0] queue_older,
+  input  logic [NUM_BANKS-1:0]               queue_push,
+  input  logic [NUM_BANKS-1:0]               queue_pop,
+  input  logic [NUM_BANKS-1:0][QUEUE_COUNT_W-1:0] queue_count_next,
   output logic [NUM_BANKS-1:0]               merge_wait,
   output logic                               head_known,
   output logic [TOKEN_W-1:0]                 head_token,
@@ -67,13 +67,16 @@ module spm_pending
   logic [PENDING_DEPTH-1:0][TOKEN_W-1:0] token_next;
   logic [PENDING_DEPTH-1:0]              older_next;
   logic [PENDING_DEPTH-1:0]              older_dist_q;
-  logic [PENDING_DEPTH-1:0][TAG_W-1:0]   rank;
-  logic [NUM_BANKS-1:0][PENDING_DEPTH-1:0] older_exact;
-  logic [NUM_BANKS-1:0][PENDING_DEPTH-1:0] older_kept;
-  logic [NUM_BANKS-1:0]                  older_match;
+  logic [PENDING_DEPTH-1:0][QUEUE_COUNT_W-1:0] queued_older_q;
+  logic [PENDING_DEPTH-1:0]              head_newer;
+  logic [PENDING_DEPTH-1:0]              bank_push;
+  logic [PENDING_DEPTH-1:0]              bank_pop;
+  logic [PENDING_DEPTH-1:0]              head_newer_exact;
+  logic [PENDING_DEPTH-1:0]              dist_newer_exact;
   logic [TAG_W-1:0] second;
   logic             retire_one;
   logic             retire_two;
+  logic [1:0]       retire_count;
 
   // token return input register
   always_ff @(posedge clk) begin
@@ -202,8 +205,7 @@ module spm_pending
 
   // rule-2 mark of the write entering the distribution register
   // The mark holds the entries with a known token older than the write, on the table as it stands
-  // after this cycle's retirements and token return. Tokens return in store order, so these entries
-  // lead the table, and a queued write only needs their count, which falls as they retire.
+  // after this cycle's retirements and token return, which is the table that the write meets there.
   always_comb begin
     for (int e = 0; e < PENDING_DEPTH; e++) begin
       older_next[e] = valid_q[e] & !retiring[e] & known_next[e] & token_older(token_next[e], load_token);
@@ -216,14 +218,31 @@ module spm_pending
     end
   end
 
+  // forwarded writes in the entry's bank queue that are older than the entry
+  // The queue is in token order, so its head is newer than the entry exactly when none is. A write
+  // that joins the queue is older than every entry that its mark leaves out, including those without
+  // a token, and a new entry is newer than every write already in its bank's queue.
   always_comb begin
-    dist_older = '0;
     for (int e = 0; e < PENDING_DEPTH; e++) begin
-      dist_older = dist_older + PENDING_COUNT_W'(older_dist_q[e] & !retiring[e]);
+      bank_push[e] = queue_push[bank_q[e]];
+      bank_pop[e] = queue_pop[bank_q[e]];
+      head_newer[e] = queued_older_q[e] == '0;
     end
   end
 
-  // the marks and counts rely on tokens returning in store order, and ahead of any newer write
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      if (push_valid && !full && tail_select[e]) begin
+        queued_older_q[e] <= queue_count_next[push_bank];
+      end else begin
+        queued_older_q[e] <= queued_older_q[e]
+                           - QUEUE_COUNT_W'(bank_pop[e] & !head_newer[e])
+                           + QUEUE_COUNT_W'(bank_push[e] & !older_dist_q[e]);
+      end
+    end
+  end
+
+  // the mark and the counts rely on tokens returning in store order, and ahead of any newer write
   return_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ret_valid_q -> (ret_tag_q == head_q) || known_q[ret_tag_q - 1'b1]);
 
@@ -242,20 +261,14 @@ module spm_pending
   assign full = &valid_q;
 
   // byte strobes of pending stores per bank and row, and the rule-2 wait
-  // a queued head counts its older entries from the table head, a bypass write uses its mark
-  always_comb begin
-    for (int e = 0; e < PENDING_DEPTH; e++) begin
-      rank[e] = TAG_W'(e) - head_q;
-    end
-  end
-
+  // a queued head is newer than the entry when no older write is queued, a bypass write uses its mark
   always_comb begin
     logic older;
     for (int b = 0; b < NUM_BANKS; b++) begin
       merge_strb[b] = '0;
       merge_wait[b] = 1'b0;
       for (int e = 0; e < PENDING_DEPTH; e++) begin
-        older = queue_valid[b] ? (PENDING_COUNT_W'(rank[e]) < queue_older[b]) : older_dist_q[e];
+        older = queue_valid[b] ? head_newer[e] : older_dist_q[e];
         if (valid_q[e] && bank_q[e] == BANK_W'(b) && row_q[e] == merge_row[b]) begin
           merge_strb[b] = merge_strb[b] | strb_q[e];
           merge_wait[b] = merge_wait[b] | older;
@@ -264,26 +277,18 @@ module spm_pending
     end
   end
 
-  // the count and the mark select exactly the entries with a known token older than the head
+  // the counts and the mark agree with the tokens
   always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      for (int e = 0; e < PENDING_DEPTH; e++) begin
-        older_exact[b][e] = valid_q[e] & known_q[e]
-                          & token_older(token_q[e], queue_valid[b] ? queue_token[b] : path_token);
-        older_kept[b][e] = valid_q[e] & (queue_valid[b] ? (PENDING_COUNT_W'(rank[e]) < queue_older[b])
-                                                        : older_dist_q[e]);
-      end
+    for (int e = 0; e < PENDING_DEPTH; e++) begin
+      head_newer_exact[e] = !valid_q[e] || !queue_valid[bank_q[e]]
+                         || (head_newer[e] == (known_q[e] & token_older(token_q[e], queue_token[bank_q[e]])));
+      dist_newer_exact[e] = !valid_q[e] || !dist_valid
+                         || (older_dist_q[e] == (known_q[e] & token_older(token_q[e], path_token)));
     end
   end
 
   older_marks_exact: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ((queue_valid | {NUM_BANKS{dist_valid}}) & ~older_match) == '0);
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      older_match[b] = older_exact[b] == older_kept[b];
-    end
-  end
+    (&head_newer_exact) && (&dist_newer_exact));
 
   assign head_known = head_known_q;
   assign head_token = head_token_q;

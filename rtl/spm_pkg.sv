@@ -16,9 +16,9 @@ package spm_pkg;
   localparam int PARTS = 4;
 
   localparam int PENDING_DEPTH = 16;
-  localparam int PENDING_COUNT_W = $clog2(PENDING_DEPTH + 1);
   localparam int UPLINK_DEPTH = 8;
   localparam int FWD_DEPTH = 4;
+  localparam int QUEUE_COUNT_W = $clog2(FWD_DEPTH + 1);
   localparam int DEST_DEPTH = 8;
   localparam int UP_CREDITS = 6;
   localparam int DN_CREDITS = 6;
