@@ -512,14 +512,16 @@ stamped.
 
 For rule 2 the table marks, as a forwarded write enters the distribution
 register, the entries with a known token older than the write's, on the table
-as it stands after that cycle. Tokens return in store order, so the marked
-entries lead the table, and a write that goes into its bank queue keeps only
-their number, less one for each entry that retires while it waits. A write in
-the bypass uses the mark itself. The token return stays ahead of the data
-(Store and load pipeline), so no entry learns a token older than a write that
-is already in the partition. Assertions in the pending table check both
-orders, and that the count and the mark select exactly the entries with a
-known token older than the bank's forwarded head.
+as it stands after that cycle. A write in the bypass uses the mark itself. For
+queued writes each entry counts the writes in its bank's queue that are older
+than the entry. A new entry starts from the number of writes queued in its
+bank, a write that joins the queue adds one to every entry of the bank that
+its mark leaves out, and a pop takes one off where the count is not zero.
+Because the queue is in token order, its head is newer than the entry exactly
+when the count is zero. The token return stays ahead of the data (Store and
+load pipeline), so no entry learns a token older than a write that is already
+in the partition. Assertions in the pending table check that order, the store
+order of token returns, and each count and mark against the tokens.
 The registered token and bank of the table's head serve the bank priority of
 Bank arbitration.
 
