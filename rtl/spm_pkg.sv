@@ -38,10 +38,12 @@ package spm_pkg;
   // verilator lint_on UNUSEDPARAM
 
   // a older than b by serial-number arithmetic
+  // The sign of b - a is taken from the top bits and a compare of the lower ones, which synthesis
+  // builds as a tree, where the subtraction became a ripple on the banks' core-accept paths.
   function automatic logic token_older(input logic [TOKEN_W-1:0] a, input logic [TOKEN_W-1:0] b);
-    logic [TOKEN_W-1:0] distance;
-    distance = b - a;
-    return (distance != '0) && !distance[TOKEN_W-1];
+    logic borrow;
+    borrow = b[TOKEN_W-2:0] < a[TOKEN_W-2:0];
+    return (a != b) && !(a[TOKEN_W-1] ^ b[TOKEN_W-1] ^ borrow);
   endfunction
 
 endpackage
