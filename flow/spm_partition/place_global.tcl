@@ -51,7 +51,40 @@ foreach inst $link_registers {
 puts [format "link registers: %d in a strip %.2f x %.2f um" [llength $link_registers] \
     [microns [expr {$strip_right - $strip_left}]] [microns [expr {$strip_top - $strip_bottom}]]]
 
+# distribution register
+# It feeds every bank's SRAM inputs through the bypass, so it stands at the centre of the banks'
+# write-data pins. Left at the link strip it was up to 224 um from the far banks, and the bypass
+# paths there moved by 60 ps between routes of the same placement. The region guides global
+# placement only: kept, it held the repair's buffers out of the square, and the bypass paths lost
+# 140 ps in legalization.
+set pin_x {}
+set pin_y {}
+foreach macro [instances_of $macro_master] {
+    set box [[$macro findITerm $bank_data_pin] getBBox]
+    lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set centre_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+set centre_y [expr {[tcl::mathop::+ {*}$pin_y] / [llength $pin_y]}]
+set half [dbu [expr {$dist_register_box / 2.0}]]
+set region [odb::dbRegion_create $block dist_registers]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+    [expr {$centre_x + $half}] [expr {$centre_y + $half}]
+set group [odb::dbGroup_create $region dist_registers]
+set dist_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [string match $dist_register_pattern [$inst getName]]} {
+        $group addInst $inst
+        incr dist_count
+    }
+}
+puts [format "distribution registers: %d in a %.1f um square at %.2f %.2f um" $dist_count \
+    $dist_register_box [microns $centre_x] [microns $centre_y]]
+
 global_placement -timing_driven -density $place_density
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 # spare groups
 # One group goes into every tile of the grid that has room, and one beside each bank's grant

@@ -1,9 +1,10 @@
 # floorplan
 # Routed standard-cell area over synthesized, 9,973 over 7,614 um2 in the routed build of
 # commit 09df935.
-# The width moves in steps of 0.432 um, so the aim of 63.2% takes the step that keeps the die
-# within its 35,000 um2; the next wider one reads 62.6% and 35,369 um2.
-set core_utilization 0.632
+# The width moves in steps of 0.432 um and the height in steps of 2.16 um, so the aim of 63.4%
+# takes the steps that keep the die within its 35,000 um2 with room on either side; the next wider
+# ones read 62.9% and 35,273 um2.
+set core_utilization 0.634
 set cell_growth 1.31
 set core_aspect 1.4
 set core_margin_x 0.864
@@ -54,6 +55,9 @@ set place_density 0.68
 set link_register_ports {up_* dn_* ret_*}
 set link_register_strip 6.0
 set link_register_margin 2.0
+set dist_register_pattern {u_dn_dist.dist_*}
+set dist_register_box 14.0
+set bank_data_pin {wd_in[0]}
 set spare_tile 30.0
 set spare_grid rows
 set spare_margin 1.0
