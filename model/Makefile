@@ -4,8 +4,10 @@ LIMIT ?= 300
 CC ?= cc
 CFLAGS := -O2 -mcx16
 
-passing := messages messages_head_wait merge merge_down_extra merge_head_wait
+passing := messages messages_head_wait messages_bank_wait \
+           merge merge_down_extra merge_head_wait
 failing := messages_no_drain messages_old_retire messages_late_return messages_other_wait \
+           messages_other_row \
            merge_old_retire merge_queue_retire merge_late_return merge_early_wmark \
            merge_no_wait merge_other_wait
 
@@ -16,8 +18,10 @@ all: $(passing:%=$(BUILD)/%.pass) $(failing:%=$(BUILD)/%.fail)
 messages_no_drain := -e 's/^  DRAIN_RULE: true;/  DRAIN_RULE: false;/' -e 's/^  RING_FIRST: 0;/  RING_FIRST: 2;/'
 messages_old_retire := -e 's/^  NEW_RETIRE: true;/  NEW_RETIRE: false;/'
 messages_late_return := -e 's/^  RETURN_AHEAD: true;/  RETURN_AHEAD: false;/'
-messages_head_wait := -e 's/^  WAIT_RULE: 2;/  WAIT_RULE: 1;/'
-messages_other_wait := -e 's/^  WAIT_RULE: 2;/  WAIT_RULE: 3;/'
+messages_head_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 1;/'
+messages_bank_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 2;/'
+messages_other_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 3;/'
+messages_other_row := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 5;/'
 merge_down_extra := -e 's/^  DOWN_EXTRA: false;/  DOWN_EXTRA: true;/'
 merge_old_retire := -e 's/^  RETIRE_RULE: 2;/  RETIRE_RULE: 0;/'
 merge_queue_retire := -e 's/^  RETIRE_RULE: 2;/  RETIRE_RULE: 1;/'
@@ -32,6 +36,7 @@ messages_no_drain_error := invariant "each copy holds the latest write addressed
 messages_old_retire_error := older write overwrites a newer one
 messages_late_return_error := invariant "each copy holds the latest write addressed to it" failed
 messages_other_wait_error := invariant "each copy holds the latest write addressed to it" failed
+messages_other_row_error := invariant "each copy holds the latest write addressed to it" failed
 merge_old_retire_error := older write overwrites a newer one
 merge_queue_retire_error := older write overwrites a newer one
 merge_late_return_error := invariant "copy holds the latest token per bank when idle" failed

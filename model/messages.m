@@ -26,12 +26,13 @@ const
   DRAIN_RULE: true;
   NEW_RETIRE: true;
   RETURN_AHEAD: true;
-  WAIT_RULE: 2;
+  WAIT_RULE: 4;
 
 type
   Part: 0..PARTS-1;
   Source: 0..SOURCES-1;
   Bank: 0..1;
+  Word: 0..2;
   StoreId: 0..IDS;
   Ordinal: 1..IDS+1;
   Token: 0..TOKEN_MOD-1;
@@ -63,7 +64,7 @@ type
   end;
 
 var
-  copy: array [Part] of array [Bank] of StoreId;
+  copy: array [Part] of array [Word] of StoreId;
   issued: array [Source] of 0..STORES;
   pending: array [Part] of PendTable;
   uplink: array [Source] of Queue;
@@ -80,11 +81,11 @@ var
 
   -- ghost state: tokens are kept as their stamping ordinal, the
   -- hardware value is token_of() of it
-  store_bank: array [1..IDS] of Bank;
+  store_word: array [1..IDS] of Word;
   stamped: array [1..IDS] of Ordinal;
-  expected: array [Part] of array [Bank] of StoreId;
+  expected: array [Part] of array [Word] of StoreId;
   always: array [Part] of boolean;
-  latest: array [Bank] of StoreId;
+  latest: array [Word] of StoreId;
 
 function token_of(ordinal: Ordinal): Token;
 begin
@@ -107,6 +108,12 @@ end;
 function older(a: StoreId; b: StoreId): boolean;
 begin
   return older_ordinal(stamped[a], stamped[b]);
+end;
+
+-- word w of the page sits in bank w % 2, row w / 2
+function bank_of(id: StoreId): Bank;
+begin
+  return store_word[id] % 2;
 end;
 
 function source_of(id: StoreId): Source;
@@ -174,7 +181,7 @@ end;
 function masked(p: Part; id: StoreId): boolean;
 begin
   for i := 0 to PEND_DEPTH - 1 do
-    if i < pending[p].count & store_bank[pending[p].slot[i].id] = store_bank[id] then
+    if i < pending[p].count & store_word[pending[p].slot[i].id] = store_word[id] then
       return true;
     end;
   end;
@@ -182,18 +189,51 @@ begin
 end;
 
 -- wait rule 0 never waits, 1 waits for the pending head, 2 for the oldest entry of the
--- write's bank, 3 for the oldest entry of the other bank
+-- write's bank, 3 for the oldest entry of the other bank, 4 for any entry of the write's
+-- word, 5 for any entry of another row of the write's bank
 function waits(p: Part; id: StoreId): boolean;
+var entry: StoreId;
+var same_bank: boolean;
+var same_word: boolean;
 begin
   for i := 0 to PEND_DEPTH - 1 do
-    if i < pending[p].count
-       & (WAIT_RULE = 1
-          | (WAIT_RULE = 2 & store_bank[pending[p].slot[i].id] = store_bank[id])
-          | (WAIT_RULE = 3 & store_bank[pending[p].slot[i].id] != store_bank[id])) then
-      return pending[p].slot[i].known & older(pending[p].slot[i].id, id);
+    if i < pending[p].count then
+      entry := pending[p].slot[i].id;
+      same_bank := bank_of(entry) = bank_of(id);
+      same_word := store_word[entry] = store_word[id];
+      if WAIT_RULE = 1 | (WAIT_RULE = 2 & same_bank) | (WAIT_RULE = 3 & !same_bank) then
+        return pending[p].slot[i].known & older(entry, id);
+      end;
+      if ((WAIT_RULE = 4 & same_word) | (WAIT_RULE = 5 & same_bank & !same_word))
+         & pending[p].slot[i].known & older(entry, id) then
+        return true;
+      end;
     end;
   end;
   return false;
+end;
+
+-- held by the oldest entry of its bank, which is in another row, and by no entry of its word
+function held_by_other_row(p: Part; id: StoreId): boolean;
+var entry: StoreId;
+var found: boolean;
+var held: boolean;
+begin
+  found := false;
+  held := false;
+  for i := 0 to PEND_DEPTH - 1 do
+    if i < pending[p].count then
+      entry := pending[p].slot[i].id;
+      if !found & bank_of(entry) = bank_of(id) then
+        found := true;
+        held := store_word[entry] != store_word[id] & pending[p].slot[i].known & older(entry, id);
+      end;
+      if store_word[entry] = store_word[id] & pending[p].slot[i].known & older(entry, id) then
+        return false;
+      end;
+    end;
+  end;
+  return held;
 end;
 
 -- the input path and the entry's own bank queue
@@ -203,7 +243,7 @@ begin
     if i < dn_path[p].count & older(dn_path[p].slot[i], id) then
       return true;
     end;
-    if i < bank_queue[p][store_bank[id]].count & older(bank_queue[p][store_bank[id]].slot[i], id) then
+    if i < bank_queue[p][bank_of(id)].count & older(bank_queue[p][bank_of(id)].slot[i], id) then
       return true;
     end;
   end;
@@ -250,14 +290,16 @@ begin
   undefine returns;
   undefine dn_path;
   undefine bank_queue;
-  undefine store_bank;
+  undefine store_word;
   undefine stamped;
   undefine ring_part;
 
   for p: Part do
+    for w: Word do
+      copy[p][w] := 0;
+      expected[p][w] := 0;
+    end;
     for b: Bank do
-      copy[p][b] := 0;
-      expected[p][b] := 0;
       bank_queue[p][b].count := 0;
     end;
     pending[p].count := 0;
@@ -272,8 +314,8 @@ begin
     uplink[s].count := 0;
     lookup[s].count := 0;
   end;
-  for b: Bank do
-    latest[b] := 0;
+  for w: Word do
+    latest[w] := 0;
   end;
   ring_busy := false;
   ring_count := 0;
@@ -281,16 +323,19 @@ begin
 end;
 
 -- core store: local write at once, pending entry, up-link queue
-ruleset s: Source; b: Bank do
+-- partition s writes words s and s + 1, so that the stores of partitions 0 and 1 meet on
+-- word 1 in bank 1 and in the two rows of bank 0
+ruleset s: Source; w: Word do
   rule "store"
-    issued[s] < STORES & pending[s].count < PEND_DEPTH & uplink[s].count < UPLINK_DEPTH
+    w >= s & w <= s + 1
+    & issued[s] < STORES & pending[s].count < PEND_DEPTH & uplink[s].count < UPLINK_DEPTH
   ==>
   var id: StoreId;
   begin
     id := s * STORES + issued[s] + 1;
     issued[s] := issued[s] + 1;
-    store_bank[id] := b;
-    copy[s][b] := id;
+    store_word[id] := w;
+    copy[s][w] := id;
     pending[s].slot[pending[s].count].id := id;
     pending[s].slot[pending[s].count].known := false;
     pending[s].count := pending[s].count + 1;
@@ -332,13 +377,13 @@ ruleset s: Source do
         push(dest_fifo[p], FIFO_DEPTH, id);
       end;
       if subscribers[p] | p = s then
-        expected[p][store_bank[id]] := id;
+        expected[p][store_word[id]] := id;
       end;
       if !subscribers[p] & p != s then
         always[p] := false;
       end;
     end;
-    latest[store_bank[id]] := id;
+    latest[store_word[id]] := id;
     push(returns[s], PEND_DEPTH, id);
 
     for i := 0 to LOOKUP_DEPTH - 1 do
@@ -393,10 +438,10 @@ end;
 ruleset p: Part do
   rule "distribute"
     dn_path[p].count > 0
-    & bank_queue[p][store_bank[dn_path[p].slot[0]]].count < BANK_DEPTH
+    & bank_queue[p][bank_of(dn_path[p].slot[0])].count < BANK_DEPTH
   ==>
   begin
-    push(bank_queue[p][store_bank[dn_path[p].slot[0]]], BANK_DEPTH, dn_path[p].slot[0]);
+    push(bank_queue[p][bank_of(dn_path[p].slot[0])], BANK_DEPTH, dn_path[p].slot[0]);
     pop(dn_path[p]);
   end;
 end;
@@ -413,7 +458,7 @@ ruleset p: Part; b: Bank do
   begin
     id := bank_queue[p][b].slot[0];
     if !masked(p, id) then
-      old := copy[p][b];
+      old := copy[p][store_word[id]];
       if old != 0 then
         if isundefined(stamped[old]) then
           error "forwarded write overwrites an unstamped local store";
@@ -422,7 +467,7 @@ ruleset p: Part; b: Bank do
           error "older write overwrites a newer one";
         end;
       end;
-      copy[p][b] := id;
+      copy[p][store_word[id]] := id;
     end;
     pop(bank_queue[p][b]);
   end;
@@ -481,10 +526,17 @@ begin
 end;
 
 invariant "each copy holds the latest write addressed to it"
-  quiet() -> forall p: Part do forall b: Bank do copy[p][b] = expected[p][b] end end;
+  quiet() -> forall p: Part do forall w: Word do copy[p][w] = expected[p][w] end end;
 
 invariant "copies subscribed throughout agree on the latest token"
-  quiet() -> forall p: Part do forall b: Bank do !always[p] | copy[p][b] = latest[b] end end;
+  quiet() -> forall p: Part do forall w: Word do !always[p] | copy[p][w] = latest[w] end end;
 
 invariant "token window"
   next_token - oldest_live() <= WINDOW;
+
+-- a cover that is never hit fails the run, so every run shows that the wait on the bank's
+-- oldest entry and the wait on the write's own word differ at this size
+cover "forwarded write held by another row of its bank alone"
+  exists p: Part do exists b: Bank do
+    bank_queue[p][b].count > 0 & held_by_other_row(p, bank_queue[p][b].slot[0])
+  end end;
