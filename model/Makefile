@@ -5,11 +5,11 @@ CC ?= cc
 CFLAGS := -O2 -mcx16
 
 passing := messages messages_head_wait messages_bank_wait \
-           merge merge_down_extra merge_head_wait
+           merge merge_down_extra merge_head_wait merge_bank_wait
 failing := messages_no_drain messages_old_retire messages_late_return messages_other_wait \
            messages_other_row \
            merge_old_retire merge_queue_retire merge_late_return merge_early_wmark \
-           merge_no_wait merge_other_wait
+           merge_no_wait merge_other_wait merge_other_row
 
 all: $(passing:%=$(BUILD)/%.pass) $(failing:%=$(BUILD)/%.fail)
 	@grep -H "states," $(BUILD)/*.log | sed 's|^$(BUILD)/||'
@@ -27,9 +27,11 @@ merge_old_retire := -e 's/^  RETIRE_RULE: 2;/  RETIRE_RULE: 0;/'
 merge_queue_retire := -e 's/^  RETIRE_RULE: 2;/  RETIRE_RULE: 1;/'
 merge_late_return := -e 's/^  RETURN_EXTRA: false;/  RETURN_EXTRA: true;/'
 merge_early_wmark := -e 's/^  WMARK_EARLY: false;/  WMARK_EARLY: true;/'
-merge_head_wait := -e 's/^  WAIT_RULE: 2;/  WAIT_RULE: 1;/'
-merge_no_wait := -e 's/^  WAIT_RULE: 2;/  WAIT_RULE: 0;/'
-merge_other_wait := -e 's/^  WAIT_RULE: 2;/  WAIT_RULE: 3;/'
+merge_head_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 1;/'
+merge_bank_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 2;/'
+merge_no_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 0;/'
+merge_other_wait := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 3;/'
+merge_other_row := -e 's/^  WAIT_RULE: 4;/  WAIT_RULE: 5;/'
 
 # error each variant must report
 messages_no_drain_error := invariant "each copy holds the latest write addressed to it" failed
@@ -39,10 +41,11 @@ messages_other_wait_error := invariant "each copy holds the latest write address
 messages_other_row_error := invariant "each copy holds the latest write addressed to it" failed
 merge_old_retire_error := older write overwrites a newer one
 merge_queue_retire_error := older write overwrites a newer one
-merge_late_return_error := invariant "copy holds the latest token per bank when idle" failed
+merge_late_return_error := invariant "copy holds the latest token per word when idle" failed
 merge_early_wmark_error := older write overwrites a newer one
-merge_no_wait_error := invariant "copy holds the latest token per bank when idle" failed
-merge_other_wait_error := invariant "copy holds the latest token per bank when idle" failed
+merge_no_wait_error := invariant "copy holds the latest token per word when idle" failed
+merge_other_wait_error := invariant "copy holds the latest token per word when idle" failed
+merge_other_row_error := invariant "copy holds the latest token per word when idle" failed
 
 $(BUILD):
 	mkdir -p $@

@@ -1,4 +1,6 @@
 -- stores 1..LOCAL come from this partition's cores, the rest from other partitions
+-- local stores write words 0 and 1 and remote stores words 1 and 2, so that a forwarded
+-- write meets local stores of its own word in bank 1 and of the other row in bank 0
 
 const
   LOCAL: 2;
@@ -19,13 +21,14 @@ const
   QUEUE_MAX: 2;
 
   RETIRE_RULE: 2;
-  WAIT_RULE: 2;
+  WAIT_RULE: 4;
   RETURN_EXTRA: false;
   DOWN_EXTRA: false;
   WMARK_EARLY: false;
 
 type
   Bank: 0..1;
+  Word: 0..2;
   Access: 0..2;
   StoreId: 0..IDS;
   Ordinal: 1..IDS+1;
@@ -47,7 +50,7 @@ type
   end;
 
 var
-  copy: array [Bank] of StoreId;
+  copy: array [Word] of StoreId;
   bank_busy: array [Bank] of boolean;
   core_take: array [Bank] of boolean;
   local_count: 0..LOCAL;
@@ -78,9 +81,9 @@ var
   credit_top: boolean;
 
   -- ghost state
-  store_bank: array [1..IDS] of Bank;
+  store_word: array [1..IDS] of Word;
   stamped: array [1..IDS] of Ordinal;
-  latest: array [Bank] of StoreId;
+  latest: array [Word] of StoreId;
 
 function token_of(ordinal: Ordinal): Token;
 begin
@@ -102,6 +105,12 @@ end;
 function older(a: StoreId; b: StoreId): boolean;
 begin
   return older_ordinal(stamped[a], stamped[b]);
+end;
+
+-- word w of the page sits in bank w % 2, row w / 2
+function bank_of(id: StoreId): Bank;
+begin
+  return store_word[id] % 2;
 end;
 
 procedure push(var q: Queue; depth: 0..QUEUE_MAX; id: StoreId);
@@ -127,7 +136,7 @@ end;
 function masked(id: StoreId): boolean;
 begin
   for i := 0 to PEND_DEPTH - 1 do
-    if i < pending_count & store_bank[pending[i].id] = store_bank[id] then
+    if i < pending_count & store_word[pending[i].id] = store_word[id] then
       return true;
     end;
   end;
@@ -135,18 +144,51 @@ begin
 end;
 
 -- wait rule 0 never waits, 1 waits for the pending head, 2 for the oldest entry of the
--- write's bank, 3 for the oldest entry of the other bank
+-- write's bank, 3 for the oldest entry of the other bank, 4 for any entry of the write's
+-- word, 5 for any entry of another row of the write's bank
 function waits(id: StoreId): boolean;
+var entry: StoreId;
+var same_bank: boolean;
+var same_word: boolean;
 begin
   for i := 0 to PEND_DEPTH - 1 do
-    if i < pending_count
-       & (WAIT_RULE = 1
-          | (WAIT_RULE = 2 & store_bank[pending[i].id] = store_bank[id])
-          | (WAIT_RULE = 3 & store_bank[pending[i].id] != store_bank[id])) then
-      return pending[i].known & older(pending[i].id, id);
+    if i < pending_count then
+      entry := pending[i].id;
+      same_bank := bank_of(entry) = bank_of(id);
+      same_word := store_word[entry] = store_word[id];
+      if WAIT_RULE = 1 | (WAIT_RULE = 2 & same_bank) | (WAIT_RULE = 3 & !same_bank) then
+        return pending[i].known & older(entry, id);
+      end;
+      if ((WAIT_RULE = 4 & same_word) | (WAIT_RULE = 5 & same_bank & !same_word))
+         & pending[i].known & older(entry, id) then
+        return true;
+      end;
     end;
   end;
   return false;
+end;
+
+-- held by the oldest entry of its bank, which is in another row, and by no entry of its word
+function held_by_other_row(id: StoreId): boolean;
+var entry: StoreId;
+var found: boolean;
+var held: boolean;
+begin
+  found := false;
+  held := false;
+  for i := 0 to PEND_DEPTH - 1 do
+    if i < pending_count then
+      entry := pending[i].id;
+      if !found & bank_of(entry) = bank_of(id) then
+        found := true;
+        held := store_word[entry] != store_word[id] & pending[i].known & older(entry, id);
+      end;
+      if store_word[entry] = store_word[id] & pending[i].known & older(entry, id) then
+        return false;
+      end;
+    end;
+  end;
+  return held;
 end;
 
 -- retire rule 0 checks no forwarded write, 1 the entry's bank queue, 2 the whole down-link path
@@ -159,7 +201,7 @@ begin
     if RETIRE_RULE >= 2 & i < buffer.count & older(buffer.slot[i], id) then
       return true;
     end;
-    if RETIRE_RULE >= 1 & i < bank_queue[store_bank[id]].count & older(bank_queue[store_bank[id]].slot[i], id) then
+    if RETIRE_RULE >= 1 & i < bank_queue[bank_of(id)].count & older(bank_queue[bank_of(id)].slot[i], id) then
       return true;
     end;
   end;
@@ -180,6 +222,14 @@ begin
        & pending[i].known
        & older_ordinal(stamped[pending[i].id], partition_wmark())
        & !older_in_dn_path(pending[i].id);
+end;
+
+function input_head(): StoreId;
+begin
+  if buffer.count > 0 then
+    return buffer.slot[0];
+  end;
+  return dn_in;
 end;
 
 function window(): 0..IDS;
@@ -205,12 +255,14 @@ begin
   undefine fifo;
   undefine buffer;
   undefine bank_queue;
-  undefine store_bank;
+  undefine store_word;
   undefine stamped;
 
+  for w: Word do
+    copy[w] := 0;
+    latest[w] := 0;
+  end;
   for b: Bank do
-    copy[b] := 0;
-    latest[b] := 0;
     bank_busy[b] := false;
     core_take[b] := true;
     bank_queue[b].count := 0;
@@ -239,7 +291,7 @@ begin
 end;
 
 -- access per bank: 0 none, 1 load, 2 store, at most one store a cycle
--- arrival: 0 none, 1 remote store to bank 0, 2 to bank 1, ready at the sequencer
+-- arrival: 0 none, else a remote store to that word, ready at the sequencer
 -- first: 1 when the remote head wins the rotating priority
 -- stall: 1 when another destination's FIFO holds the local head back
 ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..1 do
@@ -279,14 +331,8 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
     fifo_space := fifo.count < FIFO_DEPTH;
 
     -- head of the input path
-    source := 0;
-    from_buffer := false;
-    if buffer.count > 0 then
-      source := buffer.slot[0];
-      from_buffer := true;
-    elsif dn_in != 0 then
-      source := dn_in;
-    end;
+    source := input_head();
+    from_buffer := buffer.count > 0;
 
     -- merge candidates, bank queue head or bypass
     for b: Bank do
@@ -296,7 +342,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
       if bank_queue[b].count > 0 then
         candidate[b] := bank_queue[b].slot[0];
         old_head[b] := bank_queue[b].slot[0];
-      elsif source != 0 & store_bank[source] = b then
+      elsif source != 0 & bank_of(source) = b then
         candidate[b] := source;
         bypass[b] := true;
       end;
@@ -304,7 +350,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
 
       -- cores held off while the pending head waits for this write
       priority[b] := candidate[b] != 0
-                   & pending_count > 0 & pending[0].known & store_bank[pending[0].id] = b
+                   & pending_count > 0 & pending[0].known & bank_of(pending[0].id) = b
                    & older(candidate[b], pending[0].id);
     end;
 
@@ -316,8 +362,8 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
       elsif access[b] = 2 then
         local_count := local_count + 1;
         id := local_count;
-        store_bank[id] := b;
-        copy[b] := id;
+        store_word[id] := b;
+        copy[store_word[id]] := id;
         pending[pending_count].id := id;
         pending[pending_count].known := false;
         pending_count := pending_count + 1;
@@ -328,7 +374,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
       elsif access[b] = 0 & go[b] then
         applied[b] := true;
         if !masked(candidate[b]) then
-          old := copy[b];
+          old := copy[store_word[candidate[b]]];
           if old != 0 then
             if isundefined(stamped[old]) then
               error "forwarded write overwrites an unstamped local store";
@@ -337,7 +383,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
               error "older write overwrites a newer one";
             end;
           end;
-          copy[b] := candidate[b];
+          copy[store_word[candidate[b]]] := candidate[b];
           bank_busy[b] := true;
         end;
       end;
@@ -400,8 +446,8 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
       pop(buffer);
     end;
     leaves_buffer := source_taken;
-    if !leaves_buffer & buffer.count > 0 & bank_queue[store_bank[buffer.slot[0]]].count < QUEUE_DEPTH then
-      push(bank_queue[store_bank[buffer.slot[0]]], QUEUE_DEPTH, buffer.slot[0]);
+    if !leaves_buffer & buffer.count > 0 & bank_queue[bank_of(buffer.slot[0])].count < QUEUE_DEPTH then
+      push(bank_queue[bank_of(buffer.slot[0])], QUEUE_DEPTH, buffer.slot[0]);
       pop(buffer);
       leaves_buffer := true;
     end;
@@ -460,7 +506,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
     if first = 1 & remote_go & window() < WINDOW then
       stamped[remote_head] := next_token;
       next_token := next_token + 1;
-      latest[store_bank[remote_head]] := remote_head;
+      latest[store_word[remote_head]] := remote_head;
       push(fifo, FIFO_DEPTH, remote_head);
       remote_head := 0;
     end;
@@ -468,7 +514,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
       stamped_local := uplink[0].id;
       stamped[stamped_local] := next_token;
       next_token := next_token + 1;
-      latest[store_bank[stamped_local]] := stamped_local;
+      latest[store_word[stamped_local]] := stamped_local;
       for i := 0 to LOCAL - 2 do
         if i + 1 < uplink_count then
           uplink[i] := uplink[i + 1];
@@ -480,7 +526,7 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
     if first = 0 & remote_go & window() < WINDOW then
       stamped[remote_head] := next_token;
       next_token := next_token + 1;
-      latest[store_bank[remote_head]] := remote_head;
+      latest[store_word[remote_head]] := remote_head;
       push(fifo, FIFO_DEPTH, remote_head);
       remote_head := 0;
     end;
@@ -503,17 +549,26 @@ ruleset access0: Access; access1: Access; arrival: 0..2; first: 0..1; stall: 0..
     if arrival != 0 then
       remote_count := remote_count + 1;
       id := LOCAL + remote_count;
-      store_bank[id] := arrival - 1;
+      store_word[id] := arrival;
       remote_head := id;
     end;
   end;
 end;
 
-invariant "copy holds the latest token per bank when idle"
-  idle() -> forall b: Bank do copy[b] = latest[b] end;
+invariant "copy holds the latest token per word when idle"
+  idle() -> forall w: Word do copy[w] = latest[w] end;
 
 invariant "forwarded head waits at most the age limit"
   forall b: Bank do head_age[b] <= AGE_LIMIT + 1 end;
 
 liveness "every store can complete"
   idle() & pending_count = 0;
+
+-- a cover that is never hit fails the run, so every run shows that the wait on the bank's
+-- oldest entry and the wait on the write's own word differ at this size
+cover "forwarded write held by another row of its bank alone"
+  exists b: Bank do
+    bank_queue[b].count > 0 & held_by_other_row(bank_queue[b].slot[0])
+    | bank_queue[b].count = 0 & input_head() != 0 & bank_of(input_head()) = b
+      & held_by_other_row(input_head())
+  end;
