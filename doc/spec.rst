@@ -1697,18 +1697,22 @@ Message model
 ~~~~~~~~~~~~~
 
 ``messages.m`` holds the protocol at the smallest size at which requests
-collide. One page has a word in each of two banks. Partitions 0 and 1 each make
-two single-byte stores, each to the same byte of either word, and partition 2
-only receives. The page starts with partitions 0 and 1 subscribed, and one
-subscriber write may change the bit of any partition. The model contains the
-local write, the pending table, the up-link, the subscriber lookup, the
-sequencer, the destination FIFOs, the watermark, the down-link with its input
-path, the distribution in token order into one queue per bank, the merge with
-its strobe mask and rule 2, the retire rule, the token return and the drain
-step of subscriber writes. Rules fire in any order, so every interleaving of
-the units is covered. A message that its receiver does not expect is an error:
-a token return without a waiting entry or for an entry that has its token, a
-store forwarded to its own partition, or a queue overflow.
+collide. One page has three words, interleaved over two banks, so that words 0
+and 2 are rows 0 and 1 of bank 0 and word 1 is bank 1. Partitions 0 and 1 each
+make two single-byte stores to the same byte of a word, partition 0 to word 0
+or 1 and partition 1 to word 1 or 2, and partition 2 only receives. Stores of
+the two partitions therefore meet on word 1, and in bank 0 a pending store of
+one row can be older than a forwarded write to the other row. The page starts
+with partitions 0 and 1 subscribed, and one subscriber write may change the bit
+of any partition. The model contains the local write, the pending table, the
+up-link, the subscriber lookup, the sequencer, the destination FIFOs, the
+watermark, the down-link with its input path, the distribution in token order
+into one queue per bank, the merge with its strobe mask and rule 2, the retire
+rule, the token return and the drain step of subscriber writes. Rules fire in
+any order, so every interleaving of the units is covered. A message that its
+receiver does not expect is an error: a token return without a waiting entry or
+for an entry that has its token, a store forwarded to its own partition, or a
+queue overflow.
 
 Tokens are 3 bits wide and start two below the wrap, so that every run crosses
 it. The model cannot count cycles, so its sequencer stalls when the span from
@@ -1724,30 +1728,36 @@ after the wrap, and that no state other than the finished one is stuck.
 Merge model
 ~~~~~~~~~~~
 
-``merge.m`` holds two banks of one partition, cycle by cycle, with one word in
-each bank. In each cycle the environment chooses a core access to each bank
-(none, a load or a single-byte store, with at most one store in all), a store
-from another partition to either bank arriving at the sequencer, the rotating
-priority when a local and a remote store are both ready, and whether another
-destination holds the local store back. The model contains the pending table,
-the up-link and lookup delay, the sequencer with its window, the destination
-FIFO, the down-link registers with credits, the watermark, the input buffer
-and its distribution to the two banks, and the token return registers. Each
-bank has its own queue with its bypass, read-modify-write timing, hold-off age
-and registered core decision, and takes no core access while the pending head
-waits for its forwarded head (Bank arbitration). The model's timing is that
-of the store pipeline without the distribution register, and a variant adds
-that register.
+``merge.m`` holds two banks of one partition, cycle by cycle, on the page of
+the message model. Local stores write word 0 or 1, and stores from other
+partitions word 1 or 2. In each cycle the environment chooses a core access to
+each bank (none, a load or a single-byte store, with at most one store in all),
+a store from another partition to word 1 or 2 arriving at the sequencer, the
+rotating priority when a local and a remote store are both ready, and whether
+another destination holds the local store back. The model contains the pending
+table, the up-link and lookup delay, the sequencer with its window, the
+destination FIFO, the down-link registers with credits, the watermark, the
+input buffer and its distribution to the two banks, and the token return
+registers. Each bank has its own queue with its bypass, read-modify-write
+timing, hold-off age and registered core decision, and takes no core access
+while the pending head waits for its forwarded head (Bank arbitration). The
+model's timing is that of the store pipeline without the distribution register,
+and a variant adds that register.
 
 Besides the properties of the message model, it checks that the input buffer
 never overflows, that the head of each bank queue waits at most one cycle
 beyond the hold-off, and that from every state all stores can complete and the
 pending table can empty.
 
-Both models take the scope of rule 2 as a parameter. With the pending head of
-any bank in place of the oldest entry of the write's bank, writes wait longer
-and both models pass. With only the other bank's entries, or with no wait, a
-newer write is lost under a pending store's strobes.
+Both models take the scope of rule 2 as a parameter, and by default a write
+waits for the pending entries of its own bank and row. Both models also pass
+when a write waits for the oldest entry of its bank in either row, or for the
+pending head of any bank, which hold writes longer. A write that waits only
+for the other bank's entries, only for the other row of its own bank, or not at
+all is lost under a pending store's strobes. Every run also needs a state in
+which a forwarded write is held by the oldest entry of its bank, in the other
+row, and by no entry of its own word, and fails without one. This shows that
+the bank-wide and the per-row wait differ in the states that the models reach.
 
 Sizes and results
 ~~~~~~~~~~~~~~~~~
@@ -1766,8 +1776,12 @@ Sizes and results
      - 2 local + 3 remote
    * - banks
      - 16 of 256 words
-     - 2 of one word
-     - 2 of one word
+     - 2, with 2 rows in bank 0 and 1 in bank 1
+     - 2, with 2 rows in bank 0 and 1 in bank 1
+   * - words stored
+     - any
+     - words 0 and 1 from partition 0, words 1 and 2 from partition 1
+     - words 0 and 1 local, words 1 and 2 remote
    * - core accesses a cycle
      - 4 to distinct banks, 1 of them a store
      - no cycles
@@ -1805,79 +1819,104 @@ Sizes and results
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - configuration (``make -C model``, commit 262d7af)
+   * - configuration (``make -C model``, commit b20ef9e)
      - result
      - states
      - time
    * - message model
      - pass
-     - 4,988,603
-     - 81 s
+     - 5,394,979
+     - 73 s
+   * - message model, rule 2 on the oldest entry of the write's bank
+     - pass
+     - 5,187,423
+     - 72 s
    * - message model, rule 2 on the pending head of any bank
      - pass
-     - 4,611,215
-     - 65 s
+     - 4,798,349
+     - 62 s
    * - message model, retirement on the watermark only
      - counterexample
-     - 24,008
+     - 32,883
      - under 1 s
    * - message model, subscriber write without the drain step
      - counterexample
-     - 3,436
+     - 3,474
      - under 1 s
    * - message model, token return after the data
      - counterexample
-     - 80,594
-     - 2 s
+     - 105,370
+     - 3 s
    * - message model, rule 2 on the other bank's entries only
      - counterexample
-     - 78,507
-     - 2 s
+     - 101,971
+     - 3 s
+   * - message model, rule 2 on the other row of the write's bank only
+     - counterexample
+     - 102,073
+     - 3 s
    * - merge model
      - pass
-     - 387,139
-     - 46 s
+     - 414,465
+     - 49 s
    * - merge model, with the distribution register
      - pass
-     - 528,983
+     - 568,267
      - 75 s
+   * - merge model, rule 2 on the oldest entry of the write's bank
+     - pass
+     - 413,658
+     - 48 s
    * - merge model, rule 2 on the pending head of any bank
      - pass
-     - 384,053
-     - 48 s
+     - 410,632
+     - 52 s
    * - merge model, retirement on the watermark only
      - counterexample
-     - 228,146
-     - 16 s
+     - 247,693
+     - 13 s
    * - merge model, retirement checks the bank queue only
      - counterexample
-     - 225,058
-     - 13 s
+     - 241,014
+     - 12 s
    * - merge model, one more token return register
      - counterexample
-     - 256,196
-     - 16 s
+     - 307,021
+     - 19 s
    * - merge model, watermark used one cycle early
      - counterexample
-     - 223,810
-     - 14 s
+     - 240,061
+     - 15 s
    * - merge model without rule 2
      - counterexample
-     - 185,383
+     - 195,802
      - 11 s
    * - merge model, rule 2 on the other bank's entries only
      - counterexample
-     - 183,485
-     - 11 s
+     - 193,842
+     - 12 s
+   * - merge model, rule 2 on the other row of the write's bank only
+     - counterexample
+     - 195,007
+     - 12 s
 
 Passing runs use four threads. Counterexample runs use one, so that the trace
 is a shortest one, and the state count is the number explored up to the error.
 Most of the time of a passing merge run goes to the liveness proof, which runs
-on one thread. With three local stores and a pending table of three, the merge
-model with two banks did not finish within the limit (run record Two-bank
-protocol models and the size of the merge model), so it has two of each. With
-two remote stores the early watermark gives no counterexample, so it keeps
-three.
+on one thread. The whole run took 11 min 14 s at a machine load of about 10.
+With three local stores and a pending table of three, the merge model with two
+banks did not finish within the limit (run record Two-bank protocol models and
+the size of the merge model), so it has two of each. With two remote stores the
+early watermark gives no counterexample, so it keeps three.
+
+Each kind of store writes two of the three words, so that it has as many
+choices as it had with one word per bank. In trial runs before commit 9090aa0,
+the merge model with every store free to write any of four words (two rows in
+each bank) reached 11.4 million states and was still in its liveness proof
+after 900 s. The message model with partition 0 free to store to all three
+words passed at 11.5 million states in 153 s, which would have doubled the time
+of its three passing runs. No counterexample needs a collision on the same word
+of bank 0, because word 1 gives it in bank 1.
 
 Rules that the counterexamples give
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1886,11 +1925,13 @@ Rules that the counterexamples give
   partition's down-link path (rule 1). Checking the bank queue alone is not
   enough, because the older write can still be in the input register or the
   input buffer when the entry's token and the watermark arrive.
-* A forwarded write waits for the oldest pending entry of its own bank
-  (rule 2). A write newer than a pending store of its bank that is merged
+* A forwarded write waits for the pending entries of its own bank and row
+  (rule 2). A write newer than a pending store of its word that is merged
   before the store retires has its bytes cleared by that store's strobes
   (rule 3), so the copy keeps the older value. The pending entries of other
-  banks say nothing about it.
+  rows and other banks never clear its bytes. Waiting for them as well, as the
+  oldest entry of the bank or the pending head would have it, is safe but
+  holds the write longer.
 * The token return stays at least one cycle ahead of the data (Store and load
   pipeline). One more register on the token return lets a write stamped in the
   same cycle meet an entry without a token, which masks it although the write

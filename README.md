@@ -167,7 +167,7 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 | `make mutant_reach MUTANT=<survivor>` | the search for a survivor's condition from reset in the whole top (`REACH_ENGINE=pdr` or `bmc:DEPTH`; `REACH_OUTPUT=occurs` must fail) |
 | `make outline` | the outlines that the utilization and aspect targets give from the routed areas |
 | `make LEVEL=<level> pictures` | the layout pictures and the congestion map in `doc/pictures/` |
-| `make -C model` | the two protocol models, three variants that must pass and ten counterexample variants (outside CI, about 9 minutes) |
+| `make -C model` | the two protocol models, five variants that must pass and twelve counterexample variants (outside CI, about 11 minutes) |
 | `signoff run signoff/<level>.toml` | sign-off of a level; the top's needs the partition's whole run in `build/signoff/spm_partition` (B0: `spm_partition_b0`) |
 | `scripts/drc_windows.py --floorplan build/spm_partition/reports/floorplan.rpt <drc folders>` | the bank-edge windows that the partition's rule-check draws took (`--save` keeps each draw's list in its `windows.txt`, which is read once the window layouts are gone) |
 
