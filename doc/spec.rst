@@ -1958,8 +1958,8 @@ open. Each is now part of this specification.
 * The watermark is computed from registers and registered twice, at the top
   and in the partition.
 * Merge, retirement and token return act on the state at the start of the
-  cycle. Rule 2 in each bank reads the oldest pending entry of that bank as it
-  stands at the start of the cycle.
+  cycle. Rule 2 in each bank reads the pending entries of the write's bank
+  and row as they stand at the start of the cycle.
 * A bank takes its write from its queue head, else from the head of the input
   path (the input buffer head, else the input register) when that write is for
   this bank. One write leaves the input buffer stage per cycle, and exactly one
@@ -1980,8 +1980,9 @@ What the models leave out
 
 The models leave out loads as data checks (a load only occupies the bank),
 full-word stores, and strobe masking between the bytes of one word, because
-each bank holds one word and every store writes the same byte of it. They also
-leave out more than two banks, rows or pages, the round robin among a
+every store writes the same byte of its word. They also leave out more than two
+banks, a second row in bank 1, stores of two partitions to one word of bank 0,
+more than one page, the round robin among a
 partition's cores (the merge model offers at most one access to each bank a
 cycle) and the subscriber SRAM read by the ring. The merge model has as many
 local stores as pending entries, so a store never waits for a full pending
@@ -2010,7 +2011,8 @@ Counterexamples as tests
        and 4 must both return partition 0's byte. A variant has single loads
        in cycles 9 and 10 only.
      - races
-   * - rule 2 without a wait, or on the other bank's entries only
+   * - rule 2 without a wait, on the other bank's entries only, or on the
+       other row of the write's bank only
      - A core of partition q loads a word in every cycle. A remote partition
        stores the full word, a core of q stores its low half a few cycles
        later, and the remote partition stores the word again, stamped after
