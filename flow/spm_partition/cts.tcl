@@ -81,9 +81,13 @@ report_tns >> [report_file cts_timing_before_repair.rpt]
 report_worst_slack -min >> [report_file cts_timing_before_repair.rpt]
 
 # repair
-# The hold margin covers what flat timing at the top reads worse than the block alone.
+# The hold margin covers what flat timing at the top reads worse than the block alone. Setup repair
+# takes the core inputs' later arrival, hold repair the budget's.
 set hold_margin 10
+set core_inputs [get_ports $core_input_ports]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {$::core_budget + $core_setup_margin}] $core_inputs
 repair_timing -setup
+set_input_delay {*}[at_mean_arrival clk] -max $::core_budget $core_inputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose -report_file_name [report_file cts_check.rpt]

@@ -154,13 +154,12 @@ extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
 # the core inputs' paths are repaired against an arrival core_setup_margin later than the
 # budget; a hold buffer goes only where core_hold_keep of hold slack stays, and at most
 # core_hold_removals go
-set core_setup_margin 40.0
 set core_hold_keep 15.0
 set core_hold_removals 200
 if {![info exists ::core_budget]} {
     error "the core port budget is not set by the SDC"
 }
-set core_inputs [get_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb*}]
+set core_inputs [get_ports $core_input_ports]
 set_input_delay {*}[at_mean_arrival clk] -max [expr {$::core_budget + $core_setup_margin}] $core_inputs
 proc min_delay {name} {
     set delays {}

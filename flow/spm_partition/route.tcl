@@ -63,7 +63,10 @@ if {$antenna_nets > 0} {
 set hold_margin 10
 set setup_margin 30
 repair_design
+set core_inputs [get_ports $core_input_ports]
+set_input_delay {*}[at_mean_arrival clk] -max [expr {$::core_budget + $core_setup_margin}] $core_inputs
 repair_timing -setup -setup_margin $setup_margin
+set_input_delay {*}[at_mean_arrival clk] -max $::core_budget $core_inputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 route_globally

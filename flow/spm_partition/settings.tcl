@@ -55,6 +55,12 @@ set place_density 0.68
 set link_register_ports {up_* dn_* ret_*}
 set link_register_strip 6.0
 set link_register_margin 2.0
+
+# core inputs
+# The top adds OCV on its clock tree and the port buffer to the core inputs' paths, so their setup
+# repair aims at an arrival this much later than the budget of the SDC.
+set core_setup_margin 40.0
+set core_input_ports {core_req_valid* core_req_write* core_req_addr* core_req_wdata* core_req_strb*}
 set dist_register_pattern {u_dn_dist.dist_*}
 set dist_register_box 14.0
 set bank_data_pin {wd_in[0]}
