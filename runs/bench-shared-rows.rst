@@ -119,11 +119,16 @@ token-age study, A0 / without the rule / B0    -                   8 / 34 / 7   
 
 ``make b0_bench`` passes all three B0 runs and A0's twelve runs on B0's RTL, and ``make
 b0_bench_a0`` fails the three B0 runs on A0's RTL. The slot-token case fails the queue run again
-(256 errors). The two head-token cases do not: rule 2 counts the older entries, and where the
-queue-head token is still compared (the retire rule and the bank priority) a token one lower gives
-the same answer, so only the pending table's assertion ``older_marks_exact`` fires, and the run
-ends with BENCH PASS. They stay in ``tests/cases`` and fail ``make bad_inputs`` until the lead
-decides on them.
+(256 errors). The two head-token cases did not at first: rule 2 counts the older entries, and
+where the queue-head token is still compared (the retire rule and the bank priority) a token one
+lower gives the same answer, so only the pending table's assertion ``older_marks_exact`` fired,
+and the run ended with BENCH PASS, which ``make bad_inputs`` read as a pass. A bench run and the B0
+case run now fail on any line that starts with ERROR, an assertion of the RTL included, and both
+head-token cases fail the queue run on that assertion. With that, every case under
+``tests/cases`` whose name starts with ``bench_`` or ``b0_bench_`` was run by its own make line and
+failed with the check's own message (six ``races`` and ``ring`` cases, seven queue-run cases); the
+twelve A0 runs pass again on the RTL of commit 6358b54 with the bench of this record, in 37 s of
+the simulator's time together.
 
 The mend also moved the bank priority's compare into ``queue_before_pending`` and
 ``dist_before_pending``, so three bench cases changed nothing or left a syntax error. They now

@@ -156,7 +156,9 @@ b0_bench_case: $(B0_SOURCE_DIR)/rtl/khulna_spm.sv $(B0_BENCH_EDIT)
 	  > /dev/null || true
 	@grep -m 2 '^ERROR' $(B0_CASE_DIR)/queue.out || true
 	@grep -m 1 '^FATAL' $(B0_CASE_DIR)/queue.out || true
-	@grep -q '^BENCH PASS$$' $(B0_CASE_DIR)/queue.out && ! grep -q '^ERROR\|^BENCH FAIL' $(B0_CASE_DIR)/queue.out
+	@grep -q '^BENCH PASS$$' $(B0_CASE_DIR)/queue.out && ! grep -q '^ERROR\|^BENCH FAIL' $(B0_CASE_DIR)/queue.out || \
+	  { echo "  FAIL queue: $$(grep -m 1 '^ERROR\|^FATAL\|^BENCH FAIL' $(B0_CASE_DIR)/queue.out | cut -c1-160)" >&2; \
+	    exit 1; }
 
 # synthesis of the B0 RTL, the reference of sign-off's equivalence check and the hints of the proof
 B0_RTL_FILES := $(addprefix $(B0_SOURCE_DIR)/,$(RTL_FILES))

@@ -1,6 +1,7 @@
 # one run of the testbench in the simulator on the RTL, named by its test
 # BENCH_EDIT names a sed script that is run on a copy of every RTL file, so that a faulty case can be
-# shown to fail. The run passes only when it exits 0 with BENCH PASS as the bench's last line.
+# shown to fail. The run passes only when it exits 0 with BENCH PASS as the bench's last line and
+# no line of the run starts with ERROR, the bench's own misses and the RTL's assertions alike.
 BENCH_TEST ?= workload
 BENCH_EDIT ?=
 BENCH_PERIOD_NS := 0.8138
@@ -30,4 +31,6 @@ bench_sim: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_EDIT)
 	  $(call SIM_FILES,$(BENCH_DIR)/files.f) +test=$(BENCH_TEST) +period_ns=$(BENCH_PERIOD_NS)
 	@grep -E '^BENCH (PASS|FAIL)$$' $(BENCH_DIR)/sim.out | tail -n 1 | grep -qx 'BENCH PASS' || \
 	  { echo "no BENCH PASS in $(BENCH_DIR)/sim.out" >&2; exit 1; }
+	@! grep -q '^ERROR' $(BENCH_DIR)/sim.out || \
+	  { echo "  FAIL $(BENCH_TEST): $$(grep -m 1 '^ERROR' $(BENCH_DIR)/sim.out | cut -c1-160)" >&2; exit 1; }
 	@cat $(BENCH_DIR)/sim.time
