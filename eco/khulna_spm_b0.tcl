@@ -197,10 +197,20 @@ set gate [take_spare OR2x2_ASAP7_75t_R $at $status_group]
 join_pin $gate A [pin_net $flag QN] b
 join_pin $gate B $cleared b
 set not_kept [drive $gate stall_not_kept]
+# The fabric reset register stands about 200 um from the status group in this layout, and that wire
+# on its output slowed the register's own paths into the crossbar by 22 ps. A spare buffer beside
+# the register drives the wire, and one from the group nearest the middle repeats it.
+set reset_repeater [take_near BUFx2_ASAP7_75t_R [centre $fabric_reset]]
+join_pin $reset_repeater A [pin_net $fabric_reset QN] b
+set reset_copy [drive $reset_repeater fabric_reset_repeated]
+set middle [lmap from [centre $reset_repeater] to [centre $flag] {expr {($from + $to) / 2}}]
+set reset_middle [take_near BUFx2_ASAP7_75t_R $middle]
+join_pin $reset_middle A $reset_copy b
+set reset_copy [drive $reset_middle fabric_reset_far]
 set gate [take_spare AOI21x1_ASAP7_75t_R $at $status_group]
 join_pin $gate A1 $not_kept b
 join_pin $gate A2 $no_stall b
-join_pin $gate B [pin_net $fabric_reset QN] b
+join_pin $gate B $reset_copy b
 join_pin $flag D [drive $gate stall_flag_next] b
 
 # capture bit 24 loads the flag or the stall, and holds otherwise through A0's own hold gate

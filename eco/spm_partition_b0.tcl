@@ -25,7 +25,11 @@ global_route -start_incremental
 # change a
 # Each bank's core-accept register also takes the inverted third bit of its queue's thermometer
 # occupancy, which the scan flip-flop holding that bit gives on its output, through an AND2 of the
-# spare group nearest the register.
+# spare group nearest the register. That bit also steers the distribution register's load. Where
+# the gate stands more than occupancy_reach from the flip-flop, a spare buffer beside the
+# flip-flop drives the wire: loaded directly over 54 um, the bit reached the distribution register
+# 11 ps late.
+set occupancy_reach 20.0
 set banks {}
 foreach inst [$block getInsts] {
     if {[regexp {^g_bank\[(\d+)\]\.u_bank\.core_ok_q\$} [plain_name $inst] -> bank]} {
@@ -39,7 +43,14 @@ foreach bank [lsort -integer [dict keys $banks]] {
     set next [pin_net $accept D]
     set held [new_net $block b0_core_ok_$bank]
     join_pin $gate A $next a
-    join_pin $gate B [pin_net $third QN] a
+    set occupancy [pin_net $third QN]
+    if {[distance [centre $third] [centre $gate]] > [dbu $occupancy_reach]} {
+        set repeater [take_spare BUFx2_ASAP7_75t_R [centre $third] [nearest_group BUFx2_ASAP7_75t_R [centre $third]]]
+        join_pin $repeater A $occupancy a
+        set occupancy [new_net $block b0_occupancy_$bank]
+        join_pin $repeater Y $occupancy a
+    }
+    join_pin $gate B $occupancy a
     join_pin $gate Y $held a
     join_pin $accept D $held a
 }
