@@ -339,3 +339,75 @@ Found after release 1.1
        counts supply shapes as the partition's does.
      - sign-off's supply-layer limit, the floorplan check and its bad input
      - met (runs/scan-enable-and-top-grid.rst)
+
+Found after release 1.2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 24 18 16
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 21
+     - Each partition stores in bank 2 (⌊n/2⌋ mod 7) in cycle n, so each
+       even bank takes the stores of two consecutive cycles, to a page with
+       two subscribers. Rule 2 held a forwarded write while the oldest
+       pending store of its bank, in any row, was older, although a store of
+       another row never changes how the write is applied. The pending table
+       filled and the rate fell to 3.875 accesses and 0.875 forwarded writes
+       per partition and cycle; random banks with partial strobes fell to
+       3.62 (A0 and B0 alike).
+     - serious
+     - Rule 2 per bank and row. Each pending entry counts the older writes
+       queued in its bank and marks whether the write in the distribution
+       register is older; the bank holds a write only for an entry of its
+       row. Both protocol models take a page of three words over two banks
+       and the rule.
+     - bench run shared_banks (paired and random phases), the workload run's
+       paired and random patterns, ``make model``
+     - 4.000 and 1.000 in every phase on A0 and B0; both models pass and
+       their counterexample variants fail (runs/bench-shared-rows.rst)
+   * - 22
+     - The window run, B0's stall runs, the queue run's head-token trials and
+       the token-age phase held their chains with writes that waited for
+       pending stores of other rows, so the mend let them drain.
+     - moderate
+     - Each link's writes and the store that holds them share one word.
+     - the window, stall, queue and merge_cases runs
+     - the window full in 8 of 8 reads, the stall reached in both runs
+   * - 23
+     - The B0 queue run's head-token cases only fired the pending table's
+       assertion, and a bench run passed on BENCH PASS with the assertion's
+       error printed.
+     - moderate
+     - A bench run fails on any error line, an RTL assertion included.
+     - ``make bad_inputs``
+     - both cases fail the queue run
+   * - 24
+     - The core-accept registers of release 1.2 kept +38.3 ps of setup at
+       SS, under the 40 ps that B0's change a takes from them. The token
+       compare was a ripple of majority gates on those paths, and the
+       distribution register stood up to 224 um from the far banks.
+     - moderate
+     - The token compare as a tree, the distribution register placed at the
+       centre of the banks' write-data pins, and setup repair that aims at
+       the core inputs' later arrival at the top.
+     - ``finish_banks.rpt``, ``b0_accept_paths.rpt``
+     - +62.4 ps at bank 6 (runs/rule2-rows-layout.rst)
+   * - 25
+     - B0's changes made again on the new A0: change a loaded bank 11's third
+       occupancy bit over 54 um and the distribution register's load missed
+       setup by 11.0 ps; change b's wire from the fabric reset register to
+       the status group, about 200 um, slowed the register's paths into the
+       crossbar by 21.8 ps.
+     - moderate
+     - Spare buffers repeat both wires: beside the flip-flop where change a's
+       gate stands more than 20 um away, and beside the fabric reset register
+       and near the middle for change b.
+     - ``b0_timing.rpt`` of each level, equivalence proofs, XOR below M1
+     - met at both levels, 24 and 19 spare cells (runs/rule2-rows-layout.rst)

@@ -505,7 +505,7 @@ on B0's, and reads the largest age of a known pending head inside the design:
    :header-rows: 1
    :widths: 40 20 40
 
-   * - RTL (``make token_age_study``, commit 98a7563)
+   * - RTL (``make token_age_study``, commit 9658a28)
      - bench
      - largest age of a known pending head
    * - A0
