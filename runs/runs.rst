@@ -652,3 +652,43 @@ stage was not reached.
      - 0 errors
      - 34,835 / 192,444 (die)
      - signoff-eighth
+   * - partition, rule 2 per bank and row with per-slot counts (commit 678add6)
+     - partition
+     - routed
+     - +4.1
+     - 0
+     - +10.1 (FF)
+     - -
+     - 0
+     - 35,369 (die, over its limit)
+     - rule2-rows-layout
+   * - partition, per-entry counts, distribution register where the placer left it
+     - partition
+     - global route
+     - -60.5 (route stage's gate)
+     - -
+     - -
+     - -
+     - -
+     - 34,835 (die)
+     - rule2-rows-layout
+   * - partition, distribution register region for global placement, tree compare, aim 63.4% (commit fd42189)
+     - partition
+     - routed
+     - +2.5
+     - 0
+     - +10.1 (FF)
+     - -
+     - 0
+     - 34,835 (die)
+     - rule2-rows-layout
+   * - partition, setup repair with the core inputs' later arrival (commit 6358b54), and the top on it
+     - both
+     - routed, views and GDS, flat timing, B0
+     - +0.84 / +17.51 (flow); flat +7.90
+     - 0
+     - +10.05 / +11.98 (flow, FF); flat +2.25
+     - -
+     - 0
+     - 34,835 / 192,444 (die)
+     - rule2-rows-layout
