@@ -33,64 +33,71 @@ scan shift, reset and flat timing checks, and every check on its bad inputs), as
 XOR and bench runs. The run recorded its figures in runs/signoff.csv. signoff/pending is empty.
 Against release 1.1 it holds rule 2 per bank, which sustains the update rate with shared banks,
 a workload run that measures shared banks, `scan_en` timed in `shift` at both levels, the top's
-grid within M1 to M7, and a clock lag buffer in front of each partition in the top. Later commits
-hold records, documents and one bench change that the status below names.
+grid within M1 to M7, and a clock lag buffer in front of each partition in the top.
+
+Later commits change the RTL (rule 2 per bank and row), the bench, the partition's layout and
+B0's ECO scripts (see Status). Their whole sign-off is the next release run; until it is
+recorded, the figures below for the current layout come from the flow's reports and own checks,
+and the sign-off rows still name release 1.2.
 
 Release 1.1 (commit 4505289, tag `v1.1`, runs/signoff-seventh.rst) and release 1.0 (commit
 986c01a, tag `v1.0`, runs/signoff-sixth.rst) came before.
 
 ## Targets
 
-A0 is the RTL and layout of commit b857ee9, B0 the ECO that `make b0` makes on A0's routed
-databases. Every figure below comes from the release run's build folder (release 1.2: sign-off reports, stage
-reports and the own checks), or from the bench as named. Figures that rest on the SRAMs'
+A0 is the RTL and layout of the current commit, B0 the ECO that `make b0` makes on A0's routed
+databases. Rows marked "release 1.2" come from that release run's sign-off reports on commit
+b857ee9; every other figure comes from the build of commit 9658a28 (the RTL and flow of commit
+6358b54 with the bench merged) and of commit cb1f267 for B0 (runs/rule2-rows-layout.rst): stage
+reports and own checks, or the bench as named. Figures that rest on the SRAMs'
 typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
 
 | target | limit | spm_partition | khulna_spm | from |
 |---|---|---|---|---|
-| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
-| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | release run |
+| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS (release 1.2) | SIGNOFF PASS (release 1.2) | release run |
+| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS (release 1.2) | SIGNOFF PASS (release 1.2) | release run |
 | clock `clk` | 813.8 ps | 813.8 ps | 813.8 ps | constraints |
-| setup WNS routed, SS, extracted | 0 ps | +8.9 ps (sign-off), +9.5 ps (flow) | +5.8 ps (sign-off), +11.6 ps (flow) | sign-off slack, finish report |
-| hold WNS routed, FF, extracted | 0 ps | +8.7 ps (sign-off), +5.3 ps (flow) | +10.5 ps (sign-off), +11.3 ps (flow) | sign-off slack, finish report |
-| B0 setup / hold, sign-off | 0 ps | +9.0 / +9.1 ps | +5.8 / +10.5 ps | sign-off slack |
-| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +9.3 ps at SS, hold +10.0 ps at FF, 0 unconstrained | `make flat_timing` |
-| `scan_en` in `shift` at 100 MHz: chip 40%, spine 10%, partition the rest | 0 ps | setup +4,528 ps at SS, hold +37.7 ps at FF (flow) | setup +4,343 ps, hold +28.2 ps (flow); flat +4,343 / +10.0 ps (mode's worst hold) | finish report, `make flat_timing`, sign-off slack in `shift` |
-| core-accept registers, setup at SS | 40 ps (for B0's change a) | **+38.3 ps** at the worst bank (A0), +6.8 ps after change a | | `finish_banks.rpt`, `b0_accept_paths.rpt` |
-| clock-pin slew at TT | 60 ps | 29.9 ps | 28.2 ps | sign-off clocks |
-| port registers from the mean clock arrival | 40.7 ps | 13.5 ps | 30.5 ps | sign-off clocks |
-| router markers | 0 | 0 | 0 | sign-off routing |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw (A0 and B0) | passed, 395 of 1,974 windows a draw | sign-off drc |
-| LVS | clean | passed (A0, B0) | passed (A0, B0) | sign-off lvs |
-| static drop, each level | partition 1%, top 2%, sum 3% | 0.27% | 0.63% worst rail (4.4 mV), fed at its M7 pins; with the partition 0.90% | sign-off ir |
+| setup WNS routed, SS, extracted | 0 ps | +0.84 ps (flow) | +17.51 ps (flow) | finish report |
+| hold WNS routed, FF, extracted | 0 ps | +10.05 ps (flow) | +11.98 ps (flow) | finish report |
+| B0 setup / hold | 0 ps | +0.84 / +10.05 ps (flow) | +17.66 / +11.98 ps (flow) | `b0_timing.rpt` |
+| flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +7.90 ps at SS, hold +2.25 ps at FF, 0 unconstrained | `make flat_timing` |
+| `scan_en` in `shift` at 100 MHz: chip 40%, spine 10%, partition the rest | 0 ps | setup +4,489 ps at SS, hold +33.8 ps at FF (flow) | setup +4,429 ps, hold +12.6 ps (flow); flat +4,350 / +2.25 ps (mode's worst hold) | finish report, `make flat_timing` |
+| core-accept registers, setup at SS | 40 ps (for B0's change a) | +62.4 ps at the worst bank, 6 (A0); +22.6 ps after change a (bank 5) | | `finish_banks.rpt`, `b0_accept_paths.rpt` |
+| clock-pin slew at TT | 60 ps | 29.9 ps (release 1.2) | 28.2 ps (release 1.2) | sign-off clocks |
+| port registers from the mean clock arrival | 40.7 ps | 13.5 ps (release 1.2) | 30.5 ps (release 1.2) | sign-off clocks |
+| router markers | 0 | 0 | 0 | flow gate |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw (release 1.2, A0 and B0) | passed, 395 of 1,974 windows a draw (release 1.2) | sign-off drc |
+| LVS | clean | passed (release 1.2, A0, B0) | passed (release 1.2, A0, B0) | sign-off lvs |
+| static drop, each level | partition 1%, top 2%, sum 3% | 0.27% (release 1.2) | 0.63% worst rail (4.4 mV), fed at its M7 pins; with the partition 0.90% (release 1.2) | sign-off ir |
 | supply layers | partition M1 to M5, top M1 to M7 | M1, M2, M5 (pins on M5) | M1, M2, M5 to M7 (pins on M7) | sign-off routing (`top_supply_layer`), `make check` |
-| power on the workload, TT | - | 141.9 mW | 618.8 mW with the four partitions | sign-off power |
-| SLVT share of cells | 25% | 14.4% | 8.3% | `make check` |
-| utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 63.3% | spine only | `make check` |
-| die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,444 um2 (418.3 x 460.1 um) | sign-off goals |
+| power on the workload, TT | - | 141.9 mW (release 1.2) | 618.8 mW with the four partitions (release 1.2) | sign-off power |
+| SLVT share of cells | 25% | 19.9% | 6.5% | `make check` |
+| utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 63.7% | spine only | `make check` |
+| die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,444 um2 (418.3 x 460.1 um) | `make check` |
 | aspect, tall to wide | partition 1.4, die 1.1 | 1.395 | 1.0999 | `make check` |
 | channels | at most 10 um | - | 4.86 um to the edges, 9.72 um between partitions | `make check` |
-| spare cells | about 3% of cell area, a group in every 30 um square | 3.21%, 57 groups | 3.01%, 98 groups (32 of them in the edge channels) | `make spare_cells` |
-| accesses per partition and cycle, lower of split and shared banks | at least 4 | 4.000 (B0 4.000) | | bench `workload`, `shared_banks` |
-| forwarded writes out / in per partition and cycle, lower of both | at least 1 | 1.000 / 1.000 (B0 the same) | | bench `workload`, `shared_banks` |
+| spare cells | about 3% of cell area, a group in every 30 um square | 3.17%, 57 groups | 2.96%, 98 groups (32 of them in the edge channels) | `make spare_cells` |
+| accesses per partition and cycle, lowest of the split, stepped, paired and random patterns | at least 4 | 4.000 (B0 4.000; 3.875 before rule 2 by row) | | bench `workload`, `shared_banks` |
+| forwarded writes out / in per partition and cycle, lowest of the four | at least 1 | 1.000 / 1.000 (B0 the same; 0.875 before) | | bench `workload`, `shared_banks` |
 | forward latency, worst of full and partial stores | at most 11 cycles | 11 | | bench `latency` |
 | longest bank wait of a load / a store under mixed traffic | at most 19 / 115 cycles | 7 / 3 (B0: 10 / 3) | | bench `races` |
 | token window filled from the ports | 64 | 64 in 8 of 8 reads (B0: 64, and in B0's stall runs) | | bench `window` |
-| largest age of a known pending token | under 2,047 (derived bound 1,596) | 8 (without the bank rule 1,043) | | `make token_age_study` |
+| largest age of a known pending token | under 2,047 (derived bound 1,596) | 8 in the chain's partition, 12 in the others (without the bank rule 1,043; B0 7) | | `make token_age_study` |
 | RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.7% | sign-off coverage |
 | mutants caught of 30 all / of 20 control | 26 / 14 | 27 / 20 (B0: 27 / 20); 28 / 20 on the later bench | 27 / 20 (B0: 27 / 20); 28 / 20 on the later bench | sign-off mutants |
 | scan shift through every chain | all chains | 2 of 2 | 11 of 11 | `make scan_shift` |
 | control outputs known after reset, four states | none unknown | 0 of 1,708 samples | 0 of 9,683 samples | `make reset_sim` |
 | B0: equivalence of the ECO netlist to the patched RTL / to A0's RTL | equal / not equal | equal / not equal | equal / not equal | `make b0` |
-| B0: XOR of the layers below M1 against A0 | 0 differences | 0 on 15 layers (a moved spare: 223) | 0 on 15 layers, partitions included | `make b0` |
-| B0: spare cells used | under 30 gates a change | 16 AND2 | 17 gates, 2 flip-flops | `reports/b0_spares.rpt` |
+| B0: XOR of the layers below M1 against A0 | 0 differences | 0 on 15 layers (a moved spare: 225) | 0 on 15 layers, partitions included | `make b0` |
+| B0: spare cells used | under 30 gates a change | 16 AND2, 8 BUFx2 | 17 gates (2 of them BUFx2), 2 flip-flops | `reports/b0_spares.rpt` |
 
 ## Status
 
-The RTL last changed at commit ec09a81, for rule 2 per bank (runs/bench-shared-banks.rst), and
-the layouts at commits ec09a81 (partition, its floorplan aim) and aae69ae (top, the grid within M7
-and the clock lag; runs/scan-enable-and-top-grid.rst). B0's changes last changed at commit 411ee60
-(change b) and their patches' bench parts at commit 1cb6f54.
+The RTL last changed at commit e4d17fd, for rule 2 per bank and row (commits 678add6, e1db3d5
+and e4d17fd; runs/bench-shared-rows.rst), the partition's layout at commits fd42189 and 6358b54,
+and the top's layout at commit aae69ae (runs/rule2-rows-layout.rst). B0's changes last changed at
+commit cb1f267 (spare buffers on two long wires), and their patches' bench parts at commit
+9658a28. The scripts of release 1.2's B0 stand in the tree at commit b857ee9.
 
 Closed: the specification, interface tables and review table; the two protocol models; the RTL of
 both levels; the self-checking bench, which ends a failed run with a non-zero exit code, bounds
@@ -100,8 +107,10 @@ phase; the bound on token age, derived in the specification; the partition's out
 routed area and the die round it; the top's supply through the partition's pin pieces; the top's
 clock tree; the core port buffers in rows of the top's edge channels; the whole sign-off of both
 levels in both revisions, SIGNOFF PASS at each, from one `make signoff` on a clean checkout
-(release 1.2); the update rate of the Throughput section with shared banks, measured by the
-workload run that feeds sign-off's goals; `scan_en` timed in `shift` at both levels and across
+(release 1.2, on the RTL before rule 2 by row); the update rate of the Throughput section with
+shared banks, also where a bank takes a partition's stores of two consecutive cycles or random
+banks, measured by the workload run that feeds sign-off's goals; the 40 ps of setup that B0's
+change a takes from the core-accept registers; `scan_en` timed in `shift` at both levels and across
 the boundary; the top's grid within its layers; both levels streamed to GDS and written out as hand-off views (LEF,
 Liberty at SS, TT and FF, each corner in a session of its own, netlist, SPEF from the ordinary
 extraction, SDC) by make; flat timing, the scan shift simulation, the four-state reset
@@ -136,8 +145,11 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
   the serial-compare range, so the token-age phase no longer breaks ordering without the bank
   rule (largest age 1,043 then), and the case without the bank rule is caught by the races run's
   bank-rule phase instead (runs/token-age.rst).
-- The core-accept registers of A0 keep 38.3 ps of setup at the worst bank, under the 40 ps that
-  the plan held for B0's change a, which still closes at +6.8 ps.
+- The whole sign-off of the current RTL and layout, both levels in both revisions, has not yet
+  run; release 1.2's run was on the RTL before rule 2 by row.
+- Flat timing of the top keeps +2.25 ps of hold at FF, at a partition's `scan_out` from a spare
+  flip-flop on the chain against the output's minimum delay: under the 4 to 6 ps by which flat
+  hold inside a block can read worse than the block alone.
 - B0's own queue, stall and reset runs count in sign-off's mutant check of B0 (27 of 30 at each
   level in the release run). By the design's bench alone, as `signoff run --release` counts,
   B0's top caught 25 of 30 in release 1.1 (bar 85%); that count was not repeated for this release.
