@@ -145,6 +145,7 @@ module tb_khulna_spm;
   longint rsp_at[int];
   logic [63:0] rsp_data[int];
   int stores_seen = 0;
+  int part_stores[PARTS];
 
   // fabric reset tracking
   bit fabric_live = 0;
@@ -234,6 +235,7 @@ module tb_khulna_spm;
     if (a.write) begin
       a.index = model.add_store(part, i % 4, now, a.addr, shown[i].strb, shown[i].data);
       stores_seen++;
+      part_stores[part]++;
     end
     if (a.kind != NORMAL && a.kind != SLOT)
       hs_at[a.id] = now;
@@ -1547,6 +1549,8 @@ module tb_khulna_spm;
     bank_rule_phase();
     retire_pair_phase();
     queued_wait_phase();
+    newer_head_phase();
+    newer_entry_phase();
   endtask
 
   // One core of partition q loads word x of bank b in every cycle. Partition r stores a full word
@@ -1814,6 +1818,169 @@ module tb_khulna_spm;
           queued_wait_trial(q, b, held);
       settle_all($sformatf("queued wait, partition %0d", q));
     end
+  endtask
+
+  // stores with no destination until the next store takes a token of the given remainder
+  task automatic advance_tokens(int remainder, int modulus);
+    int count;
+    wait_quiet();
+    count = (remainder - stores_seen % modulus + modulus) % modulus;
+    for (int k = 0; k < count; k++)
+      store(4 * (k % PARTS) + 3, word_at(8'ha8 + k % PARTS, (k / PARTS) % NUM_BANKS), 8'hff, random_word());
+    wait_quiet();
+  endtask
+
+  // One round of the newer-head phase at bank b of two partitions q, each with partition q ^ 2 as
+  // its source. The source sends q an older write g to word x, q stores to another row of the bank,
+  // and the source then sends a newer write h to x, while a core of q loads x in every cycle. The
+  // stores go out one a cycle, every g ahead of both local stores. The pending store waits for g,
+  // so the bank gives g priority over the loads, but h is newer than the pending store and gets none,
+  // so it waits out its hold-off behind the loads. With one older write h meets an empty queue and
+  // is compared from the distribution register, and with two it queues behind the second. The
+  // sources take no trial of their own in the round, because their own stores of g and h, pending
+  // in the same bank, would give the writes that they receive priority. The offsets from their
+  // handshakes of the first loads that read g and h are returned.
+  task automatic newer_head_round(int b, int group, int ahead, output int g_seen[2], output int h_seen[2]);
+    int g_id[2];
+    int h_id[2];
+    int loads[2][$];
+    logic [63:0] g_data[2];
+    longint start;
+
+    start = cycle + 4;
+    for (int k = 0; k < 2; k++) begin
+      int q;
+      int source;
+      q = 2 * group + k;
+      source = q ^ 2;
+      g_data[k] = random_word();
+      for (int t = 0; t < 50; t++)
+        loads[k].push_back(issue(4 * q + 1, 0, word_at(8'ha0 + q, b), '0, '0, start + t, TIMED));
+      g_id[k] = issue(4 * source + 2, 1, word_at(8'ha0 + q, b), 8'hff, g_data[k], start + 4 + k, TIMED);
+      if (ahead > 1)
+        store(4 * source + 3, word_at(8'hac + q, b), 8'h0f, random_word(), start + 6 + k);
+      store(4 * q, word_at(8'ha4 + q, b), 8'h0f, random_word(), start + 4 + 2 * ahead + k);
+      h_id[k] = issue(4 * source + 2, 1, word_at(8'ha0 + q, b), 8'hff, ~g_data[k], start + 6 + 2 * ahead + k, TIMED);
+    end
+    wait_quiet();
+
+    for (int k = 0; k < 2; k++) begin
+      g_seen[k] = -1;
+      h_seen[k] = -1;
+      foreach (loads[k][n]) begin
+        if (g_seen[k] < 0 && rsp_data[loads[k][n]] === g_data[k])
+          g_seen[k] = int'(rsp_at[loads[k][n]] - hs_at[g_id[k]]);
+        if (h_seen[k] < 0 && rsp_data[loads[k][n]] === ~g_data[k])
+          h_seen[k] = int'(rsp_at[loads[k][n]] - hs_at[h_id[k]]);
+      end
+      if (trace)
+        info($sformatf("newer head at partition %0d bank %0d, %0d older writes: g read in cycle %0d, h in cycle %0d",
+                       2 * group + k, b, ahead, g_seen[k], h_seen[k]));
+
+      // Bound 21 as in the bank rule phase, the local store being at most three cycles behind g.
+      if (g_seen[k] < 0 || g_seen[k] > 21)
+        fail($sformatf("partition %0d bank %0d: older write first read in cycle %0d, beyond 21, so the trial missed its case",
+                       2 * group + k, b, g_seen[k]));
+
+      // h reaches the bank in its cycle 10 and loads hold it off for 16 cycles, so a load can read
+      // it no earlier than in cycle 29.
+      if (h_seen[k] >= 0 && h_seen[k] < 29)
+        fail($sformatf("partition %0d bank %0d: newer write read in cycle %0d, before its hold-off ended, so the bank held its cores off for a write that the pending store does not wait for",
+                       2 * group + k, b, h_seen[k]));
+      if (h_seen[k] < 0)
+        fail($sformatf("partition %0d bank %0d: newer write never read, so the trial missed its case", 2 * group + k, b));
+    end
+  endtask
+
+  task automatic newer_head_phase();
+    int g_latest;
+    int h_earliest;
+
+    for (int q = 0; q < PARTS; q++) begin
+      write_subscribers(8'ha0 + q, (4'b1 << q) | (4'b1 << (q ^ 2)));
+      write_subscribers(8'ha4 + q, 4'b1 << q);
+      write_subscribers(8'ha8 + q, 4'b1 << q);
+      write_subscribers(8'hac + q, (4'b1 << q) | (4'b1 << (q ^ 2)));
+    end
+
+    g_latest = 0;
+    h_earliest = 1000;
+    for (int b = 0; b <= NUM_BANKS + 1; b++)
+      for (int group = 0; group < 2; group++)
+        for (int ahead = 1; ahead <= 2; ahead++) begin
+          int bank;
+          int g_seen[2];
+          int h_seen[2];
+          // The last two rounds put a multiple of 2,048 between the local stores and the writes h,
+          // where the serial compare turns on the top token bit. Each takes up to 2,048 filler
+          // tokens, so they run at one bank only.
+          if (b >= NUM_BANKS) begin
+            if (ahead == 1)
+              continue;
+            advance_tokens(2042, 2048);
+            bank = 11;
+          end else begin
+            bank = b;
+          end
+          newer_head_round(bank, group, ahead, g_seen, h_seen);
+          for (int k = 0; k < 2; k++) begin
+            if (g_seen[k] > g_latest)
+              g_latest = g_seen[k];
+            if (h_seen[k] < h_earliest)
+              h_earliest = h_seen[k];
+          end
+        end
+    info($sformatf("newer head: g read by cycle %0d, h from cycle %0d", g_latest, h_earliest));
+    settle_all("newer head");
+  endtask
+
+  // One core of partition q + 1 stores a full word to x, q stores the low half of x two cycles
+  // later, and a core of q loads x in cycle 10 of the first store. The full store meets an idle
+  // bank with an empty queue and must be merged at once (Forward latency), since the local store is
+  // newer and masks only its low half. Trial t of each partition runs at bank t + 7, and filler
+  // stores put the local store in table entry t, whose tail follows the partition's count of
+  // stores in a run without a fabric reset.
+  task automatic newer_entry_phase();
+    int late;
+
+    for (int q = 0; q < PARTS; q++) begin
+      write_subscribers(8'hb0 + q, (4'b1 << q) | (4'b1 << ((q + 1) % PARTS)));
+      write_subscribers(8'ha8 + q, 4'b1 << q);
+    end
+    wait_quiet();
+
+    late = 0;
+    for (int q = 0; q < PARTS; q++)
+      for (int t = 0; t < spm_pkg::PENDING_DEPTH; t++) begin
+        int source;
+        int addr;
+        int probe;
+        int fillers;
+        logic [63:0] data;
+        longint start;
+
+        source = (q + 1) % PARTS;
+        addr = word_at(8'hb0 + q, (t + 7) % NUM_BANKS);
+        fillers = (t - part_stores[q] % spm_pkg::PENDING_DEPTH + spm_pkg::PENDING_DEPTH) % spm_pkg::PENDING_DEPTH;
+        for (int k = 0; k < fillers; k++)
+          store(4 * q + 3, word_at(8'ha8 + q, k), 8'hff, random_word());
+        wait_quiet();
+
+        data = random_word();
+        start = cycle + 4;
+        store(4 * source + 2, addr, 8'hff, data, start);
+        store(4 * q, addr, 8'h0f, random_word(), start + 2);
+        probe = issue(4 * q + 1, 0, addr, '0, '0, start + 10, TIMED);
+        wait_quiet();
+
+        if (rsp_data[probe][63:32] !== data[63:32]) begin
+          late++;
+          fail($sformatf("partition %0d bank %0d: write from partition %0d not merged by its cycle 10 while a newer local store of its word stood in table entry %0d, load read %016x",
+                         q, (t + 7) % NUM_BANKS, source, t, rsp_data[probe]));
+        end
+      end
+    info($sformatf("newer entry: %0d of %0d forwarded writes late", late, PARTS * spm_pkg::PENDING_DEPTH));
+    settle_all("newer entry");
   endtask
 
   // full forwarded queue and token window
