@@ -758,7 +758,7 @@
 +endmodule
 --- a/tb/tb_khulna_spm.sv
 +++ b/tb/tb_khulna_spm.sv
-@@ -1983,8 +1983,9 @@
+@@ -2150,8 +2150,9 @@
        store(7, word_at(page, bank), 8'hff, random_word());
      wait_cycles(100);
      read_status(status);
@@ -769,7 +769,7 @@
      if (!status[20])
        fail($sformatf("status %08x: subscriber write under traffic did not report waiting for lookups", status));
      stop_traffic();
-@@ -2507,11 +2508,13 @@
+@@ -2674,11 +2675,13 @@
      for (int bank = 1; bank < 5; bank++)
        store(7, word_at(page, bank), 8'h01 << bank, tagged_data(word_at(page, bank), 2));
      wait_cycles(50);
@@ -785,7 +785,7 @@
      stop_traffic();
      settle_all("subscriber added behind a waiting store");
  
-@@ -2596,7 +2599,7 @@
+@@ -2763,7 +2766,7 @@
      wait_cycles(200);
      read_status(status);
      if (!status[16])

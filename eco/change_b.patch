@@ -451,7 +451,7 @@
      wait_cycles(10);
 --- a/tb/tb_khulna_spm.sv
 +++ b/tb/tb_khulna_spm.sv
-@@ -2267,8 +2267,7 @@
+@@ -2434,8 +2434,7 @@
          full_reads++;
        if (status[7] != (status[6:0] >= 7'd64))
          fail($sformatf("status %08x: window full flag disagrees with the occupancy", status));
