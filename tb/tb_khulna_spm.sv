@@ -1867,7 +1867,7 @@ module tb_khulna_spm;
     for (int k = 0; k < 2; k++) begin
       g_seen[k] = -1;
       h_seen[k] = -1;
-      foreach (loads[k][n]) begin
+      for (int n = 0; n < loads[k].size(); n++) begin
         if (g_seen[k] < 0 && rsp_data[loads[k][n]] === g_data[k])
           g_seen[k] = int'(rsp_at[loads[k][n]] - hs_at[g_id[k]]);
         if (h_seen[k] < 0 && rsp_data[loads[k][n]] === ~g_data[k])
