@@ -72,12 +72,19 @@ but sign-off's mutant runs drop assertions, so it will stay a survivor there.
 Survivor 11 raises the head token by 256 for the one cycle after the head learns its token. Only
 a forwarded write up to 255 tokens newer, or 1,792 to 2,047 older, would then compare otherwise. By
 Store and load pipeline, a write stamped with or after the store is still in the down-link input
-register in that cycle, and reaches a bank's compare a cycle later at the earliest. An older write would need an age that the bank rule
-keeps far away (``make token_age_study`` read 8). A monitor in a copy of the pending table counted,
-over all twelve runs, 12,346 cycles in which the wrong head token appeared, and no queue head or
-distribution-register write of the head's bank compared otherwise in any of them. Neither argument
-was proved.
+register in that cycle, and reaches a bank's compare a cycle later at the earliest. An older write
+would have to wait at a bank head for some 450 cycles of stamping at four tokens a cycle, and no
+traffic of the bench comes near that. A monitor in a copy of the pending table counted, over all
+twelve runs, 12,346 cycles in which the wrong head token appeared, and in none of them did the
+queue head of the head's bank or a write in the distribution register compare otherwise. Neither
+argument was proved.
 
 B0's bench was rerun on the new bench: ``make b0_bench`` passes its 15 runs, ``make b0_bench_a0``
 fails its three runs as expected, and each ``b0_bench_*`` case fails. The ``bench_*`` cases fail in
-``races`` (``ring`` for the store answer). The sign-off bench check in Verilator was not run.
+``races`` (``ring`` for the store answer). Sign-off's bench check in Verilator (``signoff run
+signoff/khulna_spm.toml --only lock,design,bench``) passes on the final bench::
+
+    PASS  bench        16 of 16 items passed, 131 s
+
+The mutant check itself was not run, so the survivors' status in sign-off rests on the scratch
+copies above.
