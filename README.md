@@ -135,12 +135,13 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 - The bound on token age (1,596 tokens for a pending entry, 1,902 for a forwarded write, against
   2,047) is worked out by hand and not model-checked, and the token-age study runs the bench's own
   chain, not a search over traffic (runs/token-age.rst).
-- Mutant survivors, argued and not proved: partition 10 and 12; top 3 and 26 (runs/mutants.rst).
-  The release run's draws also let partition 24 and top 21 survive (at most one retirement a
-  cycle, and a stale head token after two retirements). The races run has since gained a
-  retire-pair phase that catches both, and sign-off's function checks on that bench catch 28 of
-  30 at each level. That bench change came after the release commit, which is its only change
-  to what was signed off.
+- Mutant survivors, argued and not proved: on the bench of commit 9658a28, sign-off's mutant check
+  caught 28 of 30 at the partition (survivors 0 and 11) and 28 of 30 at the top (2 and 24, control
+  19 of 20 with 109). The races run has since gained phases that catch 0, 2 and 109 on copies of
+  the RTL with each in its one instance; 11 (a head candidate's token one cycle wrong) and 24 (an
+  odd queue-head token one lower) change no port by the reasons in runs/bench-survivors.rst, and
+  24 shows only in the pending table's assertion, which sign-off's mutant runs leave out. Earlier
+  survivors are in runs/mutants.rst.
 - With rule 2 per bank, no chain of pending stores that the table can hold ages a token past
   the serial-compare range, so the token-age phase no longer breaks ordering without the bank
   rule (largest age 1,043 then), and the case without the bank rule is caught by the races run's
