@@ -97,7 +97,8 @@ The RTL last changed at commit e4d17fd, for rule 2 per bank and row (commits 678
 and e4d17fd; runs/bench-shared-rows.rst), the partition's layout at commits fd42189 and 6358b54,
 and the top's layout at commit aae69ae (runs/rule2-rows-layout.rst). B0's changes last changed at
 commit cb1f267 (spare buffers on two long wires), and their patches' bench parts at commit
-9658a28. The scripts of release 1.2's B0 stand in the tree at commit b857ee9.
+9658a28. Every ECO script of release 1.2 is still used by the new layout; their versions of
+release 1.2 are those of commit b857ee9.
 
 Closed: the specification, interface tables and review table; the two protocol models; the RTL of
 both levels; the self-checking bench, which ends a failed run with a non-zero exit code, bounds
