@@ -16,8 +16,8 @@ levels through detailed routing and fails on negative slack or router faults
 that the list of sign-off misses does not hold. It also runs the equivalence
 proof of each routed level, sign-off's early checks, the function checks and
 the project's own checks, and leaves sign-off's layout checks to
-``make signoff``. One ``make signoff`` on a clean checkout of commit b857ee9
-(release 1.2) gave SIGNOFF PASS at both levels in both revisions.
+``make signoff``. One ``make signoff`` on a clean checkout of commit 6e19ab0
+(release 1.3) gave SIGNOFF PASS at both levels in both revisions.
 
 First review
 ------------

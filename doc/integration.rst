@@ -161,8 +161,8 @@ Both revisions, A0 and B0, are handed over. The partition's views are those
 with which the top is built and timed.
 
 Both levels are signed off in both revisions: SIGNOFF PASS for the
-partition and the top of A0 and of B0 in the release run of commit b857ee9
-(release 1.2).
+partition and the top of A0 and of B0 in the release run of commit 6e19ab0
+(release 1.3).
 
 .. list-table::
    :header-rows: 1

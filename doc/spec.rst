@@ -846,9 +846,9 @@ north and south make the partition outline 158.112 x 220.320 um (34,835 um2,
 against the goal of 35,000 um2), which is the outline of its LEF view. Since
 the bank rule of Bank arbitration and the per-bank copies of the pending table
 the synthesized netlist is larger, and an aim of 62% would take a wider step
-(35,369 um2 at 62.6%), so the floorplan aims at 63.2% and keeps this outline.
-As routed (build of commit b857ee9), the cells and SRAMs fill 63.3% of the
-core. The floorplan check reads the routed DEF and
+(35,369 um2 at 62.6%), so the floorplan aims at 63.4% and keeps this outline.
+As routed (build of commit 6358b54, release 1.3), the cells and SRAMs fill
+63.7% of the core. The floorplan check reads the routed DEF and
 holds this figure to 60 to 64%. The earlier outline, sized from the
 synthesized area alone, filled 70.2% once routed.
 
@@ -1306,16 +1306,37 @@ of SS and FF.
      - +5.8 ps
      - +10.5 ps
      -
+   * - partition with rule 2 per bank and row, routed through make, build of
+       commit 6358b54
+     - +0.8 ps
+     - +10.1 ps (FF)
+     - 19.9%
+   * - partition, release sign-off of that build (commit 6e19ab0)
+     - +7.4 ps
+     - +9.4 ps
+     -
+   * - top on that partition, routed through make, same build
+     - +17.5 ps
+     - +12.0 ps (FF)
+     - 6.5%
+   * - top, flat timing of both levels, same build
+     - +7.9 ps
+     - +2.3 ps (FF)
+     -
+   * - top, release sign-off of that build (commit 6e19ab0)
+     - +19.5 ps
+     - +11.9 ps
+     -
 
 Paths to and from the SRAMs are timed with their typical-only view at every
 corner, so every figure in the table is an estimate. The worst paths of the
 partition once ran from the crossbar's store select and from the distribution
 register to the write data pins of the far banks, about 100 um away, where
 wire and repeaters take about half the period. On the current outline the
-level still needs repair on global routes, where its setup is -125.1 ps before
-repair and -19.0 ps after (build of commit b857ee9). Once routed, the SRAM
-inputs keep at least +29.1 ps (bank 6) and the core-accept registers +38.3 ps
-(bank 3). Registering the write
+level still needs repair on global routes, where its setup is -54.0 ps before
+repair and +1.7 ps after (build of commit 6358b54). Once routed, the SRAM
+inputs keep at least +47.4 ps (bank 11) and the core-accept registers +62.4 ps
+(bank 6). Registering the write
 data beside each bank would take that wire out of the SRAM's setup path, but
 it changes the bank arbitration and is not made in A0 (Open points). The
 worst paths of the top after placement are logic at the die centre, the

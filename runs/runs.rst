@@ -692,3 +692,13 @@ stage was not reached.
      - 0
      - 34,835 / 192,444 (die)
      - rule2-rows-layout
+   * - release run: make signoff on a clean checkout of commit 6e19ab0
+     - both
+     - sign-off, whole, A0 and B0
+     - +7.4 / +19.5 (sign-off)
+     - 0
+     - +9.4 / +11.9 (FF)
+     - -
+     - 0 errors
+     - 34,835 / 192,444 (die)
+     - signoff-ninth

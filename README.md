@@ -17,11 +17,11 @@ The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit b857ee9, tagged `v1.2`. One `make signoff SIGNOFF_RECORD=1` on a clean
+Release 1.3 is commit 6e19ab0, tagged `v1.3`. One `make signoff SIGNOFF_RECORD=1` on a clean
 checkout of that commit, with the locked limits beside it, built both levels of A0 and B0 from the
-committed files and signed them off in 4 h 25 min (runs/signoff-eighth.rst):
+committed files and signed them off in 4 h 46 min (runs/signoff-ninth.rst):
 
 | level | A0 | B0 |
 |---|---|---|
@@ -29,48 +29,50 @@ committed files and signed them off in 4 h 25 min (runs/signoff-eighth.rst):
 | `khulna_spm` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed (the frozen check as well) |
 
 Every own check of that run passed (flow gates, equivalence proofs, floorplan, SLVT, spare-cell,
-scan shift, reset and flat timing checks, and every check on its bad inputs), as did B0's proofs,
-XOR and bench runs. The run recorded its figures in runs/signoff.csv. signoff/pending is empty.
-Against release 1.1 it holds rule 2 per bank, which sustains the update rate with shared banks,
-a workload run that measures shared banks, `scan_en` timed in `shift` at both levels, the top's
-grid within M1 to M7, and a clock lag buffer in front of each partition in the top.
+scan shift, reset and flat timing checks, and each of the 47 bad inputs failed as it should), as
+did B0's proofs, XOR and bench runs. The run recorded its figures in runs/signoff.csv.
+signoff/pending is empty. Against release 1.2 it holds rule 2 per bank and row, which sustains the
+update rate where a bank takes the stores of two consecutive cycles or random banks with partial
+strobes; the bench's paired, random, newer-head and newer-entry traffic; a new partition layout
+that gives the core-accept registers their reserve for B0's change a; and B0's changes made again
+on that layout with spare buffers on two long wires.
 
-Later commits change the RTL (rule 2 per bank and row), the bench, the partition's layout and
-B0's ECO scripts (see Status). Their whole sign-off is the next release run; until it is
-recorded, the figures below for the current layout come from the flow's reports and own checks,
-and the sign-off rows still name release 1.2.
+The commits after 6e19ab0 add this run's record and its figures to the documents, and change no
+design, flow or check file.
 
-Release 1.1 (commit 4505289, tag `v1.1`, runs/signoff-seventh.rst) and release 1.0 (commit
-986c01a, tag `v1.0`, runs/signoff-sixth.rst) came before.
+Release 1.2 (commit b857ee9, tag `v1.2`, runs/signoff-eighth.rst), release 1.1 (commit 4505289,
+tag `v1.1`, runs/signoff-seventh.rst) and release 1.0 (commit 986c01a, tag `v1.0`,
+runs/signoff-sixth.rst) came before.
 
 ## Targets
 
 A0 is the RTL and layout of the current commit, B0 the ECO that `make b0` makes on A0's routed
-databases. Rows marked "release 1.2" come from that release run's sign-off reports on commit
-b857ee9; every other figure comes from the build of commit 9658a28 (the RTL and flow of commit
-6358b54 with the bench merged) and of commit cb1f267 for B0 (runs/rule2-rows-layout.rst): stage
-reports and own checks, or the bench as named. Figures that rest on the SRAMs'
+databases. Rows marked "release 1.3" come from that release run's sign-off reports on commit
+6e19ab0 (runs/signoff-ninth.rst); the flow's figures, own checks and B0's figures come from the
+same run, whose clean build gave the figures of the working build of commit 9658a28 (the RTL and
+flow of commit 6358b54) and of commit cb1f267 for B0 (runs/rule2-rows-layout.rst); bench figures
+come from the bench run as named. Figures that rest on the SRAMs'
 typical-only timing view, or on their own power figures, are estimates. Bold marks a miss.
 
 | target | limit | spm_partition | khulna_spm | from |
 |---|---|---|---|---|
-| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS (release 1.2) | SIGNOFF PASS (release 1.2) | release run |
-| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS (release 1.2) | SIGNOFF PASS (release 1.2) | release run |
+| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS (release 1.3) | SIGNOFF PASS (release 1.3) | release run |
+| sign-off verdict, B0 | SIGNOFF PASS | SIGNOFF PASS (release 1.3) | SIGNOFF PASS (release 1.3) | release run |
 | clock `clk` | 813.8 ps | 813.8 ps | 813.8 ps | constraints |
-| setup WNS routed, SS, extracted | 0 ps | +0.84 ps (flow) | +17.51 ps (flow) | finish report |
-| hold WNS routed, FF, extracted | 0 ps | +10.05 ps (flow) | +11.98 ps (flow) | finish report |
-| B0 setup / hold | 0 ps | +0.84 / +10.05 ps (flow) | +17.66 / +11.98 ps (flow) | `b0_timing.rpt` |
+| setup WNS routed, SS, extracted | 0 ps | +0.84 ps (flow); +7.4 ps (sign-off, release 1.3) | +17.51 ps (flow); +19.5 ps (sign-off, release 1.3) | finish report, sign-off slack |
+| hold WNS routed, FF, extracted | 0 ps | +10.05 ps (flow); +9.4 ps (sign-off, release 1.3) | +11.98 ps (flow); +11.9 ps (sign-off, release 1.3) | finish report, sign-off slack |
+| B0 setup / hold | 0 ps | +0.84 / +10.05 ps (flow); +7.0 / +9.2 ps (sign-off, release 1.3) | +17.66 / +11.98 ps (flow); +19.2 / +11.9 ps (sign-off, release 1.3) | `b0_timing.rpt`, sign-off slack |
 | flat timing of the top, both modes | 0 ps, no unconstrained end | | setup +7.90 ps at SS, hold +2.25 ps at FF, 0 unconstrained | `make flat_timing` |
 | `scan_en` in `shift` at 100 MHz: chip 40%, spine 10%, partition the rest | 0 ps | setup +4,489 ps at SS, hold +33.8 ps at FF (flow) | setup +4,429 ps, hold +12.6 ps (flow); flat +4,350 / +2.25 ps (mode's worst hold) | finish report, `make flat_timing` |
 | core-accept registers, setup at SS | 40 ps (for B0's change a) | +62.4 ps at the worst bank, 6 (A0); +22.6 ps after change a (bank 5) | | `finish_banks.rpt`, `b0_accept_paths.rpt` |
-| clock-pin slew at TT | 60 ps | 29.9 ps (release 1.2) | 28.2 ps (release 1.2) | sign-off clocks |
-| port registers from the mean clock arrival | 40.7 ps | 13.5 ps (release 1.2) | 30.5 ps (release 1.2) | sign-off clocks |
+| clock-pin slew at TT | 60 ps | 32.5 ps (release 1.3) | 32.5 ps (release 1.3) | sign-off clocks |
+| port registers from the mean clock arrival, `func` | 40.7 ps | 7.2 ps (release 1.3) | 9.2 ps (release 1.3) | sign-off clocks |
 | router markers | 0 | 0 | 0 | flow gate |
-| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw (release 1.2, A0 and B0) | passed, 395 of 1,974 windows a draw (release 1.2) | sign-off drc |
-| LVS | clean | passed (release 1.2, A0, B0) | passed (release 1.2, A0, B0) | sign-off lvs |
-| static drop, each level | partition 1%, top 2%, sum 3% | 0.27% (release 1.2) | 0.63% worst rail (4.4 mV), fed at its M7 pins; with the partition 0.90% (release 1.2) | sign-off ir |
+| layout rule check | no error beyond a stock block's | passed, 74 of 368 windows a draw (release 1.3, A0 and B0) | passed, 395 of 1,974 windows a draw (release 1.3, A0 and B0) | sign-off drc |
+| LVS | clean | passed (release 1.3, A0, B0) | passed (release 1.3, A0, B0) | sign-off lvs |
+| static drop, each level | partition 1%, top 2%, sum 3% | 0.25% (release 1.3) | 0.65% worst rail (4.6 mV), fed at its M7 pins; with the partition 0.90% (release 1.3) | sign-off ir |
 | supply layers | partition M1 to M5, top M1 to M7 | M1, M2, M5 (pins on M5) | M1, M2, M5 to M7 (pins on M7) | sign-off routing (`top_supply_layer`), `make check` |
-| power on the workload, TT | - | 141.9 mW (release 1.2) | 618.8 mW with the four partitions (release 1.2) | sign-off power |
+| power on the workload, TT | - | 143.9 mW (release 1.3) | 628.9 mW with the four partitions (release 1.3) | sign-off power |
 | SLVT share of cells | 25% | 19.9% | 6.5% | `make check` |
 | utilization of the routed core (cells and SRAMs) | 62% (check: 60% to 64%) | 63.7% | spine only | `make check` |
 | die area | 35,000 / 194,000 um2 | 34,835 um2 (158.1 x 220.3 um) | 192,444 um2 (418.3 x 460.1 um) | `make check` |
@@ -83,8 +85,8 @@ typical-only timing view, or on their own power figures, are estimates. Bold mar
 | longest bank wait of a load / a store under mixed traffic | at most 19 / 115 cycles | 7 / 3 (B0: 10 / 3) | | bench `races` |
 | token window filled from the ports | 64 | 64 in 8 of 8 reads (B0: 64, and in B0's stall runs) | | bench `window` |
 | largest age of a known pending token | under 2,047 (derived bound 1,596) | 8 in the chain's partition, 12 in the others (without the bank rule 1,043; B0 7) | | `make token_age_study` |
-| RTL lines / branches covered | 90% / 90% | 100% / 100% | 99.7% / 99.7% | sign-off coverage |
-| mutants caught of 30 all / of 20 control | 26 / 14 | 27 / 20 (B0: 27 / 20); 28 / 20 on the later bench | 27 / 20 (B0: 27 / 20); 28 / 20 on the later bench | sign-off mutants |
+| RTL lines / branches covered | 90% / 90% | 100% / 100% (release 1.3) | 99.7% / 99.6% (release 1.3) | sign-off coverage |
+| mutants caught of 30 all / of 20 control | 26 / 14 | 29 / 20, B0 29 / 20 (release 1.3) | 29 / 20, B0 29 / 20 (release 1.3) | sign-off mutants |
 | scan shift through every chain | all chains | 2 of 2 | 11 of 11 | `make scan_shift` |
 | control outputs known after reset, four states | none unknown | 0 of 1,708 samples | 0 of 9,683 samples | `make reset_sim` |
 | B0: equivalence of the ECO netlist to the patched RTL / to A0's RTL | equal / not equal | equal / not equal | equal / not equal | `make b0` |
@@ -108,7 +110,7 @@ phase; the bound on token age, derived in the specification; the partition's out
 routed area and the die round it; the top's supply through the partition's pin pieces; the top's
 clock tree; the core port buffers in rows of the top's edge channels; the whole sign-off of both
 levels in both revisions, SIGNOFF PASS at each, from one `make signoff` on a clean checkout
-(release 1.2, on the RTL before rule 2 by row); the update rate of the Throughput section with
+(release 1.3); the update rate of the Throughput section with
 shared banks, also where a bank takes a partition's stores of two consecutive cycles or random
 banks, measured by the workload run that feeds sign-off's goals; the 40 ps of setup that B0's
 change a takes from the core-accept registers; `scan_en` timed in `shift` at both levels and across
@@ -136,24 +138,22 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 - The bound on token age (1,596 tokens for a pending entry, 1,902 for a forwarded write, against
   2,047) is worked out by hand and not model-checked, and the token-age study runs the bench's own
   chain, not a search over traffic (runs/token-age.rst).
-- Mutant survivors, argued and not proved: on the bench of commit 9658a28, sign-off's mutant check
-  caught 28 of 30 at the partition (survivors 0 and 11) and 28 of 30 at the top (2 and 24, control
-  19 of 20 with 109). The races run has since gained phases that catch 0, 2 and 109 on copies of
-  the RTL with each in its one instance; 11 (a head candidate's token one cycle wrong) and 24 (an
-  odd queue-head token one lower) change no port by the reasons in runs/bench-survivors.rst, and
-  24 shows only in the pending table's assertion, which sign-off's mutant runs leave out. Earlier
-  survivors are in runs/mutants.rst.
+- Mutant survivors, argued and not proved: in release 1.3, sign-off's mutant check caught 29 of 30
+  at the partition (survivor 11) and 29 of 30 at the top (survivor 24), control 20 of 20 at both,
+  and the same at B0, with the same survivors. 11 (a head candidate's token one cycle wrong) and 24 (an odd queue-head token one
+  lower) change no port by the reasons in runs/bench-survivors.rst, and 24 shows only in the
+  pending table's assertion, which sign-off's mutant runs leave out. On the bench of commit
+  9658a28 the draws also left 0, 2 and 109, which the races run's newer-head and newer-entry
+  phases now catch. Earlier survivors are in runs/mutants.rst.
 - With rule 2 per bank, no chain of pending stores that the table can hold ages a token past
   the serial-compare range, so the token-age phase no longer breaks ordering without the bank
   rule (largest age 1,043 then), and the case without the bank rule is caught by the races run's
   bank-rule phase instead (runs/token-age.rst).
-- The whole sign-off of the current RTL and layout, both levels in both revisions, has not yet
-  run; release 1.2's run was on the RTL before rule 2 by row.
 - Flat timing of the top keeps +2.25 ps of hold at FF, at a partition's `scan_out` from a spare
   flip-flop on the chain against the output's minimum delay: under the 4 to 6 ps by which flat
   hold inside a block can read worse than the block alone.
-- B0's own queue, stall and reset runs count in sign-off's mutant check of B0 (27 of 30 at each
-  level in the release run). By the design's bench alone, as `signoff run --release` counts,
+- B0's own queue, stall and reset runs count in sign-off's mutant check of B0 (29 of 30 at the
+  partition and 29 of 30 at the top in release 1.3). By the design's bench alone, as `signoff run --release` counts,
   B0's top caught 25 of 30 in release 1.1 (bar 85%); that count was not repeated for this release.
 - In B0, four of A0's bench checks that a destination FIFO filled, or that a subscriber write
   waited, are notes, since the queue rule keeps that traffic from reaching them.
@@ -165,7 +165,7 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 | command | what it does |
 |---|---|
 | `scripts/ci` | the test command: sign-off's design, bench, coverage and mutant checks at both levels; the flow of both levels through detailed routing, views and GDS; the flow gate (negative slack or router faults that signoff/pending does not list), the floorplan, SLVT, spare-cell, scan shift, reset and flat timing checks; the equivalence proof of each routed netlist; sign-off's early checks on each placed DEF; and every own check on its bad inputs. Sign-off's layout checks are left to `make signoff` |
-| `make signoff` | every level of A0 and B0 from the committed files to GDS, the whole sign-off of each, and the own checks, independent steps side by side (outside CI; 4 h 25 min for release 1.2 on a loaded machine, 1 h 41 min for release 1.1); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
+| `make signoff` | every level of A0 and B0 from the committed files to GDS, the whole sign-off of each, and the own checks, independent steps side by side (outside CI; 4 h 46 min for release 1.3, 4 h 25 min for release 1.2 on a loaded machine); `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` |
 | `make LEVEL=<level> views gds` | a level from RTL through routing, its hand-off views and its GDS; the top needs the partition's views |
 | `make LEVEL=<level> flow_gate` | the gate on the routed level's slack and router faults |
 | `make LEVEL=<level> check` | the floorplan check on the routed DEF and the SLVT share |
@@ -187,9 +187,8 @@ Open (signoff/pending is empty; these are the weaknesses that remain):
 
 `build/` may be a link to a folder elsewhere; make redoes a stage when the content of its
 inputs changes, and a rebuild from the same files gives the same layout. `.ci/run` on a clean
-clone of commit c5c7198 passed 11 of 11 steps in 27 min 43 s. A run on a clean clone of commit
-4a129fd was stopped after 15 minutes, in the partition's flow, to give the release run the cores,
-so no complete local CI run of this release is on record.
+clone of commit 6e19ab0 (release 1.3) passed 11 of 11 steps in 53 min 2 s, beside the release run
+(runs/signoff-ninth.rst).
 
 ## Tools
 
